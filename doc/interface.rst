@@ -1,0 +1,343 @@
+Campion-CFR interface
+=====================
+
+This is what is seen at the ports and registers of ``cfr_top`` and of the
+hardened ``cfr_lane``. The arithmetic that turns symbols into output samples
+is in the specification (``doc/plan.rst``).
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 1.1 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - core reset, active low, asynchronous assertion
+   * - ``sym_valid``
+     - in
+     - 1
+     - west
+     - word valid
+   * - ``sym_first``
+     - in
+     - 1
+     - west
+     - first word of a frame
+   * - ``sym_data``
+     - in
+     - 32
+     - west
+     - four symbols, symbol ``j`` in ``[8j+7:8j]``, I high nibble, Q low
+   * - ``sym_ready``
+     - out
+     - 1
+     - west
+     - the word is accepted in a cycle where ``sym_valid`` and ``sym_ready`` are high
+   * - ``out_valid``
+     - out
+     - 1
+     - notch
+     - output samples valid
+   * - ``out_first``
+     - out
+     - 1
+     - notch
+     - first cycle of a frame
+   * - ``out_data``
+     - out
+     - 80
+     - notch
+     - sample ``s`` in ``[20s+19:20s]``, I in the low 10 bits, Q in the high, sample 0 earliest
+   * - ``apb_pclk``
+     - in
+     - 1
+     - south
+     - APB clock, 250 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - south
+     - APB reset, active low, asynchronous assertion
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - south
+     - APB
+   * - ``apb_paddr``
+     - in
+     - 12
+     - south
+     - byte address, word aligned
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - south
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - south
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - south
+     - APB
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - south
+     - scan shift enable, test mode
+   * - ``scan_in``
+     - in
+     - 37
+     - south
+     - chain ``4l+j`` is lane ``l``'s chain ``j``, 32 to 35 the core chains, 36 the APB chain
+   * - ``scan_out``
+     - out
+     - 37
+     - south
+     - as ``scan_in``
+
+``out_data``, ``out_valid`` and ``out_first`` change only on ``clk``. Output
+samples are two's complement in the range -511 to +511.
+
+Lane ports
+----------
+
+Every lane port is registered inside the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset pipe
+   * - ``slot``
+     - in
+     - 3
+     - lane index ``l``, tied in the top; the subcarrier is ``k = 2l - 7``
+   * - ``wr_valid``
+     - in
+     - 1
+     - a word to write
+   * - ``wr_slot``
+     - in
+     - 4
+     - frame slot of the word
+   * - ``wr_word``
+     - in
+     - 5
+     - the lane's word number, 0 to 31
+   * - ``wr_data``
+     - in
+     - 32
+     - four symbols as at ``sym_data``
+   * - ``frm_start``
+     - in
+     - 1
+     - start the search pass of ``frm_slot``
+   * - ``frm_slot``
+     - in
+     - 4
+     - frame slot
+   * - ``srch_valid``, ``srch_last``
+     - out
+     - 1
+     - search sample valid, last sample of the frame
+   * - ``srch_data``
+     - out
+     - 64
+     - sample ``s`` in ``[16s+15:16s]``, I in the low byte, unrotated
+   * - ``tx_valid``, ``tx_first``
+     - out
+     - 1
+     - transmit sample valid, first sample of the frame
+   * - ``tx_data``
+     - out
+     - 96
+     - sample ``s`` in ``[24s+23:24s]``, I in the low 12 bits, rotated
+   * - ``rot_valid``
+     - in
+     - 1
+     - the frame's turn is on ``rot_turn``
+   * - ``rot_turn``
+     - in
+     - 2
+     - quarter turns for the next transmit pass
+   * - ``bist_start``
+     - in
+     - 1
+     - one-cycle pulse, start March C- on both SRAMs
+   * - ``bist_done``
+     - out
+     - 1
+     - high from the end of a BIST run until the next start or reset
+   * - ``bist_fail``
+     - out
+     - 2
+     - SRAM 1 and SRAM 0 failed, valid with ``bist_done``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - the lane's four chains
+
+``srch_valid`` rises ``SEARCH_LATENCY`` cycles after ``frm_start`` at the port, for
+320 cycles. ``tx_first`` comes exactly 12 cycles after ``srch_last`` of the same
+frame. ``rot_valid`` is high in the 10th cycle after ``srch_last`` (cycle 10 of
+the search loop), and the turn applies to the whole transmit pass that begins
+two cycles later. A lane's search samples never read -128 and its transmit
+samples never -2048.
+
+APB registers
+-------------
+
+Every access takes one access phase (no wait state) unless the APB domain is
+in reset, when ``apb_pready`` stays low. An address not listed, or not word
+aligned, ends with ``apb_pslverr``, reads 0 and writes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43465231
+     - slice identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x1
+     - bit 0 ``run``: accept input frames
+   * - 0x008
+     - ``STATUS``
+     - RO, core
+     - n/a
+     - bit 0 ``run`` as the core holds it, bit 1 ``empty`` (no frame buffered or
+       in a pass), bit 2 ``bist_busy``, bits 8:4 frames buffered (0 to 16)
+   * - 0x00C
+     - ``ERROR``
+     - RW1C
+     - 0x0
+     - bit 0 ``first_missing``, bit 1 ``first_early``
+   * - 0x010 to 0x01C
+     - ``CANDIDATE0`` to ``CANDIDATE3``
+     - RW
+     - 0x0000, 0x4444, 0x8888, 0xE4E4
+     - bits 15:0, lane ``l``'s quarter turns in ``[2l+1:2l]``
+   * - 0x020
+     - ``CLIP_LEVEL``
+     - RW
+     - 7168
+     - bits 14:0, clip magnitude, a write below 1,024 stores 1,024
+   * - 0x024
+     - ``CLIP_ACTIVE``
+     - RO, core
+     - n/a
+     - bits 14:0, the clip level of the set the core holds for the next frame
+   * - 0x030
+     - ``BIST_CONTROL``
+     - WO, core
+     - 0x0
+     - bit 0 ``start``, write 1 to start; reads 0
+   * - 0x034
+     - ``BIST_STATUS``
+     - RO, core
+     - n/a
+     - bit 0 ``busy``, bit 1 ``done``, bit 2 ``pass``, bit 3 ``refused``,
+       bits 31:16 fail map, lane ``l`` SRAM ``b`` at bit ``16 + 2l + b``
+
+Registers marked core are read through a status crossing that the core
+refreshes continuously, so a read returns a value at most about 10
+``apb_pclk`` cycles old. ``ERROR`` collects events sent from the core and is
+cleared by writing ones.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - search read, transmit read and a write on one SRAM in one cycle
+     - search read first, then transmit read, then the oldest write; a write
+       waits at most 8 cycles and the write queue never overflows
+   * - settings written while frames run
+     - the set is sent as a whole and taken at the next frame's search start;
+       a frame uses one set from its search to its last output sample; writes
+       during a transfer are sent in the next transfer, and the last value
+       written wins
+   * - two writes to one setting in one transfer window
+     - the later value is sent
+   * - ``sym_first`` high in mid-frame
+     - the frame restarts in the same slot with this word as word 0;
+       ``ERROR.first_early`` is set
+   * - word without ``sym_first`` where a frame must start
+     - accepted and discarded; ``ERROR.first_missing`` is set
+   * - buffer full (16 slots taken)
+     - ``sym_ready`` is low before word 0 of a new frame until a slot is freed;
+       words of an open frame are never refused for lack of a slot
+   * - buffer empty
+     - ``frm_start`` waits; the output pauses with ``out_valid`` low after the
+       last frame's tail
+   * - ``CONTROL.run`` cleared in mid-frame
+     - the rest of the open frame is accepted, then ``sym_ready`` stays low;
+       buffered frames are all transmitted
+   * - ``BIST_CONTROL.start`` with ``run`` high, or frames buffered
+     - refused: ``BIST_STATUS.refused`` is set and stays set until the next
+       accepted start
+   * - ``BIST_CONTROL.start`` while BIST runs
+     - ignored
+   * - ``CONTROL.run`` written from the write of ``BIST_CONTROL.start`` until
+       ``BIST_STATUS`` shows that run's outcome
+     - ``apb_pslverr``, the write is ignored
+   * - access to ``STATUS``, ``CLIP_ACTIVE``, ``BIST_CONTROL`` or ``BIST_STATUS`` while
+       the core is in reset
+     - ``apb_pslverr``; reads return 0 and writes are ignored
+   * - access to other registers while the core is in reset
+     - completes normally
+   * - APB access while ``apb_presetn`` is low, and in the first cycles after
+       it rises
+     - ``apb_pready`` is low until the APB reset synchronizer releases (two
+       ``apb_pclk`` edges), then the access completes normally
+   * - access to a core register in the first cycle after ``rst_n`` rises
+     - ``apb_pslverr`` until the APB side sees the core out of reset, which
+       takes at most 4 ``apb_pclk`` cycles plus 5 ``clk`` cycles; then normal
+   * - words offered in the first cycle after ``rst_n`` rises
+     - not accepted; ``sym_ready`` rises only after the core has received a
+       settings set, at most 30 ``apb_pclk`` cycles later
+   * - ``apb_presetn`` low during a settings transfer
+     - the core keeps either the old set or the set in flight, never a mix,
+       and then takes the defaults

@@ -1,0 +1,397 @@
+Campion-CFR specification
+=========================
+
+Campion-CFR is one slice of the transmit peak reducer of a coherent DSP. A
+slice takes frames of 1,024 PCS-64QAM symbols, eight subcarriers of 128
+symbols each. Every subcarrier is shaped by a root-raised-cosine
+interpolator and moved to its own slot in a lane. For each frame the slice
+picks the one of four quarter-turn phase vectors that gives the composite the
+lowest peak, sums the rotated lanes, clips the composite and subtracts the part
+of the clipping error that falls in the guard bands. A frame of 1,280 samples
+leaves every 320 cycles, four complex 10-bit samples a cycle, at 909 ps in
+ASAP7.
+
+The slice has two levels. ``cfr_lane`` is hardened once and placed eight times
+(``u_lane0`` to ``u_lane7``). ``cfr_top`` holds the lanes and the shared logic.
+Port, register and request-ordering details are in the interface
+specification (``doc/interface.rst``).
+
+Frame and rates
+---------------
+
+* An input word carries four symbols. Symbol ``j`` is ``sym_data[8j+7:8j]``,
+  with I in the upper nibble and Q in the lower, both 4-bit two's complement.
+  The code -8 is legal and is passed on as -8.
+* A frame is 256 words. Word ``w`` goes to lane ``w mod 8`` as that lane's word
+  ``w div 8``. Lane symbol ``n`` (0 to 127) is symbol ``n mod 4`` of lane word
+  ``n div 4``.
+* A lane holds 32 words of a frame. One pass over a frame gives 1,280 samples
+  at four a cycle, so a pass lasts 320 cycles. The search pass of frame ``n``
+  and the transmit pass of frame ``n-1`` run at the same time.
+* Sustained operation needs 256 input words in 320 cycles, so ``sym_valid`` may
+  idle 20% of the time.
+* Lane ``l`` sits at slot ``k = 2l - 7``, in units of fs/16 with fs the output
+  sample rate (4.4 GS/s). The symbol rate is fs/10. With a roll-off of 0.2
+  each subcarrier occupies 0.12 fs, so the guard bands at multiples of fs/8
+  stay clear.
+
+Arithmetic
+----------
+
+Every value below is an integer. ``a >>> k`` is an arithmetic shift right
+(rounding towards minus infinity), so ``(a + 2^(k-1)) >>> k`` rounds half up.
+``sat(a, M)`` limits ``a`` to the range -M to +M. Every stage whose output can
+later be negated saturates symmetrically, so a quarter turn never wraps.
+
+Interpolator
+~~~~~~~~~~~~
+
+Output sample ``t = 10n + p`` of a frame (``n`` the symbol, ``p`` the phase,
+0 to 9) is
+
+.. code-block:: none
+
+   acc[t] = sum over m = 0 .. SPAN-1 of  c[p][m] * x[(n + m - SPAN/2 + 1) mod 128]
+
+applied to I and Q alike. Shaping is circular within the frame, so a frame
+depends on its own symbols alone. The coefficients are
+
+.. code-block:: none
+
+   c[p][m] = round(S * h(p/10 - (m - SPAN/2 + 1)) / h(0))
+
+with ``h`` the root-raised-cosine pulse of roll-off 0.2 (time in symbols),
+rounding half away from zero, ``S = 1024`` for the transmit interpolator and
+``S = 64`` for the search interpolator. The package ``cfr_coef_pkg`` holds the
+tables for every even SPAN from 12 to 20 and is written by
+``scripts/gen_rrc_coef.py``. The outputs are
+
+.. code-block:: none
+
+   search[t] = sat((acc_search[t] + 4) >>> 3, 127)
+   tx[t]     = sat((acc_tx[t] + 4) >>> 3, 2047)
+
+A unit symbol gives 128 at the transmit output and 8 at the search output.
+With SPAN = 16 the largest sum of absolute coefficients is 1,868 (transmit)
+and 114 (search), so neither interpolator saturates on legal symbols.
+
+Slot shift
+~~~~~~~~~~
+
+Each interpolator output is multiplied by ``exp(j 2 pi k t / 16)``, with ``t``
+counted from the frame's first sample. The angle index is
+``a = (k * t) mod 16`` (0 to 15), the quadrant ``q = a >> 2`` and the fine step
+``f = a & 3``.
+
+.. code-block:: none
+
+   C = {256, 237, 181, 98}        S = {0, 98, 181, 237}
+   u = I*C[f] - Q*S[f]            v = I*S[f] + Q*C[f]
+   I1 = sat((u + 128) >>> 8, M)   Q1 = sat((v + 128) >>> 8, M)
+
+``M`` is 127 on the search path and 2047 on the transmit path. The quadrant
+then multiplies by ``j^q``: ``(I1, Q1)``, ``(-Q1, I1)``, ``(-I1, -Q1)`` or
+``(Q1, -I1)`` for ``q`` = 0, 1, 2, 3.
+
+Transmit rotation
+~~~~~~~~~~~~~~~~~
+
+The chosen vector gives each lane a quarter turn ``r`` (0 to 3), applied as
+``j^r`` in the same way to the slot-shifted transmit sample, in the lane's
+transmit output register. The rotation covers the whole frame, pilots
+included, so the far end can absorb it from the pilots that open the frame.
+Search samples leave the lane unrotated.
+
+Multiplexer, trackers and choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Candidate ``c`` (0 to 3) is a table of eight two-bit turns, lane ``l`` in bits
+``2l+1:2l`` of ``CANDIDATEc``. Its composite is the exact sum of the eight
+search samples, each turned by ``j^T[c][l]`` (11 bits, at most 1,016 in
+magnitude). Its tracker keeps the frame peak ``P[c]``, the largest
+``I*I + Q*Q`` over the frame's 1,280 samples (21 bits). The choice is the
+candidate with the lowest peak, ties going to the lower index, and every lane
+receives its own two bits of that candidate's table.
+
+Transmit sum and clipper
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The composite ``x = sum of the eight rotated transmit samples`` is exact
+(15 bits signed, at most 16,376 in magnitude). The clipper limits its
+magnitude to ``L``, the frame's clip level, and keeps its phase:
+
+.. code-block:: none
+
+   m2 = I*I + Q*Q                         (29 bits unsigned)
+   if m2 <= L*L:   g = 1024
+   else:
+       b   = bit length of m2
+       s   = (30 - b) >> 1
+       idx = (m2 << 2s) >> 24              (16 to 63)
+       T   = round(4096 / sqrt(idx + 0.5)) (table of 48 entries, half away from zero)
+       g   = min(1023, (L * T[idx] << s) >> 14)
+   Ic = (I*g + 512) >>> 10                 Qc = (Q*g + 512) >>> 10
+
+``L`` is the frame's ``CLIP_LEVEL`` after the floor of 1,024. The clip
+error is ``e = (Ic - I, Qc - Q)``, zero for every sample that is not clipped.
+
+Guard-band projection
+~~~~~~~~~~~~~~~~~~~~~
+
+The guard bands sit at multiples of fs/8, exactly between subcarriers. The
+projection is a symmetric comb with nine taps 8 samples apart, the binomial
+weights ``b = {1, 8, 28, 56, 70, 56, 28, 8, 1}``, whose response is 1 at the
+guard bands and has an eighth-order zero at every subcarrier centre. It acts
+on the clip error, and its output is subtracted from the clipped composite:
+
+.. code-block:: none
+
+   G[t] = (sum over k = 0..8 of b[k] * e[t + 8k - 32] + 128) >>> 8
+   z[t] = (Ic[t], Qc[t]) - G[t]
+   out[t] = sat((z[t] + 8) >>> 4, 511)
+
+Each frame is projected alone. A tap that would read a sample of another
+frame, or of no frame, reads zero. A frame that no frame follows is flushed
+with zeros, so its last samples leave without waiting for more input.
+
+Feeding the comb with the clip error, not the composite, keeps a frame
+that is not clipped exactly intact, first and last samples included. The
+zeroed taps at a frame's ends then touch only the error term.
+
+Lane
+----
+
+The lane holds the frame buffer, both interpolators, both slot shifts, the
+transmit rotation, its sequencer and its memory BIST.
+
+Frame buffer
+~~~~~~~~~~~~
+
+Two 256x32 single-port SRAMs hold 16 frame slots. Slot ``s`` lives in SRAM
+``s[0]`` at address ``{s[3:1], word[4:0]}``. The distributor sends each word
+with its slot and word number (``wr_slot``, ``wr_word``), so the lane keeps no
+write counter of its own and a restarted frame cannot shift its words.
+
+Writes enter a queue of two words. Each SRAM has an arbiter that serves, in
+this order, the search pass's read, the transmit pass's read and the oldest
+queued write, one request a cycle. A write waits at most 8 cycles. Each pass
+reads every word of its frame exactly once, starting with the word that holds
+symbol ``128 - SPAN/2 + 1`` and wrapping from word 31 to word 0, through a
+prefetch queue of four words. The interpolator keeps the first ``SPAN/2``
+symbols of the frame for the wrap at its end, and has two symbol windows, so
+that the next frame fills one while the current frame ends on the other.
+
+A pass never finds its prefetch queue empty when it needs a word, and an SRAM
+never receives two requests in one cycle. Both are lane assertions.
+
+Pass sequencing
+~~~~~~~~~~~~~~~
+
+``frm_start`` with ``frm_slot`` starts the search pass of that slot. Its first
+sample leaves on ``srch_data`` exactly ``SEARCH_LATENCY`` cycles after
+``frm_start`` is high at the lane's port (``cfr_pkg``), ``srch_valid`` stays high
+for 320 cycles, and ``srch_last`` marks the last. The transmit pass of the same
+slot follows at a fixed offset, so that ``tx_first`` is high at the lane's port
+exactly ``LOOP_CYCLES`` = 12 cycles after ``srch_last``, and ``tx_valid`` then
+stays high for 320 cycles. ``frm_start`` never comes less than 320 cycles after
+the one before.
+
+Search loop
+~~~~~~~~~~~
+
+The choice for frame ``n`` must reach every lane before the first transmit
+sample of frame ``n`` is registered there. Counting the cycle in which
+``srch_last`` is on the lane's port as cycle 0, each step registers at the end
+of its cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - work
+   * - 0
+     - lane
+     - last search sample of frame n on the lane's port
+   * - 1
+     - hub
+     - candidate quarter turns and sums of lane pairs
+   * - 2
+     - hub
+     - sums of four lanes
+   * - 3
+     - hub
+     - four candidate composites
+   * - 4
+     - hub
+     - I*I and Q*Q
+   * - 5
+     - hub
+     - I*I + Q*Q and the largest of the cycle's four samples
+   * - 6
+     - hub
+     - running peak, final for frame n
+   * - 7
+     - hub
+     - lowest of four peaks, candidate index
+   * - 8
+     - hub
+     - chosen vector from the frame's table
+   * - 9
+     - spine
+     - broadcast register, ``rot_valid`` and ``rot_turn`` at every lane's port
+   * - 10
+     - lane
+     - ``rot_turn`` input register
+   * - 11
+     - lane
+     - first transmit sample of frame n, rotated, in the transmit output register
+
+``tx_first`` is on the lane's port in cycle 12. The specification's bound is
+12 cycles from the last search sample leaving a lane to the first transmit
+sample leaving it, and the design uses all 12 counted this way (11 counted
+from the register that holds the last search sample to the register that
+holds the first transmit sample, as the plan counts). Cycle 9 is the one
+spare stage. A top assertion checks, for every lane and frame, that
+``tx_first`` follows ``srch_last`` by exactly ``LOOP_CYCLES`` cycles and never by
+more than ``LOOP_LIMIT``.
+
+Top
+---
+
+Distributor
+~~~~~~~~~~~
+
+The distributor accepts a word when ``sym_valid`` and ``sym_ready`` are both
+high, counts 256 words a frame and sends each to its lane with slot and word
+number. A frame starts only on a word with ``sym_first`` high. Words that
+arrive while no frame is open (after reset, after a full frame, or after
+``CONTROL.run`` fell) without ``sym_first`` are accepted and discarded, and set
+``ERROR.first_missing``. A word with ``sym_first`` high in the middle of a frame
+restarts the frame in the same slot as its word 0 and sets
+``ERROR.first_early``. The words of the cut frame are overwritten or left
+unread, and no lane ever sees two frames in one slot.
+
+Frame sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer tracks the 16 slots in order. A slot is taken when its word 0 is
+accepted, counts as buffered 16 cycles after its last word left the
+distributor (which covers the lanes' write queues and arbiters), and is freed
+when its transmit pass ends. ``frm_start`` for the next frame comes exactly
+320 cycles after the last one, or later if that frame is not yet buffered.
+``sym_ready`` is low while a new frame would need a slot and none is free.
+
+Output
+~~~~~~
+
+``out_valid`` is high for the 320 cycles of each frame, ``out_first`` in its
+first cycle. Back-to-back frames leave with no gap. The output path is
+clock-gated between frames once the last frame's tail has been flushed.
+
+Settings
+--------
+
+``CANDIDATE0`` to ``CANDIDATE3``, ``CLIP_LEVEL`` and ``CONTROL.run`` are written over
+APB and sent to the core as one set through a four-phase request and
+acknowledge handshake. The holding registers of the set have no reset, so an
+APB reset cannot change them while the core samples them. The core keeps the
+latest set it received and takes it at each frame's search start. The set
+then travels with that frame, to the chooser and later to the clipper, so one
+frame never sees two settings. The core applies the clip floor of 1,024 again
+when it takes the set. A write below 1,024 to ``CLIP_LEVEL`` stores 1,024.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously by
+``cfr_reset_sync`` (two stages), then piped to the lanes at equal depth. All
+other flip-flops take the synchronized reset as a synchronous reset, so every
+clock gate is held open while its domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - ``rst_n``
+     - 40 ``clk`` cycles
+     - Empties the frame buffer and every pipeline, holds ``sym_ready`` low and
+       ends APB accesses to core status, ``CLIP_ACTIVE``, ``BIST_CONTROL`` and
+       ``BIST_STATUS`` with ``apb_pslverr``. The APB settings survive and are
+       sent to the core again. ``sym_ready`` rises only after the core has
+       received a set since the reset ended.
+   * - ``apb_presetn``
+     - 4 ``apb_pclk`` cycles
+     - Returns the APB registers to their defaults and holds ``apb_pready``
+       low. After the reset ends the defaults are sent with a new handshake
+       and taken by the core at the next frame's search start. The output
+       runs on. A set caught by the core during the reset is the old set or
+       the new, never a mix.
+
+The 40 cycles cover the synchronizer and the pipe to the lanes (5 cycles) and
+leave the APB side, at the slowest ``apb_pclk`` ratio in func mode (4.4 ``clk``
+cycles a ``apb_pclk`` cycle), at least three ``apb_pclk`` edges to see the core in
+reset and send the set again. The 4 ``apb_pclk`` cycles cover the two-stage
+synchronizer and one cycle of synchronous reset.
+
+Modes, scan, clock gating and BIST
+----------------------------------
+
+Modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high).
+In shift the tester drives ``clk`` and ``apb_pclk`` at 100 MHz. While
+``test_mode`` is high the SRAMs' ``ce_in`` is held low and both reset
+synchronizers pass their reset pin straight through.
+
+Full scan: every flip-flop is a scan flip-flop except the reset synchronizers'
+asynchronous stages. The lane has 4 chains. The top has 4 chains in the core
+domain and 1 in the APB domain, and the slice 37 at ``scan_in`` and
+``scan_out``: chain ``4l+j`` is lane ``l``'s chain ``j``, 32 to 35 are the top's
+core chains, 36 is the APB chain. No chain mixes the domains or ends on a
+synchronizer's first stage. The RTL declares the scan ports and ties the
+outputs low. Chains are stitched after the first placement.
+
+Clock gates (``cfr_clock_gate``, with ``scan_en`` on the cell's test enable) stop
+each interpolator and slot shift outside its pass, the top's output path
+between frames, and the BIST engines while idle.
+
+Each lane runs March C- over both of its SRAMs at once, with all-zero and
+all-one words:
+
+.. code-block:: none
+
+   up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
+
+A failing read sets that SRAM's bit of ``bist_fail``. ``BIST_CONTROL.start``
+starts every lane, and is accepted only while ``CONTROL.run`` is low in the core
+and the frame buffer is empty. While BIST runs, ``sym_ready`` stays low and a
+write to ``CONTROL.run`` ends with ``apb_pslverr``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+   * - ``clk``
+     - ``clk``
+     - 909.09 ps (1.1 GHz)
+     - 10 ns
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 4 ns, asynchronous to ``clk``
+     - 10 ns
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock in both
+modes. Setup is signed off at SS (0.63 V, 100 C), hold at SS and FF, with 5%
+on-chip variation. The SRAMs have a typical view only and are derated 10%,
+so figures that rest on them are estimates. Port budgets count from the mean
+clock arrival: ``sym_*`` 455 ps each way, ``out_*`` 320 ps, ``apb_*`` 1.8 ns
+each way, every port driven by a ``BUFx4_ASAP7_75t_R`` into 5 fF. In shift
+every port has 4 ns each way. Clock skew is at most 100 ps between any
+launching and capturing registers, pairs across a lane boundary included.

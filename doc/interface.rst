@@ -209,10 +209,10 @@ Every lane port is registered inside the lane.
      - the lane's four chains
 
 ``srch_valid`` rises ``SEARCH_LATENCY`` cycles after ``frm_start`` at the port, for
-320 cycles. ``tx_first`` comes exactly 12 cycles after ``srch_last`` of the same
-frame. ``rot_valid`` is high in the 10th cycle after ``srch_last`` (cycle 10 of
-the search loop), and the turn applies to the whole transmit pass that begins
-two cycles later. A lane's search samples never read -128 and its transmit
+320 cycles. ``tx_first`` comes exactly 11 cycles after ``srch_last`` of the same
+frame. ``rot_valid`` is high 9 cycles after ``srch_last`` (cycle 10 of the search
+loop), and the turn applies to the whole transmit pass that begins two cycles
+later. A lane's search samples never read -128 and its transmit
 samples never -2048.
 
 APB registers

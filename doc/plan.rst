@@ -72,7 +72,7 @@ tables for every even SPAN from 12 to 20 and is written by
    tx[t]     = sat((acc_tx[t] + 4) >>> 3, 2047)
 
 A unit symbol gives 128 at the transmit output and 8 at the search output.
-With SPAN = 16 the largest sum of absolute coefficients is 1,868 (transmit)
+With SPAN = 20 the largest sum of absolute coefficients is 1,882 (transmit)
 and 114 (search), so neither interpolator saturates on legal symbols.
 
 Slot shift
@@ -177,9 +177,11 @@ this order, the search pass's read, the transmit pass's read and the oldest
 queued write, one request a cycle. A write waits at most 8 cycles. Each pass
 reads every word of its frame exactly once, starting with the word that holds
 symbol ``128 - SPAN/2 + 1`` and wrapping from word 31 to word 0, through a
-prefetch queue of four words. The interpolator keeps the first ``SPAN/2``
-symbols of the frame for the wrap at its end, and has two symbol windows, so
-that the next frame fills one while the current frame ends on the other.
+prefetch queue of four words. The interpolator keeps the symbols that it
+read first (the frame's last ``SPAN/2 - 1`` symbols, the few before them in the
+same word, and the first ``SPAN/2 + 1`` of the frame) for the wrap at its end,
+and has two symbol windows, so that the next frame fills one while the
+current frame ends on the other.
 
 A pass never finds its prefetch queue empty when it needs a word, and an SRAM
 never receives two requests in one cycle. Both are lane assertions.
@@ -192,7 +194,7 @@ sample leaves on ``srch_data`` exactly ``SEARCH_LATENCY`` cycles after
 ``frm_start`` is high at the lane's port (``cfr_pkg``), ``srch_valid`` stays high
 for 320 cycles, and ``srch_last`` marks the last. The transmit pass of the same
 slot follows at a fixed offset, so that ``tx_first`` is high at the lane's port
-exactly ``LOOP_CYCLES`` = 12 cycles after ``srch_last``, and ``tx_valid`` then
+exactly ``LOOP_CYCLES`` = 11 cycles after ``srch_last``, and ``tx_valid`` then
 stays high for 320 cycles. ``frm_start`` never comes less than 320 cycles after
 the one before.
 
@@ -200,9 +202,8 @@ Search loop
 ~~~~~~~~~~~
 
 The choice for frame ``n`` must reach every lane before the first transmit
-sample of frame ``n`` is registered there. Counting the cycle in which
-``srch_last`` is on the lane's port as cycle 0, each step registers at the end
-of its cycle:
+sample of frame ``n`` is registered there. Each step registers at the end of
+its cycle:
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +213,7 @@ of its cycle:
      - work
    * - 0
      - lane
-     - last search sample of frame n on the lane's port
+     - last search sample of frame n in the search output register
    * - 1
      - hub
      - candidate quarter turns and sums of lane pairs
@@ -247,14 +248,12 @@ of its cycle:
      - lane
      - first transmit sample of frame n, rotated, in the transmit output register
 
-``tx_first`` is on the lane's port in cycle 12. The specification's bound is
-12 cycles from the last search sample leaving a lane to the first transmit
-sample leaving it, and the design uses all 12 counted this way (11 counted
-from the register that holds the last search sample to the register that
-holds the first transmit sample, as the plan counts). Cycle 9 is the one
-spare stage. A top assertion checks, for every lane and frame, that
-``tx_first`` follows ``srch_last`` by exactly ``LOOP_CYCLES`` cycles and never by
-more than ``LOOP_LIMIT``.
+So ``srch_last`` is on the lane's port in cycle 1 and ``tx_first`` in cycle 12:
+the loop takes 11 cycles against the specification's bound of 12. Cycle 1
+works straight from the lanes' output registers, with no hub input register.
+Cycle 9 is the one spare stage. A top assertion checks, for every lane and
+frame, that ``tx_first`` follows ``srch_last`` at the lane's port by exactly
+``LOOP_CYCLES`` = 11 cycles and never by more than ``LOOP_LIMIT`` = 12.
 
 Top
 ---

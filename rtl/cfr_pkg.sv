@@ -3,7 +3,7 @@ package cfr_pkg;
 
   // FRAME
   localparam int LANES = 8;
-  localparam int SPAN = 16;                  // interpolator taps a phase, 12 to 20, even
+  localparam int SPAN = 20;                  // interpolator taps a phase, 12 to 20, even
   localparam int FRAME_WORDS = 256;          // input words a frame
   localparam int LANE_WORDS = 32;            // words a frame in one lane
   localparam int LANE_SYMBOLS = 128;
@@ -26,11 +26,11 @@ package cfr_pkg;
   localparam int CLIP_DEFAULT = 7168;
 
   // LANE LATENCY
-  localparam int SEARCH_LATENCY = 16;        // frm_start at the lane's port to the first srch_valid there
+  localparam int SEARCH_LATENCY = 18;        // frm_start at the lane's port to the first srch_valid there
 
   // SEARCH LOOP
   // Cycles from srch_last at a lane's port to tx_first at the same port.
-  localparam int LOOP_CYCLES = 12;
+  localparam int LOOP_CYCLES = 11;
   localparam int LOOP_LIMIT = 12;
 
   // APB REGISTER MAP

@@ -1,0 +1,26 @@
+// One 256x32 frame buffer macro, held inactive in test mode.
+module cfr_sram (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic chip_enable;
+
+  // The macro has no scan view, so it must not see shift activity.
+  assign chip_enable = enable & ~test_mode;
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

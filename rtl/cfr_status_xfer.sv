@@ -1,0 +1,68 @@
+// Status snapshot crossing from the core to the APB registers.
+module cfr_status_xfer #(
+  parameter int WIDTH = 43
+) (
+  // CORE SIDE
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] status,
+
+  // APB SIDE
+  input  logic             apb_clk,
+  input  logic             apb_rst_n,
+  output logic [WIDTH-1:0] snapshot
+);
+
+  logic             request;
+  logic             request_seen;
+  logic             acknowledge;
+  logic             acknowledge_seen;
+  logic [WIDTH-1:0] hold;
+
+  // CORE SNAPSHOT
+  cfr_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acknowledge <= 1'b0;
+    end else if (request_seen && !acknowledge) begin
+      acknowledge <= 1'b1;
+    end else if (!request_seen) begin
+      acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_seen && !acknowledge) begin
+      hold <= status;
+    end
+  end
+
+  // APB REFRESH
+  cfr_sync #(.RESET_VALUE(1'b1)) u_acknowledge_sync (
+    .clk   (apb_clk),
+    .rst_n (apb_rst_n),
+    .d     (acknowledge),
+    .q     (acknowledge_seen)
+  );
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      request <= 1'b0;
+      snapshot <= '0;
+    end else begin
+      if (!request && !acknowledge_seen) begin
+        request <= 1'b1;
+      end else if (request && acknowledge_seen) begin
+        request <= 1'b0;
+        snapshot <= hold;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,33 @@
+include = "signoff/cfr_lane.limits.toml"
+design = "designs/cfr_lane.json"
+patience = 3
+
+[files]
+synth = "build/lane/synth/cfr_lane.v"
+def = "build/lane/final/cfr_lane.def"
+gds = "build/lane/final/cfr_lane.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cfr_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfr_lane.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first placement"
+
+[power]
+workload = "test=virus"
+
+[[fault]]
+patch = "tests/faults/sram_stuck_bit.patch"
+fails = "bench"

@@ -7,6 +7,7 @@
     "rtl/cfr_sram.sv",
     "rtl/cfr_interp.sv",
     "rtl/cfr_slot_shift.sv",
+    "rtl/cfr_prefetch_queue.sv",
     "rtl/cfr_lane_buffer.sv",
     "rtl/cfr_lane_seq.sv",
     "rtl/cfr_mbist.sv",
@@ -39,6 +40,9 @@
       "rtl/cfr_clip.sv",
       "rtl/cfr_guard.sv",
       "rtl/cfr_out.sv",
+      "rtl/cfr_event_sync.sv",
+      "rtl/cfr_status_xfer.sv",
+      "rtl/cfr_settings_xfer.sv",
       "rtl/cfr_apb_regs.sv",
       "rtl/cfr_top.sv",
       "model/cfr_model_pkg.sv",

@@ -7,6 +7,7 @@
     "rtl/cfr_sram.sv",
     "rtl/cfr_interp.sv",
     "rtl/cfr_slot_shift.sv",
+    "rtl/cfr_prefetch_queue.sv",
     "rtl/cfr_lane_buffer.sv",
     "rtl/cfr_lane_seq.sv",
     "rtl/cfr_mbist.sv",
@@ -22,29 +23,70 @@
     "rtl/cfr_clip.sv",
     "rtl/cfr_guard.sv",
     "rtl/cfr_out.sv",
+    "rtl/cfr_event_sync.sv",
+    "rtl/cfr_status_xfer.sv",
+    "rtl/cfr_settings_xfer.sv",
     "rtl/cfr_apb_regs.sv",
     "rtl/cfr_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.90909, "target_ns": 0.90909},
-    {"port": "apb_pclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.90909,
+      "target_ns": 0.90909
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cfr_tb",
-    "files": ["model/cfr_model_pkg.sv", "tb/cfr_tb.sv"],
+    "files": [
+      "model/cfr_model_pkg.sv",
+      "tb/cfr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/cfr_model_pkg.sv",
-  "macros": ["fakeram7_256x32", "cfr_lane"],
+  "macros": [
+    "fakeram7_256x32",
+    "cfr_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/cfr_top.func.sdc", "constraints/cfr_top.shift.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": 320},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/cfr_top.func.sdc",
+      "constraints/cfr_top.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": 320
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -7,6 +7,26 @@ synth = "build/lane/synth/cfr_lane.v"
 def = "build/lane/final/cfr_lane.def"
 gds = "build/lane/final/cfr_lane.gds"
 
+# PORTS
+# Every lane port is registered at the lane boundary, so the lane keeps a
+# quarter of the period on each side and the top the rest.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.227]
+output_ns = [0.0, 0.682]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]

@@ -1,0 +1,79 @@
+# CLOCKS
+create_clock -name clk -period 909.09 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# The scan enable and the test mode stay free, so that the flow repairs hold on
+# the shift paths too. Sign-off holds them in each mode.
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM has a typical view only, so it carries 10% instead of the 5% of the other cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+# Timing views are written without the clock's driver, which would otherwise
+# be counted into every arc of the view.
+if {![info exists ::lane_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+
+# PORT BUDGETS
+# Every lane port is registered at the lane edge, so a port path inside the lane
+# is one register and its buffers, and the rest of the period goes to the top:
+#   inputs arrive 0.25 * 909.09 = 227 ps after the mean clock arrival (the top's launch and spine)
+#   outputs are due at 227 ps too, an output delay of 909 - 227 = 682 ps (the top's spine and capture)
+# The earliest change is taken at the edge itself (0 ps both ways), so hold at
+# the boundary is closed inside the lane.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set input_late 227
+set output_late 682
+
+# reset and lane index
+set control_inputs [get_ports {rst_n slot[*]}]
+set_input_delay {*}$outside -max $input_late $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+
+# frame writes and pass start
+set frame_inputs [get_ports {wr_valid wr_slot[*] wr_word[*] wr_data[*] frm_start frm_slot[*]}]
+set_input_delay {*}$outside -max $input_late $frame_inputs
+set_input_delay {*}$outside -min 0 $frame_inputs
+
+# rotation from the hub
+set rotation_inputs [get_ports {rot_valid rot_turn[*]}]
+set_input_delay {*}$outside -max $input_late $rotation_inputs
+set_input_delay {*}$outside -min 0 $rotation_inputs
+
+# search samples to the hub
+set search_outputs [get_ports {srch_valid srch_last srch_data[*]}]
+set_output_delay {*}$outside -max $output_late $search_outputs
+set_output_delay {*}$outside -min 0 $search_outputs
+
+# transmit samples to the summer
+set transmit_outputs [get_ports {tx_valid tx_first tx_data[*]}]
+set_output_delay {*}$outside -max $output_late $transmit_outputs
+set_output_delay {*}$outside -min 0 $transmit_outputs
+
+# memory test
+set_input_delay {*}$outside -max $input_late [get_ports bist_start]
+set_input_delay {*}$outside -min 0 [get_ports bist_start]
+set_output_delay {*}$outside -max $output_late [get_ports {bist_done bist_fail[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail[*]}]
+
+# scan
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max $input_late $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max $output_late [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# The chains carry data only in shift mode, whose constraints time scan_out at
+# 10 ns. Here the port keeps its hold check and loses the setup check.
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -1,0 +1,62 @@
+LANE_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_ROOT := $(abspath $(LANE_FLOW)/../..)
+LANE_BUILD ?= $(PROJECT_ROOT)/build/lane
+
+export DESIGN_NAME = cfr_lane
+export DESIGN_NICKNAME = cfr_lane
+export PLATFORM = asap7
+export FLOW_VARIANT = base
+export NUM_CORES = 4
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(LANE_BUILD)/synth/cfr_lane.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/cfr_lane.flow.sdc
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+# The platform sets this list after the design's settings are read, so only an
+# override holds. DFFHQx4 has no scan twin. Scan flops may change size, which
+# repair needs on the port registers, but stay RVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* \
+  SDFH*_ASAP7_75t_L SDFH*_ASAP7_75t_SL
+
+# FLOORPLAN
+# Utilization counts the cells as synthesized and the SRAMs, over the core.
+# Margin, SRAM keep-out and the half-density strip at the SRAM pins are 8, 4
+# and 16 rows.
+export LANE_UTILIZATION = 54
+# Five lanes of width w and two rows of height h with a 25 um spine, 5 um
+# channels and 2 um edges make a 1.6:1 die when w / h is about 0.68.
+export LANE_ASPECT = 0.68
+export LANE_CORE_MARGIN = 2.16
+export LANE_MACRO_HALO = 1.08
+export LANE_SRAM_BUFFER_ROOM = 4.32
+export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(LANE_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = $(LANE_MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(LANE_MACRO_HALO)
+export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LANE_FLOW)/floorplan_report.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+# Chains are ordered in bands of 8 rows. A synchronizer's first stage (meta)
+# never ends a chain.
+export LANE_SCAN_CHAINS = 4
+export LANE_SCAN_BAND = 2.16
+export LANE_SCAN_NO_END = *.meta*
+export LANE_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(LANE_FLOW)/detail_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_report.tcl

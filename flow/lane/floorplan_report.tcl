@@ -1,0 +1,2 @@
+# FLOORPLAN
+write_def $::env(RESULTS_DIR)/2_floorplan.def

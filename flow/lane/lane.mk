@@ -1,0 +1,127 @@
+LANE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(LANE_FLOW)/../..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+LANE_BUILD ?= $(PROJECT_ROOT)/build/lane
+export LANE_BUILD
+LANE_CONFIG := $(LANE_FLOW)/config.mk
+LANE_WORK := $(LANE_BUILD)/flow
+LANE_RESULTS := $(LANE_WORK)/results/asap7/cfr_lane/base
+LANE_REPORTS := $(LANE_WORK)/reports/asap7/cfr_lane/base
+LANE_VIEWS := $(LANE_BUILD)/views
+LANE_STAMPS := $(LANE_BUILD)/stamps
+
+LANE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_ROOT)/designs/cfr_lane.json))
+LANE_NETLIST := $(LANE_BUILD)/synth/cfr_lane.v
+LANE_FLOW_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.flow.sdc
+LANE_FUNC_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.func.sdc
+LANE_SHIFT_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.shift.sdc
+
+.PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture lane-congestion lane-check lane-early lane-ci FORCE
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stamp holds the hashes of the inputs, the tool versions and the settings
+# given on make's command line, and is rewritten only when these differ.
+LANE_STAMP_synth = $(LANE_RTL) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(LANE_FLOW_SDC)
+LANE_STAMP_floorplan = $(LANE_NETLIST) $(LANE_FLOW_SDC) $(LANE_CONFIG) $(TOOLS_DIR)/tools.mk \
+  $(addprefix $(LANE_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl floorplan_report.tcl)
+LANE_STAMP_place = $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_CONFIG) \
+  $(addprefix $(LANE_FLOW)/,scan_stitch.tcl detail_place.tcl place_report.tcl)
+LANE_STAMP_views = $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc $(LANE_FUNC_SDC) $(LANE_FLOW)/views.tcl
+
+$(LANE_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(LANE_STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(MAKEOVERRIDES)'; } \
+	  | sed 's| $(PROJECT_ROOT)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(LANE_STAMPS)/place.sha: $(LANE_RESULTS)/2_floorplan.odb
+$(LANE_STAMPS)/views.sha: $(LANE_RESULTS)/3_place.odb
+$(LANE_STAMPS)/floorplan.sha: $(LANE_NETLIST)
+
+# SYNTHESIS
+lane-synth: $(LANE_NETLIST)
+$(LANE_NETLIST): $(LANE_STAMPS)/synth.sha
+	$(call synthesize,cfr_lane,$(LANE_RTL),$(LANE_FLOW_SDC),$@,$(LANE_BUILD)/synth,,)
+	python3 $(LANE_FLOW)/cell_table.py $(LANE_BUILD)/synth/cells_by_module.txt \
+	  > $(LANE_BUILD)/synth/cell_table.txt
+
+# FLOORPLAN
+# The stock flow takes the netlist as its first result and starts from there.
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+$(LANE_RESULTS)/2_floorplan.odb: $(LANE_STAMPS)/floorplan.sha
+	mkdir -p $(LANE_RESULTS)
+	cp $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v
+	cp $(LANE_FLOW_SDC) $(LANE_RESULTS)/1_2_yosys.sdc
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-1_synth do-floorplan)
+
+# PLACEMENT
+lane-place: $(LANE_RESULTS)/3_place.odb
+$(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-place)
+
+# TIMING VIEWS
+# One session a corner, so that no view takes another corner's delays.
+lane-views: $(LANE_VIEWS)/cfr_lane.lef
+$(LANE_VIEWS)/cfr_lane.lef: $(LANE_STAMPS)/views.sha
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow typical fast; do \
+	  LANE_CORNER=$$corner LANE_DB=$(LANE_RESULTS)/3_place.odb LANE_VIEWS=$(LANE_VIEWS) \
+	  LANE_SDC=$(LANE_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) $(LANE_FLOW)/views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || { tail $(LANE_VIEWS)/$$corner.log; exit 1; }; \
+	done
+
+# PICTURE
+lane-picture: $(LANE_RESULTS)/3_place.odb
+	LANE_DEF=$(LANE_RESULTS)/3_place.def LANE_PICTURE=$(LANE_REPORTS)/3_place.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) $(LANE_FLOW)/picture.py
+
+# FLOORPLAN AND SCAN TARGETS
+# The check must also refuse a copy of the settings that routes up to M7.
+LANE_CHECK = $(OPENROAD_PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py \
+  --design cfr_lane --netlist $(LANE_NETLIST) --def $(LANE_RESULTS)/3_place.def
+lane-check: $(LANE_RESULTS)/3_place.odb
+	mkdir -p $(LANE_BUILD)/check
+	$(LANE_CHECK) --settings $(LANE_CONFIG) > $(LANE_BUILD)/check/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)|failed|met$$' $(LANE_BUILD)/check/check.log; exit $$status
+	mkdir -p $(LANE_BUILD)/check_wrong
+	sed 's/^export MAX_ROUTING_LAYER = .*/export MAX_ROUTING_LAYER = M7/' $(LANE_CONFIG) \
+	  > $(LANE_BUILD)/check_wrong/config.mk
+	if $(LANE_CHECK) --settings $(LANE_BUILD)/check_wrong/config.mk > $(LANE_BUILD)/check_wrong/check.log 2>&1; then \
+	  echo "the check passed a wrong settings copy"; exit 1; fi
+	grep FAIL $(LANE_BUILD)/check_wrong/check.log
+
+# EARLY SIGN-OFF
+lane-early: $(LANE_RESULTS)/3_place.odb
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cfr_lane.toml --early $(LANE_RESULTS)/3_place.def
+
+# CI
+# The flow from the netlist through global placement in a folder of its own,
+# then the checks in every mode: SDC warnings, unconstrained endpoints, macro
+# placement and supply pins. Any finding fails.
+LANE_CI_WORK := $(LANE_BUILD)/ci
+LANE_CI_RESULTS := $(LANE_CI_WORK)/results/asap7/cfr_lane/base
+lane-ci: $(LANE_NETLIST)
+	mkdir -p $(LANE_CI_RESULTS)
+	cp $(LANE_NETLIST) $(LANE_CI_RESULTS)/1_2_yosys.v
+	cp $(LANE_FLOW_SDC) $(LANE_CI_RESULTS)/1_2_yosys.sdc
+	$(call layout,$(LANE_CONFIG),$(LANE_CI_WORK),do-1_synth do-floorplan \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp) > $(LANE_CI_WORK)/flow.log 2>&1 \
+	  || { tail -30 $(LANE_CI_WORK)/flow.log; exit 1; }
+	for sdc in $(LANE_FLOW_SDC) $(LANE_FUNC_SDC) $(LANE_SHIFT_SDC); do \
+	  LANE_DB=$(LANE_CI_RESULTS)/3_3_place_gp.odb LANE_SDC=$$sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR) $(LANE_FLOW)/ci_checks.tcl > $(LANE_CI_WORK)/checks_$$(basename $$sdc .sdc).log 2>&1; \
+	  status=$$?; grep -E 'FAIL|findings' $(LANE_CI_WORK)/checks_$$(basename $$sdc .sdc).log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+# CONGESTION
+lane-congestion: $(LANE_RESULTS)/3_place.odb
+	LANE_DB=$< LANE_CONGESTION=$(LANE_REPORTS)/3_place_congestion.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
+	  $(PNR) $(LANE_FLOW)/congestion.tcl > $(LANE_REPORTS)/3_place_congestion.log 2>&1 \
+	  || { tail $(LANE_REPORTS)/3_place_congestion.log; exit 1; }
+	grep -A12 'Routing resources analysis\|usage' $(LANE_REPORTS)/3_place_congestion.log | head -30

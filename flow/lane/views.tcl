@@ -1,0 +1,29 @@
+# LIBRARIES OF ONE CORNER
+# Each corner is written in a session of its own. With several corners loaded
+# the fast view would take the slow clock-to-output.
+set corner $::env(LANE_CORNER)
+set tag [dict get {slow SS typical TT fast FF} $corner]
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach group {INVBUF AO OA SIMPLE SEQ} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
+  }
+}
+read_liberty $lib_dir/fakeram7_256x32.lib
+read_db $::env(LANE_DB)
+
+# CONSTRAINTS
+# The view leaves out the clock's driver and the derates, which the top adds
+# to the lane as to any cell.
+set ::lane_views 1
+read_sdc $::env(LANE_SDC)
+unset_timing_derate
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# VIEWS
+write_timing_model -library_name cfr_lane_$corner $::env(LANE_VIEWS)/cfr_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/cfr_lane.lef
+}

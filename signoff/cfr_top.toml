@@ -7,6 +7,15 @@ synth = "build/top/synth/cfr_top.v"
 def = "build/top/final/cfr_top.def"
 gds = "build/top/final/cfr_top.gds"
 
+# PORTS
+# Scan ports carry data in shift alone. In func they keep a short budget so
+# that their hold checks stay in.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/fakeram7_256x32.sv"]

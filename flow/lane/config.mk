@@ -32,9 +32,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* \
 # Margin, SRAM keep-out and the half-density strip at the SRAM pins are 8, 4
 # and 16 rows.
 export LANE_UTILIZATION = 54
-# Five lanes of width w and two rows of height h with a 25 um spine, 5 um
-# channels and 2 um edges make a 1.6:1 die when w / h is about 0.68.
-export LANE_ASPECT = 0.68
+# Five lanes of width w and two rows of height h with 5 um channels and 2 um
+# edges make a 1.6:1 die with a 50 um spine when the core's w / h is about
+# 0.75. The spine height is set by the top's congestion map.
+export LANE_ASPECT = 0.75
 export LANE_CORE_MARGIN = 2.16
 export LANE_MACRO_HALO = 1.08
 export LANE_SRAM_BUFFER_ROOM = 4.32
@@ -60,3 +61,22 @@ export LANE_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(LANE_FLOW)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_report.tcl
+
+# CLOCK TREE
+# The SRAMs go onto the register tree after the build. The stock repair after
+# the tree is skipped, since the port budgets move with the tree: the hook
+# reads the constraints again and repairs setup and hold at both corners.
+# Every SRAM input needs 50 ps of hold at each corner, which the buffer room
+# beside the SRAM pins takes.
+export PRE_CTS_TCL = $(LANE_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANE_TIMING_SDC = $(PROJECT_ROOT)/constraints/cfr_lane.flow.sdc
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/global_route_report.tcl
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(LANE_FLOW)/final_report.tcl

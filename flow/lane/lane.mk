@@ -9,6 +9,7 @@ LANE_WORK := $(LANE_BUILD)/flow
 LANE_RESULTS := $(LANE_WORK)/results/asap7/cfr_lane/base
 LANE_REPORTS := $(LANE_WORK)/reports/asap7/cfr_lane/base
 LANE_VIEWS := $(LANE_BUILD)/views
+LANE_FINAL := $(LANE_BUILD)/final
 LANE_STAMPS := $(LANE_BUILD)/stamps
 
 LANE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
@@ -19,7 +20,8 @@ LANE_FLOW_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.flow.sdc
 LANE_FUNC_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.func.sdc
 LANE_SHIFT_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.shift.sdc
 
-.PHONY: lane-synth lane-floorplan lane-place lane-views lane-picture lane-congestion lane-check lane-early lane-ci FORCE
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views \
+  lane-picture lane-final-picture lane-congestion lane-check lane-early lane-ci FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -30,16 +32,30 @@ LANE_STAMP_floorplan = $(LANE_NETLIST) $(LANE_FLOW_SDC) $(LANE_CONFIG) $(TOOLS_D
   $(addprefix $(LANE_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl floorplan_report.tcl)
 LANE_STAMP_place = $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_CONFIG) \
   $(addprefix $(LANE_FLOW)/,scan_stitch.tcl detail_place.tcl place_report.tcl)
-LANE_STAMP_views = $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc $(LANE_FUNC_SDC) $(LANE_FLOW)/views.tcl
+LANE_STAMP_cts = $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc $(LANE_FLOW_SDC) $(LANE_CONFIG) \
+  $(addprefix $(LANE_FLOW)/,cts_prepare.tcl cts_repair.tcl timing_report.tcl)
+LANE_STAMP_grt = $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc $(LANE_CONFIG) \
+  $(addprefix $(LANE_FLOW)/,global_route_report.tcl timing_report.tcl)
+LANE_STAMP_route = $(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc $(LANE_CONFIG)
+LANE_STAMP_final = $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc $(LANE_CONFIG) \
+  $(addprefix $(LANE_FLOW)/,final_report.tcl timing_report.tcl)
+LANE_STAMP_views = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_FUNC_SDC) $(LANE_FLOW)/views.tcl
+# Settings that live in this file rather than in the design's settings.
+LANE_SETTINGS_cts = $(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW)
 
 $(LANE_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(LANE_STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(MAKEOVERRIDES)'; } \
+	@{ sha256sum $(LANE_STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(MAKEOVERRIDES)'; \
+	  $(if $(LANE_SETTINGS_$*),echo '$(LANE_SETTINGS_$*)';) } \
 	  | sed 's| $(PROJECT_ROOT)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(LANE_STAMPS)/place.sha: $(LANE_RESULTS)/2_floorplan.odb
-$(LANE_STAMPS)/views.sha: $(LANE_RESULTS)/3_place.odb
+$(LANE_STAMPS)/cts.sha: $(LANE_RESULTS)/3_place.odb
+$(LANE_STAMPS)/grt.sha: $(LANE_RESULTS)/4_cts.odb
+$(LANE_STAMPS)/route.sha: $(LANE_RESULTS)/5_1_grt.odb
+$(LANE_STAMPS)/final.sha: $(LANE_RESULTS)/5_route.odb
+$(LANE_STAMPS)/views.sha: $(LANE_FINAL)/cfr_lane.gds
 $(LANE_STAMPS)/floorplan.sha: $(LANE_NETLIST)
 
 # SYNTHESIS
@@ -63,20 +79,57 @@ lane-place: $(LANE_RESULTS)/3_place.odb
 $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.sha
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-place)
 
+# CLOCK TREE
+# LVT buffers alone, so that every leaf keeps the root's polarity. The tree
+# builder's skew is bounded, since it is otherwise spent on timing.
+LANE_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+LANE_CLOCK_SKEW := 30
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+$(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-cts \
+	  $(call tree_options,$(LANE_CLOCK_BUFFERS),$(LANE_CLOCK_SKEW)))
+	grep -E '^(tns|wns|worst slack)' $(LANE_REPORTS)/4_cts_timing.rpt
+
+# GLOBAL ROUTE
+# The stage stops on any overflow.
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_STAMPS)/grt.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-5_1_grt)
+	grep -E '^(tns|wns|worst slack)' $(LANE_REPORTS)/5_1_grt_timing.rpt
+
+# DETAILED ROUTE AND FILL
+lane-route: $(LANE_RESULTS)/5_route.odb
+$(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# FINAL REPORT, DEF AND GDS
+# Sign-off reads the DEF and the merged GDS from the final folder.
+lane-final: $(LANE_FINAL)/cfr_lane.gds
+$(LANE_FINAL)/cfr_lane.gds: $(LANE_STAMPS)/final.sha
+	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-finish do-gds)
+	mkdir -p $(LANE_FINAL)
+	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/cfr_lane.def
+	cp $(LANE_RESULTS)/6_final.gds $@
+	grep -E '^(tns|wns|worst slack)' $(LANE_REPORTS)/6_final_timing.rpt
+
 # TIMING VIEWS
-# One session a corner, so that no view takes another corner's delays.
+# From the routed lane and its extracted wires, one session a corner, so that
+# no view takes another corner's delays.
 lane-views: $(LANE_VIEWS)/cfr_lane.lef
 $(LANE_VIEWS)/cfr_lane.lef: $(LANE_STAMPS)/views.sha
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
-	  LANE_CORNER=$$corner LANE_DB=$(LANE_RESULTS)/3_place.odb LANE_VIEWS=$(LANE_VIEWS) \
-	  LANE_SDC=$(LANE_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  LANE_CORNER=$$corner LANE_DB=$(LANE_RESULTS)/6_final.odb LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
+	  LANE_VIEWS=$(LANE_VIEWS) LANE_SDC=$(LANE_FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR) $(LANE_FLOW)/views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || { tail $(LANE_VIEWS)/$$corner.log; exit 1; }; \
 	done
 
 # PICTURE
 lane-picture: $(LANE_RESULTS)/3_place.odb
 	LANE_DEF=$(LANE_RESULTS)/3_place.def LANE_PICTURE=$(LANE_REPORTS)/3_place.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) $(LANE_FLOW)/picture.py
+lane-final-picture: $(LANE_FINAL)/cfr_lane.gds
+	LANE_DEF=$(LANE_RESULTS)/6_final.def LANE_PICTURE=$(LANE_REPORTS)/6_final.png \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) $(LANE_FLOW)/picture.py
 
 # FLOORPLAN AND SCAN TARGETS

@@ -1,0 +1,40 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(PROJECT_ROOT)/flow/lane/lane.mk
+include $(PROJECT_ROOT)/flow/top/top.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff
+SIGNOFF_CORES ?= 8
+
+.PHONY: all sim ci ci-lock ci-function ci-flow ci-early signoff signoff-lane signoff-top views
+
+all: views
+
+# SIMULATION
+# Every run of the testbench, as the sign-off configuration lists them.
+sim:
+	$(call simulate_bench,$(PROJECT_ROOT)/designs/cfr_top.json,$(PROJECT_ROOT)/build/sim)
+
+# CONTINUOUS INTEGRATION
+ci: ci-lock ci-function ci-flow ci-early
+
+ci-lock:
+	$(SIGNOFF) lock
+
+ci-function:
+	$(SIGNOFF) run signoff/cfr_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_lane_function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/cfr_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function -j $(SIGNOFF_CORES)
+
+ci-flow: lane-ci lane-equiv lane-check top-check
+
+ci-early: lane-early top-early
+
+# SIGN-OFF
+signoff: signoff-lane signoff-top
+
+signoff-lane:
+	$(SIGNOFF) run signoff/cfr_lane.toml --out $(SIGNOFF_OUT)/cfr_lane -j $(SIGNOFF_CORES)
+
+signoff-top:
+	$(SIGNOFF) run signoff/cfr_top.toml --out $(SIGNOFF_OUT)/cfr_top -j $(SIGNOFF_CORES)

@@ -1,0 +1,140 @@
+# CLOCKS
+# The two clocks come from unrelated sources. Their crossings are bounded one
+# by one below, not grouped, so that every crossing keeps a delay limit.
+create_clock -name clk -period 909.09 [get_ports clk]
+create_clock -name apb_pclk -period 4000 [get_ports apb_pclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk apb_pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
+
+# VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAMs have a typical view only and take 10%. They are instances only
+# where the lanes' netlists are linked for flat timing.
+set srams [get_lib_cells -quiet */fakeram7_256x32]
+if {[llength $srams]} {
+  set_timing_derate -early 0.90 -cell_delay $srams
+  set_timing_derate -late 1.10 -cell_delay $srams
+}
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival apb_pclk]
+
+# input words
+set word_inputs [get_ports {sym_valid sym_first sym_data[*]}]
+set_input_delay {*}$core -max 455 $word_inputs
+set_input_delay {*}$core -min 0 $word_inputs
+set_output_delay {*}$core -max 455 [get_ports sym_ready]
+set_output_delay {*}$core -min 0 [get_ports sym_ready]
+
+# output samples
+set sample_outputs [get_ports {out_valid out_first out_data[*]}]
+set_output_delay {*}$core -max 320 $sample_outputs
+set_output_delay {*}$core -min 0 $sample_outputs
+
+# APB
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb -max 1800 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb -max 1800 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# scan chains
+# The chains carry nothing in functional mode, and their pins sit across a
+# lower lane from the nearest row, with 105 um of wire that cannot be
+# buffered. They get 100 ps outside each way, as for a tester that
+# registers them at its own edge, against the clock of their domain (chain
+# 36 is the APB chain).
+set core_chains {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_chains $chain
+}
+set core_chain_inputs [get_ports [lmap chain $core_chains { string cat scan_in\[ $chain \] }]]
+set core_chain_outputs [get_ports [lmap chain $core_chains { string cat scan_out\[ $chain \] }]]
+set_input_delay {*}$core -max 100 $core_chain_inputs
+set_input_delay {*}$core -min 0 $core_chain_inputs
+set_output_delay {*}$core -max 100 $core_chain_outputs
+set_output_delay {*}$core -min 0 $core_chain_outputs
+set_input_delay {*}$apb -max 100 [get_ports {scan_in[36]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[36]}]
+set_output_delay {*}$apb -max 100 [get_ports {scan_out[36]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[36]}]
+
+# test controls
+# The layout flow leaves scan_en and test_mode free, so that the shift paths
+# get their hold repair too. They get the input word budget of the core.
+# Their paths into the APB registers are not timed here, because a core
+# launch against the APB clock has no meaningful edge pair. Sign-off times
+# them in shift mode.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 455 $test_inputs
+set_input_delay {*}$core -min 0 $test_inputs
+set_false_path -from $test_inputs -to [get_clocks apb_pclk]
+
+# UNIT CELLS
+# Synthesis keeps the units as modules and names their cells u/q, while the
+# layout and sign-off read the flat netlist, where they are u.q.
+proc unit_cells {pattern} {
+  set cells [get_cells -quiet [string map {. /} $pattern]]
+  if {![llength $cells]} {
+    set cells [get_cells $pattern]
+  }
+  return $cells
+}
+
+# RESETS
+# rst_n and apb_presetn are asynchronous and reach only the asynchronous pins
+# of their reset synchronizers, whose release is timed by the second stage.
+# The assertion must arrive within one period of the clock each one resets,
+# and no hold check applies to an asynchronous assertion.
+set_max_delay -ignore_clock_latency 909.09 -from [get_ports rst_n] -to [unit_cells {u_core_reset.u_stage*}]
+set_false_path -hold -from [get_ports rst_n] -to [unit_cells {u_core_reset.u_stage*}]
+set_max_delay -ignore_clock_latency 4000 -from [get_ports apb_presetn] -to [unit_cells {u_apb_reset.u_stage*}]
+set_false_path -hold -from [get_ports apb_presetn] -to [unit_cells {u_apb_reset.u_stage*}]
+
+# CROSSINGS
+# Each crossing between the APB registers and the core passes a two-flop
+# synchronizer or is held stable by a four-phase handshake. Each is bounded
+# by the period of the receiving clock, so that a request never overtakes the
+# data it announces, and has no hold check, since the receiving edge has no
+# fixed phase to the launching one.
+
+# settings request into the core
+set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_settings_xfer.request*}] -to [unit_cells {u_settings_xfer.u_request_sync.meta*}]
+set_false_path -hold -from [unit_cells {u_settings_xfer.request*}] -to [unit_cells {u_settings_xfer.u_request_sync.meta*}]
+# settings holding registers, stable from before the request until the acknowledge returns
+set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_settings_xfer.hold_*}] -to [get_clocks clk]
+set_false_path -hold -from [unit_cells {u_settings_xfer.hold_*}] -to [get_clocks clk]
+# settings acknowledge back to the APB side
+set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_settings_xfer.acknowledge*}] -to [unit_cells {u_settings_xfer.u_acknowledge_sync.meta*}]
+set_false_path -hold -from [unit_cells {u_settings_xfer.acknowledge*}] -to [unit_cells {u_settings_xfer.u_acknowledge_sync.meta*}]
+
+# status request into the core
+set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_status_xfer.request*}] -to [unit_cells {u_status_xfer.u_request_sync.meta*}]
+set_false_path -hold -from [unit_cells {u_status_xfer.request*}] -to [unit_cells {u_status_xfer.u_request_sync.meta*}]
+# status snapshot, stable from before the acknowledge until the request falls
+set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_status_xfer.hold*}] -to [get_clocks apb_pclk]
+set_false_path -hold -from [unit_cells {u_status_xfer.hold*}] -to [get_clocks apb_pclk]
+# status acknowledge back to the APB side
+set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_status_xfer.acknowledge*}] -to [unit_cells {u_status_xfer.u_acknowledge_sync.meta*}]
+set_false_path -hold -from [unit_cells {u_status_xfer.acknowledge*}] -to [unit_cells {u_status_xfer.u_acknowledge_sync.meta*}]
+
+# error event requests to the APB side
+set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_first_*_sync.request*}] -to [unit_cells {u_first_*_sync.u_request_sync.meta*}]
+set_false_path -hold -from [unit_cells {u_first_*_sync.request*}] -to [unit_cells {u_first_*_sync.u_request_sync.meta*}]
+# error event acknowledges back to the core
+set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_first_*_sync.acknowledge*}] -to [unit_cells {u_first_*_sync.u_acknowledge_sync.meta*}]
+set_false_path -hold -from [unit_cells {u_first_*_sync.acknowledge*}] -to [unit_cells {u_first_*_sync.u_acknowledge_sync.meta*}]
+
+# core reset state seen by the APB registers
+set_max_delay -ignore_clock_latency 4000 -from [unit_cells {core_rst_n*}] -to [unit_cells {u_apb_regs.u_core_up_sync.meta*}]
+set_false_path -hold -from [unit_cells {core_rst_n*}] -to [unit_cells {u_apb_regs.u_core_up_sync.meta*}]

@@ -1,0 +1,64 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
+TOP_BUILD ?= $(PROJECT_DIR)/build/top
+LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/views
+
+# DESIGN
+export DESIGN_NAME = cfr_top
+export DESIGN_NICKNAME = cfr_top
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth/cfr_top.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/cfr_top.flow.sdc
+# The flow drops SDC_FILE after synthesis, and the floorplan hook reads the
+# constraints again.
+export TOP_FLOW_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/cfr_lane.lef
+
+# LIBRARIES
+# Flops and clock buffers come from the first flavour.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/cfr_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/cfr_lane_fast.lib
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/cfr_lane_slow.lib
+# The platform sets this list after the design's settings are read, so only an
+# override holds.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
+
+# FLOORPLAN
+# The die width follows from the lane's outline, and the height from the
+# 1.6:1 ratio, so the spine takes what the two lane rows leave. The lane's
+# aspect is chosen to leave about 50 um. TOP_SPINE is the least spine that
+# routing needs, from the overflow of global routing after placement: 36 um
+# left 66,000 tracks short on M2, M4 and M6 (5% of the die over capacity),
+# 50 um 2,300 (0.5%). The core is the whole die, so that the lanes can sit
+# 2 um from its edge, and the hooks below cut the rows down to the spine and
+# hub. The hub's logic outgrew the rows under the notch, so its fence reaches
+# west along the spine to TOP_HUB_WEST.
+export TOP_SPINE ?= 48
+export TOP_HUB_WEST ?= 132
+export DIE_AREA = $(shell tclsh $(TOP_FLOW_DIR)/geometry.tcl die $(LANE_VIEWS)/cfr_lane.lef)
+export CORE_AREA = $(DIE_AREA)
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/unfence.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# ROUTING LAYERS
+# Signals stay at M7 and below. M8 and M9 carry supply only.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+export NUM_CORES = 4

@@ -1,0 +1,192 @@
+namespace eval top_geometry {
+  variable edge 2.0           ;# lane to die edge
+  variable channel 5.0        ;# between neighbouring lanes
+  variable spine 25.0         ;# least spine between the two rows, TOP_SPINE if set
+  variable aspect 1.6         ;# die width over height
+  variable notch_gap 2.4      ;# upper row to the notch's west edge
+  variable notch_depth 0.35   ;# share of the die height
+  variable row_halo 0.54      ;# lane edge to the nearest row
+}
+
+proc top_geometry::um {value} {
+  return [format %.3f $value]
+}
+
+# Rectangles {x0 y0 x1 y1} and lane origins, in microns.
+proc top_geometry::derive {lane_width lane_height} {
+  variable edge
+  variable channel
+  variable spine
+  if {[info exists ::env(TOP_SPINE)]} {
+    set spine $::env(TOP_SPINE)
+  }
+  variable notch_gap
+  variable notch_depth
+  variable aspect
+
+  # The outline is 1.6:1, so the spine takes the height that the two lane
+  # rows leave. It must not come out below the least spine that routing needs.
+  set width [expr {2 * $edge + 5 * $lane_width + 4 * $channel}]
+  set height [expr {round(1000 * $width / $aspect) / 1000.0}]
+  set spine_height [expr {$height - 2 * $edge - 2 * $lane_height}]
+  if {$spine_height < $spine} {
+    error [format "top_geometry: a %.3f um spine is below the %.1f um that routing needs; widen the lane" \
+      $spine_height $spine]
+  }
+  set upper_east [expr {$edge + 3 * $lane_width + 2 * $channel}]
+  set notch_x [expr {$upper_east + $notch_gap}]
+  set notch_y [expr {$height - round(10 * $notch_depth * $height) / 10.0}]
+  set spine_y0 [expr {$edge + $lane_height}]
+  set spine_y1 [expr {$spine_y0 + $spine_height}]
+
+  set lanes {}
+  for {set index 0} {$index < 8} {incr index} {
+    if {$index < 5} {
+      set column $index
+      set y $edge
+      set orient R0
+    } else {
+      set column [expr {$index - 5}]
+      set y $spine_y1
+      set orient MX
+    }
+    set x [expr {$edge + $column * ($lane_width + $channel)}]
+    dict set lanes $index [list [um $x] [um $y] $orient]
+  }
+
+  return [dict create \
+    die [lmap value [list 0 0 $width $height] { um $value }] \
+    notch [lmap value [list $notch_x $notch_y $width $height] { um $value }] \
+    spine [lmap value [list 0 $spine_y0 $notch_x $spine_y1] { um $value }] \
+    hub [lmap value [list $notch_x $spine_y0 $width $notch_y] { um $value }] \
+    upper_east [um $upper_east] \
+    lane_size [list [um $lane_width] [um $lane_height]] \
+    lanes $lanes]
+}
+
+# The same from the lane master of the loaded database.
+proc top_geometry::from_block {} {
+  set master [[ord::get_db] findMaster cfr_lane]
+  if {$master eq "NULL"} {
+    error "top_geometry: no cfr_lane master is loaded"
+  }
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  return [derive [expr {double([$master getWidth]) / $unit}] [expr {double([$master getHeight]) / $unit}]]
+}
+
+# Fence boxes {x0 y0 x1 y1} that steer the top's units in global placement:
+# the hub, the distributor at the west end of the spine, and the transmit
+# pair sums in the middle of the columns of the lanes they add. The hub
+# takes the rows under the notch and the spine east of TOP_HUB_WEST if set.
+# A pair whose column lies in the hub joins the hub.
+proc top_geometry::fences {geometry} {
+  variable edge
+  variable row_halo
+  lassign [dict get $geometry spine] - spine_y0 - spine_y1
+  lassign [dict get $geometry hub] - - width notch_y
+  lassign [dict get $geometry lane_size] lane_width
+  set low [expr {$spine_y0 + $row_halo}]
+  set high [expr {$spine_y1 - $row_halo}]
+  set upper_west [expr {[dict get $geometry upper_east] + $row_halo}]
+  set hub_west $upper_west
+  if {[info exists ::env(TOP_HUB_WEST)]} {
+    set hub_west [expr {min($::env(TOP_HUB_WEST), $upper_west)}]
+  }
+  set east [expr {$width - $edge}]
+  set fences [dict create \
+    hub [list [list $hub_west $low $east $high] [list $upper_west $high $east $notch_y]] \
+    distributor [list [list $edge $low [expr {$edge + 20}] $high]]]
+  foreach {column pair} {0 05 1 16 2 27} {
+    set middle [expr {[lindex [dict get $geometry lanes $column] 0] + $lane_width / 2}]
+    if {$middle + 12 <= $hub_west} {
+      dict set fences pair$pair [list [list [expr {$middle - 12}] $low [expr {$middle + 12}] $high]]
+    }
+  }
+  return [dict map {name boxes} $fences { lmap box $boxes { lmap value $box { um $value } } }]
+}
+
+# Bands {y0 y1 x0 x1} that may hold the top's own rows: the spine with the
+# lower hub, and the upper hub beside the last upper lane. The spine's rows
+# are cut at the fence edges, because the placer gives a row that crosses a
+# fence's edge to the fence alone.
+proc top_geometry::row_bands {geometry} {
+  variable edge
+  variable row_halo
+  lassign [dict get $geometry spine] - spine_y0 - spine_y1
+  lassign [dict get $geometry hub] - - width notch_y
+  set low [expr {$spine_y0 + $row_halo}]
+  set high [expr {$spine_y1 - $row_halo}]
+  set east [expr {$width - $edge}]
+
+  set cuts [list $edge $east]
+  dict for {name boxes} [fences $geometry] {
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$y0 < $high && $y1 > $low} {
+        lappend cuts $x0 $x1
+      }
+    }
+  }
+  set cuts [lsort -real -unique $cuts]
+  set bands {}
+  foreach west [lrange $cuts 0 end-1] east_cut [lrange $cuts 1 end] {
+    lappend bands [list $low $high $west $east_cut]
+  }
+  lappend bands [list $high $notch_y [expr {[dict get $geometry upper_east] + $row_halo}] $east]
+  return $bands
+}
+
+# Keeps of each row the sites inside the bands that hold it whole in height,
+# one row piece for each band.
+proc top_geometry::keep_rows {bands} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set kept 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y0 [expr {double([$box yMin]) / $unit}]
+    set y1 [expr {double([$box yMax]) / $unit}]
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set pitch [$row getSpacing]
+    set first [$box xMin]
+    set count [$row getSiteCount]
+    odb::dbRow_destroy $row
+
+    set piece 0
+    foreach band $bands {
+      lassign $band band_y0 band_y1 band_x0 band_x1
+      if {$y0 < $band_y0 - 1e-6 || $y1 > $band_y1 + 1e-6} continue
+      set skip [expr {max(0, int(ceil(($band_x0 * $unit - $first) / $pitch - 1e-9)))}]
+      set last [expr {min($count, int(floor(($band_x1 * $unit - $first) / $pitch + 1e-9)))}]
+      if {$last - $skip < 1} continue
+      odb::dbRow_create $block ${name}_$piece $site [expr {$first + $skip * $pitch}] [$box yMin] \
+        $orient HORIZONTAL [expr {$last - $skip}] $pitch
+      incr piece
+      incr kept
+    }
+  }
+  return $kept
+}
+
+proc top_geometry::lef_size {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {MACRO\s+cfr_lane\M.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+    error "top_geometry: no SIZE of cfr_lane in $path"
+  }
+  return [list $width $height]
+}
+
+# Run by tclsh with a key and the lane's LEF, for the flow's configuration.
+if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
+  lassign $argv what lef
+  set geometry [top_geometry::derive {*}[top_geometry::lef_size $lef]]
+  if {[dict exists $geometry $what]} {
+    puts [dict get $geometry $what]
+  } else {
+    dict for {key value} $geometry { puts [format "%-10s %s" $key $value] }
+  }
+}

@@ -1,0 +1,112 @@
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+TOP_BUILD ?= $(PROJECT_ROOT)/build/top
+LANE_VIEWS ?= $(PROJECT_ROOT)/build/lane/views
+export TOP_BUILD LANE_VIEWS
+TOP_CONFIG := $(TOP_FLOW)/config.mk
+TOP_WORK := $(TOP_BUILD)/flow
+TOP_RESULTS := $(TOP_WORK)/results/asap7/cfr_top/base
+TOP_REPORTS := $(TOP_BUILD)/reports
+STAMPS := $(TOP_BUILD)/stamps
+
+TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(PROJECT_ROOT)/designs/cfr_top.json))
+TOP_NETLIST := $(TOP_BUILD)/synth/cfr_top.v
+FLOW_SDC := $(PROJECT_ROOT)/constraints/cfr_top.flow.sdc
+FUNC_SDC := $(PROJECT_ROOT)/constraints/cfr_top.func.sdc
+LANE_LEF := $(LANE_VIEWS)/cfr_lane.lef
+LANE_LIBS := $(addprefix $(LANE_VIEWS)/cfr_lane_,slow.lib typical.lib fast.lib)
+
+TOP_DEF := $(TOP_BUILD)/place/cfr_top.def
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) $(LANE_LEF)
+
+# The open tools draw the picture and check the floorplan.
+OPENROAD ?= openroad -no_init -exit
+OPENROAD_PYTHON ?= openroad -no_init -python -exit
+
+.PHONY: top-synth top-floorplan top-place top-report top-picture top-bumps top-check top-early FORCE
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stamp holds the hashes of the inputs, the tool versions and the settings
+# given on make's command line, and is rewritten only when these differ.
+FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl notch.tcl macros.tcl rows.tcl pdn.tcl) \
+  $(PROJECT_ROOT)/flow/lane/scan_swap.tcl
+STAMP_synth = $(TOP_RTL) $(FLOW_SDC) $(LANE_LIBS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
+STAMP_floorplan = $(TOP_NETLIST) $(FLOW_SDC) $(LANE_LEF) $(LANE_LIBS) $(TOP_CONFIG) $(FLOORPLAN_HOOKS) $(TOOLS_DIR)/tools.mk
+STAMP_place = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,regions.tcl unfence.tcl)
+STAMP_report = $(TOP_RESULTS)/3_place.odb $(FUNC_SDC) $(addprefix $(TOP_FLOW)/,place_report.tcl write_def.tcl)
+STAMP_bumps = $(TOP_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/scripts/bumps.tcl
+STAMP_picture = $(TOP_DEF) $(TOP_FLOW)/picture.tcl
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(MAKEOVERRIDES)'; } \
+	  | sed 's| $(PROJECT_ROOT)/| |' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(STAMPS)/floorplan.sha: $(TOP_NETLIST)
+$(STAMPS)/place.sha: $(TOP_RESULTS)/2_floorplan.odb
+$(STAMPS)/report.sha: $(TOP_RESULTS)/3_place.odb
+$(STAMPS)/bumps.sha: $(TOP_RESULTS)/2_floorplan.odb
+$(STAMPS)/picture.sha: $(TOP_REPORTS)/place_timing.rpt
+
+# SYNTHESIS
+# The lanes are black boxes, timed by their slow view.
+top-synth: $(TOP_NETLIST)
+$(TOP_NETLIST): $(STAMPS)/synth.sha
+	$(call synthesize,cfr_top,$(TOP_RTL),$(FLOW_SDC),$@,$(TOP_BUILD)/synth,cfr_lane,$(LANE_VIEWS)/cfr_lane_slow.lib)
+
+# FLOORPLAN
+# The stock flow takes the netlist as its first result and starts from there.
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),do-1_synth do-floorplan)
+
+# PLACEMENT
+top-place: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/3_place.odb: $(STAMPS)/place.sha
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),do-place)
+
+# REPORTS
+# Timing at SS and the global-route congestion of the placed top, and the
+# placed layout as DEF for the open tools and sign-off.
+top-report: $(TOP_REPORTS)/place_timing.rpt
+$(TOP_REPORTS)/place_timing.rpt: $(STAMPS)/report.sha
+	mkdir -p $(TOP_REPORTS)
+	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_SDC=$(FUNC_SDC) TOP_REPORTS=$(TOP_REPORTS) \
+	LANE_VIEWS=$(LANE_VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) $(TOP_FLOW)/place_report.tcl > $(TOP_REPORTS)/place_report.log 2>&1 || { tail $(TOP_REPORTS)/place_report.log; exit 1; }
+	TOP_DB=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_DEF) \
+	$(PNR) $(TOP_FLOW)/write_def.tcl > $(TOP_REPORTS)/write_def.log 2>&1 || { tail $(TOP_REPORTS)/write_def.log; exit 1; }
+
+# BUMPS
+# Bump positions and their feed points on M9, for the [power] sources of the
+# sign-off configuration.
+top-bumps: $(TOP_BUILD)/bumps.toml
+$(TOP_BUILD)/bumps.toml: $(STAMPS)/bumps.sha
+	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_OUT=$@ BUMPS_TABLE=$(TOP_BUILD)/bumps.txt \
+	$(PNR) $(PROJECT_ROOT)/scripts/bumps.tcl > $(TOP_BUILD)/bumps.log 2>&1 || { tail $(TOP_BUILD)/bumps.log; exit 1; }
+
+# PICTURE
+top-picture: $(TOP_BUILD)/cfr_top_placed.png
+$(TOP_BUILD)/cfr_top_placed.png: $(STAMPS)/picture.sha
+	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(TOP_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail $(TOP_BUILD)/picture.log; exit 1; }
+
+# CHECKS
+# The floorplan's targets on the placed layout, and the early sign-off of
+# the constraints.
+top-check: $(TOP_REPORTS)/place_timing.rpt
+	$(OPENROAD_PYTHON) $(PROJECT_ROOT)/scripts/check_top_floorplan.py --settings $(TOP_CONFIG) \
+	  --def $(TOP_DEF) --lane-lef $(LANE_LEF)
+
+top-early: $(TOP_REPORTS)/place_timing.rpt
+	cd $(PROJECT_ROOT) && signoff run signoff/cfr_top.toml --early $(TOP_DEF)

@@ -52,7 +52,8 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -effort high
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort high -stages $reports/stages
 
 # THRESHOLD SHARE
 # SLVT may make up at most 28% of the cells, for leakage.

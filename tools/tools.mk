@@ -36,3 +36,51 @@ define layout
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
   WORK_HOME=$(2) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_BIN) NUM_CORES=$(THREADS) $(3)
 endef
+
+# SIMULATION
+# $(call simulate_bench,design json,work folder): every run of the testbench in
+# the four-state simulator, one log a run; fails when any run does not end
+# with BENCH PASS.
+define simulate_bench
+mkdir -p $(2)
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) | \
+while read -r args; do \
+  name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
+  $(SIM_BIN) sim -f $(PROJECT_ROOT)/tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $$args +period_ns=0.90909 \
+    > $(2)/$$name.log 2>&1; \
+  last=$$(tail -n 1 $(2)/$$name.log); \
+  echo "$$name: $$last"; \
+  [ "$$last" = "BENCH PASS" ] || exit 1; \
+done
+endef
+
+# CLOCK TREE
+# $(call tree_options,buffers,skew limit): the stock flow's arguments for the
+# tree builder, whose skew is left free for timing unless -max_skew bounds it.
+tree_options = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {$(1)} -max_skew $(2)'
+
+# GATE-LEVEL CHECKS
+# $(call simulate_netlist,file list,testbench,log): one four-state run of a
+# netlist testbench from an unknown start, with the cells' timing left out.
+define simulate_netlist
+$(SIM_BIN) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) \
+  -f $(1) --top $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
+# EQUIVALENCE CHECK
+# The cell libraries that synthesis reads, at the SS corner.
+EQUIV_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_, \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+EQUIV_WALL_S ?= 300
+
+# $(call check_equivalence,top,sources,netlist,synthesis stages,work folder,clocks,
+#   removed outputs,held inputs as name=value,macro views): one command, which
+#   fails unless the netlist is proved equal to the RTL.
+define check_equivalence
+EQUIV_TOP='$(1)' EQUIV_FILES='$(2)' EQUIV_NETLIST='$(3)' EQUIV_STAGES='$(4)' EQUIV_WORK='$(5)' \
+  EQUIV_CLOCKS='$(6)' EQUIV_REMOVED='$(7)' EQUIV_HELD='$(8)' EQUIV_MACRO_LIBS='$(9)' \
+  EQUIV_LIBS='$(EQUIV_LIBS)' EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+  SYNTH_BIN='$(SYNTH_BIN)' EQUIV_BIN='$(EQUIV_BIN)' bash $(TOOLS_DIR)/check_equivalence.sh
+endef

@@ -2,6 +2,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(PROJECT_ROOT)/flow/lane/lane.mk
 include $(PROJECT_ROOT)/flow/top/top.mk
+include $(PROJECT_ROOT)/flow/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff
@@ -26,7 +27,7 @@ ci-function:
 	$(SIGNOFF) run signoff/cfr_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_lane_function -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/cfr_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function -j $(SIGNOFF_CORES)
 
-ci-flow: lane-ci lane-equiv lane-check top-check
+ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-check lane-scan-selftest lane-reset-selftest lane-equiv-selftest
 
 ci-early: lane-early top-early
 

@@ -1,0 +1,117 @@
+CHECKS_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(CHECKS_FLOW)/..)
+include $(PROJECT_ROOT)/tools/tools.mk
+
+DFT_BUILD ?= $(PROJECT_ROOT)/build/dft
+DFT_SCRIPTS := $(PROJECT_ROOT)/scripts
+SRAM_MODEL := $(PROJECT_ROOT)/tb/fakeram7_256x32.sv
+
+.PHONY: lane-scan-check lane-reset-check top-scan-check top-reset-check \
+  lane-scan-selftest lane-reset-selftest dft-lane-netlist dft-top-netlist
+
+# NETLISTS
+# Each check takes its netlist from a variable. By default the netlist is
+# written from the placed database, whose chains are stitched. A routed or
+# final netlist is given as DFT_LANE_NETLIST or DFT_TOP_NETLIST. The databases
+# are not prerequisites, to avoid starting the layout flow from here, so a
+# missing one fails the check.
+DFT_LANE_DB ?= $(PROJECT_ROOT)/build/lane/flow/results/asap7/cfr_lane/base/3_place.odb
+DFT_LANE_CHAINS ?= $(PROJECT_ROOT)/build/lane/flow/reports/asap7/cfr_lane/base/scan_chains.txt
+DFT_LANE_PLACED := $(DFT_BUILD)/lane/cfr_lane_place.v
+DFT_LANE_NETLIST ?= $(DFT_LANE_PLACED)
+
+DFT_TOP_DB ?= $(PROJECT_ROOT)/build/top/flow/results/asap7/cfr_top/base/3_place.odb
+DFT_TOP_CHAINS ?= $(PROJECT_ROOT)/build/top/flow/reports/asap7/cfr_top/base/scan_chains.txt
+DFT_TOP_PLACED := $(DFT_BUILD)/top/cfr_top_place.v
+DFT_TOP_NETLIST ?= $(DFT_TOP_PLACED)
+# The lanes are read as netlists. Left empty, the scan check shifts through
+# stand-ins of the lane chain report's lengths, and the reset check fails.
+DFT_TOP_LANE_NETLIST ?= $(DFT_LANE_NETLIST)
+
+# $(call write_netlist,database,netlist)
+define write_netlist
+test -f $(1) || { echo "FAIL  no database at $(1)"; exit 1; }
+mkdir -p $(dir $(2))
+printf 'read_db %s\nwrite_verilog %s\n' $(1) $(2) > $(basename $(2)).tcl
+$(PNR) $(basename $(2)).tcl > $(basename $(2)).log 2>&1 || { tail $(basename $(2)).log; exit 1; }
+endef
+
+dft-lane-netlist:
+	$(call write_netlist,$(DFT_LANE_DB),$(DFT_LANE_PLACED))
+
+dft-top-netlist:
+	$(call write_netlist,$(DFT_TOP_DB),$(DFT_TOP_PLACED))
+
+LANE_NETLIST_STEP = $(if $(filter $(DFT_LANE_PLACED),$(DFT_LANE_NETLIST) $(DFT_TOP_LANE_NETLIST)),dft-lane-netlist)
+TOP_NETLIST_STEP = $(if $(filter $(DFT_TOP_PLACED),$(DFT_TOP_NETLIST)),dft-top-netlist)
+
+# SCAN SHIFT
+# $(call scan_check,work folder,top module,options)
+define scan_check
+mkdir -p $(1)
+python3 $(DFT_SCRIPTS)/scan_shift_check.py build --work $(1) --top $(2) --model $(SRAM_MODEL) $(3)
+$(call simulate_netlist,$(1)/files.f,scan_shift_tb,$(1)/sim.log)
+python3 $(DFT_SCRIPTS)/scan_shift_check.py judge --work $(1)
+endef
+
+DFT_LANE_SCAN_WORK ?= $(DFT_BUILD)/lane_scan
+lane-scan-check: $(LANE_NETLIST_STEP)
+	$(call scan_check,$(DFT_LANE_SCAN_WORK),cfr_lane,--netlist $(DFT_LANE_NETLIST) \
+	  --chains $(DFT_LANE_CHAINS) --high rst_n)
+
+# The top's chain report counts the top's own flops, and a chain that only
+# passes through a lane may be left out of it. An empty DFT_TOP_CHAINS skips
+# the comparison.
+DFT_TOP_SCAN_WORK ?= $(DFT_BUILD)/top_scan
+top-scan-check: $(LANE_NETLIST_STEP) $(TOP_NETLIST_STEP)
+	$(call scan_check,$(DFT_TOP_SCAN_WORK),cfr_top,--netlist $(DFT_TOP_NETLIST) \
+	  $(if $(DFT_TOP_LANE_NETLIST),--netlist $(DFT_TOP_LANE_NETLIST),--black-box cfr_lane=$(DFT_LANE_CHAINS)) \
+	  $(if $(DFT_TOP_CHAINS),--chains $(DFT_TOP_CHAINS)) --high rst_n --high apb_presetn)
+
+# RESET
+# $(call reset_check,work folder,top module,options)
+define reset_check
+mkdir -p $(1)
+python3 $(DFT_SCRIPTS)/reset_x_check.py build --work $(1) --top $(2) --model $(SRAM_MODEL) $(3)
+$(call simulate_netlist,$(1)/files.f,reset_x_tb,$(1)/sim.log)
+python3 $(DFT_SCRIPTS)/reset_x_check.py judge --work $(1)
+endef
+
+# Resets are held for their minimum length. The data buses may stay unknown,
+# and apb_prdata is checked only in the reads.
+LANE_RESET_OPTIONS := --clock clk:0.909 --reset rst_n:clk:40 --data srch_data --data tx_data --cycles 200
+TOP_RESET_OPTIONS := --clock clk:0.909 --clock apb_pclk:4.0 --reset rst_n:clk:40 --reset apb_presetn:apb_pclk:4 \
+  --data out_data --data apb_prdata --cycles 400 \
+  $(addprefix --read ,0x000 0x004 0x008 0x00C 0x010 0x014 0x018 0x01C 0x020 0x024 0x030 0x034)
+
+DFT_LANE_RESET_WORK ?= $(DFT_BUILD)/lane_reset
+lane-reset-check: $(LANE_NETLIST_STEP)
+	$(call reset_check,$(DFT_LANE_RESET_WORK),cfr_lane,--netlist $(DFT_LANE_NETLIST) $(LANE_RESET_OPTIONS))
+
+DFT_TOP_RESET_WORK ?= $(DFT_BUILD)/top_reset
+top-reset-check: $(LANE_NETLIST_STEP) $(TOP_NETLIST_STEP)
+	$(call reset_check,$(DFT_TOP_RESET_WORK),cfr_top,--netlist $(DFT_TOP_NETLIST) \
+	  $(if $(DFT_TOP_LANE_NETLIST),--netlist $(DFT_TOP_LANE_NETLIST)) $(TOP_RESET_OPTIONS))
+
+# SELF TESTS
+# Each check must refuse a bad copy of the lane: two scan inputs on different
+# chains exchanged, and the reset of the search pass's active flag cut.
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_FLOW)/checks.mk
+
+lane-scan-selftest: $(LANE_NETLIST_STEP)
+	mkdir -p $(DFT_BUILD)/lane_scan_bad
+	python3 $(DFT_SCRIPTS)/scan_shift_check.py swap --netlist $(DFT_LANE_NETLIST) --top cfr_lane \
+	  --model $(SRAM_MODEL) --out $(DFT_BUILD)/lane_scan_bad/cfr_lane.v
+	if $(CHECKS_MAKE) lane-scan-check DFT_LANE_NETLIST=$(DFT_BUILD)/lane_scan_bad/cfr_lane.v \
+	  DFT_LANE_SCAN_WORK=$(DFT_BUILD)/lane_scan_bad; then \
+	  echo "FAIL  the scan check passed a lane with two scan inputs exchanged"; exit 1; fi
+	@echo "PASS  the scan check refused a lane with two scan inputs exchanged"
+
+lane-reset-selftest: $(LANE_NETLIST_STEP)
+	mkdir -p $(DFT_BUILD)/lane_reset_bad
+	python3 $(DFT_SCRIPTS)/reset_x_check.py cut --netlist $(DFT_LANE_NETLIST) --top cfr_lane \
+	  --model $(SRAM_MODEL) --reset-port rst_n --flop 'u_seq.active[[]0]*' --out $(DFT_BUILD)/lane_reset_bad/cfr_lane.v
+	if $(CHECKS_MAKE) lane-reset-check DFT_LANE_NETLIST=$(DFT_BUILD)/lane_reset_bad/cfr_lane.v \
+	  DFT_LANE_RESET_WORK=$(DFT_BUILD)/lane_reset_bad; then \
+	  echo "FAIL  the reset check passed a lane with a cut reset"; exit 1; fi
+	@echo "PASS  the reset check refused a lane with a cut reset"

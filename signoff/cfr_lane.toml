@@ -46,7 +46,7 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first placement"
 
 [power]
-workload = "test=virus"
+workload = "+test=virus"
 
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"

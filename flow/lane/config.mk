@@ -63,11 +63,13 @@ export PRE_DETAIL_PLACE_TCL = $(LANE_FLOW)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_report.tcl
 
 # CLOCK TREE
-# The SRAMs go onto the register tree after the build. The stock repair after
-# the tree is skipped, since the port budgets move with the tree: the hook
-# reads the constraints again and repairs setup and hold at both corners.
-# Every SRAM input needs 50 ps of hold at each corner, which the buffer room
-# beside the SRAM pins takes.
+# The SRAM clock pins are off the clock while the tree is built and join the
+# register tree after it. The stock repair after the tree is skipped, because
+# the port budgets count from the tree's mean arrival. The hook reads the
+# constraints again and repairs setup and hold at both corners. The hold
+# buffers for the SRAM inputs (50 ps at each corner) go into the room beside
+# the SRAM pins. The hold margin covers the top's flat timing, which reads
+# hold inside a block some 5 ps worse.
 export PRE_CTS_TCL = $(LANE_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(LANE_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -21,7 +21,8 @@ LANE_FUNC_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.func.sdc
 LANE_SHIFT_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.shift.sdc
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-views \
-  lane-picture lane-final-picture lane-congestion lane-check lane-early lane-ci FORCE
+  lane-picture lane-final-picture lane-congestion lane-check lane-early lane-ci lane-equiv \
+  lane-equiv-selftest FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -170,6 +171,34 @@ lane-ci: $(LANE_NETLIST)
 	  status=$$?; grep -E 'FAIL|findings' $(LANE_CI_WORK)/checks_$$(basename $$sdc .sdc).log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
+
+# EQUIVALENCE
+# The last netlist of lane-ci (scan flops, stitched chains, port and repair
+# buffers, at global placement) against the RTL. scan_en is held low, and the
+# scan outputs are left out on both sides, because the RTL ties them low.
+LANE_EQUIV := $(LANE_BUILD)/equiv
+LANE_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+lane_equivalence = $(call check_equivalence,cfr_lane,$(LANE_RTL),$(1),$(LANE_BUILD)/synth/stages,$(2), \
+  clk,scan_out,scan_en=0,$(LANE_SRAM_LIB))
+
+lane-equiv: lane-ci
+	mkdir -p $(LANE_EQUIV)
+	LANE_DB=$(LANE_CI_RESULTS)/3_3_place_gp.odb LANE_NETLIST=$(LANE_EQUIV)/cfr_lane.v \
+	  LANE_CHECK_NETLIST=$(LANE_EQUIV)/cfr_lane.check.v LANE_DROP_PORTS='scan_out*' \
+	  $(PNR) $(LANE_FLOW)/netlist.tcl > $(LANE_EQUIV)/netlist.log 2>&1 \
+	  || { tail $(LANE_EQUIV)/netlist.log; exit 1; }
+	$(call lane_equivalence,$(LANE_EQUIV)/cfr_lane.check.v,$(LANE_EQUIV)/check)
+
+# The check must also refuse a copy in which one AND gate became an OR gate,
+# and with a difference, not with no answer.
+lane-equiv-selftest: lane-equiv
+	mkdir -p $(LANE_EQUIV)/broken
+	awk '!done && sub(/^ AND2x2_ASAP7_75t_R /, " OR2x2_ASAP7_75t_R ") { done = 1 } { print }' \
+	  $(LANE_EQUIV)/cfr_lane.check.v > $(LANE_EQUIV)/broken/cfr_lane.v
+	! cmp -s $(LANE_EQUIV)/cfr_lane.check.v $(LANE_EQUIV)/broken/cfr_lane.v
+	status=0; $(call lane_equivalence,$(LANE_EQUIV)/broken/cfr_lane.v,$(LANE_EQUIV)/broken/check) \
+	  || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "FAIL  the broken copy ended with status $$status"; exit 1; fi
 
 # CONGESTION
 lane-congestion: $(LANE_RESULTS)/3_place.odb

@@ -1,7 +1,9 @@
 # SRAM STACK
 # Both SRAMs stand in R0 against the east edge of the core, one above the
 # other, so that their pins (M4, on the west edge of each macro) face the
-# logic. The stack is centred on the core's height. Its origin lies on a
+# logic, one grid step apart: stacked flush, the upper SRAM's rd_out[0] pin
+# lies 48 nm from the lower one's M4 blockage, which no wire can clear. The
+# stack is centred on the core's height. Its origin lies on a
 # common multiple of the row height and the M4 pitch, which puts every pin on
 # an M4 track.
 set block [ord::get_db_block]
@@ -26,7 +28,7 @@ while {$y_grid % $m4_pitch} {
   incr y_grid $row_height
 }
 
-set stack_height 0
+set stack_height [expr {([llength $macros] - 1) * $y_grid}]
 set widest 0
 foreach inst $macros {
   set master [$inst getMaster]
@@ -43,7 +45,7 @@ foreach inst $macros {
   $inst setPlacementStatus FIRM
   puts [format "SRAM %s at (%.3f, %.3f) R0" [$inst getName] \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  incr y [[$inst getMaster] getHeight]
+  incr y [expr {[[$inst getMaster] getHeight] + $y_grid}]
 }
 
 # HOLD BUFFER ROOM

@@ -11,15 +11,16 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram7_256x32.lib
 read_db $::env(LANE_DB)
+read_spef $::env(LANE_SPEF)
 
 # CONSTRAINTS
 # The view leaves out the clock's driver and the derates, which the top adds
-# to the lane as to any cell.
+# to the lane as to any cell. The routed tree's latency stays in the view.
 set ::lane_views 1
+set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
+set_propagated_clock [all_clocks]
 unset_timing_derate
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS

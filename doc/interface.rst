@@ -292,8 +292,9 @@ Where requests meet
    * - case
      - outcome
    * - search read, transmit read and a write on one SRAM in one cycle
-     - search read first, then transmit read, then the oldest write; a write
-       waits at most 8 cycles and the write queue never overflows
+     - a write that has waited 7 cycles first, then search read, then
+       transmit read, then the oldest write; a write waits at most 8 cycles
+       and the write queue never overflows
    * - settings written while frames run
      - the set is sent as a whole and taken at the next frame's search start;
        a frame uses one set from its search to its last output sample; writes

@@ -173,15 +173,16 @@ with its slot and word number (``wr_slot``, ``wr_word``), so the lane keeps no
 write counter of its own and a restarted frame cannot shift its words.
 
 Writes enter a queue of two words. Each SRAM has an arbiter that serves, in
-this order, the search pass's read, the transmit pass's read and the oldest
-queued write, one request a cycle. A write waits at most 8 cycles. Each pass
-reads every word of its frame exactly once, starting with the word that holds
-symbol ``128 - SPAN/2 + 1`` and wrapping from word 31 to word 0, through a
-prefetch queue of four words. The interpolator keeps the symbols that it
-read first (the frame's last ``SPAN/2 - 1`` symbols, the few before them in the
-same word, and the first ``SPAN/2 + 1`` of the frame) for the wrap at its end,
-and has two symbol windows, so that the next frame fills one while the
-current frame ends on the other.
+this order, a queued write that has waited 7 cycles, the search pass's read,
+the transmit pass's read and the oldest queued write, one request a cycle. A
+write waits at most 8 cycles. Each pass reads every word of its frame exactly
+once, starting with the word that holds symbol ``128 - SPAN/2 + 1`` and
+wrapping from word 31 to word 0, through a prefetch queue of four words. The
+interpolator keeps the symbols that it read first (the frame's last
+``SPAN/2 - 1`` symbols, the few before them in the same word, and the first
+``SPAN/2 + 1`` of the frame) for the wrap at its end, and has two symbol
+windows, so that the next frame fills one while the current frame ends on the
+other.
 
 A pass never finds its prefetch queue empty when it needs a word, and an SRAM
 never receives two requests in one cycle. Both are lane assertions.
@@ -216,31 +217,32 @@ its cycle:
      - last search sample of frame n in the search output register
    * - 1
      - hub
-     - candidate quarter turns and sums of lane pairs
+     - hub input register
    * - 2
      - hub
-     - sums of four lanes
+     - candidate quarter turns and sums of lane pairs
    * - 3
      - hub
-     - four candidate composites
+     - sums of four lanes
    * - 4
      - hub
-     - I*I and Q*Q
+     - four candidate composites
    * - 5
      - hub
-     - I*I + Q*Q and the largest of the cycle's four samples
+     - I*I and Q*Q
    * - 6
      - hub
-     - running peak, final for frame n
+     - I*I + Q*Q, and the larger of each pair of the cycle's four samples
    * - 7
      - hub
-     - lowest of four peaks, candidate index
+     - running peak from the larger of the two pairs, final for frame n
    * - 8
      - hub
-     - chosen vector from the frame's table
+     - lowest of four peaks, candidate index
    * - 9
-     - spine
-     - broadcast register, ``rot_valid`` and ``rot_turn`` at every lane's port
+     - hub
+     - chosen vector from the frame's table, driving every lane's ``rot_valid``
+       and ``rot_turn``
    * - 10
      - lane
      - ``rot_turn`` input register
@@ -248,10 +250,15 @@ its cycle:
      - lane
      - first transmit sample of frame n, rotated, in the transmit output register
 
-So ``srch_last`` is on the lane's port in cycle 1 and ``tx_first`` in cycle 12:
-the loop takes 11 cycles against the specification's bound of 12. Cycle 1
-works straight from the lanes' output registers, with no hub input register.
-Cycle 9 is the one spare stage. A top assertion checks, for every lane and
+So ``srch_last`` is on the lane's port in cycle 1, ``rot_valid`` in cycle 10
+and ``tx_first`` in cycle 12: the loop takes 11 cycles against the
+specification's bound of 12. Cycle 1 is the one spare stage. It registers the
+lanes' search samples, ``srch_valid`` and ``srch_last`` and does nothing else,
+because the lanes' output to the hub is the longest wire in the loop. The spare
+stage was moved there from a broadcast register after the chosen vector. The
+broadcast of 16 turn bits and a valid is a pure wire into each lane's input
+register, so it meets timing from the chosen-vector register, which drives all
+eight lanes at the same depth. A top assertion checks, for every lane and
 frame, that ``tx_first`` follows ``srch_last`` at the lane's port by exactly
 ``LOOP_CYCLES`` = 11 cycles and never by more than ``LOOP_LIMIT`` = 12.
 

@@ -17,7 +17,8 @@ module cfr_apb_regs
 
   // CORE STATE
   input  logic                 core_rst_n,        // core reset pipe, not yet synchronized
-  input  logic [42:0]          status,            // latest core snapshot
+  input  logic [41:0]          status,            // latest core snapshot
+  input  logic                 refreshed,         // the snapshot takes a new value
   input  logic                 first_missing,     // event pulses
   input  logic                 first_early,
 
@@ -27,7 +28,8 @@ module cfr_apb_regs
   output logic [CLIP_BITS-1:0] clip_level,
   output logic                 bist_request,
   output logic                 send,
-  input  logic                 loaded
+  input  logic                 bist_loaded,
+  input  logic                 bist_sending
 );
 
   // SNAPSHOT FIELDS
@@ -40,7 +42,6 @@ module cfr_apb_regs
   logic                 bist_pass;
   logic                 bist_refused;
   logic [15:0]          bist_fail;
-  logic                 bist_echo;
 
   assign core_run        = status[0];
   assign core_empty      = status[1];
@@ -51,18 +52,32 @@ module cfr_apb_regs
   assign bist_pass       = status[24];
   assign bist_refused    = status[25];
   assign bist_fail       = status[41:26];
-  assign bist_echo       = status[42];
 
   // CORE RESET SEEN FROM APB
+  // The synchronizer has no reset. It follows the core through an APB reset,
+  // so that core registers are not refused while the core runs.
   logic core_up;
   logic core_up_last;
 
   cfr_sync u_core_up_sync (
     .clk   (apb_clk),
-    .rst_n (apb_rst_n),
+    .rst_n (1'b1),
     .d     (core_rst_n),
     .q     (core_up)
   );
+
+  // FRESH STATUS
+  // The snapshot is not read after an APB reset until the crossing has
+  // brought one taken after the reset.
+  logic status_valid;
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      status_valid <= 1'b0;
+    end else if (refreshed) begin
+      status_valid <= 1'b1;
+    end
+  end
 
   // ADDRESS DECODE
   logic        aligned;
@@ -77,6 +92,7 @@ module cfr_apb_regs
   logic        select_bist_status;
   logic        listed;
   logic        core_register;
+  logic        status_wait;
   logic        bist_pending;
   logic        refuse;
   logic [31:0] read_value;
@@ -98,6 +114,8 @@ module cfr_apb_regs
   assign listed = select_id || select_control || select_status || select_error || (|select_candidate)
                || select_clip_level || select_clip_active || select_bist_control || select_bist_status;
   assign core_register = select_status || select_clip_active || select_bist_control || select_bist_status;
+  assign status_wait = !pwrite && (select_status || select_clip_active || select_bist_status)
+                    && core_up && !status_valid;
 
   assign refuse = !listed
                || (core_register && !core_up)
@@ -122,7 +140,8 @@ module cfr_apb_regs
 
   // ACCESS REGISTERS
   // The address phase is decoded into registers, so that the access phase
-  // drives prdata and pslverr straight from flip-flops.
+  // drives prdata and pslverr straight from flip-flops. A status read waits
+  // in the access phase until the snapshot is fresh.
   logic        sample;
   logic        complete;
   logic        write_ok;
@@ -148,7 +167,7 @@ module cfr_apb_regs
       write_clip_level <= 1'b0;
       write_bist <= 1'b0;
     end else begin
-      pready <= 1'b1;
+      pready <= !(sample && status_wait);
       if (sample) begin
         prdata <= (refuse || pwrite) ? '0 : read_value;
         pslverr <= refuse;
@@ -198,30 +217,44 @@ module cfr_apb_regs
         clip_level <= (write_data[CLIP_BITS-1:0] < CLIP_BITS'(CLIP_FLOOR)) ? CLIP_BITS'(CLIP_FLOOR) : write_data[CLIP_BITS-1:0];
       end
 
+      // The request is dropped only once a set has taken it. A start written
+      // in the cycle the holding registers load goes with the next set.
       if (complete && bist_write) begin
         bist_request <= 1'b1;
-      end else if (loaded) begin
+      end else if (bist_loaded) begin
         bist_request <= 1'b0;
       end
     end
   end
 
   // BIST OUTCOME
-  // The core toggles the echo bit for every start command it takes, in the
-  // same snapshot as busy, done and refused. The outcome is shown once the
-  // echo differs from its value at the write and the engines are idle.
-  logic bist_reference;
+  // A start is pending from its write until a snapshot shows its outcome.
+  // Only the second refresh after the core took the start is counted, because
+  // the first may have been sampled before. A core reset ends the run, so it
+  // clears the flag unless a start still waits to cross.
+  logic       bist_crossing;
+  logic [1:0] bist_refreshes;
+  logic       bist_outcome;
+
+  assign bist_crossing = bist_request || bist_sending;
+  assign bist_outcome = bist_refreshes == 2'd2 && !bist_busy && (bist_done || bist_refused);
+
+  always_ff @(posedge apb_clk) begin
+    if (!apb_rst_n) begin
+      bist_refreshes <= '0;
+    end else if (bist_crossing) begin
+      bist_refreshes <= '0;
+    end else if (refreshed && bist_refreshes != 2'd2) begin
+      bist_refreshes <= bist_refreshes + 1'b1;
+    end
+  end
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       bist_pending <= 1'b0;
-      bist_reference <= 1'b0;
     end else if (complete && bist_write) begin
       bist_pending <= 1'b1;
-      if (!bist_pending) begin
-        bist_reference <= bist_echo;
-      end
-    end else if (bist_pending && bist_echo != bist_reference && !bist_busy) begin
+    end else if (!bist_crossing && (bist_outcome || !core_up)) begin
       bist_pending <= 1'b0;
     end
   end

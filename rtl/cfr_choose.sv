@@ -1,4 +1,4 @@
-// Candidate choice and broadcast of the quarter turns to the lanes.
+// Candidate choice and the quarter turns sent to the lanes.
 module cfr_choose
   import cfr_pkg::*;
 (
@@ -23,7 +23,7 @@ module cfr_choose
     end
   end
 
-  // LOWEST PEAK (CYCLE 7)
+  // LOWEST PEAK (CYCLE 8)
   // Ties go to the lower index.
   logic [1:0] lowest_next;
   logic [1:0] lowest;
@@ -54,29 +54,31 @@ module cfr_choose
     lowest <= lowest_next;
   end
 
-  // CHOSEN VECTOR (CYCLE 8)
-  logic [15:0] vector;
-  logic        vector_valid;
+  // CHOSEN VECTOR (CYCLE 9)
+  // This register drives rot_valid and rot_turn of every lane directly. It
+  // holds the complement, so that the QN outputs feed the lanes with no cell
+  // between. The turns load only with a choice, so the long wires stay quiet
+  // during the search.
+  logic               rot_valid_n;
+  logic [2*LANES-1:0] rot_turn_n;
 
-  always_ff @(posedge clk) begin
-    vector <= candidates[lowest];
-  end
-
-  // BROADCAST REGISTER (CYCLE 9)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lowest_valid <= 1'b0;
-      vector_valid <= 1'b0;
-      rot_valid <= 1'b0;
-      rot_turn <= '0;
+      rot_valid_n <= 1'b1;
     end else begin
       lowest_valid <= final_delay[2];
-      vector_valid <= lowest_valid;
-      rot_valid <= vector_valid;
-      if (vector_valid) begin
-        rot_turn <= vector;
-      end
+      rot_valid_n <= !lowest_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (lowest_valid) begin
+      rot_turn_n <= ~candidates[lowest];
+    end
+  end
+
+  assign rot_valid = !rot_valid_n;
+  assign rot_turn = ~rot_turn_n;
 
 endmodule

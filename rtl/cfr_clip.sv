@@ -18,7 +18,7 @@ module cfr_clip
   output logic [7:0][COMPOSITE_BITS-1:0]   clip_error         // clipped minus composite
 );
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 7;
   localparam int W = COMPOSITE_BITS;
 
   // GAIN TABLE
@@ -77,21 +77,22 @@ module cfr_clip
   logic [CLIP_BITS-1:0]   level;
 
   always_ff @(posedge clk) begin
-    if (valid[1] && first[1]) begin
+    if (valid[2] && first[2]) begin
       level_square <= frame_clip_square;
     end
-    if (valid[2] && first[2]) begin
+    if (valid[3] && first[3]) begin
       level <= frame_clip_level;
     end
   end
 
   // SAMPLE DELAY
-  // Odd stages hold the complement, so that no inverter sits between the
-  // QN-only flip-flops of the line. Stages 5 and 6 are read.
+  // Even stages hold the complement, so that no inverter sits between the
+  // QN-only flip-flops of the line. Stage 1 is also the input register of the
+  // squares, and stages 6 and 7 are read.
   logic [7:0][W-1:0] delayed [1:STAGES];
 
   always_ff @(posedge clk) begin
-    delayed[1] <= ~sum;
+    delayed[1] <= sum;
     for (int d = 2; d <= STAGES; d++) begin
       delayed[d] <= ~delayed[d-1];
     end
@@ -99,6 +100,8 @@ module cfr_clip
 
   // PARTIAL SQUARES (K1)
   // x = 256 h + l with h signed and l unsigned, x^2 = h^2 2^16 + h l 2^9 + l^2.
+  // The products start from the input register, not from the composite
+  // register, which sits on the far side of the hub.
   logic [7:0][12:0] product_high;
   logic [7:0][15:0] product_cross;
   logic [7:0][15:0] product_low;
@@ -107,11 +110,11 @@ module cfr_clip
     for (int k = 0; k < 8; k++) begin
       logic signed [7:0] high;
       logic signed [8:0] low;
-      high = 8'(signed'(sum[k][W-1:8]));
-      low = {1'b0, sum[k][7:0]};
+      high = 8'(signed'(delayed[1][k][W-1:8]));
+      low = {1'b0, delayed[1][k][7:0]};
       product_high[k] <= 13'(high * high);
       product_cross[k] <= 16'(high * low);
-      product_low[k] <= sum[k][7:0] * sum[k][7:0];
+      product_low[k] <= delayed[1][k][7:0] * delayed[1][k][7:0];
     end
   end
 
@@ -197,7 +200,7 @@ module cfr_clip
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
       logic signed [W+10:0] product;
-      product = (W + 11)'($signed(~delayed[5][k]) * $signed(reduction[k/2])) + (W + 11)'(512);
+      product = (W + 11)'($signed(~delayed[6][k]) * $signed(reduction[k/2])) + (W + 11)'(512);
       clip_error[k] <= product[W+9:10];
     end
   end

@@ -12,10 +12,10 @@ module cfr_frame_seq
   output logic [3:0]             frm_slot,
 
   // SETTINGS
-  input  logic [3:0][15:0]       core_candidates,
   input  logic [CLIP_BITS-1:0]   core_clip_level,
-  input  logic                   search_last,          // the lanes show a last search sample
-  output logic [3:0][15:0]       search_candidates,    // table of the frame in search
+  output logic                   take_settings,        // the frame in search takes the latest set
+  input  logic                   search_last,          // last search sample in the hub input register
+  input  logic [3:0][15:0]       search_candidates,    // table of the frame in search
   output logic [3:0][15:0]       frame_candidates,     // table of the frame in the chooser
   output logic [CLIP_BITS-1:0]   frame_clip_level,
   output logic [2*CLIP_BITS-1:0] frame_clip_square,
@@ -31,7 +31,6 @@ module cfr_frame_seq
   output logic                   bist_done,
   output logic                   bist_pass,
   output logic                   bist_refused,
-  output logic                   bist_echo,            // toggles at every start command taken
   output logic [2*LANES-1:0]     bist_fail
 );
 
@@ -136,11 +135,11 @@ module cfr_frame_seq
   end
 
   // FRAME SETTINGS
-  // The latest set is taken in the cycle before the first search sample
-  // reaches the hub and then moves with the frame to the chooser.
+  // The latest set is taken as the first search sample reaches the hub input
+  // register, a cycle before the turns read it, and then moves with the frame
+  // to the chooser. The search multiplexer holds the frame's table.
   logic [WAIT_BITS-1:0] search_wait;
   logic [CLIP_BITS-1:0] search_clip_level;
-  logic                 take_settings;
 
   assign take_settings = search_wait == WAIT_BITS'(1);
 
@@ -148,7 +147,7 @@ module cfr_frame_seq
     if (!rst_n) begin
       search_wait <= '0;
     end else if (issue) begin
-      search_wait <= WAIT_BITS'(SEARCH_LATENCY);
+      search_wait <= WAIT_BITS'(SEARCH_LATENCY + 1);
     end else if (search_wait != '0) begin
       search_wait <= search_wait - 1'b1;
     end
@@ -156,7 +155,6 @@ module cfr_frame_seq
 
   always_ff @(posedge clk) begin
     if (take_settings) begin
-      search_candidates <= core_candidates;
       search_clip_level <= core_clip_level;
     end
     if (search_last) begin
@@ -177,6 +175,17 @@ module cfr_frame_seq
     frame_clip_square <= {square_high, 16'b0} + {5'b0, square_cross, 9'b0} + {14'b0, square_low};
   end
 
+  // LANE RESULTS
+  // The lanes' flags are registered before any logic, because they come from
+  // the far ends of the spine.
+  logic [LANES-1:0]   lane_done;
+  logic [2*LANES-1:0] lane_fail;
+
+  always_ff @(posedge clk) begin
+    lane_done <= lane_bist_done;
+    lane_fail <= lane_bist_fail;
+  end
+
   // BIST CONTROL
   // The engines drop bist_done after the start pulse. A run ends when every
   // lane shows done again after that.
@@ -190,13 +199,9 @@ module cfr_frame_seq
       bist_done <= 1'b0;
       bist_pass <= 1'b0;
       bist_refused <= 1'b0;
-      bist_echo <= 1'b0;
       bist_fail <= '0;
     end else begin
       bist_start <= 1'b0;
-      if (bist_command) begin
-        bist_echo <= !bist_echo;
-      end
       if (bist_command && !bist_busy) begin
         if (bist_run_low && buffer_empty) begin
           bist_start <= 1'b1;
@@ -208,13 +213,13 @@ module cfr_frame_seq
         end else begin
           bist_refused <= 1'b1;
         end
-      end else if (bist_busy && !bist_armed && !(&lane_bist_done)) begin
+      end else if (bist_busy && !bist_armed && !(&lane_done)) begin
         bist_armed <= 1'b1;
-      end else if (bist_busy && bist_armed && (&lane_bist_done)) begin
+      end else if (bist_busy && bist_armed && (&lane_done)) begin
         bist_busy <= 1'b0;
         bist_done <= 1'b1;
-        bist_pass <= lane_bist_fail == '0;
-        bist_fail <= lane_bist_fail;
+        bist_pass <= lane_fail == '0;
+        bist_fail <= lane_fail;
       end
     end
   end

@@ -11,7 +11,7 @@ module cfr_interp #(
   output logic                  pop,
   input  logic                  load,           // next cycle is the frame's first
   input  logic                  shift,
-  input  logic [4:0]            phase,          // one-hot, cycle number mod 5
+  input  logic [3:0][4:0]       phase,          // one-hot cycle number mod 5, a copy for each sample
   output logic [3:0][WIDTH-1:0] out_i,
   output logic [3:0][WIDTH-1:0] out_q
 );
@@ -244,11 +244,11 @@ module cfr_interp #(
       localparam logic [COEF_BITS-1:0] C3 = COEF_BITS'(tap_coef(s, 3, j));
       localparam logic [COEF_BITS-1:0] C4 = COEF_BITS'(tap_coef(s, 4, j));
 
-      assign coef[j] = ({COEF_BITS{phase[0]}} & C0)
-                       | ({COEF_BITS{phase[1]}} & C1)
-                       | ({COEF_BITS{phase[2]}} & C2)
-                       | ({COEF_BITS{phase[3]}} & C3)
-                       | ({COEF_BITS{phase[4]}} & C4);
+      assign coef[j] = ({COEF_BITS{phase[s][0]}} & C0)
+                       | ({COEF_BITS{phase[s][1]}} & C1)
+                       | ({COEF_BITS{phase[s][2]}} & C2)
+                       | ({COEF_BITS{phase[s][3]}} & C3)
+                       | ({COEF_BITS{phase[s][4]}} & C4);
     end
 
     assign chain_i[0] = ACC_BITS'(4);

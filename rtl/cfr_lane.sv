@@ -74,14 +74,14 @@ module cfr_lane (
   logic [3:0] search_slot;
   logic       search_load;
   logic       search_shift;
-  logic [4:0] search_phase;
+  logic [3:0][4:0] search_phase;
   logic       search_first;
   logic       search_enable;
   logic       tx_start;
   logic [3:0] tx_slot;
   logic       tx_load;
   logic       tx_shift;
-  logic [4:0] tx_phase;
+  logic [3:0][4:0] tx_phase;
   logic       tx_first_angle;
   logic       tx_enable;
   logic [1:0] tx_turn;

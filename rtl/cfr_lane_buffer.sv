@@ -81,6 +81,8 @@ module cfr_lane_buffer (
   logic [1:0]       write_served;
   logic [1:0]       write_free;
   logic             push_entry;
+  logic [1:0][2:0]  write_age;               // cycles the entry has lost arbitration
+  logic [1:0]       write_aged;
 
   assign write_free = ~write_valid | write_served;
   assign push_entry = !write_free[0];
@@ -106,6 +108,28 @@ module cfr_lane_buffer (
     end
   end
 
+  // A write that has lost 7 times goes ahead of both reads, because a fill
+  // burst holds its macro for 10 cycles at SPAN 20. Seven clears the 6 fill
+  // reads of the search pass, which have no slack before its window loads.
+  localparam logic [2:0] WRITE_AGE_LIMIT = 3'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_age <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (wr_valid && push_entry == 1'(e)) begin
+          write_age[e] <= '0;
+        end else if (write_valid[e] && !write_served[e] && !write_aged[e]) begin
+          write_age[e] <= write_age[e] + 3'd1;
+        end
+      end
+    end
+  end
+
+  assign write_aged[0] = (write_age[0] == WRITE_AGE_LIMIT);
+  assign write_aged[1] = (write_age[1] == WRITE_AGE_LIMIT);
+
   always_ff @(posedge clk) begin
     if (wr_valid) begin
       write_slot[push_entry] <= wr_slot;
@@ -115,11 +139,13 @@ module cfr_lane_buffer (
   end
 
   // ARBITERS
-  // Search read first, then transmit read, then the oldest write for that macro.
+  // An aged write first, then search read, transmit read and the oldest write
+  // for that macro. Of two entries for one macro, the older ages first.
   logic [1:0]       search_here;
   logic [1:0]       tx_here;
   logic [1:0]       write_here;
   logic [1:0]       write_pick;
+  logic [1:0]       write_urgent;
   logic [1:0]       sram_enable;
   logic [1:0]       sram_write;
   logic [1:0][7:0]  sram_address;
@@ -133,8 +159,9 @@ module cfr_lane_buffer (
       logic held1;
       held0 = write_valid[0] && (write_slot[0][0] == 1'(b));
       held1 = write_valid[1] && (write_slot[1][0] == 1'(b));
-      search_here[b] = search_request && (search_sram == 1'(b));
-      tx_here[b] = tx_request && (tx_sram == 1'(b)) && !search_here[b];
+      write_urgent[b] = (held0 && write_aged[0]) || (held1 && write_aged[1]);
+      search_here[b] = search_request && (search_sram == 1'(b)) && !write_urgent[b];
+      tx_here[b] = tx_request && (tx_sram == 1'(b)) && !search_here[b] && !write_urgent[b];
       write_pick[b] = (held0 && held1) ? write_oldest : held1;
       write_here[b] = (held0 || held1) && !search_here[b] && !tx_here[b] && !bist_enable;
       if (write_here[b]) begin

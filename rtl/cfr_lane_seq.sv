@@ -12,7 +12,7 @@ module cfr_lane_seq (
   output logic [3:0] search_slot,
   output logic       search_load,
   output logic       search_shift,
-  output logic [4:0] search_phase,
+  output logic [3:0][4:0] search_phase,   // a copy for each sample
   output logic       search_first,
   output logic       search_enable,
 
@@ -20,7 +20,7 @@ module cfr_lane_seq (
   output logic [3:0] tx_slot,
   output logic       tx_load,
   output logic       tx_shift,
-  output logic [4:0] tx_phase,
+  output logic [3:0][4:0] tx_phase,
   output logic       tx_first_angle,
   output logic       tx_enable,
   output logic [1:0] tx_turn,
@@ -55,6 +55,8 @@ module cfr_lane_seq (
   logic [1:0]       active;
   logic [1:0][8:0]  count;
   logic [1:0][4:0]  phase;
+  logic [1:0][4:0]  phase_next;
+  logic [1:0][3:0][4:0] sample_phase;       // copies that drive the coefficient selects
   logic [1:0]       first;
   logic [1:0]       last;
   logic [1:0]       shift;
@@ -83,7 +85,6 @@ module cfr_lane_seq (
       if (!rst_n) begin
         active[p] <= 1'b0;
         count[p] <= '0;
-        phase[p] <= '0;
         first[p] <= 1'b0;
         last[p] <= 1'b0;
       end else begin
@@ -91,17 +92,41 @@ module cfr_lane_seq (
         if (load[p]) begin
           active[p] <= 1'b1;
           count[p] <= '0;
-          phase[p] <= 5'b00001;
           last[p] <= 1'b0;
         end else if (active[p]) begin
           if (last[p]) begin
             active[p] <= 1'b0;
-            phase[p] <= '0;
-          end else begin
-            phase[p] <= {phase[p][3:0], phase[p][4]};
           end
           count[p] <= count[p] + 9'd1;
           last[p] <= (count[p] == 9'(FRAME_CYCLES - 2));
+        end
+      end
+    end
+
+    // Next phase
+    always_comb begin
+      if (load[p]) begin
+        phase_next[p] = 5'b00001;
+      end else if (active[p] && last[p]) begin
+        phase_next[p] = '0;
+      end else if (active[p]) begin
+        phase_next[p] = {phase[p][3:0], phase[p][4]};
+      end else begin
+        phase_next[p] = phase[p];
+      end
+    end
+
+    // The phase selects the coefficients of every tap, about a thousand loads
+    // in one interpolator. Each sample takes its own copy to keep the fanout
+    // off the paths into the group sums.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        phase[p] <= '0;
+        sample_phase[p] <= '0;
+      end else begin
+        phase[p] <= phase_next[p];
+        for (int s = 0; s < 4; s++) begin
+          sample_phase[p][s] <= phase_next[p];
         end
       end
     end
@@ -189,12 +214,12 @@ module cfr_lane_seq (
   assign search_slot = frm_slot;
   assign search_load = load[0];
   assign search_shift = shift[0];
-  assign search_phase = phase[0];
+  assign search_phase = sample_phase[0];
   assign tx_start = tx_start_q;
   assign tx_slot = pass_slot;
   assign tx_load = load[1];
   assign tx_shift = shift[1];
-  assign tx_phase = phase[1];
+  assign tx_phase = sample_phase[1];
 
   // CLOCK ENABLES
   // Each path runs from its prefetch start until its last sample reaches the

@@ -17,8 +17,8 @@ module cfr_out
 );
 
   // Cycles the gate stays open after the last sample left the pair registers:
-  // one sum stage, six clip stages and the full comb span of 16, with margin
-  // for the enable register.
+  // two sum stages, seven clip stages and the full comb span of 16, with
+  // margin for the enable register.
   localparam int FLUSH_CYCLES = 27;
 
   // CLOCK GATE
@@ -48,6 +48,12 @@ module cfr_out
 
   // SUBTRACT, ROUND AND SATURATE
   // out = sat((Ic - G + 8) >>> 4, 511)
+  // The output registers hold the complement, so that the QN output of each
+  // flip-flop drives its pin with no cell after it.
+  logic [8*OUT_BITS-1:0] out_data_n;
+  logic                  out_valid_n;
+  logic                  out_first_n;
+
   always_ff @(posedge path_clk) begin
     for (int k = 0; k < 8; k++) begin
       logic [COMPOSITE_BITS+1:0] rounded;
@@ -55,23 +61,27 @@ module cfr_out
       rounded = (COMPOSITE_BITS + 2)'(signed'(clipped[k])) - projection[k] + (COMPOSITE_BITS + 2)'(8);
       scaled = rounded[COMPOSITE_BITS+1:4];
       if ($signed(scaled) > $signed((COMPOSITE_BITS - 2)'(OUT_MAX))) begin
-        out_data[OUT_BITS*k +: OUT_BITS] <= OUT_BITS'(OUT_MAX);
+        out_data_n[OUT_BITS*k +: OUT_BITS] <= ~OUT_BITS'(OUT_MAX);
       end else if ($signed(scaled) < $signed((COMPOSITE_BITS - 2)'(-OUT_MAX))) begin
-        out_data[OUT_BITS*k +: OUT_BITS] <= OUT_BITS'(-OUT_MAX);
+        out_data_n[OUT_BITS*k +: OUT_BITS] <= ~OUT_BITS'(-OUT_MAX);
       end else begin
-        out_data[OUT_BITS*k +: OUT_BITS] <= scaled[OUT_BITS-1:0];
+        out_data_n[OUT_BITS*k +: OUT_BITS] <= ~scaled[OUT_BITS-1:0];
       end
     end
   end
 
   always_ff @(posedge path_clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_first <= 1'b0;
+      out_valid_n <= 1'b1;
+      out_first_n <= 1'b1;
     end else begin
-      out_valid <= guard_valid;
-      out_first <= guard_first;
+      out_valid_n <= !guard_valid;
+      out_first_n <= !guard_first;
     end
   end
+
+  assign out_data = ~out_data_n;
+  assign out_valid = !out_valid_n;
+  assign out_first = !out_first_n;
 
 endmodule

@@ -8,7 +8,7 @@ module cfr_peak (
   output logic [20:0]         peak              // complete in the cycle after the last sample
 );
 
-  // SQUARES (CYCLE 4)
+  // SQUARES (CYCLE 5)
   logic [7:0][19:0] square;
   logic [1:0]       valid;
   logic [1:0]       last;
@@ -17,41 +17,6 @@ module cfr_peak (
     for (int k = 0; k < 8; k++) begin
       square[k] <= 20'($signed(composite[k]) * $signed(composite[k]));
     end
-  end
-
-  // MAGNITUDE AND LARGEST OF FOUR (CYCLE 5)
-  // All six pairs are compared at once, so a single comparator follows the
-  // sums.
-  logic [3:0][20:0] magnitude;
-  logic [3:0][3:0]  wins;          // wins[a][b]: sample a is at least sample b
-  logic [3:0]       chosen;
-  logic [20:0]      largest_next;
-  logic [20:0]      largest;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      magnitude[s] = 21'(square[2*s]) + 21'(square[2*s+1]);
-    end
-    for (int a = 0; a < 4; a++) begin
-      for (int b = 0; b < 4; b++) begin
-        if (a < b) begin
-          wins[a][b] = magnitude[a] >= magnitude[b];
-        end else if (a > b) begin
-          wins[a][b] = magnitude[a] > magnitude[b];
-        end else begin
-          wins[a][b] = 1'b1;
-        end
-      end
-    end
-    largest_next = '0;
-    for (int s = 0; s < 4; s++) begin
-      chosen[s] = &wins[s];
-      largest_next = largest_next | ({21{chosen[s]}} & magnitude[s]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    largest <= largest_next;
   end
 
   always_ff @(posedge clk) begin
@@ -64,8 +29,30 @@ module cfr_peak (
     end
   end
 
-  // RUNNING PEAK (CYCLE 6)
-  logic fresh;       // the next sample opens a frame
+  // MAGNITUDE AND LARGER OF EACH PAIR (CYCLE 6)
+  // The largest of four is split over two stages, because a single compare
+  // is all that fits after the sum.
+  logic [3:0][20:0] magnitude;
+  logic [1:0][20:0] larger;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      magnitude[s] = 21'(square[2*s]) + 21'(square[2*s+1]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      larger[p] <= (magnitude[2*p] >= magnitude[2*p+1]) ? magnitude[2*p] : magnitude[2*p+1];
+    end
+  end
+
+  // RUNNING PEAK (CYCLE 7)
+  // The three compares run side by side, so the peak takes a single select.
+  logic fresh;           // the next sample opens a frame
+  logic first_larger;
+  logic first_over;
+  logic second_over;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,9 +64,17 @@ module cfr_peak (
     end
   end
 
+  assign first_larger = larger[0] >= larger[1];
+  assign first_over = fresh || larger[0] > peak;
+  assign second_over = fresh || larger[1] > peak;
+
   always_ff @(posedge clk) begin
     if (valid[1]) begin
-      peak <= (fresh || largest > peak) ? largest : peak;
+      if (first_larger && first_over) begin
+        peak <= larger[0];
+      end else if (!first_larger && second_over) begin
+        peak <= larger[1];
+      end
     end
   end
 

@@ -7,8 +7,10 @@ module cfr_scmux
   input  logic                        srch_valid,
   input  logic                        srch_last,
   input  logic [LANES-1:0][63:0]      srch_data,
-  input  logic [3:0][15:0]            candidates,
-  output logic                        search_last,     // the lanes show the last sample
+  input  logic [3:0][15:0]            core_candidates, // latest table the core received
+  input  logic                        take_settings,
+  output logic [3:0][15:0]            candidates,      // table of the frame in search
+  output logic                        search_last,     // last sample in the hub input register
   output logic                        composite_valid,
   output logic                        composite_last,
   output logic [3:0][7:0][10:0]       composite        // candidate, stream (2s is I, 2s+1 is Q)
@@ -31,28 +33,39 @@ module cfr_scmux
     endcase
   endfunction
 
-  // LANE SAMPLES (CYCLE 0)
-  // Cycle 1 works straight from the lanes' output registers, because the
-  // search loop has no stage to spare for a hub input register.
-  logic [LANES-1:0][63:0] lane_sample;
-  logic [2:0]             valid;
-  logic [2:0]             last;
+  // FRAME TABLE
+  // The table is held next to the turns, because every turn bit selects 72
+  // bits of the next stage.
+  always_ff @(posedge clk) begin
+    if (take_settings) begin
+      candidates <= core_candidates;
+    end
+  end
 
-  assign lane_sample = srch_data;
+  // HUB INPUT REGISTER (CYCLE 1)
+  // The lanes' outputs cross the longest wires of the loop, so nothing but
+  // this register sits at their end.
+  logic [LANES-1:0][63:0] lane_sample;
+  logic [3:0]             valid;
+  logic [3:0]             last;
+
+  always_ff @(posedge clk) begin
+    lane_sample <= srch_data;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
       last <= '0;
     end else begin
-      valid <= {valid[1:0], srch_valid};
-      last <= {last[1:0], srch_valid && srch_last};
+      valid <= {valid[2:0], srch_valid};
+      last <= {last[2:0], srch_valid && srch_last};
     end
   end
 
-  assign search_last = srch_valid && srch_last;
+  assign search_last = last[0];
 
-  // TURNS AND PAIR SUMS (CYCLE 1)
+  // TURNS AND PAIR SUMS (CYCLE 2)
   logic [3:0][3:0][7:0][8:0] pair_next;     // candidate, pair, stream
   logic [3:0][3:0][7:0][8:0] pair;
 
@@ -75,7 +88,7 @@ module cfr_scmux
     pair <= pair_next;
   end
 
-  // FOUR-LANE SUMS (CYCLE 2)
+  // FOUR-LANE SUMS (CYCLE 3)
   logic [3:0][1:0][7:0][9:0] quad;
 
   always_ff @(posedge clk) begin
@@ -87,7 +100,7 @@ module cfr_scmux
     end
   end
 
-  // COMPOSITES (CYCLE 3)
+  // COMPOSITES (CYCLE 4)
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       for (int k = 0; k < 8; k++) begin
@@ -96,7 +109,7 @@ module cfr_scmux
     end
   end
 
-  assign composite_valid = valid[2];
-  assign composite_last = last[2];
+  assign composite_valid = valid[3];
+  assign composite_last = last[3];
 
 endmodule

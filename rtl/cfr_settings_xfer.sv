@@ -10,7 +10,8 @@ module cfr_settings_xfer
   input  logic [3:0][15:0]     candidates,
   input  logic [CLIP_BITS-1:0] clip_level,
   input  logic                 bist_request,
-  output logic                 loaded,            // the holding registers took the set
+  output logic                 bist_loaded,       // pulse, the holding registers took a start
+  output logic                 bist_sending,      // a start is held until the core acknowledges it
 
   // CORE SIDE
   input  logic                 clk,
@@ -24,6 +25,7 @@ module cfr_settings_xfer
 );
 
   logic                 pending;
+  logic                 loaded;
   logic                 request;
   logic                 acknowledge;
   logic                 acknowledge_seen;
@@ -71,6 +73,10 @@ module cfr_settings_xfer
       hold_bist <= bist_request;
     end
   end
+
+  // start in the holding registers
+  assign bist_loaded = loaded && hold_bist;
+  assign bist_sending = hold_bist && (loaded || request);
 
   // The synchronized acknowledge starts busy, so that after an APB reset no
   // new set is loaded until the core has dropped its acknowledge.

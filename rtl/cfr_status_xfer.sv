@@ -1,6 +1,6 @@
 // Status snapshot crossing from the core to the APB registers.
 module cfr_status_xfer #(
-  parameter int WIDTH = 43
+  parameter int WIDTH = 42
 ) (
   // CORE SIDE
   input  logic             clk,
@@ -10,7 +10,8 @@ module cfr_status_xfer #(
   // APB SIDE
   input  logic             apb_clk,
   input  logic             apb_rst_n,
-  output logic [WIDTH-1:0] snapshot
+  output logic [WIDTH-1:0] snapshot,
+  output logic             refreshed          // the snapshot takes a new value at this edge
 );
 
   logic             request;
@@ -51,17 +52,23 @@ module cfr_status_xfer #(
     .q     (acknowledge_seen)
   );
 
+  assign refreshed = request && acknowledge_seen;
+
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       request <= 1'b0;
-      snapshot <= '0;
-    end else begin
-      if (!request && !acknowledge_seen) begin
-        request <= 1'b1;
-      end else if (request && acknowledge_seen) begin
-        request <= 1'b0;
-        snapshot <= hold;
-      end
+    end else if (!request && !acknowledge_seen) begin
+      request <= 1'b1;
+    end else if (refreshed) begin
+      request <= 1'b0;
+    end
+  end
+
+  // The snapshot has no reset. The APB registers read it only after a
+  // refresh that followed their reset.
+  always_ff @(posedge apb_clk) begin
+    if (refreshed) begin
+      snapshot <= hold;
     end
   end
 

@@ -305,9 +305,11 @@ module cfr_top
   logic [CLIP_BITS-1:0] apb_clip_level;
   logic                 bist_request;
   logic                 settings_send;
-  logic                 settings_loaded;
-  logic [42:0]          status;
-  logic [42:0]          status_snapshot;
+  logic                 bist_loaded;
+  logic                 bist_sending;
+  logic [41:0]          status;
+  logic [41:0]          status_snapshot;
+  logic                 status_refreshed;
   logic                 first_missing;
   logic                 first_early;
   logic                 first_missing_seen;
@@ -326,6 +328,7 @@ module cfr_top
     .pslverr        (apb_pslverr),
     .core_rst_n     (core_rst_n),
     .status         (status_snapshot),
+    .refreshed      (status_refreshed),
     .first_missing  (first_missing_seen),
     .first_early    (first_early_seen),
     .run            (apb_run),
@@ -333,7 +336,8 @@ module cfr_top
     .clip_level     (apb_clip_level),
     .bist_request   (bist_request),
     .send           (settings_send),
-    .loaded         (settings_loaded)
+    .bist_loaded    (bist_loaded),
+    .bist_sending   (bist_sending)
   );
 
   // CROSSINGS
@@ -352,7 +356,8 @@ module cfr_top
     .candidates      (apb_candidates),
     .clip_level      (apb_clip_level),
     .bist_request    (bist_request),
-    .loaded          (settings_loaded),
+    .bist_loaded     (bist_loaded),
+    .bist_sending    (bist_sending),
     .clk             (clk),
     .rst_n           (core_rst_n),
     .core_run        (run),
@@ -363,13 +368,14 @@ module cfr_top
     .bist_run_low    (bist_run_low)
   );
 
-  cfr_status_xfer #(.WIDTH(43)) u_status_xfer (
+  cfr_status_xfer #(.WIDTH(42)) u_status_xfer (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .status    (status),
     .apb_clk   (apb_pclk),
     .apb_rst_n (apb_rst_n),
-    .snapshot  (status_snapshot)
+    .snapshot  (status_snapshot),
+    .refreshed (status_refreshed)
   );
 
   cfr_event_sync u_first_missing_sync (
@@ -420,6 +426,7 @@ module cfr_top
   );
 
   // FRAME SEQUENCER
+  logic                   take_settings;
   logic                   search_last;
   logic [3:0][15:0]       search_candidates;
   logic [3:0][15:0]       frame_candidates;
@@ -428,7 +435,6 @@ module cfr_top
   logic                   bist_finished;
   logic                   bist_pass;
   logic                   bist_refused;
-  logic                   bist_echo;
   logic [2*LANES-1:0]     bist_fail_map;
 
   cfr_frame_seq u_frame_seq (
@@ -438,8 +444,8 @@ module cfr_top
     .slot_freed        (slot_freed),
     .frm_start         (frm_start),
     .frm_slot          (frm_slot),
-    .core_candidates   (candidates),
     .core_clip_level   (clip_level),
+    .take_settings     (take_settings),
     .search_last       (search_last),
     .search_candidates (search_candidates),
     .frame_candidates  (frame_candidates),
@@ -455,11 +461,10 @@ module cfr_top
     .bist_done         (bist_finished),
     .bist_pass         (bist_pass),
     .bist_refused      (bist_refused),
-    .bist_echo         (bist_echo),
     .bist_fail         (bist_fail_map)
   );
 
-  assign status = {bist_echo, bist_fail_map, bist_refused, bist_pass, bist_finished, bist_busy,
+  assign status = {bist_fail_map, bist_refused, bist_pass, bist_finished, bist_busy,
                    clip_level, frames_held, buffer_empty, run};
 
   // SEARCH LOOP
@@ -474,6 +479,8 @@ module cfr_top
     .srch_valid      (srch_valid[0]),
     .srch_last       (srch_last[0]),
     .srch_data       (srch_data),
+    .core_candidates (candidates),
+    .take_settings   (take_settings),
     .candidates      (search_candidates),
     .search_last     (search_last),
     .composite_valid (composite_valid),
@@ -582,11 +589,22 @@ module cfr_top
 
   // LOOP CHECKS
   // Every lane must give its first transmit sample exactly LOOP_CYCLES after
-  // its last search sample, and the lanes must run in step.
+  // its last search sample, and the lanes must run in step. The checks wait
+  // until the core has left a reset that the rst_n pin asked for, because a
+  // simulation from a random start has no meaningful state before that.
   logic [LANES-1:0][LOOP_CYCLES-1:0] last_history;
+  logic                              checks_armed;
 
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b0;
+    end else if (core_rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && core_rst_n && checks_armed) begin
       for (int l = 0; l < LANES; l++) begin
         last_history[l] <= {last_history[l][LOOP_CYCLES-2:0], srch_valid[l] && srch_last[l]};
         assert (!(tx_valid[l] && tx_first[l]) || last_history[l][LOOP_CYCLES-1])

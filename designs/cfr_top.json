@@ -64,7 +64,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=virus",
+      "+test=backtoback",
+      "+test=late_last",
+      "+test=unlike_gap",
+      "+test=settings",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets +seed=1",
+      "+test=bist",
+      "+test=corners",
+      "+test=mix +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

@@ -219,7 +219,9 @@ APB registers
 -------------
 
 Every access takes one access phase (no wait state) unless the APB domain is
-in reset, when ``apb_pready`` stays low. An address not listed, or not word
+in reset, when ``apb_pready`` stays low. After an APB reset, a read of
+``STATUS``, ``CLIP_ACTIVE`` or ``BIST_STATUS`` also waits until the first status
+snapshot taken after the reset has arrived. An address not listed, or not word
 aligned, ends with ``apb_pslverr``, reads 0 and writes nothing.
 
 .. list-table::
@@ -332,7 +334,10 @@ Where requests meet
    * - APB access while ``apb_presetn`` is low, and in the first cycles after
        it rises
      - ``apb_pready`` is low until the APB reset synchronizer releases (two
-       ``apb_pclk`` edges), then the access completes normally
+       ``apb_pclk`` edges), then the access completes normally. A read of
+       ``STATUS``, ``CLIP_ACTIVE`` or ``BIST_STATUS`` with the core out of reset
+       ends at most 6 ``apb_pclk`` cycles later than an access to another
+       register, because it waits for the first status snapshot after the reset
    * - access to a core register in the first cycle after ``rst_n`` rises
      - ``apb_pslverr`` until the APB side sees the core out of reset, which
        takes at most 4 ``apb_pclk`` cycles plus 5 ``clk`` cycles; then normal

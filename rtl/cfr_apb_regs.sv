@@ -17,7 +17,7 @@ module cfr_apb_regs
 
   // CORE STATE
   input  logic                 core_rst_n,        // core reset pipe, not yet synchronized
-  input  logic [41:0]          status,            // latest core snapshot
+  input  logic [43:0]          status,            // latest core snapshot
   input  logic                 refreshed,         // the snapshot takes a new value
   input  logic                 first_missing,     // event pulses
   input  logic                 first_early,
@@ -28,6 +28,7 @@ module cfr_apb_regs
   output logic [CLIP_BITS-1:0] clip_level,
   output logic                 bist_request,
   output logic                 send,
+  output logic [1:0]           start_tag,         // tag that the next start carries
   input  logic                 bist_loaded,
   input  logic                 bist_sending
 );
@@ -42,6 +43,7 @@ module cfr_apb_regs
   logic                 bist_pass;
   logic                 bist_refused;
   logic [15:0]          bist_fail;
+  logic [1:0]           shown_tag;
 
   assign core_run        = status[0];
   assign core_empty      = status[1];
@@ -52,6 +54,7 @@ module cfr_apb_regs
   assign bist_pass       = status[24];
   assign bist_refused    = status[25];
   assign bist_fail       = status[41:26];
+  assign shown_tag       = status[43:42];
 
   // CORE RESET SEEN FROM APB
   // The synchronizer has no reset. It follows the core through an APB reset,
@@ -228,33 +231,38 @@ module cfr_apb_regs
   end
 
   // BIST OUTCOME
-  // A start is pending from its write until a snapshot shows its outcome.
-  // Only the second refresh after the core took the start is counted, because
-  // the first may have been sampled before. A core reset ends the run, so it
-  // clears the flag unless a start still waits to cross.
+  // Each start leaves with the next tag, and the core shows the tag of the
+  // last start it took in the same snapshot as busy, done and refused. A start
+  // is pending from its write until a snapshot shows its tag with an outcome.
+  // Two bits cannot wrap, because starts cross one at a time and no snapshot
+  // is a whole handshake old.
   logic       bist_crossing;
-  logic [1:0] bist_refreshes;
-  logic       bist_outcome;
+  logic [1:0] bist_tag;         // tag of the last start loaded
+  logic       bist_shown;
 
   assign bist_crossing = bist_request || bist_sending;
-  assign bist_outcome = bist_refreshes == 2'd2 && !bist_busy && (bist_done || bist_refused);
+  assign start_tag = bist_tag + 1'b1;
+  assign bist_shown = shown_tag == bist_tag && !bist_busy && (bist_done || bist_refused);
 
+  // The tag is cleared with the core's while the core is in reset, unless a
+  // start is still on its way, and never by an APB reset, which the core does
+  // not see.
   always_ff @(posedge apb_clk) begin
-    if (!apb_rst_n) begin
-      bist_refreshes <= '0;
-    end else if (bist_crossing) begin
-      bist_refreshes <= '0;
-    end else if (refreshed && bist_refreshes != 2'd2) begin
-      bist_refreshes <= bist_refreshes + 1'b1;
+    if (!core_up && !bist_crossing) begin
+      bist_tag <= '0;
+    end else if (bist_loaded) begin
+      bist_tag <= start_tag;
     end
   end
 
+  // A core reset ends the run, so it clears the flag unless a start is still
+  // on its way.
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
       bist_pending <= 1'b0;
     end else if (complete && bist_write) begin
       bist_pending <= 1'b1;
-    end else if (!bist_crossing && (bist_outcome || !core_up)) begin
+    end else if ((!bist_request && bist_shown) || (!core_up && !bist_crossing)) begin
       bist_pending <= 1'b0;
     end
   end

@@ -22,6 +22,7 @@ module cfr_frame_seq
 
   // BIST
   input  logic                   bist_command,
+  input  logic [1:0]             command_tag,
   input  logic                   bist_run_low,
   input  logic                   buffer_empty,
   input  logic [LANES-1:0]       lane_bist_done,
@@ -31,6 +32,7 @@ module cfr_frame_seq
   output logic                   bist_done,
   output logic                   bist_pass,
   output logic                   bist_refused,
+  output logic [1:0]             bist_tag,             // tag of the last start command taken
   output logic [2*LANES-1:0]     bist_fail
 );
 
@@ -188,7 +190,9 @@ module cfr_frame_seq
 
   // BIST CONTROL
   // The engines drop bist_done after the start pulse. A run ends when every
-  // lane shows done again after that.
+  // lane shows done again after that. The tag of every start command taken,
+  // an ignored or refused one too, changes in the same cycle as busy and
+  // refused, so that no snapshot shows a new tag beside an old outcome.
   logic bist_armed;
 
   always_ff @(posedge clk) begin
@@ -199,9 +203,13 @@ module cfr_frame_seq
       bist_done <= 1'b0;
       bist_pass <= 1'b0;
       bist_refused <= 1'b0;
+      bist_tag <= '0;
       bist_fail <= '0;
     end else begin
       bist_start <= 1'b0;
+      if (bist_command) begin
+        bist_tag <= command_tag;
+      end
       if (bist_command && !bist_busy) begin
         if (bist_run_low && buffer_empty) begin
           bist_start <= 1'b1;

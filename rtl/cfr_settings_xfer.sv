@@ -10,6 +10,7 @@ module cfr_settings_xfer
   input  logic [3:0][15:0]     candidates,
   input  logic [CLIP_BITS-1:0] clip_level,
   input  logic                 bist_request,
+  input  logic [1:0]           start_tag,         // tag that the next start carries
   output logic                 bist_loaded,       // pulse, the holding registers took a start
   output logic                 bist_sending,      // a start is held until the core acknowledges it
 
@@ -21,6 +22,7 @@ module cfr_settings_xfer
   output logic [CLIP_BITS-1:0] core_clip_level,
   output logic                 core_received,     // a set arrived since the core reset
   output logic                 bist_command,      // pulse, start requested
+  output logic [1:0]           command_tag,       // tag of that start
   output logic                 bist_run_low       // run was low before and after that set
 );
 
@@ -39,6 +41,7 @@ module cfr_settings_xfer
   logic [3:0][15:0]     hold_candidates;
   logic [CLIP_BITS-1:0] hold_clip_level;
   logic                 hold_bist;
+  logic [1:0]           hold_tag;
 
   // APB HANDSHAKE
   assign load = pending && !request && !acknowledge_seen && !loaded;
@@ -71,6 +74,7 @@ module cfr_settings_xfer
       hold_candidates <= candidates;
       hold_clip_level <= clip_level;
       hold_bist <= bist_request;
+      hold_tag <= start_tag;
     end
   end
 
@@ -105,6 +109,7 @@ module cfr_settings_xfer
       core_candidates <= {CANDIDATE3_DEFAULT, CANDIDATE2_DEFAULT, CANDIDATE1_DEFAULT, CANDIDATE0_DEFAULT};
       core_clip_level <= CLIP_BITS'(CLIP_DEFAULT);
       bist_command <= 1'b0;
+      command_tag <= '0;
       bist_run_low <= 1'b0;
     end else begin
       bist_command <= capture && hold_bist;
@@ -116,6 +121,7 @@ module cfr_settings_xfer
         core_run <= hold_run;
         core_candidates <= hold_candidates;
         core_clip_level <= (hold_clip_level < CLIP_BITS'(CLIP_FLOOR)) ? CLIP_BITS'(CLIP_FLOOR) : hold_clip_level;
+        command_tag <= hold_tag;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
       end

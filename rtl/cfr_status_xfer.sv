@@ -1,6 +1,6 @@
 // Status snapshot crossing from the core to the APB registers.
 module cfr_status_xfer #(
-  parameter int WIDTH = 42
+  parameter int WIDTH = 44
 ) (
   // CORE SIDE
   input  logic             clk,
@@ -64,8 +64,8 @@ module cfr_status_xfer #(
     end
   end
 
-  // The snapshot has no reset. The APB registers read it only after a
-  // refresh that followed their reset.
+  // The snapshot has no reset, because after their reset the APB registers
+  // hold status reads until the first refresh.
   always_ff @(posedge apb_clk) begin
     if (refreshed) begin
       snapshot <= hold;

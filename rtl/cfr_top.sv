@@ -305,10 +305,11 @@ module cfr_top
   logic [CLIP_BITS-1:0] apb_clip_level;
   logic                 bist_request;
   logic                 settings_send;
+  logic [1:0]           start_tag;
   logic                 bist_loaded;
   logic                 bist_sending;
-  logic [41:0]          status;
-  logic [41:0]          status_snapshot;
+  logic [43:0]          status;
+  logic [43:0]          status_snapshot;
   logic                 status_refreshed;
   logic                 first_missing;
   logic                 first_early;
@@ -336,6 +337,7 @@ module cfr_top
     .clip_level     (apb_clip_level),
     .bist_request   (bist_request),
     .send           (settings_send),
+    .start_tag      (start_tag),
     .bist_loaded    (bist_loaded),
     .bist_sending   (bist_sending)
   );
@@ -346,6 +348,7 @@ module cfr_top
   logic [CLIP_BITS-1:0] clip_level;
   logic                 settings_received;
   logic                 bist_command;
+  logic [1:0]           command_tag;
   logic                 bist_run_low;
 
   cfr_settings_xfer u_settings_xfer (
@@ -356,6 +359,7 @@ module cfr_top
     .candidates      (apb_candidates),
     .clip_level      (apb_clip_level),
     .bist_request    (bist_request),
+    .start_tag       (start_tag),
     .bist_loaded     (bist_loaded),
     .bist_sending    (bist_sending),
     .clk             (clk),
@@ -365,10 +369,11 @@ module cfr_top
     .core_clip_level (clip_level),
     .core_received   (settings_received),
     .bist_command    (bist_command),
+    .command_tag     (command_tag),
     .bist_run_low    (bist_run_low)
   );
 
-  cfr_status_xfer #(.WIDTH(42)) u_status_xfer (
+  cfr_status_xfer #(.WIDTH(44)) u_status_xfer (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .status    (status),
@@ -435,6 +440,7 @@ module cfr_top
   logic                   bist_finished;
   logic                   bist_pass;
   logic                   bist_refused;
+  logic [1:0]             bist_tag;
   logic [2*LANES-1:0]     bist_fail_map;
 
   cfr_frame_seq u_frame_seq (
@@ -452,6 +458,7 @@ module cfr_top
     .frame_clip_level  (frame_clip_level),
     .frame_clip_square (frame_clip_square),
     .bist_command      (bist_command),
+    .command_tag       (command_tag),
     .bist_run_low      (bist_run_low),
     .buffer_empty      (buffer_empty),
     .lane_bist_done    (bist_done),
@@ -461,10 +468,11 @@ module cfr_top
     .bist_done         (bist_finished),
     .bist_pass         (bist_pass),
     .bist_refused      (bist_refused),
+    .bist_tag          (bist_tag),
     .bist_fail         (bist_fail_map)
   );
 
-  assign status = {bist_fail_map, bist_refused, bist_pass, bist_finished, bist_busy,
+  assign status = {bist_tag, bist_fail_map, bist_refused, bist_pass, bist_finished, bist_busy,
                    clip_level, frames_held, buffer_empty, run};
 
   // SEARCH LOOP

@@ -68,6 +68,14 @@ set_input_delay {*}$apb -max 100 [get_ports {scan_in[36]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$apb -max 100 [get_ports {scan_out[36]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[36]}]
+# The chains carry data only in shift mode, whose constraints give both ports
+# 4 ns. In functional mode scan_en is held low, so every scan flip-flop loads
+# its D input and no value on scan_in reaches a register, and nothing in the
+# slice reads scan_out, which the tester samples only while scan_en is high.
+# The ports keep their hold checks and lose the setup checks, as in the
+# functional constraints.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # test controls
 # The layout flow leaves scan_en and test_mode free, so that the shift paths
@@ -79,6 +87,12 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -max 455 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
 set_false_path -from $test_inputs -to [get_clocks apb_pclk]
+# Both are held low in functional mode and change only between shift and
+# capture, on the tester's 10 ns clock with 4 ns of input budget. Their trees
+# to every scan enable get six core periods for setup, which is what shift
+# mode leaves them, and keep their hold check at the launching edge.
+set_multicycle_path -setup 6 -from $test_inputs
+set_multicycle_path -hold 5 -from $test_inputs
 
 # UNIT CELLS
 # Synthesis keeps the units as modules and names their cells u/q, while the

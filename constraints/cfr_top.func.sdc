@@ -72,6 +72,14 @@ set_input_delay {*}$apb -max 100 [get_ports {scan_in[36]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$apb -max 100 [get_ports {scan_out[36]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[36]}]
+# The chains carry data only in shift mode, whose constraints give both ports
+# 4 ns. In functional mode scan_en is held low, so every scan flip-flop loads
+# its D input and no value on scan_in reaches a register, and nothing in the
+# slice reads scan_out, which the tester samples only while scan_en is high.
+# Here the ports keep their hold checks and lose the setup checks. The report
+# of the placed layout checks both conditions on the netlist.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # UNIT CELLS
 # Synthesis keeps the units as modules and names their cells u/q, while the

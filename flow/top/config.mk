@@ -54,6 +54,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # ROUTING LAYERS
 # Signals stay at M7 and below. M8 and M9 carry supply only.

@@ -6,6 +6,8 @@ namespace eval top_geometry {
   variable notch_gap 2.4      ;# upper row to the notch's west edge
   variable notch_depth 0.35   ;# share of the die height
   variable row_halo 0.54      ;# lane edge to the nearest row
+  variable bus_width 4.0      ;# write bus register slot in the middle of the spine
+  variable output_width 36.0  ;# output register fence east of the notch's inner corner
 }
 
 proc top_geometry::um {value} {
@@ -75,15 +77,19 @@ proc top_geometry::from_block {} {
 }
 
 # Fence boxes {x0 y0 x1 y1} that steer the top's units in global placement:
-# the hub, the distributor at the west end of the spine, and the transmit
-# pair sums in the middle of the columns of the lanes they add. The hub
-# takes the rows under the notch and the spine east of TOP_HUB_WEST if set.
-# A pair whose column lies in the hub joins the hub.
+# the hub, the distributor at the west end of the spine, the write bus
+# registers in a slot at the middle of the spine, the output registers under
+# the output pins, and the transmit pair sums in the middle of the columns of
+# the lanes they add. The hub takes the rows under the notch and the spine
+# east of TOP_HUB_WEST if set, less the slot and the output fence. A pair
+# whose column lies in the hub joins the hub.
 proc top_geometry::fences {geometry} {
   variable edge
   variable row_halo
+  variable bus_width
+  variable output_width
   lassign [dict get $geometry spine] - spine_y0 - spine_y1
-  lassign [dict get $geometry hub] - - width notch_y
+  lassign [dict get $geometry hub] notch_x - width notch_y
   lassign [dict get $geometry lane_size] lane_width
   set low [expr {$spine_y0 + $row_halo}]
   set high [expr {$spine_y1 - $row_halo}]
@@ -93,8 +99,21 @@ proc top_geometry::fences {geometry} {
     set hub_west [expr {min($::env(TOP_HUB_WEST), $upper_west)}]
   }
   set east [expr {$width - $edge}]
+  set bus_west [expr {($width - $bus_width) / 2}]
+  set bus_east [expr {$bus_west + $bus_width}]
+  set output_east [expr {$notch_x + $output_width}]
+
+  set hub {}
+  if {$bus_west > $hub_west && $bus_east < $east} {
+    lappend hub [list $hub_west $low $bus_west $high] [list $bus_east $low $east $high]
+  } else {
+    lappend hub [list $hub_west $low $east $high]
+  }
+  lappend hub [list $output_east $high $east $notch_y]
   set fences [dict create \
-    hub [list [list $hub_west $low $east $high] [list $upper_west $high $east $notch_y]] \
+    hub $hub \
+    bus [list [list $bus_west $low $bus_east $high]] \
+    output [list [list $upper_west $high $output_east $notch_y]] \
     distributor [list [list $edge $low [expr {$edge + 20}] $high]]]
   foreach {column pair} {0 05 1 16 2 27} {
     set middle [expr {[lindex [dict get $geometry lanes $column] 0] + $lane_width / 2}]
@@ -106,9 +125,9 @@ proc top_geometry::fences {geometry} {
 }
 
 # Bands {y0 y1 x0 x1} that may hold the top's own rows: the spine with the
-# lower hub, and the upper hub beside the last upper lane. The spine's rows
-# are cut at the fence edges, because the placer gives a row that crosses a
-# fence's edge to the fence alone.
+# lower hub, and the upper hub beside the last upper lane. Both are cut at
+# the fence edges, because the placer gives a row that crosses a fence's edge
+# to the fence alone.
 proc top_geometry::row_bands {geometry} {
   variable edge
   variable row_halo
@@ -117,22 +136,25 @@ proc top_geometry::row_bands {geometry} {
   set low [expr {$spine_y0 + $row_halo}]
   set high [expr {$spine_y1 - $row_halo}]
   set east [expr {$width - $edge}]
+  set upper_west [expr {[dict get $geometry upper_east] + $row_halo}]
+  set fences [fences $geometry]
 
-  set cuts [list $edge $east]
-  dict for {name boxes} [fences $geometry] {
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$y0 < $high && $y1 > $low} {
-        lappend cuts $x0 $x1
+  set bands {}
+  foreach {y0 y1 west} [list $low $high $edge $high $notch_y $upper_west] {
+    set cuts [list $west $east]
+    dict for {name boxes} $fences {
+      foreach box $boxes {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$box_y0 < $y1 && $box_y1 > $y0} {
+          lappend cuts {*}[lmap x [list $box_x0 $box_x1] { expr {$x > $west && $x < $east ? $x : [continue]} }]
+        }
       }
     }
+    set cuts [lsort -real -unique $cuts]
+    foreach band_west [lrange $cuts 0 end-1] band_east [lrange $cuts 1 end] {
+      lappend bands [list $y0 $y1 $band_west $band_east]
+    }
   }
-  set cuts [lsort -real -unique $cuts]
-  set bands {}
-  foreach west [lrange $cuts 0 end-1] east_cut [lrange $cuts 1 end] {
-    lappend bands [list $low $high $west $east_cut]
-  }
-  lappend bands [list $high $notch_y [expr {[dict get $geometry upper_east] + $row_halo}] $east]
   return $bands
 }
 

@@ -42,6 +42,49 @@ dict for {unit count} $failing {
 }
 close $file
 
+# SCAN PORTS
+# The functional constraints take the setup checks off scan_in and scan_out.
+# That holds while scan_in reaches only the lanes' scan inputs, which the
+# lane's equivalence check covers, and scan inputs (SI) of flip-flops whose
+# SE is 0 under the case analysis, and while no cell reads scan_out. Any
+# other pin is listed and fails the report.
+set breaches {}
+set reached 0
+foreach pin [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only] {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  set port [get_property $pin lib_pin_name]
+  if {$master eq "cfr_lane" && [string match {scan_in*} $port]} {
+    incr reached
+    continue
+  }
+  if {[string match SDF* $master] && $port eq "SI"} {
+    set enable [lindex [get_pins [get_full_name $cell]/SE] 0]
+    if {[sta::pin_case_logic_value $enable] eq "0"} {
+      incr reached
+      continue
+    }
+  }
+  lappend breaches "scan_in reaches [get_full_name $pin] ($master)"
+}
+foreach port [get_ports {scan_out[*]}] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    if {[get_property $pin direction] ne "output"} {
+      lappend breaches "[get_full_name $port] is read by [get_full_name $pin]"
+    }
+  }
+}
+set file [open $reports/place_scan_ports.rpt w]
+puts $file "scan_in endpoints: $reached, each a lane scan input or a deselected SI"
+foreach breach $breaches {
+  puts $file "FAIL  $breach"
+}
+puts $file [expr {[llength $breaches] ? "FAIL" : "PASS"}]
+close $file
+if {[llength $breaches]} {
+  utl::error FLW 960 "Scan ports: [llength $breaches] paths that the functional constraints must time"
+}
+
 # ROUTING CONGESTION
 # The spine's height is set by this map, not by its cells.
 set_routing_layers -signal M2-M7 -clock M4-M7

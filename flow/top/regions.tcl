@@ -18,6 +18,32 @@ proc named {patterns} {
   return $found
 }
 
+# The registers that drive the nets of the given pins, through buffers and
+# inverters.
+proc driving_registers {nets} {
+  set found {}
+  set queue $nets
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[sequential $inst]} {
+        dict set found [$inst getName] $inst
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend queue [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
 # The lanes whose outputs reach the instance through logic alone.
 proc feeding_lanes {inst} {
   set lanes {}
@@ -77,10 +103,20 @@ proc members {seeds taken} {
   return $found
 }
 
-proc fence {name boxes seeds taken} {
+# A fence for the seeds, with the logic before them unless with_logic is 0.
+proc fence {name boxes seeds taken {with_logic 1}} {
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
-  set found [members $seeds $taken]
+  if {$with_logic} {
+    set found [members $seeds $taken]
+  } else {
+    set found {}
+    foreach inst $seeds {
+      if {![dict exists $taken [$inst getName]]} {
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
   if {![dict size $found]} {
     utl::warn FLW 951 "Fence $name: no instance to hold"
     return $taken
@@ -117,7 +153,34 @@ foreach {pair lanes} {05 {u_lane0 u_lane5} 16 {u_lane1 u_lane6} 27 {u_lane2 u_la
     set taken [fence pair$pair [dict get $fences pair$pair] $seeds $taken]
   }
 }
+# The write bus registers, found as the registers that drive the lanes'
+# write pins, sit in a slot half way along the spine, so that neither the way
+# from the distributor's input register nor the way on to the far lanes takes
+# the whole spine. They are fenced alone, before the distributor, whose
+# module holds them, and the logic before them stays with the distributor.
+set write_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "cfr_lane"} continue
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^wr_} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend write_nets [$iterm getNet]
+    }
+  }
+}
+set taken [fence bus [dict get $fences bus] [driving_registers [lsort -unique $write_nets]] $taken 0]
 set taken [fence distributor [dict get $fences distributor] [named {u_distributor*}] $taken]
+
+# OUTPUT REGISTERS
+# The registers that drive the output pins, with their rounding logic, under
+# the pins east of the notch's inner corner. The pins' budget leaves no room
+# for a long wire after them.
+set output_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^out_} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend output_nets [$bterm getNet]
+  }
+}
+set taken [fence output [dict get $fences output] [driving_registers $output_nets] $taken]
 
 # HUB
 # Search multiplexer to chooser, the last transmit sums, clipper, guard

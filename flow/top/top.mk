@@ -38,7 +38,7 @@ FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl 
   $(PROJECT_ROOT)/flow/lane/scan_swap.tcl
 STAMP_synth = $(TOP_RTL) $(FLOW_SDC) $(LANE_LIBS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 STAMP_floorplan = $(TOP_NETLIST) $(FLOW_SDC) $(LANE_LEF) $(LANE_LIBS) $(TOP_CONFIG) $(FLOORPLAN_HOOKS) $(TOOLS_DIR)/tools.mk
-STAMP_place = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,regions.tcl unfence.tcl)
+STAMP_place = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) $(addprefix $(TOP_FLOW)/,regions.tcl unfence.tcl place_repair.tcl)
 STAMP_report = $(TOP_RESULTS)/3_place.odb $(FUNC_SDC) $(addprefix $(TOP_FLOW)/,place_report.tcl write_def.tcl)
 STAMP_bumps = $(TOP_RESULTS)/2_floorplan.odb $(PROJECT_ROOT)/scripts/bumps.tcl
 STAMP_picture = $(TOP_DEF) $(TOP_FLOW)/picture.tcl

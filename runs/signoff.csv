@@ -1,0 +1,14 @@
+name,figure,value
+cfr_lane,bench_frame_cycles,320
+cfr_lane,cell_area_um2,3849.91
+cfr_lane,core_area_um2,7659.97
+cfr_lane,die_area_um2,8442.86
+cfr_lane,excepted_endpoints,4
+cfr_lane,exceptions,3
+cfr_lane,hold_slack_ns,0.010626
+cfr_lane,period_ns,0.90909
+cfr_lane,power_mw,28.9372
+cfr_lane,setup_slack_ns,0.019635
+cfr_lane,synth_cells,24205
+cfr_lane,timed_endpoints,14118
+cfr_lane,wire_length_um,124177

@@ -12,6 +12,9 @@ SIGNOFF_CORES ?= 8
 
 all: views
 
+# The top's synthesis and flow read the lane's routed views.
+$(TOP_BUILD)/stamps/synth.sha $(TOP_NETLIST): | lane-views
+
 # SIMULATION
 # Every run of the testbench, as the sign-off configuration lists them.
 sim:

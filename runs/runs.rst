@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS for setup and
+at the worst corner for hold, in ps. Records of the runs named in the last
+column are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - lane
+     - synthesis at SPAN 12, 16, 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - synthesis.rst
+   * - L1
+     - lane
+     - placement, square outline
+     - +2.4
+     - 0
+     - 
+     - none
+     - 
+     - 8,432 (die)
+     - 
+   * - L2
+     - lane
+     - placement, aspect 0.68
+     - +2.8
+     - 0
+     - 
+     - none
+     - 
+     - 8,450 (die)
+     - 
+   * - L3
+     - lane
+     - sign-off, aspect 0.75
+     - +22.9
+     - 0
+     - +11.0
+     - none
+     - 1 router marker
+     - 8,443 (die)
+     - L4_lane_signoff.rst
+   * - L4
+     - lane
+     - sign-off, SIGNOFF PASS
+     - +19.6
+     - 0
+     - +10.6
+     - none
+     - 0
+     - 8,443 (die)
+     - L4_lane_signoff.rst
+   * - T1
+     - top
+     - placement, stand-in lane, spine 25 to 50 um
+     - -247
+     - -47,900
+     - 
+     - 2,257 tracks
+     - 
+     - 
+     - T3_top_placement.rst
+   * - T2
+     - top
+     - placement, pipelined RTL
+     - -235.1
+     - -7,669
+     - 
+     - 2,221 tracks
+     - 
+     - 112,292 (die)
+     - T3_top_placement.rst
+   * - T3
+     - top
+     - placement, closed
+     - +19.8
+     - 0
+     - +32.3
+     - 109 tracks
+     - 
+     - 112,292 (die)
+     - T3_top_placement.rst

@@ -86,7 +86,7 @@ column are in this folder.
      - 
      - 2,221 tracks
      - 
-     - 112,292 (die)
+     - 112,291 (die box)
      - T3_top_placement.rst
    * - T3
      - top
@@ -96,5 +96,5 @@ column are in this folder.
      - +32.3
      - 109 tracks
      - 
-     - 112,292 (die)
+     - 112,291 (die box)
      - T3_top_placement.rst

@@ -27,8 +27,8 @@ ci-lock:
 	$(SIGNOFF) lock
 
 ci-function:
-	$(SIGNOFF) run signoff/cfr_lane.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_lane_function -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/cfr_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_top_function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/cfr_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane_function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/cfr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function -j $(SIGNOFF_CORES)
 
 ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-check lane-scan-selftest lane-reset-selftest lane-equiv-selftest
 

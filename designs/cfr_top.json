@@ -75,8 +75,9 @@
       "+test=both_resets +seed=1",
       "+test=bist",
       "+test=corners",
-      "+test=mix +seed=5"
-    ]
+      "+test=bist_fault +sram_stuck_bit"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/cfr_model_pkg.sv",

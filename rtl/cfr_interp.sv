@@ -310,9 +310,21 @@ module cfr_interp #(
     end
   end
 
+  // CHECKS START
+  // The checks wait for a first reset, because a simulation from a random
+  // start state holds no meaningful state before it. The flag feeds only
+  // assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       if (load) begin
         assert (!filling && fill_count == 3'(FILL_WORDS)) else $error("frame window loaded before its fill completed");
       end

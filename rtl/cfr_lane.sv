@@ -283,9 +283,21 @@ module cfr_lane (
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // CHECKS START
+  // The checks wait for a first reset, because a simulation from a random
+  // start state holds no meaningful state before it. The flag feeds only
+  // assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       for (int s = 0; s < 4; s++) begin
         if (srch_valid) begin
           assert (srch_i[s] != 8'h80 && srch_q[s] != 8'h80) else $error("search sample at -128");

@@ -244,8 +244,20 @@ module cfr_lane_buffer (
     end
   end
 
+  // CHECKS START
+  // The checks wait for a first reset, because a simulation from a random
+  // start state holds no meaningful state before it. The flag feeds only
+  // assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       for (int b = 0; b < 2; b++) begin
         assert ($onehot0({search_here[b], tx_here[b], write_here[b], bist_enable}))
           else $error("SRAM %0d got two requests in one cycle", b);

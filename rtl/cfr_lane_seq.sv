@@ -229,9 +229,21 @@ module cfr_lane_seq (
   assign tx_enable = !rst_n || tx_start_q || (wait_count[1] != '0) || active[1]
                      || (tx_valid_pipe[PIPE-2:0] != '0);
 
+  // CHECKS START
+  // The checks wait for a first reset, because a simulation from a random
+  // start state holds no meaningful state before it. The flag feeds only
+  // assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       if (frm_start) begin
         assert (wait_count[0] == '0) else $error("frm_start while the previous search pass still fills");
       end

@@ -108,9 +108,21 @@ module cfr_prefetch_queue (
   assign head = entry[read_pointer];
   assign head_valid = (stored != '0);
 
+  // CHECKS START
+  // The checks wait for a first reset, because a simulation from a random
+  // start state holds no meaningful state before it. The flag feeds only
+  // assertions, so synthesis drops it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       if (pop) begin
         assert (head_valid) else $error("prefetch queue popped while empty");
       end

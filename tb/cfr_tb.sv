@@ -1395,6 +1395,7 @@ module cfr_tb;
     wait_outputs_done();
   endtask
 
+  // The status can still show the last run's outcome just after a start.
   task automatic wait_bist_outcome(output logic [31:0] data, output bit busy_seen);
     realtime give_up;
     busy_seen = 1'b0;
@@ -1403,7 +1404,7 @@ module cfr_tb;
       apb_read(ADDR_BIST_STATUS, data);
       if (data[0] === 1'b1)
         busy_seen = 1'b1;
-      if (data[0] === 1'b0 && data[1] === 1'b1)
+      if (busy_seen && data[0] === 1'b0 && data[1] === 1'b1)
         break;
       if ($realtime > give_up) begin
         fail($sformatf("BIST never finished, BIST_STATUS %h", data));
@@ -1421,9 +1422,30 @@ module cfr_tb;
       fail($sformatf("BIST start not refused, BIST_STATUS %h", data));
   endtask
 
+  // March C- makes ten accesses to each of the 256 words, one a cycle.
+  function automatic void check_bist_outcome(logic [31:0] data, realtime started, logic [15:0] fail_map);
+    if (data[2] !== (fail_map == 16'h0) || data[3] !== 1'b0 || data[31:16] !== fail_map)
+      fail($sformatf("BIST outcome: BIST_STATUS %h, expected fail map %h", data, fail_map));
+    if ($realtime - started < 10.0 * 256 * period_ns)
+      fail($sformatf("BIST finished %0.1f ns after its start, too soon for March C-", $realtime - started));
+  endfunction
+
+  task automatic run_bist(input logic [15:0] fail_map);
+    logic [31:0] data;
+    realtime started;
+    bit busy_seen;
+    bist_window = 1'b1;
+    apb_write(ADDR_BIST_CONTROL, 32'h1);
+    started = $realtime;
+    wait_bist_outcome(data, busy_seen);
+    bist_window = 1'b0;
+    check_bist_outcome(data, started, fail_map);
+  endtask
+
   task automatic test_bist();
     logic [31:0] data;
     logic error;
+    realtime started;
     bit busy_seen;
     bit run;
     bit empty;
@@ -1465,6 +1487,7 @@ module cfr_tb;
     check_idle_status();
     bist_window = 1'b1;
     apb_write(ADDR_BIST_CONTROL, 32'h1);
+    started = $realtime;
     queue_frame(FRAME_QAM, 100);
     apb_access(1'b1, ADDR_CONTROL, 32'h1, data, error);
     if (error !== 1'b1)
@@ -1481,13 +1504,30 @@ module cfr_tb;
     bist_window = 1'b0;
     if (!busy_seen)
       fail("BIST_STATUS never showed busy");
-    if (data[2] !== 1'b1 || data[3] !== 1'b0 || data[31:16] !== 16'h0)
-      fail($sformatf("BIST outcome: BIST_STATUS %h, expected pass with an empty fail map", data));
+    check_bist_outcome(data, started, 16'h0);
     apb_read_expect(ADDR_CONTROL, 32'h0, 32'h1);
+
+    // a second run straight after, from the state the first one left
+    run_bist(16'h0);
 
     // back to traffic
     apb_write(ADDR_CONTROL, 32'h1);
     queue_frame(FRAME_FULL, 100);
+    wait_outputs_done();
+  endtask
+
+  // Every macro holds bit 0 at 0, so every run must fail on all 16. Frames
+  // of -8 symbols keep bit 0 low and pass through unharmed.
+  task automatic test_bist_fault();
+    if (!$test$plusargs("sram_stuck_bit"))
+      fail("test bist_fault needs +sram_stuck_bit");
+    apb_write(ADDR_CONTROL, 32'h0);
+    check_idle_status();
+    run_bist(16'hFFFF);
+    run_bist(16'hFFFF);
+    apb_write(ADDR_CONTROL, 32'h1);
+    queue_frame(FRAME_NEGATIVE, 100);
+    queue_frame(FRAME_SILENT, 100);
     wait_outputs_done();
   endtask
 
@@ -1585,6 +1625,7 @@ module cfr_tb;
       "apb_reset": test_apb_reset();
       "both_resets": test_both_resets();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       "corners": test_corners();
       "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));

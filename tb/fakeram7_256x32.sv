@@ -8,6 +8,12 @@ module fakeram7_256x32 (
 );
 
   reg [31:0] mem [0:255];
+  reg [31:0] stuck_low;
+
+  // +sram_stuck_bit holds bit 0 of every stored word at 0, for the runs in
+  // which BIST must fail.
+  initial
+    stuck_low = $test$plusargs("sram_stuck_bit") ? 32'h0000_0001 : 32'h0;
 
   // An unknown address or write enable spoils the read, and every word a
   // write could have reached.
@@ -21,7 +27,7 @@ module fakeram7_256x32 (
       end else begin
         rd_out <= mem[addr_in];
         if (we_in)
-          mem[addr_in] <= wd_in;
+          mem[addr_in] <= wd_in & ~stuck_low;
       end
     end else begin
       rd_out <= 32'bx;

@@ -3,6 +3,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_ROOT)/flow/lane/lane.mk
 include $(PROJECT_ROOT)/flow/top/top.mk
 include $(PROJECT_ROOT)/flow/checks.mk
+include $(PROJECT_ROOT)/flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff

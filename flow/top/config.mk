@@ -49,17 +49,54 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/unfence.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
+# SCAN CHAINS
+# Stitched after global placement, once the fences are off. Each entry is a
+# clock port, the first scan port of its chains and their count: four core
+# chains on scan_in[32] to [35] and the APB chain on scan_in[36]. Chains are
+# ordered in bands of 8 rows, and a synchronizer's first stage (meta) never
+# ends one. The scan pins lie under a lane, so their buffers go into the
+# nearest row.
+export TOP_SCAN_DOMAINS = clk:32:4 apb_pclk:36:1
+export TOP_SCAN_BAND = 2.16
+export TOP_SCAN_NO_END = *.meta*
+export TOP_SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y
+
 # ROUTING LAYERS
 # Signals stay at M7 and below. M8 and M9 carry supply only.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# The lanes' clock pins are sinks with the insertion delay of their Liberty
+# views (about 190 ps at SS), so the tree clocks each lane that much before
+# the top's registers. The stock repair after the tree is skipped, because
+# the port budgets count from the tree's mean arrival. The hook reads the
+# constraints again and repairs setup and hold at both corners.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_report.tcl
+
+# FINISH
+# M8 and M9 carry no resistance in the platform, which stops the drop
+# analysis of the final report, so the hook before it gives them one. The
+# GDS merge takes the lanes from a copy of their GDS without the kit's cells
+# (see top.mk).
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+export ADDITIONAL_GDS = $(TOP_BUILD)/lane_gds/cfr_lane.gds
 
 export NUM_CORES = 4

@@ -7,7 +7,7 @@ cfr_lane,excepted_endpoints,4
 cfr_lane,exceptions,3
 cfr_lane,hold_slack_ns,0.010626
 cfr_lane,period_ns,0.90909
-cfr_lane,power_mw,28.9372
+cfr_lane,power_mw,28.9456
 cfr_lane,setup_slack_ns,0.019635
 cfr_lane,synth_cells,24205
 cfr_lane,timed_endpoints,14118

@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all sim ci ci-lock ci-function ci-flow ci-early signoff signoff-lane signoff-top views
+.PHONY: all sim ci ci-lock ci-function ci-flow ci-early signoff signoff-lane signoff-top signoff-checks views
 
 all: views
 
@@ -36,10 +36,18 @@ ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-che
 ci-early: lane-early top-early
 
 # SIGN-OFF
-signoff: signoff-lane signoff-top
+# Each level is rebuilt to GDS first, the lane before the top, whose check of
+# the levels reads the lane's own run. The project's own checks then run on
+# the final netlists.
+signoff: signoff-lane signoff-top signoff-checks
 
-signoff-lane:
+signoff-lane: lane-final lane-views
 	$(SIGNOFF) run signoff/cfr_lane.toml --out $(SIGNOFF_OUT)/cfr_lane -j $(SIGNOFF_CORES)
 
-signoff-top:
+signoff-top: signoff-lane top-final top-signoff-bumps
 	$(SIGNOFF) run signoff/cfr_top.toml --out $(SIGNOFF_OUT)/cfr_top -j $(SIGNOFF_CORES)
+
+signoff-checks: signoff-top
+	$(MAKE) flat-timing target-check
+	$(MAKE) lane-scan-check lane-reset-check top-scan-check top-reset-check \
+	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v

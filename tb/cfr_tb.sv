@@ -16,6 +16,10 @@ module cfr_tb;
   localparam int APB_RESET_CYCLES = 4;
   localparam int RESET_PIPE_CYCLES = 6;
   localparam int STATUS_SETTLE_PCLK = 24;
+  localparam int RELEASE_EDGES = 5;                // clk edges from rst_n rising to the core out of reset
+  localparam int SYNC_EDGES = 2;                   // the part taken by the reset synchronizer
+  localparam int BIST_CYCLES = 10 * 256;           // March C- makes ten accesses to each word, one a cycle
+  localparam int BIST_SLACK_PCLK = 48;
   localparam real PCLK_PERIOD_NS = 4.0;
   localparam real PCLK_START_NS = 1.37;
   localparam real PCLK_SAMPLE_NS = 1.9;            // after the falling edge, just before the rising one
@@ -103,6 +107,7 @@ module cfr_tb;
   real period_ns = 0.90909;
   real clk_high_ns = 0.455;
   real clk_low_ns = 0.454;
+  int clock_edges = -1;                            // rising edges still allowed, -1 for a free clock
   longint cycle = 0;
   int errors = 0;
   bit finished = 1'b0;
@@ -200,7 +205,11 @@ module cfr_tb;
     clk_low_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
     forever begin
       #(clk_low_ns);
-      clk = 1'b1;
+      if (clock_edges != 0) begin
+        clk = 1'b1;
+        if (clock_edges > 0)
+          clock_edges--;
+      end
       #(clk_high_ns);
       clk = 1'b0;
     end
@@ -919,6 +928,47 @@ module cfr_tb;
     core_release_time = $realtime;
   endtask
 
+  // Allow a number of rising clk edges, then hold clk low.
+  task automatic clock_pulses(input int count);
+    clock_edges = count;
+    wait (clock_edges == 0);
+  endtask
+
+  // Release rst_n with clk held low and let the edges through one by one.
+  // One edge short of the synchronizer and the pipe the core must still
+  // refuse STATUS, and one edge later accept it once the APB side has had
+  // 4 apb_pclk to see it. With test_mode high the synchronizer is passed
+  // straight through, which leaves the pipe.
+  task automatic check_reset_release(input bit bypass);
+    logic [31:0] data;
+    logic error;
+    int edges;
+    edges = bypass ? RELEASE_EDGES - SYNC_EDGES : RELEASE_EDGES;
+    @(negedge clk);
+    test_mode = bypass;
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_time = $realtime;
+    repeat (CORE_RESET_CYCLES)
+      @(negedge clk);
+    clock_edges = 0;
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    clock_pulses(edges - 1);
+    repeat (8)
+      @(negedge apb_pclk);
+    apb_expect_error(1'b0, ADDR_STATUS);
+    clock_pulses(1);
+    repeat (4)
+      @(negedge apb_pclk);
+    apb_access(1'b0, ADDR_STATUS, '0, data, error, 1'b1);
+    if (error !== 1'b0)
+      fail($sformatf("STATUS refused %0d clk edges after rst_n rose (test_mode %b)", edges, bypass));
+    clock_edges = -1;
+    core_cycles(4);
+    test_mode = 1'b0;
+  endtask
+
   task automatic apb_reset_pulse();
     @(negedge apb_pclk);
     apb_presetn = 1'b0;
@@ -1185,6 +1235,22 @@ module cfr_tb;
     apb_write(ADDR_ERROR, 32'h3);
     apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
 
+    // An early sym_first right behind a word of lane 0, in the macro where a
+    // transmit pass starts its read burst, leaves the cut word and the new
+    // word 0 waiting in lane 0 together. After an idle gap that pass starts
+    // a fixed time after the first frame's last word, so the cut is swept
+    // over lane 0's word 8 to 14 of the third frame to meet the burst.
+    for (int j = 8; j <= 14; j++) begin
+      queue_frame(FRAME_QAM, 100);
+      queue_frame(FRAME_QAM, 100);
+      make_frame(FRAME_FULL, words);
+      queue_words(words, 100, 1'b0, LANES * j + 1);
+      queue_frame(FRAME_FULL, 100);
+      wait_outputs_done();
+    end
+    check_error_register();
+    apb_write(ADDR_ERROR, 32'h3);
+
     // buffer full
     random_tables(tables);
     settle_settings(tables, 3000);
@@ -1246,6 +1312,12 @@ module cfr_tb;
       check_ready_delay();
       wait_clip_active(level, seen);
     end
+
+    // exact release, in func and in test mode
+    check_reset_release(1'b0);
+    check_reset_release(1'b1);
+    wait_ready();
+
     commit_settings();
     queue_frame(FRAME_FULL, 100);
     queue_frame(FRAME_FULL, 85);
@@ -1422,21 +1494,41 @@ module cfr_tb;
       fail($sformatf("BIST start not refused, BIST_STATUS %h", data));
   endtask
 
-  // March C- makes ten accesses to each of the 256 words, one a cycle.
+  // The outcome shows no sooner than March C- allows. The slack covers the
+  // start crossing (30 apb_pclk at most), a status at most 10 apb_pclk old
+  // and the polling reads.
   function automatic void check_bist_outcome(logic [31:0] data, realtime started, logic [15:0] fail_map);
+    realtime took;
+    took = $realtime - started;
     if (data[2] !== (fail_map == 16'h0) || data[3] !== 1'b0 || data[31:16] !== fail_map)
       fail($sformatf("BIST outcome: BIST_STATUS %h, expected fail map %h", data, fail_map));
-    if ($realtime - started < 10.0 * 256 * period_ns)
-      fail($sformatf("BIST finished %0.1f ns after its start, too soon for March C-", $realtime - started));
+    if (took < BIST_CYCLES * period_ns)
+      fail($sformatf("BIST finished %0.1f ns after its start, too soon for March C-", took));
+    if (took > BIST_CYCLES * period_ns + BIST_SLACK_PCLK * PCLK_PERIOD_NS)
+      fail($sformatf("BIST outcome seen %0.1f ns after its start, later than March C- and the crossings allow", took));
   endfunction
 
-  task automatic run_bist(input logic [15:0] fail_map);
+  // fail map of the faults that +sram_stuck_bit plants
+  function automatic logic [15:0] planted_fail_map();
+    logic [15:0] fail_map;
+    fail_map = 16'h0003;
+    for (int lane = 1; lane < LANES; lane++)
+      fail_map[2 * lane + lane % 2] = 1'b1;
+    return fail_map;
+  endfunction
+
+  // start_now writes the start in the cycle the caller is in, straight after
+  // an access of its own.
+  task automatic run_bist(input logic [15:0] fail_map, input bit start_now = 1'b0);
     logic [31:0] data;
+    logic error;
     realtime started;
     bit busy_seen;
     bist_window = 1'b1;
-    apb_write(ADDR_BIST_CONTROL, 32'h1);
+    apb_access(1'b1, ADDR_BIST_CONTROL, 32'h1, data, error, start_now);
     started = $realtime;
+    if (error !== 1'b0)
+      fail("BIST start ended with pslverr");
     wait_bist_outcome(data, busy_seen);
     bist_window = 1'b0;
     check_bist_outcome(data, started, fail_map);
@@ -1510,21 +1602,54 @@ module cfr_tb;
     // a second run straight after, from the state the first one left
     run_bist(16'h0);
 
+    // A start right behind a settings write, with no idle cycle between the
+    // two and with one or two, is not lost. With none it is written in the
+    // cycle the crossing loads the set, so it goes with the next one.
+    for (int gap = 0; gap < 3; gap++) begin
+      apb_write(ADDR_CLIP_LEVEL, reg_clip);
+      repeat (gap)
+        @(negedge apb_pclk);
+      run_bist(16'h0, 1'b1);
+    end
+
+    // A start accepted just as a core reset begins is still crossing during
+    // the reset. It runs after the reset, and CONTROL stays locked until its
+    // outcome shows.
+    @(negedge apb_pclk);
+    bist_window = 1'b1;
+    fork
+      core_reset_pulse();
+      apb_access(1'b1, ADDR_BIST_CONTROL, 32'h1, data, error, 1'b1);
+    join
+    if (error !== 1'b0)
+      fail("BIST start written as the core reset began ended with pslverr");
+    wait_core_visible();
+    apb_access(1'b1, ADDR_CONTROL, 32'h1, data, error);
+    if (error !== 1'b1)
+      fail("CONTROL write before the outcome of a start from before the core reset ended without pslverr");
+    wait_bist_outcome(data, busy_seen);
+    bist_window = 1'b0;
+    if (!busy_seen)
+      fail("the start from before the core reset never ran");
+    check_bist_outcome(data, core_release_time, 16'h0);
+    apb_read_expect(ADDR_CONTROL, 32'h0, 32'h1);
+
     // back to traffic
     apb_write(ADDR_CONTROL, 32'h1);
     queue_frame(FRAME_FULL, 100);
     wait_outputs_done();
   endtask
 
-  // Every macro holds bit 0 at 0, so every run must fail on all 16. Frames
-  // of -8 symbols keep bit 0 low and pass through unharmed.
+  // Each run must fail on exactly the macros with a planted fault. The two
+  // frames after it use the first two slots, whose words the faults spare
+  // or, in lane 0, hold at a bit that frames of -8 symbols leave at 0.
   task automatic test_bist_fault();
     if (!$test$plusargs("sram_stuck_bit"))
       fail("test bist_fault needs +sram_stuck_bit");
     apb_write(ADDR_CONTROL, 32'h0);
     check_idle_status();
-    run_bist(16'hFFFF);
-    run_bist(16'hFFFF);
+    run_bist(planted_fail_map());
+    run_bist(planted_fail_map());
     apb_write(ADDR_CONTROL, 32'h1);
     queue_frame(FRAME_NEGATIVE, 100);
     queue_frame(FRAME_SILENT, 100);

@@ -46,7 +46,7 @@ Figures name the run that gave them. Records of the runs are in `runs/`.
 | virus power | | 28.9 mW (SRAMs at 4 mW each) | 275.7 mW with the lanes | L4, T4 sign-off |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass | L4, T4 sign-off |
 | coverage | 90% of lines and branches | 99.0%, 98.1% | 99.8%, 99.0% | L4, T4 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | 80.0%, 90.0% | L4, T4 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | 86.7%, 95.0% | L4; top mutant run M1 with the bench of commit 0e5a01d |
 
 SRAM timing and power rest on a typical-only model, derated 10%, so every
 figure that touches the SRAMs is an estimate.
@@ -96,9 +96,10 @@ committed.
 * The top misses its IR share, and with it the 3% total at 1.25 times virus
   power (target check on T4: 5.7%). The drop gathers at the lanes' supply pins
   in the upper row beside the notch.
-* Top mutants: 24 of 30 caught against 26. Survivors sit in the lanes' write
-  ageing, the BIST engine, the status crossing, a clock gate's test pin and
-  the reset synchronizer's test bypass.
+* Top mutants: 26 of 30 caught, at the bar. Four survivors have no test that
+  catches them: the lanes' write ageing (inverted age compare, and the urgent
+  write never taking precedence), the status crossing's acknowledge stuck at 0,
+  and a clock gate's test pin stuck high.
 * After a core reset alone a core register read can return the snapshot from
   before the reset for about one `apb_pclk` cycle.
 * The lane's equivalence check in CI compares registers freely, not one to

@@ -98,3 +98,23 @@ column are in this folder.
      - 
      - 112,291 (die box)
      - T3_top_placement.rst
+   * - T4
+     - top
+     - sign-off, SIGNOFF FAIL (IR)
+     - +27.8
+     - 0
+     - +9.1
+     - none
+     - 0
+     - 112,291 (die box)
+     - T4_top_signoff.rst
+   * - M1
+     - top
+     - mutants only, bench of commit 0e5a01d: 26 of 30, control 19 of 20
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -60,7 +60,7 @@ foreach pin [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only] {
   }
   if {[string match SDF* $master] && $port eq "SI"} {
     set enable [lindex [get_pins [get_full_name $cell]/SE] 0]
-    if {[sta::pin_case_logic_value $enable] eq "0"} {
+    if {[sta::pin_sim_logic_value $enable] eq "0"} {
       incr reached
       continue
     }

@@ -48,12 +48,15 @@ Causes and what followed
   and the fault patch no longer applied to the SRAM model. Both need the lane
   and the patch redone.
 * ir: not mended. The maps below show the drop at virus power. The top's own
-  cells stay under about 8 mV (1.1%). The drop gathers at the lanes' supply
-  feeds in the upper row (lanes 5 and 7, 22 and 27 mV), which the nearest
-  bumps reach only through the M9 and M8 mesh and the M7 straps over the
-  lanes. Denser M7 straps and vias onto the lanes' M6 pins, and bumps over
-  the upper row, are the next grid change. These are the maps before any grid
-  change.
+  cells stay at 1.37% (VDD) and 1.41% (VSS); the worst drop sits at the
+  lanes' supply nodes in the upper row (lanes 5 and 7, 22 and 27 mV). We
+  reran the IR analysis with altered resistances to find where the drop lies.
+  With M8 and M9 at a tenth of their resistance VDD falls to 1.53%. With M8
+  and M9 2.5 times wider and M7 straps twice as dense it stays at 2.0%, and
+  moving the bump rows changes nothing. The load over the lanes is about
+  3.4 W/mm2, so meeting 1.6% needs a change of the grid's top layers or of
+  the bump plan, which this run did not make. These are the maps before any
+  grid change.
 
 .. image:: ir_T4_VDD.png
 
@@ -83,6 +86,15 @@ Figures
      - 5.73% (limit 3%)
    * - wire length
      - 504,570 um
+
+Clock skew between the top's registers and the lanes' registers, with the
+lanes' insertion delay counted in, was 68 ps (rise) and 88 ps (fall) at SS
+and 44 ps at FF by the clock tree's own report, within 100 ps. The router
+left 244 markers at the 82 ``out_*`` pins, whose M5 shapes lie off the track
+grid against the notch's obstruction; the sign-off command's own routing
+check found none. The merged GDS of T4 holds each kit cell twice, because
+the lane's GDS carries its own copies; the merge script now leaves them out,
+but T4's GDS predates that.
 
 Flat timing through the hierarchy on T4 (``make flat-timing``, every lane
 linked with its own SPEF) gives setup +16.1 ps at SS and hold +5.8 ps at FF,

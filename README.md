@@ -33,7 +33,7 @@ Figures name the run that gave them. Records of the runs are in `runs/`.
 | clock | 1.1 GHz (909.09 ps) | setup +19.6 ps at SS | setup +27.8 ps at SS | L4, T4 sign-off |
 | hold | SS and FF, 8 ps uncertainty | +10.6 ps | +9.1 ps | L4, T4 sign-off |
 | flat timing through the hierarchy | no negative slack | setup +16.1 ps at SS, hold +5.8 ps at FF | | flat timing on T4 |
-| clock skew through the hierarchy | at most 100 ps | 22.6 ps | 23.2 ps flat, 22.3 ps across a lane boundary | L4, flat timing on T4 |
+| clock skew through the hierarchy | at most 100 ps | 22.6 ps | 23.2 ps by flat timing (22.3 ps across a lane boundary), 88 ps by the tree's own report | L4, flat timing on T4, T4 |
 | throughput | 320 cycles a frame | 320 | 320 | bench `test=workload` |
 | search loop | at most 12 cycles | 11 (top assertion) | | bench, every run |
 | cells | 26,000 a lane, 18,000 top (estimates) | 24,205 | 44,471 | S2, T4 |
@@ -107,3 +107,8 @@ committed.
 * No equivalence check of the top's placed netlist runs in CI; the sign-off
   command's `equiv` and `rtl` checks cover the final netlist.
 * Hold at FF is +5.8 ps in flat timing, thinner than either level alone.
+* The two measures of skew through the hierarchy disagree (23.2 ps by the
+  project's flat timing, 88 ps by the clock tree's report); both are under
+  100 ps, and the difference was not tracked down.
+* The router leaves 244 markers at the `out_*` pins, which lie off the M5
+  track grid; the sign-off command's routing check passes.

@@ -118,3 +118,13 @@ column are in this folder.
      - 
      - 
      - 
+   * - L5
+     - lane
+     - sign-off of L4's layout on the frozen RTL, SIGNOFF PASS
+     - +19.6
+     - 0
+     - +10.6
+     - none
+     - 0
+     - 8,443 (die)
+     - L4_lane_signoff.rst

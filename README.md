@@ -18,7 +18,7 @@ drawn by `scripts/layout_picture.py`.
 ## Status
 
 The lane is signed off: the whole sign-off command gives SIGNOFF PASS on it
-(run L4). The top is **not signed off**. Its open items stand in
+(runs L4 and L5, the second on the frozen RTL). The top is **not signed off**. Its open items stand in
 `signoff/pending` with their figures, and the main one is static IR drop at
 virus power (3.9% against the top's share of 1.6%). The RTL is frozen at
 commit 7811cde; later RTL changes need a reason from a report, a review or a
@@ -45,8 +45,8 @@ Figures name the run that gave them. Records of the runs are in `runs/`.
 | static IR drop at virus power | lane 0.8%, top 1.6% (3% at 1.25 times, both levels) | 0.69% | 3.89% (VSS), 3.15% (VDD) | L4, T4 sign-off |
 | virus power | | 28.9 mW (SRAMs at 4 mW each) | 275.7 mW with the lanes | L4, T4 sign-off |
 | DRC, LVS | no class of error beyond a stock block's | pass | pass | L4, T4 sign-off |
-| coverage | 90% of lines and branches | 99.0%, 98.1% | 99.8%, 99.0% | L4, T4 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | 86.7%, 95.0% | L4; top mutant run M1 with the bench of commit 0e5a01d |
+| coverage | 90% of lines and branches | 100%, 100% | 100%, 99.7% | L5, coverage run with the bench of commit 0e5a01d |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | 86.7%, 95.0% | L5, M1 |
 
 SRAM timing and power rest on a typical-only model, derated 10%, so every
 figure that touches the SRAMs is an estimate.

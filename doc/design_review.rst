@@ -79,7 +79,7 @@ has not yet passed says so in the last column.
      - BIST registers answer ``apb_pslverr`` while the core is in reset. A
        write to ``CONTROL.run`` answers ``apb_pslverr`` while BIST runs, and
        ``sym_ready`` stays low.
-     - ``test=bist``.
+     - ``test=bist``, including a start accepted just as ``rst_n`` falls.
    * - DR-8
      - A transmit sample of -1500 + 1500j at a 45 degree slot phase saturates
        to -2048, and a half turn gives -2048 again.
@@ -93,7 +93,9 @@ has not yet passed says so in the last column.
      - minor
      - Total corrected. The top's figure is replaced by the first virus power
        run.
-     - First virus power and IR run at both levels. Not run yet.
+     - First virus power and IR run at both levels (runs L4 and T4): 28.9 mW a
+       lane and 275.7 mW for the slice. The top's drop misses its share, see
+       ``runs/``.
    * - DR-10
      - At 54% a 7,500 um2 lane holds about 26,000 cells, so the 52,000-cell
        ceiling can never bind before the outline does.

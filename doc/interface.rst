@@ -3,7 +3,7 @@ Campion-CFR interface
 
 This is what is seen at the ports and registers of ``cfr_top`` and of the
 hardened ``cfr_lane``. The arithmetic that turns symbols into output samples
-is in the specification (``doc/plan.rst``).
+is in the Campion-CFR specification, section Arithmetic.
 
 Top ports
 ---------

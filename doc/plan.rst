@@ -13,8 +13,7 @@ ASAP7.
 
 The slice has two levels. ``cfr_lane`` is hardened once and placed eight times
 (``u_lane0`` to ``u_lane7``). ``cfr_top`` holds the lanes and the shared logic.
-Port, register and request-ordering details are in the interface
-specification (``doc/interface.rst``).
+Port, register and request-ordering details are in the Campion-CFR interface.
 
 Frame and rates
 ---------------

@@ -400,3 +400,51 @@ clock arrival: ``sym_*`` 455 ps each way, ``out_*`` 320 ps, ``apb_*`` 1.8 ns
 each way, every port driven by a ``BUFx4_ASAP7_75t_R`` into 5 fF. In shift
 every port has 4 ns each way. Clock skew is at most 100 ps between any
 launching and capturing registers, pairs across a lane boundary included.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle less a northeast notch of 40% of its width by
+35% of its height, where the slice combiner sits. The notch is blocked on
+every layer and carries no rows, straps or bumps.
+
+.. code-block:: none
+
+   264.9 +-------+-------+-------+
+         |  L5   |  L6   |  L7   |     notch (slice combiner)
+         |  MX   |  MX   |  MX   |
+   172.2 |       |       |       +---- out_* on the notch's south edge ----+
+   157.6 +-------+-------+-------+                                         |
+  sym_* > spine: distributor, write-bus registers, search repeaters | hub  |
+   107.6 +-------+-------+-------+-------+-------+------------------------+
+         |  L0   |  L1   |  L2   |  L3   |  L4   |
+         |  R0   |  R0   |  R0   |  R0   |  R0   |
+       0 +-------+-------+-------+-------+-------+
+            scan_*     clk rst_n     apb_*             (die 423.87 x 264.92 um)
+
+The sizes are derived in this order:
+
+* Lane. The synthesized lane (3,432 um2 of cells and 702 um2 of SRAMs at
+  SPAN 20) fills 54% of a 7,660 um2 core. The two SRAMs (8.36 x 42 um) stand
+  in R0 against the east edge, one grid step apart, their M4 pins facing the
+  logic, with a 4.32 um strip at half density for hold buffers at the pins.
+  Signal pins lie on the north edge, which faces the spine in both rows. With
+  2.16 um margins the lane is 79.974 x 105.570 um.
+* Spine. The top's logic came out at about 44,500 cells, and horizontal wires
+  in the spine have only M2, M4 and M6, since over the lanes the top has only
+  M7. Global routing after placement overflowed 66,000 tracks with a 36 um
+  spine and 2,300 with 50 um, so the spine needs about 50 um.
+* Die. Five lanes with 5 um channels and 2 um edges give the width,
+  423.87 um, and the 1.6:1 ratio the height, 264.92 um. Two lane rows then
+  leave a 49.8 um spine, which is why the lane's core has an aspect of 0.75
+  and not the 0.68 of a first estimate. The upper lanes end 2.4 um short of
+  the notch's west edge, so the notch is 169.5 x 92.7 um and the hub under it
+  is 169.5 x 64.6 um.
+* Power. M1 rails and M5/M6 straps in the top's rows, M7 straps onto the
+  lanes' M6 supply pins, and an M8/M9 mesh over the L. Bumps are 50 um pads
+  at a 50 um pitch, VDD and VSS alternating, none over the notch; their feed
+  points on M9 are written by ``scripts/bumps.tcl``.
+
+Every lane port is registered at the lane boundary, so the lane keeps a
+quarter of the period (227 ps) on each side of its ports and the top the
+rest. Hold at the SRAM pins needs about 50 ps at every corner.

@@ -414,7 +414,7 @@ every layer and carries no rows, straps or bumps.
          |  L5   |  L6   |  L7   |     notch (slice combiner)
          |  MX   |  MX   |  MX   |
    172.2 |       |       |       +---- out_* on the notch's south edge ----+
-   157.6 +-------+-------+-------+                                         |
+   157.4 +-------+-------+-------+                                         |
   sym_* > spine: distributor, write-bus registers, search repeaters | hub  |
    107.6 +-------+-------+-------+-------+-------+------------------------+
          |  L0   |  L1   |  L2   |  L3   |  L4   |

@@ -29,3 +29,10 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE
+# Fixed at RTL freeze: the synthesized lane at 54% utilization of a 7,660 um2
+# core with 2.16 um margins, 79.974 x 105.570 um.
+[[goal]]
+figure = "die_area_um2"
+max = 8450

@@ -66,3 +66,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_frame_cycles"    # FIGURE frame_cycles, mean cycles between output frames in the sustained workload
 max = 320
+
+# OUTLINE
+# Fixed at RTL freeze: five lanes of 79.974 um with 5 um channels and 2 um
+# edges give the width, 423.87 um, and 1.6:1 the height, 264.92 um. The figure
+# counts the bounding box, notch included.
+[[goal]]
+figure = "die_area_um2"
+max = 112300

@@ -219,10 +219,13 @@ APB registers
 -------------
 
 Every access takes one access phase (no wait state) unless the APB domain is
-in reset, when ``apb_pready`` stays low. After an APB reset, a read of
-``STATUS``, ``CLIP_ACTIVE`` or ``BIST_STATUS`` also waits until the first status
-snapshot taken after the reset has arrived. An address not listed, or not word
-aligned, ends with ``apb_pslverr``, reads 0 and writes nothing.
+in reset, when ``apb_pready`` stays low. After an APB reset, and after a core
+reset once the APB side sees the core out of it, a read of ``STATUS``,
+``CLIP_ACTIVE`` or ``BIST_STATUS`` also waits until the first status snapshot
+taken after that reset has arrived. Once the APB side has seen the core in
+reset, these three registers never return a value taken before that reset. An
+address not listed, or not word aligned, ends with ``apb_pslverr``, reads 0 and
+writes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +343,13 @@ Where requests meet
        register, because it waits for the first status snapshot after the reset
    * - access to a core register in the first cycle after ``rst_n`` rises
      - ``apb_pslverr`` until the APB side sees the core out of reset, which
-       takes at most 4 ``apb_pclk`` cycles plus 5 ``clk`` cycles; then normal
+       takes at most 4 ``apb_pclk`` cycles plus 5 ``clk`` cycles. After that a
+       write completes normally. A read of ``STATUS``, ``CLIP_ACTIVE`` or
+       ``BIST_STATUS`` holds ``apb_pready`` low until the first status snapshot
+       taken after the reset has arrived, and returns that snapshot or a later
+       one. It ends at most 3 ``apb_pclk`` cycles later than an access to
+       another register. The core takes that snapshot 3 ``clk`` edges after it
+       leaves reset, so while ``clk`` is stopped the read keeps waiting.
    * - words offered in the first cycle after ``rst_n`` rises
      - not accepted; ``sym_ready`` rises only after the core has received a
        settings set, at most 30 ``apb_pclk`` cycles later

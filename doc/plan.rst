@@ -324,9 +324,11 @@ clock gate is held open while its domain is in reset.
      - 40 ``clk`` cycles
      - Empties the frame buffer and every pipeline, holds ``sym_ready`` low and
        ends APB accesses to core status, ``CLIP_ACTIVE``, ``BIST_CONTROL`` and
-       ``BIST_STATUS`` with ``apb_pslverr``. The APB settings survive and are
-       sent to the core again. ``sym_ready`` rises only after the core has
-       received a set since the reset ended.
+       ``BIST_STATUS`` with ``apb_pslverr``. Once the APB side sees the core
+       out of reset, reads of ``STATUS``, ``CLIP_ACTIVE`` and ``BIST_STATUS``
+       wait for the first status snapshot taken after the reset. The APB
+       settings survive and are sent to the core again. ``sym_ready`` rises
+       only after the core has received a set since the reset ended.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
      - Returns the APB registers to their defaults and holds ``apb_pready``
@@ -340,6 +342,32 @@ leave the APB side, at the slowest ``apb_pclk`` ratio in func mode (4.4 ``clk``
 cycles a ``apb_pclk`` cycle), at least three ``apb_pclk`` edges to see the core in
 reset and send the set again. The 4 ``apb_pclk`` cycles cover the two-stage
 synchronizer and one cycle of synchronous reset.
+
+The status crossing keeps running on the APB side through a core reset, so a
+handshake in flight when the reset starts can still load the snapshot with
+status from before it. The APB registers therefore mark the snapshot stale
+while they see the core in reset, and take it as valid again only at a
+refresh that comes after they see the core out of reset. Any acknowledge
+seen then is one the core raised after the reset, because the reset holds
+the acknowledge low far longer than the two synchronizer stages take to
+flush. The wait after a core reset is bounded as follows:
+
+* The reset lasts at least 9 ``apb_pclk`` cycles, and the request is high
+  again within about 4 of them, so it is waiting when the core leaves reset.
+* The acknowledge then rises 3 ``clk`` cycles after the core's reset is
+  released (two stages of request synchronizer and the acknowledge
+  flip-flop), and the holding register captures the status at the same edge.
+* Both the core's reset and the acknowledge cross to ``apb_pclk`` through
+  two-stage synchronizers. The 3 ``clk`` cycles (2.7 ns) are shorter than an
+  ``apb_pclk`` cycle, so the acknowledge is sampled at most one edge later
+  than the release. The refresh and the valid flag add one cycle, and a
+  synchronizer that resolves late can add one more.
+
+A status read therefore waits at most 3 ``apb_pclk`` cycles once the APB side
+sees the core out of reset. In general the bound is 2 cycles plus the number
+of ``apb_pclk`` edges that can fall within 3 ``clk`` cycles, so it holds as
+stated for any ``clk`` at least three times as fast as ``apb_pclk``. With both
+clocks at 100 MHz it would be 5.
 
 Modes, scan, clock gating and BIST
 ----------------------------------

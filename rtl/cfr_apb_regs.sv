@@ -70,12 +70,13 @@ module cfr_apb_regs
   );
 
   // FRESH STATUS
-  // The snapshot is not read after an APB reset until the crossing has
-  // brought one taken after the reset.
+  // The snapshot is not read after either reset until the crossing has
+  // brought one taken after it. A refresh seen while the core is in reset can
+  // still carry status from before the reset, so it is ignored.
   logic status_valid;
 
   always_ff @(posedge apb_clk) begin
-    if (!apb_rst_n) begin
+    if (!apb_rst_n || !core_up) begin
       status_valid <= 1'b0;
     end else if (refreshed) begin
       status_valid <= 1'b1;

@@ -64,8 +64,8 @@ module cfr_status_xfer #(
     end
   end
 
-  // The snapshot has no reset, because after their reset the APB registers
-  // hold status reads until the first refresh.
+  // The snapshot has no reset, because after an APB or core reset the APB
+  // registers hold status reads until the first refresh after it.
   always_ff @(posedge apb_clk) begin
     if (refreshed) begin
       snapshot <= hold;

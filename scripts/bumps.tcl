@@ -1,6 +1,6 @@
 set pitch 50.0
 set pad 50.0
-set points_per_strap 3
+set points_per_strap 5
 
 read_db $::env(TOP_DB)
 set block [ord::get_db_block]
@@ -25,16 +25,22 @@ set notch_x [expr {double([$notch xMin]) / $unit}]
 set notch_y [expr {double([$notch yMin]) / $unit}]
 
 # GRID
-# Columns are centred on the die. The top row under the notch ends at its
-# south edge, and the rows step down from there, and up again west of it.
-set columns [expr {int(floor($width / $pitch))}]
-set first_x [expr {($width - ($columns - 1) * $pitch) / 2}]
-set row_y [expr {$notch_y - $pad / 2}]
+# The load is densest in the upper lane row and in the hub beside the
+# notch's inner corner, so the array is anchored there. The top row of pads
+# ends at the north edge and one column ends at the notch's west edge. Rows
+# then step south and columns both ways at the pitch while a whole pad fits
+# on the die, and no pad may reach over the notch.
+set row_y [expr {$height - $pad / 2}]
 while {$row_y - $pitch - $pad / 2 >= 0} {
   set row_y [expr {$row_y - $pitch}]
 }
+set first_x [expr {$notch_x - $pad / 2}]
+while {$first_x - $pitch - $pad / 2 >= 0} {
+  set first_x [expr {$first_x - $pitch}]
+}
+set columns [expr {int(floor(($width - ($first_x - $pad / 2)) / $pitch))}]
 set bumps {}
-for {set row 0} {$row_y + $row * $pitch + $pad / 2 <= $height} {incr row} {
+for {set row 0} {$row_y + $row * $pitch + $pad / 2 <= $height + 1e-6} {incr row} {
   set y [expr {$row_y + $row * $pitch}]
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$first_x + $column * $pitch}]
@@ -42,7 +48,8 @@ for {set row 0} {$row_y + $row * $pitch + $pad / 2 <= $height} {incr row} {
     set x1 [expr {$x + $pad / 2}]
     set y0 [expr {$y - $pad / 2}]
     set y1 [expr {$y + $pad / 2}]
-    if {$x1 > $notch_x && $y1 > $notch_y} continue
+    if {$x1 > $width + 1e-6} continue
+    if {$x1 > $notch_x + 1e-6 && $y1 > $notch_y + 1e-6} continue
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
     lappend bumps [list $net $x $y $x0 $y0 $x1 $y1]
   }

@@ -8,6 +8,8 @@ namespace eval top_geometry {
   variable row_halo 0.54      ;# lane edge to the nearest row
   variable bus_width 4.0      ;# write bus register slot in the middle of the spine
   variable output_width 36.0  ;# output register fence east of the notch's inner corner
+  variable m7_width 0.544     ;# M7 supply strap
+  variable m7_gap 0.2         ;# between the two straps of an M7 pair
 }
 
 proc top_geometry::um {value} {
@@ -74,6 +76,48 @@ proc top_geometry::from_block {} {
   }
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   return [derive [expr {double([$master getWidth]) / $unit}] [expr {double([$master getHeight]) / $unit}]]
+}
+
+# The M7 supply pairs over the lanes: {pitch west_centre width gap}. The drop
+# analysis hangs each lane supply pin's current on the middle of that M6
+# shape, so the pitch is an eighth of the lane pitch, and a VSS and a VDD
+# strap stand astride the pin middle of every lane column, VSS to the west.
+proc top_geometry::m7_pairs {geometry} {
+  variable m7_width
+  variable m7_gap
+  set master [[ord::get_db] findMaster cfr_lane]
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_middle ""
+  foreach port [[$master findMTerm VDD] getMPins] {
+    foreach box [$port getGeometry] {
+      set pin_middle [expr {double([$box xMin] + [$box xMax]) / 2 / $unit}]
+    }
+  }
+  if {$pin_middle eq ""} {
+    error "top_geometry: the lane master has no VDD pin shape"
+  }
+  set first [lindex [dict get $geometry lanes 0] 0]
+  set last [lindex [dict get $geometry lanes 4] 0]
+  set pitch [expr {round(($last - $first) / 4 / 8 * 1000) / 1000.0}]
+  set centre [expr {$first + $pin_middle - ($m7_gap + $m7_width) / 2}]
+  set centre [expr {$centre - floor($centre / $pitch) * $pitch}]
+  return [list $pitch [um $centre] $m7_width $m7_gap]
+}
+
+# Moves a position along the south edge off the M7 supply straps, to the
+# nearest point that keeps the given clearance from their edges.
+proc top_geometry::clear_of_m7 {geometry along clearance} {
+  lassign [m7_pairs $geometry] pitch centre width gap
+  set low [expr {$centre - $width / 2 - $clearance}]
+  set high [expr {$centre + $width * 1.5 + $gap + $clearance}]
+  set phase [expr {$along - floor(($along - $low) / $pitch) * $pitch}]
+  if {$phase >= $high} {
+    return $along
+  }
+  if {$phase - $low < $high - $phase} {
+    return [expr {$along - ($phase - $low)}]
+  }
+  return [expr {$along + ($high - $phase)}]
 }
 
 # Fence boxes {x0 y0 x1 y1} that steer the top's units in global placement:

@@ -21,6 +21,10 @@ TARGETS = {
     "central": ["clk", "rst_n"],
     "central_share": 0.05,
     "settings": {"MAX_ROUTING_LAYER": "M7"},
+    "lane_supply_layer": "M6",
+    "lane_feed_cut": "V6",
+    "feed_reach_um": 0.6,
+    "notch_pin_setback_um": 0.1,
 }
 
 CELL_LEFS = [
@@ -123,8 +127,14 @@ if candidates:
     verdict("notch size", True, f"{um(notch[0]):.3f} {um(notch[1]):.3f} to {um(notch[2]):.3f} {um(notch[3]):.3f} um, "
             f"{100 * (notch[2] - notch[0]) / die.dx():.1f}% of the width by {100 * (notch[3] - notch[1]) / die.dy():.1f}% of the height")
     layers = [layer for layer in tech.getLayers() if layer.getType() in ("ROUTING", "CUT")]
+    # On the layers of the notch pins the blockage may step back from the
+    # pins' ends by at most the setback.
+    pin_layers = {shape.getTechLayer().getName() for bterm in block.getBTerms() for bpin in bterm.getBPins()
+                  for shape in bpin.getBoxes() if shape.yMax() == notch[1] and shape.xMin() >= notch[0]}
+    setback = round(TARGETS["notch_pin_setback_um"] * dbu)
     covered = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
-               if obstruction.getBBox().xMin() <= notch[0] and obstruction.getBBox().yMin() <= notch[1]
+               if obstruction.getBBox().xMin() <= notch[0]
+               and obstruction.getBBox().yMin() <= notch[1] + (setback if obstruction.getBBox().getTechLayer().getName() in pin_layers else 0)
                and obstruction.getBBox().xMax() >= notch[2] and obstruction.getBBox().yMax() >= notch[3]}
     missing = [layer.getName() for layer in layers if layer.getName() not in covered]
     verdict("notch blocked on every layer", not missing, f"{len(covered)} layers" if not missing else f"open on {' '.join(missing)}")
@@ -195,6 +205,59 @@ over_lanes = [lane for lane in lanes.values() if not any(
     for shape in swire.getWires() if not shape.isVia())]
 verdict(f"{TARGETS['top_layer']} straps over every lane", lanes and not over_lanes,
         "all" if not over_lanes else f"none over {over_lanes[0].getName()}")
+
+# NOTCH PINS ON TRACKS
+off_track = []
+for bterm in signals:
+    if not re.fullmatch(dict(TARGETS["edges"])["notch"], bterm.getName().split("[")[0]):
+        continue
+    for bpin in bterm.getBPins():
+        for shape in bpin.getBoxes():
+            grid = block.findTrackGrid(shape.getTechLayer())
+            tracks = grid.getGridX() if grid else []
+            middle = (shape.xMin() + shape.xMax()) // 2
+            if (shape.xMin() + shape.xMax()) % 2 or middle not in set(tracks):
+                off_track.append(bterm.getName())
+verdict("notch pins on their layer's tracks", not off_track,
+        "all" if not off_track else f"{len(off_track)} off, e.g. {off_track[0]}")
+
+# LANE FEED POINTS
+# The drop analysis loads each lane supply pin at the middle of its shape,
+# so a cut onto that pin must land near the middle.
+reach = TARGETS["feed_reach_um"] * dbu
+far = []
+checked = 0
+for lane in lanes.values():
+    transform = lane.getTransform()
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        cuts = []
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia():
+                    continue
+                via = shape.getTechVia() or shape.getBlockVia()
+                layers = {box.getTechLayer().getName() for box in via.getBoxes() if box.getTechLayer()}
+                if TARGETS["lane_feed_cut"] in layers:
+                    cuts.append(shape)
+        for mpin in lane.getMaster().findMTerm(net_name).getMPins():
+            for geometry in mpin.getGeometry():
+                if geometry.getTechLayer().getName() != TARGETS["lane_supply_layer"]:
+                    continue
+                corners = [odb.Point(geometry.xMin(), geometry.yMin()), odb.Point(geometry.xMax(), geometry.yMax())]
+                for corner in corners:
+                    transform.apply(corner)
+                xs = sorted(corner.getX() for corner in corners)
+                ys = sorted(corner.getY() for corner in corners)
+                box = odb.Rect(xs[0], ys[0], xs[1], ys[1])
+                middle = (box.xMin() + box.xMax()) / 2
+                checked += 1
+                near = [cut for cut in cuts if cut.yMin() <= box.yMax() and cut.yMax() >= box.yMin()
+                        and abs((cut.xMin() + cut.xMax()) / 2 - middle) <= reach]
+                if not near:
+                    far.append(f"{lane.getName()} {net_name} at y {um((box.yMin() + box.yMax()) / 2):.3f}")
+verdict(f"{TARGETS['lane_feed_cut']} within {TARGETS['feed_reach_um']} um of every lane supply pin's middle",
+        checked and not far, f"{checked} pins" if not far else f"{len(far)} of {checked} without, e.g. {far[0]}")
 
 print(f"{len(failures)} failed" if failures else "all passed")
 sys.exit(1 if failures else 0)

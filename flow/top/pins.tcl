@@ -19,6 +19,20 @@ proc port_names {patterns} {
   return [lsort -dictionary -unique $names]
 }
 
+# The notch pins stand inside the die, where the pin placer does not align
+# them, so each goes onto the nearest track of its layer. Off the tracks the
+# router reached them only with patches that its checker flagged.
+proc on_track {layer_name along} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set tracks [$grid getGridX]
+  set origin [lindex $tracks 0]
+  set step [expr {[lindex $tracks 1] - $origin}]
+  set index [expr {round(($along * $unit - $origin) / double($step))}]
+  return [expr {double($origin + $index * $step) / $unit}]
+}
+
 # Spreads the ports evenly over a stretch of one edge: west is x = 0,
 # south is y = 0, and notch is the notch's south edge inside the die.
 proc spread {names edge from to layer} {
@@ -33,10 +47,13 @@ proc spread {names edge from to layer} {
         place_pin -pin_name $name -layer $layer -location [list 0 $along] -force_to_die_boundary
       }
       south {
+        if {$layer eq "M7"} {
+          set along [top_geometry::clear_of_m7 [top_geometry::from_block] $along 0.3]
+        }
         place_pin -pin_name $name -layer $layer -location [list $along 0] -force_to_die_boundary
       }
       notch {
-        place_pin -pin_name $name -layer $layer -location [list $along [expr {$notch_y - 0.3}]] \
+        place_pin -pin_name $name -layer $layer -location [list [on_track $layer $along] [expr {$notch_y - 0.3}]] \
           -pin_size {0.024 0.6}
       }
     }

@@ -13,6 +13,13 @@ top_timing_report 4_cts_before_repair
 # REPAIR
 set cells_before [llength [$block getInsts]]
 repair_timing_helper
+
+# CLOCK BUFFERS
+# Leaf buffers sit in the register clusters they drive and switch every
+# cycle. Two sites of padding on each side keep them apart.
+set clock_buffers [get_cells -quiet clkbuf_*]
+set_placement_padding -instances $clock_buffers -left 2 -right 2
+utl::info FLW 974 "[llength $clock_buffers] clock buffers padded"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

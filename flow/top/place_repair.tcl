@@ -8,6 +8,12 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
 
 # LEGAL PLACEMENT
+# The guard comb, the clipper and the transmit sum draw the top's densest
+# current at virus power, beside the notch where no bump can stand. A site
+# of padding on each side spreads them a little.
+set hot_cells [get_cells -quiet -hierarchical {u_guard.* u_clip.* u_txsum.*}]
+set_placement_padding -instances $hot_cells -left 1 -right 1
+utl::info FLW 972 "[llength $hot_cells] guard, clipper and sum cells padded"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

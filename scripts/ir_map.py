@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--bin", type=float, default=1.0, help="map cell, um")
     parser.add_argument("--zoom", type=int, default=2, help="pixels per map cell")
     parser.add_argument("--scale", type=float, default=1.25, help="power factor for the second figure")
+    parser.add_argument("--full-scale", type=float, help="drop in mV at the red end; default the map's worst")
     parser.add_argument("--block", action="append", default=[],
                         help="instance name of a block, whose single point is drawn as a square")
     options = parser.parse_args()
@@ -101,6 +102,10 @@ def main():
     worst = np.full((rows, columns), -1.0)
     np.maximum.at(worst, (row, column), drop)
     peak = drop.max()
+    if options.full_scale:
+        if peak > options.full_scale / 1000:
+            sys.exit(f"error: worst drop {peak * 1000:.2f} mV exceeds the full scale of {options.full_scale} mV")
+        peak = options.full_scale / 1000
     image = np.empty((rows, columns, 3), dtype=np.uint8)
     image[:] = EMPTY
     filled = worst >= 0

@@ -18,6 +18,10 @@ module cfr_tb;
   localparam int STATUS_SETTLE_PCLK = 24;
   localparam int RELEASE_EDGES = 5;                // clk edges from rst_n rising to the core out of reset
   localparam int SYNC_EDGES = 2;                   // the part taken by the reset synchronizer
+  localparam int SNAPSHOT_EDGES = 3;               // clk edges from the core out of reset to its first snapshot
+  localparam int SNAPSHOT_PCLK = 5;                // apb_pclk from that snapshot until a waiting read has returned
+  localparam int STOPPED_WAIT_PCLK = 8;
+  localparam int STATUS_WAIT_PCLK = 3;             // extra wait of a status read after either reset
   localparam int BIST_CYCLES = 10 * 256;           // March C- makes ten accesses to each word, one a cycle
   localparam int BIST_SLACK_PCLK = 48;
   localparam real PCLK_PERIOD_NS = 4.0;
@@ -937,12 +941,16 @@ module cfr_tb;
   // Release rst_n with clk held low and let the edges through one by one.
   // One edge short of the synchronizer and the pipe the core must still
   // refuse STATUS, and one edge later accept it once the APB side has had
-  // 4 apb_pclk to see it. With test_mode high the synchronizer is passed
-  // straight through, which leaves the pipe.
+  // 4 apb_pclk to see it. The read then waits for the first snapshot, which
+  // the core takes SNAPSHOT_EDGES later, so it must still be waiting one edge
+  // short of that. With test_mode high the synchronizer is passed straight
+  // through, which leaves the pipe.
   task automatic check_reset_release(input bit bypass);
     logic [31:0] data;
     logic error;
     int edges;
+    bit done;
+    realtime last_edge;
     edges = bypass ? RELEASE_EDGES - SYNC_EDGES : RELEASE_EDGES;
     @(negedge clk);
     test_mode = bypass;
@@ -961,9 +969,36 @@ module cfr_tb;
     clock_pulses(1);
     repeat (4)
       @(negedge apb_pclk);
-    apb_access(1'b0, ADDR_STATUS, '0, data, error, 1'b1);
+    done = 1'b0;
+    fork
+      begin
+        apb_access(1'b0, ADDR_STATUS, '0, data, error, 1'b1);
+        done = 1'b1;
+      end
+      begin
+        repeat (STOPPED_WAIT_PCLK)
+          @(negedge apb_pclk);
+        if (done)
+          fail($sformatf("STATUS read ended with clk stopped after release (test_mode %b)", bypass));
+        clock_pulses(SNAPSHOT_EDGES - 1);
+        repeat (STOPPED_WAIT_PCLK)
+          @(negedge apb_pclk);
+        if (done)
+          fail($sformatf("STATUS read ended %0d clk edges after the core left reset (test_mode %b)",
+                         SNAPSHOT_EDGES - 1, bypass));
+        clock_pulses(1);
+        last_edge = $realtime;
+        while (!done && $realtime < last_edge + SNAPSHOT_PCLK * PCLK_PERIOD_NS)
+          @(negedge apb_pclk);
+        if (!done)
+          fail($sformatf("STATUS read still waiting %0d apb_pclk after the snapshot edge (test_mode %b)",
+                         SNAPSHOT_PCLK, bypass));
+      end
+    join
     if (error !== 1'b0)
       fail($sformatf("STATUS refused %0d clk edges after rst_n rose (test_mode %b)", edges, bypass));
+    else if (data[1] !== 1'b1 || data[8:4] !== '0)
+      fail($sformatf("first STATUS after core reset reads %h (test_mode %b)", data, bypass));
     clock_edges = -1;
     core_cycles(4);
     test_mode = 1'b0;
@@ -1020,6 +1055,44 @@ module cfr_tb;
     end
     if (error !== 1'b0)
       fail("STATUS never readable after core reset");
+  endtask
+
+  // Back-to-back STATUS reads from the first apb_pclk cycle after rst_n rises,
+  // with no input offered. pslverr is allowed until the APB side can see the
+  // core out of reset, every read waits at most STATUS_WAIT_PCLK, and every
+  // read that completes shows the empty buffer of the reset core.
+  task automatic status_reads_after_core_reset();
+    logic [31:0] data;
+    logic error;
+    realtime started;
+    realtime visible;
+    int waits;
+    int good;
+    visible = core_release_time + 4 * PCLK_PERIOD_NS + 5.0 * period_ns;
+    good = 0;
+    @(negedge apb_pclk);
+    while (good < 4) begin
+      started = $realtime;
+      apb_access(1'b0, ADDR_STATUS, '0, data, error, 1'b1);
+      waits = int'(($realtime - started) / PCLK_PERIOD_NS) - 2;
+      if (waits > STATUS_WAIT_PCLK)
+        fail($sformatf("STATUS read %0.1f ns after core reset waited %0d apb_pclk", started - core_release_time, waits));
+      if (error === 1'b1) begin
+        if (started >= visible)
+          fail($sformatf("STATUS refused %0.1f ns after core reset", started - core_release_time));
+        if (data !== '0)
+          fail($sformatf("refused STATUS read returned %h", data));
+      end else begin
+        good++;
+        if (data[1] !== 1'b1 || data[2] !== 1'b0 || data[8:4] !== '0)
+          fail($sformatf("STATUS reads %h %0.1f ns after core reset, a value from before it", data,
+                         started - core_release_time));
+      end
+      if (good == 0 && $realtime > visible + (STATUS_WAIT_PCLK + 4) * PCLK_PERIOD_NS) begin
+        fail("STATUS never readable after core reset");
+        break;
+      end
+    end
   endtask
 
   // TESTS
@@ -1279,6 +1352,10 @@ module cfr_tb;
     logic [15:0] tables [4];
     longint seen;
     int level;
+    bit run;
+    bit empty;
+    bit bist_busy;
+    int buffered;
 
     random_tables(tables);
     settle_settings(tables, 2900);
@@ -1299,6 +1376,24 @@ module cfr_tb;
     wait_clip_active(2900, seen);
     apb_read_expect(ADDR_CANDIDATE2, {16'h0, tables[2]}, 32'hFFFF);
     wait_outputs_done();
+
+    // status reads from the first cycle after a reset in mid-traffic, at
+    // four phases of rst_n against apb_pclk
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int f = 0; f < 2; f++)
+        queue_frame(FRAME_QAM, 100);
+      for (int k = 0; k < 400; k++) begin
+        read_status(run, empty, bist_busy, buffered);
+        if (empty === 1'b0 && buffered > 0)
+          break;
+      end
+      if (empty !== 1'b0 || buffered == 0)
+        fail("STATUS never showed a buffered frame before the core reset");
+      core_cycles(phase);
+      core_reset_pulse();
+      status_reads_after_core_reset();
+      check_ready_delay();
+    end
 
     // reset in each cycle of a settings transfer
     for (int offset = 0; offset < 24; offset++) begin

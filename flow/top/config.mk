@@ -46,6 +46,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_clip.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl

@@ -37,7 +37,7 @@ OPENROAD_PYTHON ?= openroad -no_init -python -exit
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stamp holds the hashes of the inputs, the tool versions and the settings
 # given on make's command line, and is rewritten only when these differ.
-FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl notch.tcl macros.tcl rows.tcl pdn.tcl) \
+FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl notch.tcl macros.tcl rows.tcl pdn.tcl pdn_clip.tcl) \
   $(PROJECT_ROOT)/flow/lane/scan_swap.tcl
 STAMP_synth = $(TOP_RTL) $(FLOW_SDC) $(LANE_LIBS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 STAMP_floorplan = $(TOP_NETLIST) $(FLOW_SDC) $(LANE_LEF) $(LANE_LIBS) $(TOP_CONFIG) $(FLOORPLAN_HOOKS) $(TOOLS_DIR)/tools.mk

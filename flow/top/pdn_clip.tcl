@@ -1,0 +1,29 @@
+# SUPPLY SHAPES INSIDE THE DIE
+# The generator lets the vertical M9 straps start 9 nm below the die. The
+# abstract and the GDS must stay inside the outline, so every supply wire is
+# clipped to the die.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set clipped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set x0 [expr {max([$box xMin], [$die xMin])}]
+      set y0 [expr {max([$box yMin], [$die yMin])}]
+      set x1 [expr {min([$box xMax], [$die xMax])}]
+      set y1 [expr {min([$box yMax], [$die yMax])}]
+      if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} continue
+      set layer [$box getTechLayer]
+      set shape [$box getWireShapeType]
+      set direction [$box getDirection]
+      odb::dbSBox_destroy $box
+      if {$x1 > $x0 && $y1 > $y0} {
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape $direction
+      }
+      incr clipped
+    }
+  }
+}
+utl::info FLW 975 "$clipped supply shapes clipped to the die"

@@ -40,14 +40,23 @@ ci-early: lane-early top-early
 # the levels reads the lane's own run. The project's own checks then run on
 # the final netlists.
 signoff: signoff-lane signoff-top signoff-checks
+	@for level in cfr_lane cfr_top; do \
+	  echo "$$level: sign-off exit $$(cat $(SIGNOFF_OUT)/$$level.exit)"; done
+	@! grep -qv '^0$$' $(SIGNOFF_OUT)/cfr_lane.exit $(SIGNOFF_OUT)/cfr_top.exit
+
+# A level's failure is kept in its exit file, so that the top and the own
+# checks still run and the whole picture comes out of one run. SIGNOFF_ARGS
+# passes --record or --release.
+SIGNOFF_ARGS ?=
 
 signoff-lane: lane-final lane-views
-	$(SIGNOFF) run signoff/cfr_lane.toml --out $(SIGNOFF_OUT)/cfr_lane -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/cfr_lane.toml --out $(SIGNOFF_OUT)/cfr_lane -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
+	  echo $$? > $(SIGNOFF_OUT)/cfr_lane.exit
 
 signoff-top: signoff-lane top-final top-signoff-bumps
-	$(SIGNOFF) run signoff/cfr_top.toml --out $(SIGNOFF_OUT)/cfr_top -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/cfr_top.toml --out $(SIGNOFF_OUT)/cfr_top -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
+	  echo $$? > $(SIGNOFF_OUT)/cfr_top.exit
 
 signoff-checks: signoff-top
-	$(MAKE) flat-timing target-check
-	$(MAKE) lane-scan-check lane-reset-check top-scan-check top-reset-check \
+	$(MAKE) -k flat-timing target-check lane-scan-check lane-reset-check top-scan-check top-reset-check \
 	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v

@@ -16,19 +16,20 @@ TOP_FUNC_SDC := $(PROJECT_ROOT)/constraints/cfr_top.func.sdc
 TOP_SDCS := $(foreach mode,$(HANDOFF_MODES),$(PROJECT_ROOT)/constraints/cfr_top.$(mode).sdc)
 LANE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(PROJECT_ROOT)/constraints/cfr_lane.$(mode).sdc)
 
-.PHONY: views flat-timing flat-timing-selftest target-check target-check-selftest
+.PHONY: views views-timing views-check views-check-selftest integration-tables flat-timing flat-timing-selftest \
+  target-check target-check-selftest
 
 # HAND-OFF VIEWS
-# For each level: the merged GDS, the LEF abstract, Liberty and SPEF for each
-# corner, the final netlist and the constraints of each mode. ASAP7 has one
-# set of extraction rules, so each corner's SPEF is the same extraction. The
-# LEF is copied last and stands for the whole folder.
+# For each level: the routed DEF, the merged GDS, the LEF abstract, Liberty
+# and SPEF for each corner, the final netlist and the constraints of each
+# mode. ASAP7 has one set of extraction rules, so each corner's SPEF is the
+# same extraction. The LEF is copied last and stands for the whole folder.
 views: $(HANDOFF)/cfr_lane/cfr_lane.lef $(HANDOFF)/cfr_top/cfr_top.lef
 
 $(HANDOFF)/cfr_lane/cfr_lane.lef: $(LANE_VIEWS)/cfr_lane.lef $(LANE_FINAL)/cfr_lane.gds $(LANE_SDCS)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp $(LANE_FINAL)/cfr_lane.gds $(LANE_SDCS) $(@D)/
+	cp $(LANE_FINAL)/cfr_lane.def $(LANE_FINAL)/cfr_lane.gds $(LANE_SDCS) $(@D)/
 	cp $(LANE_RESULTS)/6_final.v $(@D)/cfr_lane.v
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(LANE_VIEWS)/cfr_lane_$$corner.lib $(@D)/ && \
@@ -38,7 +39,7 @@ $(HANDOFF)/cfr_lane/cfr_lane.lef: $(LANE_VIEWS)/cfr_lane.lef $(LANE_FINAL)/cfr_l
 
 # The top's views are written from its routed database, one corner a
 # session, with the lanes timed by their views of the same corner.
-TOP_VIEWS_WORK := $(HIER_BUILD)/views
+TOP_VIEWS_WORK := $(PROJECT_ROOT)/build/handoff_work/views
 $(HANDOFF)/cfr_top/cfr_top.lef: $(TOP_FINAL)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.lef $(TOP_SDCS) $(HANDOFF_FLOW)/handoff.tcl
 	rm -rf $(TOP_VIEWS_WORK) $(@D)
 	mkdir -p $(TOP_VIEWS_WORK) $(@D)
@@ -51,9 +52,119 @@ $(HANDOFF)/cfr_top/cfr_top.lef: $(TOP_FINAL)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.
 	  cp $(TOP_VIEWS_WORK)/cfr_top_$$corner.lib $(@D)/ && \
 	  cp $(TOP_RESULTS)/6_final.spef $(@D)/cfr_top_$$corner.spef || exit 1; \
 	done
-	cp $(TOP_FINAL)/cfr_top.gds $(TOP_SDCS) $(@D)/
+	cp $(TOP_FINAL)/cfr_top.def $(TOP_FINAL)/cfr_top.gds $(TOP_SDCS) $(@D)/
 	cp $(TOP_RESULTS)/6_final.v $(@D)/cfr_top.v
 	cp $(TOP_VIEWS_WORK)/cfr_top.lef $@
+
+# VIEW CHECKS
+# Each view against its source: pins of the Liberty, LEF and DEF against the
+# netlist's ports, arcs on every constrained port, each Liberty against the
+# routed database timed at its corner, SPEF against the netlist, GDS against
+# the LEF and the kit, and the notch left empty. The port figures of each
+# level come from its routed database, with every output loaded by
+# VIEWS_LOAD, and the view may differ from them by VIEWS_TOLERANCE, which
+# covers the view's interpolation between its load points.
+VIEWS_WORK := $(PROJECT_ROOT)/build/handoff_work
+VIEWS_LOAD := 5
+VIEWS_TOLERANCE := 2
+# The top's constraints bound the resets by a maximum delay and take setup
+# off the scan inputs. Its views keep those exceptions and the port figures
+# do not, so these ports are left out of the timing comparison.
+VIEWS_TOP_EXCEPTIONS := rst_n apb_presetn scan_in*
+VIEWS_KIT_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)
+SRAM_VIEW := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# $(call port_timing,corner,database,parasitics,macro views,clocks,case,table,other settings)
+define port_timing
+PORTS_CORNER=$(1) PORTS_DB=$(2) PORTS_SPEF=$(3) PORTS_MACRO_VIEWS='$(4)' PORTS_CLOCKS='$(5)' \
+  PORTS_CASE='$(6)' PORTS_LOAD=$(VIEWS_LOAD) PORTS_OUT=$(7) PLATFORM_DIR=$(PLATFORM_DIR) $(8) \
+  $(PNR) $(PROJECT_ROOT)/scripts/port_timing.tcl > $(7).log 2>&1 || { tail $(7).log; exit 1; }
+endef
+
+# $(call level_timing,design,database,parasitics,macro views,clocks,func constraints): the
+# views are written in func mode, so the port figures are too.
+define level_timing
+mkdir -p $(VIEWS_WORK)/$(1)/func
+$(call port_timing,slow,$(2),$(3),$(4),$(5),scan_en 0 test_mode 0,$(VIEWS_WORK)/$(1)/constrained.txt,PORTS_SDC=$(6))
+for corner in $(HANDOFF_CORNERS); do \
+  $(call port_timing,$$corner,$(2),$(3),$(4),$(5),scan_en 0 test_mode 0,$(VIEWS_WORK)/$(1)/func/$$corner.tsv) || exit 1; \
+done
+endef
+
+# $(call check_views,design,views folder,other options)
+check_views = $(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/check_views.py --design $(1) --views $(2) \
+  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --constraints $(PROJECT_ROOT)/constraints \
+  --kit-libs $(PLATFORM_DIR)/lib/NLDM --kit-gds $(VIEWS_KIT_GDS) --port-timing $(VIEWS_WORK)/$(1)/func \
+  --constrained $(VIEWS_WORK)/$(1)/constrained.txt --load $(VIEWS_LOAD) --tolerance $(VIEWS_TOLERANCE) $(3)
+
+views-timing: views
+	$(call level_timing,cfr_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,$(SRAM_VIEW),clk,$(LANE_FUNC_SDC))
+	$(call level_timing,cfr_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(LANE_VIEWS)/cfr_lane_CORNER.lib,clk apb_pclk,$(TOP_FUNC_SDC))
+
+views-check: views-timing
+	status=0; \
+	$(call check_views,cfr_lane,$(HANDOFF)/cfr_lane) > $(VIEWS_WORK)/cfr_lane.check.log 2>&1 || status=1; \
+	$(call check_views,cfr_top,$(HANDOFF)/cfr_top,--exceptions $(foreach port,$(VIEWS_TOP_EXCEPTIONS),'$(port)') \
+	  --notch $$(tclsh $(TOP_FLOW)/geometry.tcl notch $(HANDOFF)/cfr_lane/cfr_lane.lef)) \
+	  > $(VIEWS_WORK)/cfr_top.check.log 2>&1 || status=1; \
+	cat $(VIEWS_WORK)/cfr_lane.check.log $(VIEWS_WORK)/cfr_top.check.log; exit $$status
+
+# Each bad copy of the lane's views must fail under the item it breaks.
+# The copies link to the good views but for the one file that is broken.
+VIEWS_BAD := $(VIEWS_WORK)/bad
+
+# $(call views_refuses,case,failing item)
+define views_refuses
+$(call check_views,cfr_lane,$(VIEWS_BAD)/$(1)) > $(VIEWS_BAD)/$(1).log 2>&1; status=$$?; \
+grep '^FAIL  $(2):' $(VIEWS_BAD)/$(1).log \
+  || { echo "FAIL  the views check passed the $(1) copy"; cat $(VIEWS_BAD)/$(1).log; exit 1; }; \
+[ $$status -ne 0 ] || { echo "FAIL  the views check ended with 0 on the $(1) copy"; exit 1; }
+endef
+
+# $(call bad_copy,case,file)
+define bad_copy
+rm -rf $(VIEWS_BAD)/$(1) && mkdir -p $(VIEWS_BAD)/$(1) && \
+for view in $(HANDOFF)/cfr_lane/*; do ln -s $$view $(VIEWS_BAD)/$(1)/; done && \
+rm $(VIEWS_BAD)/$(1)/$(2)
+endef
+
+views-check-selftest: views-timing
+	mkdir -p $(VIEWS_BAD)
+	$(call bad_copy,lef_pin,cfr_lane.lef)
+	awk '/^  PIN rot_valid$$/ { skip = 1 } !skip { print } /^  END rot_valid$$/ { skip = 0 }' \
+	  $(HANDOFF)/cfr_lane/cfr_lane.lef > $(VIEWS_BAD)/lef_pin/cfr_lane.lef
+	$(call bad_copy,corner,cfr_lane_slow.lib)
+	cp $(HANDOFF)/cfr_lane/cfr_lane_typical.lib $(VIEWS_BAD)/corner/cfr_lane_slow.lib
+	$(call bad_copy,spef_net,cfr_lane_slow.spef)
+	awk '/^\*D_NET/ { net++; skip = net == 100 } !skip { print } /^\*END/ { skip = 0 }' \
+	  $(HANDOFF)/cfr_lane/cfr_lane_slow.spef > $(VIEWS_BAD)/spef_net/cfr_lane_slow.spef
+	$(call bad_copy,kit_cell,cfr_lane.gds)
+	$(KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  cell = next(cell for cell in layout.each_cell() if "_ASAP7_75t_" in cell.name); \
+	  copies = [(layer, db.Shapes()) for layer in layout.layer_indexes()]; \
+	  [copy.insert(cell.shapes(layer)) for layer, copy in copies]; \
+	  [cell.shapes(layer).insert(copy) for layer, copy in copies]; layout.write(sys.argv[2])' \
+	  $(HANDOFF)/cfr_lane/cfr_lane.gds $(VIEWS_BAD)/kit_cell/cfr_lane.gds
+	for copy in lef_pin/cfr_lane.lef corner/cfr_lane_slow.lib spef_net/cfr_lane_slow.spef; do \
+	  ! cmp -s $(VIEWS_BAD)/$$copy $(HANDOFF)/cfr_lane/$$(basename $$copy) || exit 1; done
+	@$(call views_refuses,lef_pin,pins/lef)
+	@$(call views_refuses,corner,timing/slow)
+	@$(call views_refuses,spef_net,spef/slow)
+	@$(call views_refuses,kit_cell,gds/kit_cells)
+	@echo "every bad copy refused"
+
+# INTEGRATION TABLES
+# The bump list of the top's floorplan and the port figures of the top's
+# Liberty views, written into the integration notes with a first line that
+# names their source. RUN names the layout of the views.
+integration-tables: $(TOP_BUILD)/bumps.toml views
+	$(if $(RUN),,$(error name the layout of the views, as in make integration-tables RUN=T4))
+	{ echo '# Generated by make integration-tables from build/top/bumps.txt (scripts/bumps.tcl on the floorplan); not edited by hand,,'; \
+	  echo 'net,x (um),y (um)'; awk 'NR > 1 { print $$1 "," $$2 "," $$3 }' $(TOP_BUILD)/bumps.txt; } > $(PROJECT_ROOT)/doc/bumps.csv
+	python3 $(PROJECT_ROOT)/scripts/port_table.py --design cfr_top --views $(HANDOFF)/cfr_top \
+	  --corners $(HANDOFF_CORNERS) --load $(VIEWS_LOAD) \
+	  --note '# Generated by make integration-tables from the Liberty views of run $(RUN), with no input slew and $(VIEWS_LOAD) fF on each output; not edited by hand' \
+	  > $(PROJECT_ROOT)/doc/port_timing.csv
 
 # FLAT TIMING
 # The top's routed netlist with the lane's linked into every copy, each with

@@ -429,6 +429,23 @@ each way, every port driven by a ``BUFx4_ASAP7_75t_R`` into 5 fF. In shift
 every port has 4 ns each way. Clock skew is at most 100 ps between any
 launching and capturing registers, pairs across a lane boundary included.
 
+The skew is measured by flat timing through the hierarchy
+(``make flat-timing``), which times the top's netlist with every lane linked
+as its own netlist and parasitics, one corner and one mode a session, with
+propagated clocks. A register's arrival is taken midway between its early
+and late arrival, and the skew of a pair is the launching register's arrival
+less the capturing one's, for every pair on one clock that a timed path
+joins, the lanes' own registers and SRAM clock pins included. On-chip
+variation and uncertainty stay in the slack, where they are counted once,
+and clock gates are timed by their gating checks, not as registers. The
+clock tree's own latency report is not the measure, because it takes the
+earliest early and the latest late arrival of any two sinks, related or not,
+so the derate counts twice. It also sees a lane only through the earliest
+and latest internal sinks of its timing view, and reports the falling edge,
+on which no register is clocked. The flat run pairs only the worst paths to
+each endpoint. The spread of midway arrivals over all registers of one clock
+bounds every pair, so it covers a pair that the search missed.
+
 Floorplan
 ---------
 
@@ -468,10 +485,26 @@ The sizes are derived in this order:
   and not the 0.68 of a first estimate. The upper lanes end 2.4 um short of
   the notch's west edge, so the notch is 169.5 x 92.7 um and the hub under it
   is 169.5 x 64.6 um.
-* Power. M1 rails and M5/M6 straps in the top's rows, M7 straps onto the
-  lanes' M6 supply pins, and an M8/M9 mesh over the L. Bumps are 50 um pads
-  at a 50 um pitch, VDD and VSS alternating, none over the notch; their feed
-  points on M9 are written by ``scripts/bumps.tcl``.
+* Power. The top's rows have M1 rails and M5/M6 straps at 5.4 um. M7
+  straps cross the lanes onto their M6 supply pins, and an M8/M9 mesh covers
+  the whole L. The sizes follow the drop analysis, which loads each lane
+  supply pin at the middle of its M6 shape. A 0.288 um pin carries that
+  current to the nearest V6 at 1.3 ohm a micron, so the M7 pitch is an
+  eighth of the lane pitch (10.622 um), and a VSS and a VDD strap of
+  0.544 um stand 0.2 um apart, astride the pin middle of every lane column.
+  M8 and M9 carry no signals, so they take the widest strap the rules allow
+  (2 um) at the wide-metal spacing (1 um), a pitch of 6 um, which gives each
+  net a third of both layers.
+* Bumps. They are 50 um pads at a 50 um pitch, VDD and VSS alternating in
+  a checkerboard, none over the notch. The current is densest in the upper
+  lane row and in the hub beside the notch's inner corner, so the array is
+  anchored there. The top row of pads ends at the north edge and one column
+  ends at the notch's west edge, and rows and columns step away from these
+  while a whole pad fits on the die. This gives 5 rows of 8 columns less the
+  6 pads over the notch, 34 bumps, and leaves no strip wider than 19.6 um
+  (east edge) without a pad. Each bump feeds every M9 strap of its net under
+  it at five points. ``scripts/bumps.tcl`` derives the array from the
+  floorplan and writes the feed points for sign-off.
 
 Every lane port is registered at the lane boundary, so the lane keeps a
 quarter of the period (227 ps) on each side of its ports and the top the

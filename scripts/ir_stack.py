@@ -255,6 +255,14 @@ def main():
         layer, x, y = names[node_index]
         print("\nprobe %s: worst node %s (%s, %s), drop %.2f mV (%.3f %%), fed from %s (%s, %s)"
               % (name, layer, x, y, drop[node_index] * 1e3, 100 * drop[node_index] / args.volts, *names[walker]))
+        totals = defaultdict(float)
+        for here in inside:
+            for there, amps, ohms, kind in edges[here]:
+                if kind.startswith("V") and there > here and x0 <= position[there][0] <= x1 \
+                        and y0 <= position[there][1] <= y1:
+                    totals[kind] += amps
+        print("  vias inside the region carry in all: " +
+              ", ".join("%s %.2f mA" % (kind, totals[kind] * 1e3) for kind in sorted(totals, reverse=True)))
         print("  %-4s %9s %12s" % ("part", "drop mV", "peak mA"))
         for kind in sorted(by_kind, key=lambda k: -LAYER_ORDER.index(k) if k in LAYER_ORDER else
                            -LAYER_ORDER.index("M" + k[1:]) - 0.5):

@@ -27,3 +27,36 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 975 "$clipped supply shapes clipped to the die"
+
+# SUPPLY PINS
+# The grid's pins on M9 copy the straps, so they are clipped the same way.
+set clipped_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    set outside 0
+    foreach box [$bpin getBoxes] {
+      set x0 [expr {max([$box xMin], [$die xMin])}]
+      set y0 [expr {max([$box yMin], [$die yMin])}]
+      set x1 [expr {min([$box xMax], [$die xMax])}]
+      set y1 [expr {min([$box yMax], [$die yMax])}]
+      if {$x0 != [$box xMin] || $y0 != [$box yMin] || $x1 != [$box xMax] || $y1 != [$box yMax]} {
+        incr outside
+      }
+      if {$x1 > $x0 && $y1 > $y0} {
+        lappend boxes [list [$box getTechLayer] $x0 $y0 $x1 $y1]
+      }
+    }
+    if {!$outside} continue
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus $status
+    incr clipped_pins $outside
+  }
+}
+utl::info FLW 976 "$clipped_pins supply pin shapes clipped to the die"

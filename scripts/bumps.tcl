@@ -1,5 +1,6 @@
 set pitch 50.0
-set pad 50.0
+set site 50.0      ;# the array's cell, which no other bump may enter
+set pad 25.0       ;# the bump's landing on M9, half the pitch
 set points_per_strap 5
 
 read_db $::env(TOP_DB)
@@ -26,28 +27,28 @@ set notch_y [expr {double([$notch yMin]) / $unit}]
 
 # GRID
 # The load is densest in the upper lane row and in the hub beside the
-# notch's inner corner, so the array is anchored there. The top row of pads
+# notch's inner corner, so the array is anchored there. The top row of cells
 # ends at the north edge and one column ends at the notch's west edge. Rows
-# then step south and columns both ways at the pitch while a whole pad fits
-# on the die, and no pad may reach over the notch.
-set row_y [expr {$height - $pad / 2}]
-while {$row_y - $pitch - $pad / 2 >= 0} {
+# then step south and columns both ways at the pitch while a whole cell fits
+# on the die, and no cell may reach over the notch.
+set row_y [expr {$height - $site / 2}]
+while {$row_y - $pitch - $site / 2 >= 0} {
   set row_y [expr {$row_y - $pitch}]
 }
-set first_x [expr {$notch_x - $pad / 2}]
-while {$first_x - $pitch - $pad / 2 >= 0} {
+set first_x [expr {$notch_x - $site / 2}]
+while {$first_x - $pitch - $site / 2 >= 0} {
   set first_x [expr {$first_x - $pitch}]
 }
-set columns [expr {int(floor(($width - ($first_x - $pad / 2)) / $pitch))}]
+set columns [expr {int(floor(($width - ($first_x - $site / 2)) / $pitch))}]
 set bumps {}
-for {set row 0} {$row_y + $row * $pitch + $pad / 2 <= $height + 1e-6} {incr row} {
+for {set row 0} {$row_y + $row * $pitch + $site / 2 <= $height + 1e-6} {incr row} {
   set y [expr {$row_y + $row * $pitch}]
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$first_x + $column * $pitch}]
-    set x0 [expr {$x - $pad / 2}]
-    set x1 [expr {$x + $pad / 2}]
-    set y0 [expr {$y - $pad / 2}]
-    set y1 [expr {$y + $pad / 2}]
+    set x0 [expr {$x - $site / 2}]
+    set x1 [expr {$x + $site / 2}]
+    set y0 [expr {$y - $site / 2}]
+    set y1 [expr {$y + $site / 2}]
     if {$x1 > $width + 1e-6} continue
     if {$x1 > $notch_x + 1e-6 && $y1 > $notch_y + 1e-6} continue
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
@@ -77,7 +78,11 @@ set sources [dict create VDD {} VSS {}]
 set straps [dict create VDD [straps VDD] VSS [straps VSS]]
 set table {}
 foreach bump $bumps {
-  lassign $bump net x y x0 y0 x1 y1
+  lassign $bump net x y
+  set x0 [expr {$x - $pad / 2}]
+  set x1 [expr {$x + $pad / 2}]
+  set y0 [expr {$y - $pad / 2}]
+  set y1 [expr {$y + $pad / 2}]
   set count 0
   foreach strap [dict get $straps $net] {
     lassign $strap sx0 sy0 sx1 sy1
@@ -101,7 +106,7 @@ foreach bump $bumps {
 # SOURCES
 # The [power] sources of the sign-off configuration, and a list of the bumps.
 set file [open $::env(BUMPS_OUT) w]
-puts $file [format "# %d bumps, %.0f um pads at %.0f um pitch, fed on M9" [llength $bumps] $pad $pitch]
+puts $file [format "# %d bumps at %.0f um pitch, %.0f um landing pads, fed on M9" [llength $bumps] $pitch $pad]
 foreach net {VDD VSS} {
   puts $file "sources.$net = \["
   puts $file "  [join [dict get $sources $net] ",\n  "],"

@@ -33,7 +33,7 @@ ci-function:
 
 ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-check lane-scan-selftest lane-reset-selftest lane-equiv-selftest
 
-ci-early: lane-early top-early
+ci-early: lane-early top-early top-check
 
 # SIGN-OFF
 # Each level is rebuilt to GDS first, the lane before the top, whose check of

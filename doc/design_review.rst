@@ -5,7 +5,11 @@ The plan was reviewed twice by reading it against the requirements. Each row
 below is a case that held for the plan, with the fix now in the
 specification and the run, assertion or flow step that covers it. Bench runs
 are named as in ``designs/cfr_top.json`` (``test=NAME``). A row whose cover
-has not yet passed says so in the last column.
+has not yet passed says so in the last column. Rows DR-14 to DR-18 were
+found after the freeze, DR-14 by a probe of the resets and the rest by the
+mutant check. For a mutant that no test can catch at the ports, the row
+gives the argument. Rows DR-19 to DR-24 come from a review of the changed grid
+and bump plan after run T7, which read only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +136,109 @@ has not yet passed says so in the last column.
        low while buffered frames are transmitted. ``run`` resets to 1.
      - ``test=bist`` (run cleared in mid-frame before BIST) and
        ``test=apb_reset``.
+   * - DR-14
+     - After a core reset alone, a read of ``STATUS``, ``CLIP_ACTIVE`` or
+       ``BIST_STATUS`` in the first cycles after the APB side sees the core
+       out of reset could return the snapshot taken before the reset, because
+       only an APB reset marked the snapshot stale.
+     - moderate
+     - The APB registers mark the snapshot stale while they see the core in
+       reset, and such a read waits for the first snapshot taken after it, at
+       most 3 ``apb_pclk`` cycles (plan, Resets). This is the one RTL change
+       after the freeze.
+     - ``test=core_reset``: back-to-back reads from the first ``apb_pclk``
+       cycle after ``rst_n`` rises, at four phases, and the release with
+       ``clk`` stopped. It fails on the RTL before the change.
+   * - DR-15
+     - Mutant: a lane's write ageing compare inverted in one bit, so a queued
+       write goes ahead at a wait of 6 cycles, not 7.
+     - none
+     - No test can catch it at the ports. A write starts waiting only when a
+       read burst starts, so it never displaces one of a search pass's first
+       six reads, which have no slack, and the transmit pass has 16 cycles of
+       margin. Waits then end at 6, inside the 8-cycle bound, and every port
+       is the same in the 12 runs and in 50 random traffic seeds.
+     - Argument only; listed in the README's weaknesses.
+   * - DR-16
+     - Mutants: a lane's transmit read served ahead of an urgent write, or
+       its oldest write never made urgent. A write then waits up to 10
+       cycles, against the 8 that the interface gives (Where requests meet).
+     - low
+     - Each breaks the specified bound, and the lanes' assertion that no
+       write waits more than 8 cycles fails in the bench runs. The mutant
+       check compiles the RTL without assertions and compares ports only. At
+       the ports nothing changes, because a lane receives a write at most
+       every 8 cycles, so the two-entry queue never fills, and the wait ends
+       well inside the 16-cycle margin before a search reads the frame.
+     - The lanes' write-wait assertion in every bench run. Survivors of the
+       mutant check, listed in the README.
+   * - DR-17
+     - Mutant: the status crossing reloads its held value while the
+       acknowledge is high.
+     - none at the ports
+     - The reads then return a newer, consistent snapshot. The real hazard,
+       bits changing while the other clock samples them, cannot be shown by
+       zero-delay simulation, and the interface gives only an upper age of
+       the status.
+     - Nothing checks the held value's stability in time. The sign-off
+       crossing check takes ``u_status_xfer.hold`` as a qualified crossing
+       by its structure. Survivor of the mutant check, listed in the README.
+   * - DR-18
+     - Mutant: the test enable of a lane's transmit clock gate stuck at 1 in
+       functional mode.
+     - none at the ports
+     - The gated registers then load while their enable is low, which changes
+       ``out_data`` only in cycles where ``out_valid`` is low. The interface
+       does not define ``out_data`` there, and the design itself changes it
+       for up to 8 cycles after a frame. Valid samples, ``out_valid``,
+       ``out_first`` and ``sym_ready`` are the same in every run.
+     - Argument only; survivor of the mutant check, listed in the README.
+   * - DR-19
+     - Bumps were 50 um pads at a 50 um pitch, so a VDD pad touched its VSS
+       neighbours (at x = 254.322 um, for one) and the feed covered 88% of
+       the L.
+     - serious
+     - Each bump owns a 50 um cell and lands on M9 with a 25 um pad in its
+       middle, and only the straps under that pad are fed (plan, Floorplan).
+     - Top sign-off ir on the release layout, with the 25 um landings.
+   * - DR-20
+     - The plan gave no share of the 3% to each level, no virus power and no
+       voltage for the drop.
+     - moderate
+     - The plan's drop budget gives the locked shares (lane 0.8%, top 1.6% at
+       virus power and 0.7 V, 3% for their sum at 1.25 times) and the virus
+       power of each level.
+     - Sign-off ir at both levels and the target check's total.
+   * - DR-21
+     - Per net, bumps stand 70.7 um apart, so the die's corners and the hub's
+       north-east corner lie 56 to 68 um from the nearest bump of one net,
+       which an estimate put at 4 to 12 mV on the mesh alone.
+     - moderate
+     - No change. The analysis is made per net, and the plan names these
+       corners. The hub's north-east corner is the top's worst point (0.91%
+       on VDD in T7).
+     - Top sign-off ir, both nets (runs T5 to T9 and the release run).
+   * - DR-22
+     - The M7 pair at the channel beside the notch, and the pairs at the
+       die's edges, could reach into the notch or past the die.
+     - moderate
+     - pdngen keeps out of the blocked notch, and a hook clips every supply
+       wire and supply pin to the die.
+     - The floorplan check's rule that no supply wire enters the notch, and
+       the views check's outline of the LEF and GDS.
+   * - DR-23
+     - The M6 straps in the spine take about 14% of its M6 tracks, where
+       global routing once overflowed.
+     - minor
+     - No change. Global routing of the layouts with the grid in place
+       overflows by 1 track.
+     - Global route of runs T5 to T9.
+   * - DR-24
+     - The analysis loads each lane pin at its middle, so it would pass one
+       M7 pair per lane as readily as eight, and cannot by itself set the M7
+       pitch.
+     - minor
+     - The plan now derives the pitch from a load spread along the pins,
+       which leaves about 0.24 ohm times a pin's current, and the pair
+       astride each pin middle from the analysis's load.
+     - Argument in the plan; sign-off ir.

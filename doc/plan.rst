@@ -485,26 +485,41 @@ The sizes are derived in this order:
   and not the 0.68 of a first estimate. The upper lanes end 2.4 um short of
   the notch's west edge, so the notch is 169.5 x 92.7 um and the hub under it
   is 169.5 x 64.6 um.
-* Power. The top's rows have M1 rails and M5/M6 straps at 5.4 um. M7
-  straps cross the lanes onto their M6 supply pins, and an M8/M9 mesh covers
-  the whole L. The sizes follow the drop analysis, which loads each lane
-  supply pin at the middle of its M6 shape. A 0.288 um pin carries that
-  current to the nearest V6 at 1.3 ohm a micron, so the M7 pitch is an
-  eighth of the lane pitch (10.622 um), and a VSS and a VDD strap of
-  0.544 um stand 0.2 um apart, astride the pin middle of every lane column.
-  M8 and M9 carry no signals, so they take the widest strap the rules allow
-  (2 um) at the wide-metal spacing (1 um), a pitch of 6 um, which gives each
-  net a third of both layers.
-* Bumps. They are 50 um pads at a 50 um pitch, VDD and VSS alternating in
-  a checkerboard, none over the notch. The current is densest in the upper
-  lane row and in the hub beside the notch's inner corner, so the array is
-  anchored there. The top row of pads ends at the north edge and one column
-  ends at the notch's west edge, and rows and columns step away from these
-  while a whole pad fits on the die. This gives 5 rows of 8 columns less the
-  6 pads over the notch, 34 bumps, and leaves no strip wider than 19.6 um
-  (east edge) without a pad. Each bump feeds every M9 strap of its net under
-  it at five points. ``scripts/bumps.tcl`` derives the array from the
-  floorplan and writes the feed points for sign-off.
+* Power. The top's rows have M1 rails and 0.12 um M5 and 0.288 um M6
+  straps at a 5.4 um pitch. M7 straps cross the lanes onto their M6 supply
+  pins, and an M8/M9 mesh covers the whole L. The drop analysis loads each
+  lane supply pin at the middle of its M6 shape, and a 0.288 um pin carries
+  that current to a V6 at 1.3 ohm a micron, so every lane column gets a VSS
+  and a VDD strap of 0.544 um, 0.2 um apart, astride the pin middle. The
+  other M7 pairs keep the same pitch, an eighth of the lane pitch
+  (10.622 um), since a lane's current really enters its pins all along them
+  and a pair every 10.6 um leaves about 0.24 ohm times a pin's current. M8
+  and M9 carry no signals, so they take the widest strap that the rules
+  allow (2 um) at the wide-metal spacing (1 um), a pitch of 6 um, which
+  gives each net a third of both layers. Supply shapes are clipped to the
+  die, and none enters the notch.
+* Bumps. They stand at a 50 um pitch, VDD and VSS alternating in a
+  checkerboard, and none is over the notch. Each bump owns a 50 um cell of
+  the array and lands on M9 with a 25 um pad in the middle of it, so that
+  neighbouring bumps of the two nets stay 25 um apart. The current is
+  densest in the upper lane row and in the hub beside the notch's inner
+  corner, so the array is anchored there. The top row of cells ends at the
+  north edge and one column ends at the notch's west edge, and rows and
+  columns step away from these while a whole cell fits on the die. This
+  gives 5 rows of 8 columns less the 6 cells over the notch, 34 bumps
+  (17 of each net), and leaves no strip wider than 19.6 um (east edge)
+  without a cell. A net's own bumps stand 70.7 um apart on the diagonal, so
+  the farthest points from a net's bumps are the die's corners and the
+  hub's north-east corner under the notch (about 60 to 68 um). Each bump
+  feeds every M9 strap of its net under its pad at five points.
+  ``scripts/bumps.tcl`` derives the array from the floorplan and writes the
+  feed points for sign-off.
+* Drop budget. The locked limits share the 3% at 1.25 times virus power
+  between the levels: 0.8% for the lane from its pins to its cells, and
+  1.6% for the top from the bumps to its cells and to the lanes' pins, both
+  at virus power and 0.7 V. At 1.25 times, their sum must stay within 3%.
+  Virus power is 28.9 mW a lane (SRAMs at 4 mW each) and 275 mW for the
+  slice (run L5 and the top's sign-off runs).
 
 Every lane port is registered at the lane boundary, so the lane keeps a
 quarter of the period (227 ps) on each side of its ports and the top the

@@ -128,3 +128,83 @@ column are in this folder.
      - 0
      - 8,443 (die)
      - L4_lane_signoff.rst
+   * - D1
+     - top
+     - drop analysis of T4 split by level
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - D1_top_ir_stack.rst
+   * - G1b
+     - top
+     - T4 with the new grid, old bumps: drop 1.16% / 1.35%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - T5_top_grid.rst
+   * - G1
+     - top
+     - T4 with the new grid and bumps: drop 0.95% / 0.70%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - T5_top_grid.rst
+   * - T5
+     - top
+     - routed, new grid and bumps
+     - +30.7
+     - 0
+     - +10.4
+     - 1 track
+     - 175 router markers
+     - 112,291 (die box)
+     - T5_top_grid.rst
+   * - T6
+     - top
+     - routed, notch pins clear
+     - +30.6
+     - 0
+     - +9.1
+     - 1 track
+     - 0
+     - 112,291 (die box)
+     - T5_top_grid.rst
+   * - T7
+     - top
+     - routed, clock buffers spread; drop 0.92% / 0.74%
+     - +38.5
+     - 0
+     - +9.2
+     - 1 track
+     - 0
+     - 112,291 (die box)
+     - T5_top_grid.rst
+   * - T8
+     - top
+     - routed, supply clipped to the die (release layout)
+     - +38.5
+     - 0
+     - +9.2
+     - 1 track
+     - 0
+     - 112,291 (die box)
+     - T5_top_grid.rst
+   * - T9
+     - top
+     - T8 with supply pins clipped, 25 um bump landings; drop 1.26% / 0.96%
+     - +38.5
+     - 0
+     - +9.2
+     - 1 track
+     - 0
+     - 112,291 (die box)
+     - T5_top_grid.rst

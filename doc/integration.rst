@@ -7,17 +7,17 @@ polarization, and the transmit DSP deals frames to them round-robin. The
 symbol source feeds each slice from the west, and the slice combiner sits in
 the slice's notch and takes its output there. These notes give what the chip
 needs from a slice and what a slice needs from the chip. Figures name the run
-that made them.
+that made them. The release layout is run T9.
 
 Outline and pins
 ----------------
 
 The outline is a 1.6:1 rectangle less a northeast notch of 40% of its width
-by 35% of its height (run T4: 423.870 x 264.919 um, notch 169.548 x 92.700 um
+by 35% of its height (run T9: 423.870 x 264.919 um, notch 169.548 x 92.700 um
 from x = 254.322 um and y = 172.219 um). The slice routes signals on M1 to M7
 and uses M8 and M9 for its supply mesh, so no layer over the slice is free for
 the chip's wiring. The notch is empty on every layer in the LEF and in the
-GDS, and the combiner may use all layers there.
+GDS of T9, and the combiner may use all layers there.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ GDS, and the combiner may use all layers there.
    * - ports
      - edge
      - layer
-     - place on T4 (um)
+     - place on T9 (um)
    * - ``sym_valid``, ``sym_first``, ``sym_data``, ``sym_ready``
      - west
      - M4
@@ -33,24 +33,25 @@ GDS, and the combiner may use all layers there.
    * - ``out_valid``, ``out_first``, ``out_data``
      - notch's south edge, inside the outline
      - M5
-     - x 255.5 to 287.1, pins 0.6 um long ending at y 172.219
+     - x 255.5 to 287.2, pins 0.6 um long ending at y 172.219
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - south
      - M7
-     - x 208.4 to 212.4, at the middle of the die
+     - x 208.4 to 212.9, at the middle of the die
    * - ``apb_*``, ``scan_in`` and ``scan_out`` 32 to 36
      - south
      - M7
-     - x 275.2 to 333.6, under lane 3
+     - x 274.7 to 333.6, under lane 3
    * - ``scan_in`` and ``scan_out`` ``4l`` to ``4l+3``
      - south
      - M7
      - under lane ``l``'s column, the lower lane in the west half and the
        upper lane in the east half (x 6.9 to 356.2)
 
-The ``out_*`` pins end on the notch's edge, so the combiner reaches them from
-the north. While routing the slice, its own blockage in the notch stood
-0.1 um back from that edge on M5 and on the edge on every other layer. The
+The ``out_*`` pins sit on M5 tracks and end on the notch's edge, so the
+combiner reaches them from the north. While routing the slice, its own
+blockage in the notch stood 0.1 um back from the pin ends on M5 and on the
+edge on every other layer, and the router left no marker (runs T6 to T9). The
 combiner should keep its other M5 shapes at least that far from the pin ends.
 
 Clocks and resets
@@ -73,6 +74,11 @@ The slice's clock tree has the insertion delay given in its Liberty views
 (below), so the chip's tree takes the slice's ``clk`` and ``apb_pclk`` pins as
 sinks with that delay, as the slice does with its lanes.
 
+Skew is measured as the Campion-CFR specification, section Clocks, defines
+it, by flat timing through the hierarchy. The clock tree's own latency report
+is not the measure. On T9 the worst pair is 27.8 ps at SS, a pair across a
+lane boundary, and 15.6 ps at FF, against the limit of 100 ps.
+
 Both resets are active low, asserted asynchronously and released through
 two-stage synchronizers inside the slice. Each may be asserted alone. What
 each does alone, and why the lengths below suffice, is in the Campion-CFR
@@ -90,6 +96,35 @@ specification, section Resets.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
      - returns the APB registers to their defaults, the output runs on
+
+Slack
+-----
+
+The slice meets setup and hold at every corner in both modes. The worst func
+figures are below. Flat timing (``make flat-timing``) links every lane as its
+own netlist and parasitics. The sign-off command times the lanes by their
+Liberty views, and its figures are those of run T7, whose placement and
+routing T9 keeps. T9 only clips the supply shapes to the die. The release run
+R2, the whole sign-off of T9, will give T9's own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - flat timing, T9
+     - sign-off, T7
+   * - setup at SS
+     - +16.07 ps
+     - +44.9 ps
+   * - hold at SS
+     - +25.86 ps
+     - +25.5 ps
+   * - hold at FF
+     - +9.20 ps
+     - +8.7 ps
+
+The worst flat setup paths end inside the lanes, in every lane's transmit slot
+shift, which the top's sign-off sees only through the lane's views.
 
 Port timing
 -----------
@@ -123,7 +158,7 @@ sooner than its budget before the next one. Every port is driven by a
      - 4 ns
 
 The mean clock arrival that the budgets count from was the same in both
-modes on run T4, by the sign-off report.
+modes on run T7, by the sign-off report.
 
 .. list-table::
    :header-rows: 1
@@ -133,21 +168,21 @@ modes on run T4, by the sign-off report.
      - TT
      - FF
    * - ``clk``
-     - 341.3 ps
-     - 253.2 ps
-     - 203.8 ps
+     - 353.4 ps
+     - 259.0 ps
+     - 206.8 ps
    * - ``apb_pclk``
-     - 214.5 ps
-     - 158.7 ps
-     - 128.0 ps
+     - 219.5 ps
+     - 162.0 ps
+     - 130.6 ps
 
 The chip times the slice with its Liberty views, which are written in func
-mode. The table below is generated from them (``make integration-tables``)
-and gives the worst of each port group at the slice's pins, with no input
-slew and 5 fF on each output. It counts from the edge at the slice's clock
-pin, so the clock tree rows are the insertion delay that the chip's tree must
-balance. The resets' figures stand for their bound on the assertion, not for
-a register's setup.
+mode. The table below is generated from the views of T9
+(``make integration-tables``) and gives the worst of each port group at the
+slice's pins, with no input slew and 5 fF on each output. It counts from the
+edge at the slice's clock pin, so the clock tree rows are the insertion delay
+that the chip's tree must balance. The resets' figures stand for their bound
+on the assertion, not for a register's setup.
 
 .. csv-table::
    :file: port_timing.csv
@@ -206,14 +241,14 @@ typical model only and count 4 mW each, so every figure is an estimate.
      - 28.9 mW (L4)
      - 28.2 mW (L4 layout)
    * - top without the lanes
-     - 44.2 mW (T4)
-     - 36.7 mW (T4 layout)
+     - 43.9 mW (T7)
+     - 36.4 mW (T9 layout)
    * - slice
-     - 275.7 mW (T4)
-     - 262.2 mW
+     - 275.5 mW (T7)
+     - 262.0 mW (T9 and L4)
 
 The workload figures come from the sign-off command's power check alone on
-the L4 and T4 layouts, with the workload named instead of the virus. The
+the L4 and T9 layouts, with the workload named instead of the virus. The
 slice's workload figure adds the top's own and eight lanes at their workload
 power.
 
@@ -229,22 +264,30 @@ the chip's. Inside the slice the budget is shared as below.
      - result
    * - lane
      - 0.8%
-     - 0.69% (L4)
+     - 0.689% (L5)
    * - top
      - 1.6%
-     - 3.89% on VSS, 3.15% on VDD (T4, fails)
+     - 1.262% (8.83 mV) on VDD, 0.963% (6.74 mV) on VSS (T9)
    * - slice at 1.25 times virus power
      - 3%
-     - 5.73% (T4, fails)
+     - 2.439% (T9 with L5)
+
+The top's worst VDD point is a clock buffer at the hub's north-east corner,
+under the notch's east end, which is the farthest point from a VDD bump. Its
+worst node at a lane's supply pin is 1.07% (lane 3, VDD).
 
 Supply and bumps
 ----------------
 
 The slice has one supply, VDD at 0.7 V nominal, and one ground, VSS. Its grid
-ends in M9 straps under the bumps. Bumps are 50 um pads at a 50 um pitch, VDD
-and VSS alternating, none over the notch. The list below is written from the
-floorplan by ``scripts/bumps.tcl`` and ``make integration-tables``, and follows
-the floorplan in the build when it is generated again.
+ends in M9 straps under the bumps. The 34 bumps, 17 of each net, stand at a
+50 um pitch in a checkerboard of VDD and VSS, and none is over the notch.
+Each bump owns a 50 um cell of the array and lands on M9 with a 25 um pad in
+the middle of the cell, so pads of the two nets stay 25 um apart. The drop
+figures above feed each bump only into the M9 straps of its net under that
+pad. The list below gives the bump centres. It is written from the floorplan
+by ``scripts/bumps.tcl`` and ``make integration-tables``, and follows the
+floorplan in the build when it is generated again.
 
 .. csv-table::
    :file: bumps.csv
@@ -285,40 +328,32 @@ feeds the check four broken copies of the lane's views (a pin taken out of
 the LEF, the TT view in place of the SS view, a net taken out of the SPEF and
 a kit cell drawn twice), and each is refused under the item it breaks.
 
-On run T4 (lane views of L4) every item of the lane passed. The timing views
-agreed with the routed databases within 0.39 ps for the lane and 1.59 ps for
-the top, both at SS. The top failed three items.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - T4
-   * - LEF and GDS outline
-     - fails, because the M9 supply straps reach 9 nm below the south edge
-       (156 LEF shapes, GDS box from y = -0.009 um)
-   * - kit cells in the GDS
-     - fails with 191 of 295 kit cells drawn twice, because T4's GDS predates
-       the merge that empties the lane's copies of the kit cells
-
-The next top layout in the build, not yet a named run, passed the kit cell
-item with each of its 302 kit cells drawn once, and still failed the outline
-by the same 9 nm.
+On run T9, with the lane's views of its L4 layout, every item of both levels
+passed. The timing views agreed with the routed databases within 0.39 ps for
+the lane and 1.22 ps for the top, both at SS. The top's GDS defines each of
+its 304 kit cells once, and no shape of its LEF or GDS lies outside the die or
+in the notch.
 
 Known weaknesses
 ----------------
 
-* The top misses its IR share and the slice its 3% (run T4). The drop
-  gathers at the lanes' supply pins in the upper row beside the notch.
-* The M9 straps reach 9 nm past the south edge, so the chip's M9 shapes
-  below the slice must stand 9 nm further off than the spacing rule asks.
+* Five top mutants survive with no test at the ports (26 of 30 caught in
+  run M1, at the bar, and 19 of 20 in control). The design review gives the
+  argument for each in rows DR-15 to DR-18. The two urgent-write mutants of
+  DR-16 break the lanes' write-wait assertion in the bench runs, but the
+  mutant check compiles the RTL without assertions and compares ports only,
+  so it does not count them as caught.
+* The lane's equivalence check in CI pairs registers freely, not one to one,
+  and leaves the scan outputs out.
+* Hold at FF is the thinnest margin, +9.2 ps in flat timing on T9 and
+  +8.7 ps by the sign-off command on T7.
+* The drop analysis loads each lane supply pin at the middle of its M6 shape,
+  where the lane really draws its current all along the pin (run D1), so the
+  top's figures at the lanes' pins are conservative.
 * The Liberty views are written in func mode alone. ``scan_en`` and
   ``test_mode`` have no arcs, and the scan inputs have hold arcs only, so
   shift timing rests on the shift constraints and the slice's own sign-off.
-* After a core reset alone, a core register read can return the snapshot
-  from before the reset for about one ``apb_pclk`` cycle.
-* Hold at FF is +5.8 ps in flat timing on T4, thinner than either level alone.
-* The router left 244 markers at the ``out_*`` pins of T4, which lay off the
-  M5 track grid. The sign-off command's routing check passes.
-* Four top mutants survive with no test that catches them, at the bar of 26
-  of 30.
+* The hand-off constraints source the sign-off command's helper and do not
+  run without it, so the chip times the slice with the Liberty views.
+* The three SPEF files of each level are one extraction, so the wires'
+  parasitics are the same at every corner.

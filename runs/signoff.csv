@@ -12,3 +12,17 @@ cfr_lane,setup_slack_ns,0.019635
 cfr_lane,synth_cells,24205
 cfr_lane,timed_endpoints,14118
 cfr_lane,wire_length_um,124177
+cfr_top,bench_frame_cycles,320
+cfr_top,cell_area_um2,9331.55
+cfr_top,core_area_um2,26749.4
+cfr_top,die_area_um2,112291
+cfr_top,excepted_endpoints,630
+cfr_top,exceptions,44
+cfr_top,hold_slack_ns,0.008742
+cfr_top,max_delays_ns,4.90909
+cfr_top,period_ns,0.90909
+cfr_top,power_mw,275.455
+cfr_top,setup_slack_ns,0.044931
+cfr_top,synth_cells,45579
+cfr_top,timed_endpoints,46222
+cfr_top,wire_length_um,501550

@@ -208,3 +208,23 @@ column are in this folder.
      - 0
      - 112,291 (die box)
      - T5_top_grid.rst
+   * - R1
+     - both
+     - make signoff on 07eb162, lane SIGNOFF PASS, stopped in the top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - R2_release.rst
+   * - R2
+     - both
+     - make signoff on 411459f, SIGNOFF PASS at both levels, own checks pass
+     - +19.6 / +44.9
+     - 0
+     - +10.6 / +8.7
+     - 1 track
+     - 0
+     - 8,443 / 112,291 (die)
+     - R2_release.rst

@@ -97,9 +97,9 @@ and bump plan after run T7, which read only the requirements and the plan.
      - minor
      - Total corrected. The top's figure is replaced by the first virus power
        run.
-     - First virus power and IR run at both levels (runs L4 and T4): 28.9 mW a
-       lane and 275.7 mW for the slice. The top's drop misses its share, see
-       ``runs/``.
+     - Virus power and drop at both levels in the release run R2: 28.9 mW a
+       lane and 275.5 mW for the slice, drop 0.69% (lane) and 1.26% (top),
+       within their shares. The top missed its share in T4 (run D1).
    * - DR-10
      - At 54% a 7,500 um2 lane holds about 26,000 cells, so the 52,000-cell
        ceiling can never bind before the outline does.

@@ -23,8 +23,8 @@ SIGNOFF_ARGS=--record` on a clean checkout of commit 411459f with an empty
 own checks passed on it: flat timing through the hierarchy, the target check
 with the drop total at 1.25 times virus power, the scan shift of all chains
 and the four-state reset check of both final netlists. `signoff/pending` is
-empty. @RELEASE@ Later commits change only documents, the run records and
-the stage stamps of the make files.
+empty. The release bars (`signoff run --release`) at both levels are run R4
+in `runs/`.
 
 The RTL was frozen at commit 7811cde. One change followed, with its reason in
 the design review (DR-14): a status read after a core reset alone now waits

@@ -92,11 +92,27 @@ netlists and ``SIGNOFF_ARGS``. Those entered the stage stamps, so the
 sub-make rebuilt both layouts before the checks. The rebuilt DEFs equal the
 ones the sign-off judged, since the target check compares their hashes with
 the sign-off reports' inputs and passed. The stamps now leave those
-variables out (commit d712df1); that commit was not through a release run.
+variables out (commit d712df1).
 
-Not run here
-------------
+The release bars (R3)
+---------------------
 
-``signoff run --release`` is a separate run on the same checkout (R3).
+``signoff run --release`` on each level of the same checkout followed. The
+lane gave SIGNOFF PASS (30 passed). The top failed two checks:
+
+.. code-block:: none
+
+   FAIL  levels       0 of 1 items passed
+           fail cfr_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       15 of 16 items passed
+           fail power_mw: 43.89, recorded as 275.45 (within 5.51)
+   SIGNOFF FAIL cfr_top (not signed off): 29 passed; failed: levels, record
+
+Both come from the rebuild above. The lane's GDS written again carries new
+time stamps, so the lane's sign-off of R2 no longer judged that file, and
+without it the lanes' own power (231.6 mW) dropped out of the top's figure.
+With the stamps mended (d712df1) the release bars were run again as R4,
+``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of ed608bd.
+
 CI passed on a clean clone of commit 56e9074 in 20 minutes 26 seconds with
 an empty HOME.

@@ -228,3 +228,13 @@ column are in this folder.
      - 0
      - 8,443 / 112,291 (die)
      - R2_release.rst
+   * - R3
+     - both
+     - signoff --release on 411459f: lane PASS, top FAIL (levels, record) after a rebuild of the lane GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - R2_release.rst

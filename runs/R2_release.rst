@@ -1,5 +1,5 @@
-Run R2: make signoff on a clean checkout of the release commit
-==============================================================
+Runs R2 to R4: make signoff on clean checkouts of the release
+=============================================================
 
 Run R2 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit
 411459f, with ``build/`` a link to an empty cache folder. It rebuilt the
@@ -113,6 +113,27 @@ time stamps, so the lane's sign-off of R2 no longer judged that file, and
 without it the lanes' own power (231.6 mW) dropped out of the top's figure.
 With the stamps mended (d712df1) the release bars were run again as R4,
 ``make signoff SIGNOFF_ARGS=--release`` on a clean checkout of ed608bd.
+
+The release bars (R4)
+---------------------
+
+Run R4 is ``make signoff SIGNOFF_ARGS=--release`` on a fresh clone of
+ed608bd with an empty ``build/``, 44 minutes. No stage was rebuilt before the
+own checks this time, and the working tree stayed clean (the record check
+compared the figures that R2 wrote):
+
+.. code-block:: none
+
+   SIGNOFF PASS cfr_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  levels       1 of 1 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS cfr_top: 31 passed; not applicable: frozen, antenna, rebuilt
+   PASS  ir/total: 1.25 x (0.689 + 1.262) = 2.439% (at most 3.0%)
+   PASS  scan shift: 37 chains shifted 5660 cycles
+
+Every figure of R2 came out the same. On the same checkout ``make views
+views-check`` then built the hand-off views of both levels from the routed
+databases without rebuilding a stage, and every item of the check passed.
 
 CI passed on a clean clone of commit 56e9074 in 20 minutes 26 seconds with
 an empty HOME.

@@ -238,3 +238,13 @@ column are in this folder.
      - 
      - 
      - R2_release.rst
+   * - R4
+     - both
+     - make signoff SIGNOFF_ARGS=--release on ed608bd, SIGNOFF PASS at both levels, own checks and views check pass
+     - +19.6 / +44.9
+     - 0
+     - +10.6 / +8.7
+     - 1 track
+     - 0
+     - 8,443 / 112,291 (die)
+     - R2_release.rst

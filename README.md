@@ -23,8 +23,11 @@ SIGNOFF_ARGS=--record` on a clean checkout of commit 411459f with an empty
 own checks passed on it: flat timing through the hierarchy, the target check
 with the drop total at 1.25 times virus power, the scan shift of all chains
 and the four-state reset check of both final netlists. `signoff/pending` is
-empty. The release bars (`signoff run --release`) at both levels are run R4
-in `runs/`.
+empty. Run R4, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of commit
+ed608bd, passed the release bars at both levels (SIGNOFF PASS, nothing open)
+with the same figures, and `make views views-check` built and checked the
+hand-off views there. Later commits change only the run records and this
+file.
 
 The RTL was frozen at commit 7811cde. One change followed, with its reason in
 the design review (DR-14): a status read after a core reset alone now waits

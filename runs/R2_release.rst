@@ -136,4 +136,5 @@ views-check`` then built the hand-off views of both levels from the routed
 databases without rebuilding a stage, and every item of the check passed.
 
 CI passed on a clean clone of commit 56e9074 in 20 minutes 26 seconds with
-an empty HOME.
+an empty HOME, and again on the release tag's commit c7fc099 in 17 minutes
+21 seconds.

@@ -115,6 +115,21 @@ Top ports
 ``out_data``, ``out_valid`` and ``out_first`` change only on ``clk``. Output
 samples are two's complement in the range -511 to +511.
 
+From release 1.1, ``out_data`` is zero in every ``clk`` cycle in which
+``out_valid`` is low: between frames, during an output pause, during either
+reset and after it. A core reset reaches the output registers through its
+synchronizer and the reset pipe, so ``out_valid`` falls and ``out_data`` is
+zero from the fourth rising edge of ``clk`` at which ``rst_n`` is low, and both
+stay so until the first frame after the reset. Until that edge a frame in
+flight may still leave with ``out_valid`` high. Before the first reset after
+power-up the outputs are unknown. ``out_valid``, ``out_first`` and every valid
+sample are the same in both releases.
+
+In release 1.0 ``out_data`` is undefined while ``out_valid`` is low. Its
+output registers load the flush of the clipper and the comb for up to 27
+cycles after a frame and then hold the last value, which is most often not
+zero.
+
 Lane ports
 ----------
 

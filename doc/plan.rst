@@ -294,6 +294,16 @@ Output
 first cycle. Back-to-back frames leave with no gap. The output path is
 clock-gated between frames once the last frame's tail has been flushed.
 
+From release 1.1 the output registers load zero in every cycle in which they
+load ``out_valid`` low, and in reset, so ``out_data`` is zero whenever
+``out_valid`` is low. The slice combiner can then add the slices' outputs
+without gating each by its own ``out_valid``, and the 80-bit bus to it does not
+toggle between frames. The zero is loaded at the same gated edge as the low
+``out_valid``, and the gate stays open for 27 cycles after the last sample, so
+the registers hold zero once the gate closes. Release 1.0 leaves ``out_data``
+undefined there (the flush of the clipper and the comb, then the last value
+loaded). The change is made as an ECO of the release 1.0 layout.
+
 Settings
 --------
 
@@ -328,7 +338,11 @@ clock gate is held open while its domain is in reset.
        out of reset, reads of ``STATUS``, ``CLIP_ACTIVE`` and ``BIST_STATUS``
        wait for the first status snapshot taken after the reset. The APB
        settings survive and are sent to the core again. ``sym_ready`` rises
-       only after the core has received a set since the reset ended.
+       only after the core has received a set since the reset ended. From
+       release 1.1, ``out_valid`` is low and ``out_data`` zero from the fourth
+       ``clk`` edge of the reset. The synchronizer asserts at once, and the
+       three registers of the reset pipe and the output register each take
+       one edge.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
      - Returns the APB registers to their defaults and holds ``apb_pready``

@@ -2,6 +2,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(PROJECT_ROOT)/flow/lane/lane.mk
 include $(PROJECT_ROOT)/flow/top/top.mk
+include $(PROJECT_ROOT)/flow/top/eco.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 
@@ -9,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all sim ci ci-lock ci-function ci-flow ci-early signoff signoff-lane signoff-top signoff-checks views
+.PHONY: all sim ci ci-lock ci-function ci-flow ci-early signoff signoff-lane signoff-top signoff-eco signoff-checks views
 
 all: views
 
@@ -36,17 +37,20 @@ ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-che
 ci-early: lane-early top-early top-check
 
 # SIGN-OFF
-# Each level is rebuilt to GDS first, the lane before the top, whose check of
-# the levels reads the lane's own run. The project's own checks then run on
-# the final netlists.
-signoff: signoff-lane signoff-top signoff-checks
-	@for level in cfr_lane cfr_top; do \
-	  echo "$$level: sign-off exit $$(cat $(SIGNOFF_OUT)/$$level.exit)"; done
-	@! grep -qv '^0$$' $(SIGNOFF_OUT)/cfr_lane.exit $(SIGNOFF_OUT)/cfr_top.exit
+# Each level is rebuilt to GDS first, the lane before the tops, whose check
+# of the levels reads the lane's own run. Release 1.0's top and release 1.1's
+# ECO of it are signed off side by side. The project's own checks then run on
+# the final netlists of both releases.
+SIGNOFF_LEVELS := cfr_lane cfr_top cfr_top-eco1
 
-# A level's failure is kept in its exit file, so that the top and the own
-# checks still run and the whole picture comes out of one run. SIGNOFF_ARGS
-# passes --record or --release.
+signoff: signoff-lane signoff-top signoff-eco signoff-checks
+	@for level in $(SIGNOFF_LEVELS); do \
+	  echo "$$level: sign-off exit $$(cat $(SIGNOFF_OUT)/$$level.exit)"; done
+	@! grep -qv '^0$$' $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).exit)
+
+# A level's failure is kept in its exit file, so that the other levels and
+# the own checks still run and the whole picture comes out of one run.
+# SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ARGS ?=
 
 signoff-lane: lane-final lane-views
@@ -57,6 +61,19 @@ signoff-top: signoff-lane top-final top-signoff-bumps
 	$(SIGNOFF) run signoff/cfr_top.toml --out $(SIGNOFF_OUT)/cfr_top -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
 	  echo $$? > $(SIGNOFF_OUT)/cfr_top.exit
 
-signoff-checks: signoff-top
+signoff-eco: signoff-lane eco-final eco-synth top-signoff-bumps
+	$(SIGNOFF) run signoff/cfr_top_eco1.toml --out $(SIGNOFF_OUT)/cfr_top-eco1 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
+	  echo $$? > $(SIGNOFF_OUT)/cfr_top-eco1.exit
+
+# Overrides named DFT_* and CHECK_* point the checks at a netlist and leave
+# the layout stages' stamps alone.
+signoff-checks: signoff-top signoff-eco
+	status=0; \
 	$(MAKE) -k flat-timing target-check lane-scan-check lane-reset-check top-scan-check top-reset-check \
-	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v
+	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v || status=1; \
+	$(MAKE) -k flat-timing target-check top-scan-check top-reset-check \
+	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  DFT_TOP_SCAN_WORK=$(DFT_BUILD)/eco1_top_scan DFT_TOP_RESET_WORK=$(DFT_BUILD)/eco1_top_reset \
+	  DFT_TOP_RESET_DATA=apb_prdata CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_FINAL=$(ECO_FINAL) \
+	  CHECK_TOP_REPORT=$(SIGNOFF_OUT)/cfr_top-eco1/report.json CHECK_OUT=$(PROJECT_ROOT)/build/hier/eco1 || status=1; \
+	exit $$status

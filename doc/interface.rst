@@ -122,7 +122,10 @@ synchronizer and the reset pipe, so ``out_valid`` falls and ``out_data`` is
 zero from the fourth rising edge of ``clk`` at which ``rst_n`` is low, and both
 stay so until the first frame after the reset. Until that edge a frame in
 flight may still leave with ``out_valid`` high. Before the first reset after
-power-up the outputs are unknown. ``out_valid``, ``out_first`` and every valid
+power-up the outputs are unknown, and in that reset the output clock gate may
+start closed, so the zero can come one edge later (the fifth). The rule holds
+in functional mode. In scan shift the output registers are on the chains and
+``out_data`` carries scan data. ``out_valid``, ``out_first`` and every valid
 sample are the same in both releases.
 
 In release 1.0 ``out_data`` is undefined while ``out_valid`` is low. Its

@@ -10,6 +10,9 @@ found after the freeze, DR-14 by a probe of the resets and the rest by the
 mutant check. For a mutant that no test can catch at the ports, the row
 gives the argument. Rows DR-19 to DR-24 come from a review of the changed grid
 and bump plan after run T7, which read only the requirements and the plan.
+Rows DR-25 to DR-28 cover release 1.1, which holds ``out_data`` at zero outside
+frames. DR-25 is the change itself, and DR-26 to DR-28 come from a review of
+its specification that read only the requirements, the plan and the interface.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +196,10 @@ and bump plan after run T7, which read only the requirements and the plan.
        for up to 8 cycles after a frame. Valid samples, ``out_valid``,
        ``out_first`` and ``sym_ready`` are the same in every run.
      - Argument only; survivor of the mutant check, listed in the README.
+       From release 1.1 the output registers load zero in exactly the cycles
+       where this mutant could act, so in release 1.1 it cannot be seen at any
+       port, in any run. The argument no longer rests on ``out_data`` being
+       undefined there. The mutant costs only power.
    * - DR-19
      - Bumps were 50 um pads at a 50 um pitch, so a VDD pad touched its VSS
        neighbours (at x = 254.322 um, for one) and the feed covered 88% of
@@ -242,3 +249,47 @@ and bump plan after run T7, which read only the requirements and the plan.
        which leaves about 0.24 ohm times a pin's current, and the pair
        astride each pin middle from the analysis's load.
      - Argument in the plan; sign-off ir.
+   * - DR-25
+     - Release 1.0 leaves ``out_data`` undefined while ``out_valid`` is low.
+       It holds the flush of the clipper and comb and then the last value,
+       so a combiner must gate every slice, and the bus toggles between
+       frames. With the release 1.1 testbench check, every one of the 12
+       bench runs fails on release 1.0's RTL (unknown value at cycle 20 in
+       the four-state simulator). From zeroed flip-flops, ``test=workload``
+       fails at cycle 4118 (``out_data`` ed8352088acbc5306830 with
+       ``out_valid`` low), and ``test=core_reset`` fails at cycle 1376, the
+       fourth edge of its reset.
+     - moderate
+     - Release 1.1: the output data registers load all ones (zero at the
+       pins) whenever the output valid register loads low, as an RTL patch
+       and a layout ECO of 80 OR gates and 4 buffers.
+     - The testbench's idle-output check in every run, seen to fail on
+       release 1.0. The ECO's sign-off (cfr_top-eco1) in runs E1 and R5.
+   * - DR-26
+     - The interface's fourth edge after ``rst_n`` falls is one edge early
+       where ``rst_n`` falls a few tens of ps before an edge. The first
+       reset pipe register then misses that edge, and the zero comes at the
+       fifth.
+     - minor
+     - The interface states the later edge for that case. The zero-delay
+       testbench drives ``rst_n`` away from the clock edge and checks the
+       fourth.
+     - Interface text. The case is not simulated with delays.
+   * - DR-27
+     - After scan shift without a core reset, the output clock gate can stay
+       closed with ``out_valid`` low and ``out_data`` nonzero until the next
+       frame. Before the first reset after power-up ``out_data`` is unknown.
+       A combiner that adds slices without gating would take either value.
+     - moderate
+     - The interface and the plan (Output) state that the rule holds once a
+       core reset has been applied with ``clk`` running, since power-up and
+       since the last shift, and the integration notes ask the chip to
+       sequence its resets so or keep the gating.
+     - Documents only. The testbench checks from its first reset on.
+   * - DR-28
+     - The plan gave the gate's 27-cycle flush as the reason that the
+       registers hold zero when it closes. The reason is that the zero shares
+       the edge that lowers ``out_valid``, whatever the flush length.
+     - minor
+     - The plan's Output section gives the shared edge as the reason.
+     - Documents only.

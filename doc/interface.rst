@@ -120,13 +120,18 @@ From release 1.1, ``out_data`` is zero in every ``clk`` cycle in which
 reset and after it. A core reset reaches the output registers through its
 synchronizer and the reset pipe, so ``out_valid`` falls and ``out_data`` is
 zero from the fourth rising edge of ``clk`` at which ``rst_n`` is low, and both
-stay so until the first frame after the reset. Until that edge a frame in
-flight may still leave with ``out_valid`` high. Before the first reset after
-power-up the outputs are unknown, and in that reset the output clock gate may
-start closed, so the zero can come one edge later (the fifth). The rule holds
-in functional mode. In scan shift the output registers are on the chains and
-``out_data`` carries scan data. ``out_valid``, ``out_first`` and every valid
-sample are the same in both releases.
+stay so until the first frame after the reset. Where ``rst_n`` falls less than
+the synchronizer's clear delay and the first pipe register's setup before an
+edge (some tens of ps), that edge may miss it and the zero comes one edge
+later. Until then a frame in flight may still leave with ``out_valid`` high.
+
+Before the first reset after power-up the outputs are unknown, and in that
+reset the output clock gate may start closed, so the zero can come one edge
+later again. The rule holds in functional mode once a core reset has been
+applied. In scan shift the output registers are on the chains and ``out_data``
+carries scan data, and after shift the rule holds again from the next core
+reset. ``out_valid``, ``out_first`` and every valid sample are the same in both
+releases.
 
 In release 1.0 ``out_data`` is undefined while ``out_valid`` is low. Its
 output registers load the flush of the clipper and the comb for up to 27

@@ -296,13 +296,18 @@ clock-gated between frames once the last frame's tail has been flushed.
 
 From release 1.1 the output registers load zero in every cycle in which they
 load ``out_valid`` low, and in reset, so ``out_data`` is zero whenever
-``out_valid`` is low. The slice combiner can then add the slices' outputs
-without gating each by its own ``out_valid``, and the 80-bit bus to it does not
-toggle between frames. The zero is loaded at the same gated edge as the low
-``out_valid``, and the gate stays open for 27 cycles after the last sample, so
-the registers hold zero once the gate closes. Release 1.0 leaves ``out_data``
-undefined there (the flush of the clipper and the comb, then the last value
-loaded). The change is made as an ECO of the release 1.0 layout.
+``out_valid`` is low. The zero is loaded at the same gated edge as the low
+``out_valid``, so the registers still hold it when the gate closes, however
+long the flush. Release 1.0 leaves ``out_data`` undefined there (the flush of
+the clipper and the comb, then the last value loaded). The change is made as
+an ECO of the release 1.0 layout.
+
+The slice combiner can then add the slices' outputs without gating each by
+its own ``out_valid``, and the 80-bit bus to it does not toggle between
+frames, provided that every slice has had a core reset with ``clk`` running
+since power-up and since the last scan shift. Before that reset ``out_data``
+is unknown or holds scan data with ``out_valid`` low, so the chip must either
+sequence its resets so or keep the gating.
 
 Settings
 --------

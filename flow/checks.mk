@@ -117,3 +117,41 @@ lane-reset-selftest: $(LANE_NETLIST_STEP)
 	  DFT_LANE_RESET_WORK=$(DFT_BUILD)/lane_reset_bad; then \
 	  echo "FAIL  the reset check passed a lane with a cut reset"; exit 1; fi
 	@echo "PASS  the reset check refused a lane with a cut reset"
+
+.PHONY: cell-counts cell-counts-selftest
+
+# CELL COUNTS
+# The placed cells of each level's final layout by kind, and the slice's total
+# of its lanes and the top. The layouts are not prerequisites, to avoid
+# starting the flow from here, so a missing one fails the count.
+CELLS_OUT := $(PROJECT_ROOT)/build/hier/cells
+CELL_KINDS = python3 $(PROJECT_ROOT)/scripts/cell_kinds.py \
+  --lane-def $(LANE_RESULTS)/6_final.def --lane-synth $(LANE_NETLIST) --lane-netlist $(LANE_RESULTS)/6_final.v \
+  --lane-metrics $(LANE_WORK)/logs/asap7/cfr_lane/base/6_report.json \
+  --top-def $(TOP_RESULTS)/6_final.def --top-synth $(TOP_NETLIST) --top-netlist $(TOP_RESULTS)/6_final.v \
+  --top-metrics $(TOP_WORK)/logs/asap7/cfr_top/base/6_report.json
+
+cell-counts:
+	mkdir -p $(CELLS_OUT)
+	$(CELL_KINDS) > $(CELLS_OUT)/cells.txt 2>&1; status=$$?; cat $(CELLS_OUT)/cells.txt; exit $$status
+
+# The count must fail on a hold buffer renamed to no rule and on a missing
+# synthesized netlist.
+CELLS_BAD := $(CELLS_OUT)/bad
+
+# $(call cells_refuse,case,expected failure,bad input option)
+define cells_refuse
+$(CELL_KINDS) $(3) > $(CELLS_BAD)/$(1).log 2>&1; status=$$?; \
+grep '^FAIL  $(2)' $(CELLS_BAD)/$(1).log \
+  || { echo "FAIL  the cell count passed the $(1) case"; cat $(CELLS_BAD)/$(1).log; exit 1; }; \
+[ $$status -ne 0 ] || { echo "FAIL  the cell count ended with 0 on the $(1) case"; exit 1; }
+endef
+
+cell-counts-selftest:
+	mkdir -p $(CELLS_BAD)
+	awk '/^COMPONENTS/ { cells = 1 } /^END COMPONENTS/ { cells = 0 } cells && !done && sub(/^    - hold/, "    - gain") { done = 1 } { print }' \
+	  $(LANE_RESULTS)/6_final.def > $(CELLS_BAD)/unknown_name.def
+	! cmp -s $(CELLS_BAD)/unknown_name.def $(LANE_RESULTS)/6_final.def
+	@$(call cells_refuse,unknown_name,cfr_lane: no rule for 1 cells named gainN,--lane-def $(CELLS_BAD)/unknown_name.def)
+	@$(call cells_refuse,missing,missing input,--top-synth $(CELLS_BAD)/missing.v)
+	@echo "every bad input refused"

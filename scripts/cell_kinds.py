@@ -24,6 +24,7 @@ RULES = [
     ("repair", "long wires", "max_length*, wire*", r"(max_length|wire)\d+", ANY, {"TIMING"}),
     ("repair", "rebuilt logic", "remap*", r"remap\d+", ANY, {"TIMING"}),
     ("hold", "hold buffers", "hold*", r"hold\d+", ANY, {"TIMING"}),
+    ("ECO", "release 1.1 gates", "eco1_zero_*", r"eco1_zero_(gate|buffer)\d+", r"(OR2|BUF)\S+", {None}),
     ("taps", "tap cells", "TAP_TAPCELL_ROW_*", r"TAP_TAPCELL_ROW(_\d+)+", r"TAPCELL_\S+", {"DIST"}),
     ("taps", "end caps", "PHY_EDGE_ROW_*", r"PHY_EDGE_ROW(_\d+)+_(Left|Right)_\d+", r"TAPCELL_\S+", {"DIST"}),
     ("fill", "fill", "FILLER_* on FILLER*", r"FILLER_\d+_\d+", r"FILLER\S*", {"DIST"}),

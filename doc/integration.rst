@@ -297,13 +297,47 @@ Hand-off views
 --------------
 
 ``make views`` writes, for each level, the routed DEF, the GDS (the top's
-merged with the lanes), the LEF abstract, Liberty views for SS, TT and FF,
-each written in a session of its own, the final netlist, the SPEF of each
-corner and the constraints of each mode. ASAP7 has one set of extraction
-rules, so the three SPEF files of a level are one extraction. The top's
-netlist instantiates ``cfr_lane``, whose netlist is in the lane's folder. The
-constraints source the sign-off command's helper for the mean clock arrival,
-so the chip reads the Liberty views rather than these files.
+merged with the lanes), the LEF abstract, the final netlist, the SPEF of each
+corner, Liberty views and the constraints of each mode. ASAP7 has one set of
+extraction rules, so the three SPEF files of a level are one extraction. The
+top's netlist instantiates ``cfr_lane``, whose netlist is in the lane's
+folder. Each Liberty view is written from the routed database in a session
+of its own, with the derates off and no driving cell on the clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``<level>_<corner>.lib``
+     - func mode at SS, TT and FF
+   * - ``<level>_shift_<corner>.lib``
+     - shift mode at SS and FF
+   * - ``<level>.func.sdc``, ``<level>.shift.sdc``
+     - constraints of each mode, plain SDC
+
+The shift views are written with the shift constraints, both clocks at
+100 MHz, but with ``scan_en`` and ``test_mode`` left free instead of held
+high. Both pins then have setup and hold arcs, so the chip can time
+``scan_en`` switching between shift and capture as well as the 37 chains,
+and the arcs of the other ports cover either value of the two pins.
+
+The constraints stand alone. They are written by the timer from the
+project's constraints on the routed database at SS, with propagated clocks,
+and contain no ``source`` and none of the sign-off command's procedures, so
+any timer reads them with the netlist and nothing else. Where the project's
+budgets count from the mean clock arrival, that arrival at SS is added into
+the number, and every port delay is a plain figure against its clock edge.
+These figures hold for the routed tree at SS. The timer also gives a budget
+that counts from a register's clock pin some reconvergence credit at the
+outputs, which a plain figure cannot carry, so the files leave the output
+ports less margin than the project's constraints do (at SS, func mode, up to
+32.6 ps at the lane and 40.4 ps at the top).
+
+The views of each top named in ``HANDOFF_TOPS`` go to a folder of their own
+(``build/handoff/cfr_top`` for release 1.0 and ``build/handoff/cfr_top_eco1``
+for release 1.1) and are written and checked by the same rules. Release
+1.1's views had not been written for these notes.
 
 ``make views-check`` checks each view against its source once:
 
@@ -311,28 +345,44 @@ so the chip reads the Liberty views rather than these files.
   ports, by name and direction, and the Liberty buses against its ranges
 * the DEF's die area, the LEF's shapes and the GDS's top cell and bounding
   box against the LEF's size
-* each Liberty view's corner against the kit's, and an arc on every port
-  that the level's func constraints time
+* each Liberty view's corner against the kit's, an arc on every port that
+  the mode's constraints time, and in the shift views also on ``scan_en``,
+  ``test_mode`` and every scan port
 * every setup, hold, clock-to-output and clock tree figure of each Liberty
-  view against the routed database timed at the same corner, with no input
-  slew and 5 fF on each output, within 2 ps
+  view against the routed database timed at the same corner and in the same
+  mode, with no input slew and 5 fF on each output, within 2 ps
 * every net of each SPEF against the netlist, and every loaded net of the
   netlist in the SPEF
 * every kit cell in the GDS defined once and drawn as in the kit, and no
   shape in the notch
-* the constraints against the project's
+* each constraints file free of ``source``, reference pins and the helper's
+  procedures, and read in a session where ``source`` fails
+* the arrival, required time and slack at every port that each constraints
+  file gives at SS against those of the project's constraints on the same
+  database, within 0.01 ps when both are timed without reconvergence
+  credit, and with the credit no slack larger than the project's
 
-The top's resets and scan inputs are left out of the timing comparison,
-because its views keep their timing exceptions. ``make views-check-selftest``
-feeds the check four broken copies of the lane's views (a pin taken out of
-the LEF, the TT view in place of the SS view, a net taken out of the SPEF and
-a kit cell drawn twice), and each is refused under the item it breaks.
+The top's resets and scan inputs are left out of the func timing comparison,
+because its views keep their timing exceptions. ``make
+views-check-selftest`` feeds the check seven broken copies of the lane's
+views, and each is refused under the item it breaks:
 
-On run T9, with the lane's views of its L4 layout, every item of both levels
-passed. The timing views agreed with the routed databases within 0.39 ps for
-the lane and 1.22 ps for the top, both at SS. The top's GDS defines each of
-its 304 kit cells once, and no shape of its LEF or GDS lies outside the die or
-in the notch.
+* a pin taken out of the LEF
+* the TT view in place of the SS view
+* the func view in place of the SS shift view
+* a net taken out of the SPEF
+* a kit cell drawn twice
+* func constraints with one output delay 5 ps larger
+* func constraints with a ``source`` of the helper, which the session
+  refuses as well
+
+On T9, with the lane's views of its L4 layout, every item of both levels
+passed with the plain constraints and the shift views. The timing views
+agreed with the routed databases within 0.39 ps for the lane and 1.22 ps for
+the top, at SS in both modes. The plain constraints gave the project's port
+timing within 0.001 ps, the rounding of the written figures. The top's GDS
+defines each of its 304 kit cells once, and no shape of its LEF or GDS lies
+outside the die or in the notch.
 
 Known weaknesses
 ----------------

@@ -10,26 +10,78 @@ endif
 HANDOFF := $(PROJECT_ROOT)/build/handoff
 HIER_BUILD := $(PROJECT_ROOT)/build/hier
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_SHIFT_CORNERS := slow fast
 HANDOFF_MODES := func shift
 LANE_INSTANCES := $(addprefix u_lane,0 1 2 3 4 5 6 7)
 TOP_FUNC_SDC := $(PROJECT_ROOT)/constraints/cfr_top.func.sdc
 TOP_SDCS := $(foreach mode,$(HANDOFF_MODES),$(PROJECT_ROOT)/constraints/cfr_top.$(mode).sdc)
 LANE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(PROJECT_ROOT)/constraints/cfr_lane.$(mode).sdc)
+SRAM_VIEW := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 .PHONY: views views-timing views-check views-check-selftest integration-tables flat-timing flat-timing-selftest \
   target-check target-check-selftest
 
+# RELEASES OF THE TOP
+# Each name is a folder of views, written from the routed database and the
+# final layout of that release. Release 1.1 is the ECO of release 1.0's
+# routed top, with the same ports, constraints and lane views. Give another
+# list in the environment (HANDOFF_TOPS=cfr_top make views), not on make's
+# command line, where it would enter every stage stamp and rerun the layout.
+HANDOFF_TOPS ?= cfr_top cfr_top_eco1
+HANDOFF_RESULTS_cfr_top := $(TOP_RESULTS)
+HANDOFF_FINAL_cfr_top := $(TOP_FINAL)
+HANDOFF_RESULTS_cfr_top_eco1 := $(PROJECT_ROOT)/build/eco1/flow/results/asap7/cfr_top/base
+HANDOFF_FINAL_cfr_top_eco1 := $(PROJECT_ROOT)/build/eco1/final
+
 # HAND-OFF VIEWS
 # For each level: the routed DEF, the merged GDS, the LEF abstract, Liberty
-# and SPEF for each corner, the final netlist and the constraints of each
-# mode. ASAP7 has one set of extraction rules, so each corner's SPEF is the
-# same extraction. The LEF is copied last and stands for the whole folder.
-views: $(HANDOFF)/cfr_lane/cfr_lane.lef $(HANDOFF)/cfr_top/cfr_top.lef
+# for each corner in func mode and for SS and FF in shift mode, SPEF for each
+# corner, the final netlist and the constraints of each mode. ASAP7 has one
+# set of extraction rules, so each corner's SPEF is the same extraction.
+# The constraints are written by the timer from the project's, with every
+# port budget as a number against its clock, so that they read without the
+# sign-off command's helper. The LEF is copied last and stands for the whole
+# folder.
+views:
 
-$(HANDOFF)/cfr_lane/cfr_lane.lef: $(LANE_VIEWS)/cfr_lane.lef $(LANE_FINAL)/cfr_lane.gds $(LANE_SDCS)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp $(LANE_FINAL)/cfr_lane.def $(LANE_FINAL)/cfr_lane.gds $(LANE_SDCS) $(@D)/
+VIEWS_WORK := $(PROJECT_ROOT)/build/handoff_work
+HANDOFF_SCRIPTS := $(HANDOFF_FLOW)/handoff.tcl $(HANDOFF_FLOW)/write_sdc.tcl
+LANE_BLOCK_VIEWS := $(SRAM_VIEW)
+TOP_BLOCK_VIEWS := $(LANE_VIEWS)/cfr_lane_CORNER.lib
+
+# $(call handoff_session,script,design,work folder,log,database folder,block views,other settings)
+define handoff_session
+HANDOFF_DESIGN=$(2) HANDOFF_OUT=$(3) HANDOFF_DB=$(5)/6_final.odb HANDOFF_SPEF=$(5)/6_final.spef \
+  HANDOFF_BLOCK_VIEWS='$(6)' PLATFORM_DIR=$(PLATFORM_DIR) $(7) \
+  $(PNR) $(1) > $(3)/$(4).log 2>&1 || { tail $(3)/$(4).log; exit 1; }
+endef
+
+# $(call write_libraries,design,work folder,database folder,block views,mode,corners): one session a corner.
+define write_libraries
+for corner in $(6); do \
+  $(call handoff_session,$(HANDOFF_FLOW)/handoff.tcl,$(1),$(2),$(5)_$$corner,$(3),$(4),HANDOFF_MODE=$(5) \
+    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(1).$(5).sdc); \
+done
+endef
+
+# $(call write_constraints,design,work folder,database folder,block views)
+define write_constraints
+for mode in $(HANDOFF_MODES); do \
+  $(call handoff_session,$(HANDOFF_FLOW)/write_sdc.tcl,$(1),$(2),sdc_$$mode,$(3),$(4),HANDOFF_MODE=$$mode \
+    HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(1).$$mode.sdc); \
+done
+endef
+
+# The lane's func views and abstract come from the lane's flow. Its shift
+# views are written here from its routed database, as the top's are.
+views: $(HANDOFF)/cfr_lane/cfr_lane.lef
+$(HANDOFF)/cfr_lane/cfr_lane.lef: $(LANE_VIEWS)/cfr_lane.lef $(LANE_FINAL)/cfr_lane.gds $(LANE_SDCS) $(HANDOFF_SCRIPTS)
+	rm -rf $(VIEWS_WORK)/views/cfr_lane $(@D)
+	mkdir -p $(VIEWS_WORK)/views/cfr_lane $(@D)
+	$(call write_libraries,cfr_lane,$(VIEWS_WORK)/views/cfr_lane,$(LANE_RESULTS),$(LANE_BLOCK_VIEWS),shift,$(HANDOFF_SHIFT_CORNERS))
+	$(call write_constraints,cfr_lane,$(VIEWS_WORK)/views/cfr_lane,$(LANE_RESULTS),$(LANE_BLOCK_VIEWS))
+	cp $(VIEWS_WORK)/views/cfr_lane/*.lib $(VIEWS_WORK)/views/cfr_lane/*.sdc $(@D)/
+	cp $(LANE_FINAL)/cfr_lane.def $(LANE_FINAL)/cfr_lane.gds $(@D)/
 	cp $(LANE_RESULTS)/6_final.v $(@D)/cfr_lane.v
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(LANE_VIEWS)/cfr_lane_$$corner.lib $(@D)/ && \
@@ -37,42 +89,50 @@ $(HANDOFF)/cfr_lane/cfr_lane.lef: $(LANE_VIEWS)/cfr_lane.lef $(LANE_FINAL)/cfr_l
 	done
 	cp $(LANE_VIEWS)/cfr_lane.lef $@
 
-# The top's views are written from its routed database, one corner a
+# Each top's views are written from its routed database, one corner a
 # session, with the lanes timed by their views of the same corner.
-TOP_VIEWS_WORK := $(PROJECT_ROOT)/build/handoff_work/views
-$(HANDOFF)/cfr_top/cfr_top.lef: $(TOP_FINAL)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.lef $(TOP_SDCS) $(HANDOFF_FLOW)/handoff.tcl
-	rm -rf $(TOP_VIEWS_WORK) $(@D)
-	mkdir -p $(TOP_VIEWS_WORK) $(@D)
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_DESIGN=cfr_top HANDOFF_CORNER=$$corner HANDOFF_OUT=$(TOP_VIEWS_WORK) \
-	  HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  HANDOFF_SDC=$(TOP_FUNC_SDC) HANDOFF_BLOCK_VIEWS=$(LANE_VIEWS)/cfr_lane_CORNER.lib \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(HANDOFF_FLOW)/handoff.tcl > $(TOP_VIEWS_WORK)/$$corner.log 2>&1 \
-	    || { tail $(TOP_VIEWS_WORK)/$$corner.log; exit 1; }; \
-	  cp $(TOP_VIEWS_WORK)/cfr_top_$$corner.lib $(@D)/ && \
-	  cp $(TOP_RESULTS)/6_final.spef $(@D)/cfr_top_$$corner.spef || exit 1; \
-	done
-	cp $(TOP_FINAL)/cfr_top.def $(TOP_FINAL)/cfr_top.gds $(TOP_SDCS) $(@D)/
-	cp $(TOP_RESULTS)/6_final.v $(@D)/cfr_top.v
-	cp $(TOP_VIEWS_WORK)/cfr_top.lef $@
+# $(call top_views,views folder name,database folder,final layout folder)
+define top_views
+views: $(HANDOFF)/$(1)/cfr_top.lef
+$(HANDOFF)/$(1)/cfr_top.lef: $(3)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.lef $(TOP_SDCS) $(HANDOFF_SCRIPTS)
+	rm -rf $(VIEWS_WORK)/views/$(1) $$(@D)
+	mkdir -p $(VIEWS_WORK)/views/$(1) $$(@D)
+	$$(call write_libraries,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),func,$(HANDOFF_CORNERS))
+	$$(call write_libraries,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),shift,$(HANDOFF_SHIFT_CORNERS))
+	$$(call write_constraints,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS))
+	cp $(VIEWS_WORK)/views/$(1)/*.lib $(VIEWS_WORK)/views/$(1)/*.sdc $$(@D)/
+	for corner in $(HANDOFF_CORNERS); do cp $(2)/6_final.spef $$(@D)/cfr_top_$$$$corner.spef || exit 1; done
+	cp $(3)/cfr_top.def $(3)/cfr_top.gds $$(@D)/
+	cp $(2)/6_final.v $$(@D)/cfr_top.v
+	cp $(VIEWS_WORK)/views/$(1)/cfr_top.lef $$@
+endef
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call top_views,$(top),$(HANDOFF_RESULTS_$(top)),$(HANDOFF_FINAL_$(top)))))
 
 # VIEW CHECKS
 # Each view against its source: pins of the Liberty, LEF and DEF against the
-# netlist's ports, arcs on every constrained port, each Liberty against the
-# routed database timed at its corner, SPEF against the netlist, GDS against
-# the LEF and the kit, and the notch left empty. The port figures of each
-# level come from its routed database, with every output loaded by
-# VIEWS_LOAD, and the view may differ from them by VIEWS_TOLERANCE, which
-# covers the view's interpolation between its load points.
-VIEWS_WORK := $(PROJECT_ROOT)/build/handoff_work
+# netlist's ports, arcs on every port that the mode times, each Liberty
+# against the routed database timed at its corner and in its mode, SPEF
+# against the netlist, GDS against the LEF and the kit, the notch left
+# empty, and the constraints of each mode against the project's. The port
+# figures of each level come from its routed database, with every output
+# loaded by VIEWS_LOAD, and the view may differ from them by
+# VIEWS_TOLERANCE, which covers the view's interpolation between its load
+# points. The constraints are timed at SS, the project's with the helper and
+# the plain ones in a session without it, and must agree within
+# VIEWS_SDC_TOLERANCE, the rounding of the written numbers.
+VIEWS_LEVELS = cfr_lane $(HANDOFF_TOPS)
 VIEWS_LOAD := 5
 VIEWS_TOLERANCE := 2
-# The top's constraints bound the resets by a maximum delay and take setup
-# off the scan inputs. Its views keep those exceptions and the port figures
-# do not, so these ports are left out of the timing comparison.
+VIEWS_SDC_TOLERANCE := 0.01
+# The top's func constraints bound the resets by a maximum delay and take
+# setup off the scan inputs. Its views keep those exceptions and the port
+# figures do not, so these ports are left out of the func comparison.
 VIEWS_TOP_EXCEPTIONS := rst_n apb_presetn scan_in*
+# The shift views are written with scan_en and test_mode free, so both pins
+# and the scan ports need arcs there, and the shift port figures are taken
+# with both pins free as well.
+VIEWS_SHIFT_ARCS := scan_en test_mode scan_in* scan_out*
 VIEWS_KIT_GDS = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds)
-SRAM_VIEW := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # $(call port_timing,corner,database,parasitics,macro views,clocks,case,table,other settings)
 define port_timing
@@ -81,41 +141,87 @@ PORTS_CORNER=$(1) PORTS_DB=$(2) PORTS_SPEF=$(3) PORTS_MACRO_VIEWS='$(4)' PORTS_C
   $(PNR) $(PROJECT_ROOT)/scripts/port_timing.tcl > $(7).log 2>&1 || { tail $(7).log; exit 1; }
 endef
 
-# $(call level_timing,design,database,parasitics,macro views,clocks,func constraints): the
-# views are written in func mode, so the port figures are too.
-define level_timing
-mkdir -p $(VIEWS_WORK)/$(1)/func
-$(call port_timing,slow,$(2),$(3),$(4),$(5),scan_en 0 test_mode 0,$(VIEWS_WORK)/$(1)/constrained.txt,PORTS_SDC=$(6))
-for corner in $(HANDOFF_CORNERS); do \
-  $(call port_timing,$$corner,$(2),$(3),$(4),$(5),scan_en 0 test_mode 0,$(VIEWS_WORK)/$(1)/func/$$corner.tsv) || exit 1; \
-done
+# $(call sdc_timing,database folder,macro views,constraints,project or plain,credit 0 or 1,table)
+define sdc_timing
+SDC_DB=$(1)/6_final.odb SDC_SPEF=$(1)/6_final.spef SDC_MACRO_VIEWS='$(2)' SDC_FILE=$(3) SDC_KIND=$(4) \
+  SDC_CRPR=$(5) SDC_OUT=$(6) PLATFORM_DIR=$(PLATFORM_DIR) \
+  $(PNR) $(PROJECT_ROOT)/scripts/sdc_timing.tcl > $(6).log 2>&1
 endef
 
-# $(call check_views,design,views folder,other options)
-check_views = $(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/check_views.py --design $(1) --views $(2) \
-  --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) --constraints $(PROJECT_ROOT)/constraints \
-  --kit-libs $(PLATFORM_DIR)/lib/NLDM --kit-gds $(VIEWS_KIT_GDS) --port-timing $(VIEWS_WORK)/$(1)/func \
-  --constrained $(VIEWS_WORK)/$(1)/constrained.txt --load $(VIEWS_LOAD) --tolerance $(VIEWS_TOLERANCE) $(3)
+# $(call plain_timing,level,constraints folder,table folder,modes): the plain
+# constraints timed with and without the reconvergence credit. A session
+# that fails sets status and leaves its table out.
+define plain_timing
+for mode in $(4); do \
+  mkdir -p $(3)/$$mode && \
+  for credit in 0 1; do \
+    table=$(3)/$$mode/sdc.plain$$([ $$credit = 1 ] && echo .crpr).tsv; \
+    $(call sdc_timing,$(VIEWS_RESULTS_$(1)),$(VIEWS_MACROS_$(1)),$(2)/$(VIEWS_DESIGN_$(1)).$$mode.sdc,plain,$$credit,$$table) \
+      || { tail -3 $$table.log; status=1; }; \
+  done; \
+done;
+endef
 
-views-timing: views
-	$(call level_timing,cfr_lane,$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef,$(SRAM_VIEW),clk,$(LANE_FUNC_SDC))
-	$(call level_timing,cfr_top,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,$(LANE_VIEWS)/cfr_lane_CORNER.lib,clk apb_pclk,$(TOP_FUNC_SDC))
+# Settings of each level.
+VIEWS_DESIGN_cfr_lane := cfr_lane
+VIEWS_RESULTS_cfr_lane := $(LANE_RESULTS)
+VIEWS_MACROS_cfr_lane := $(LANE_BLOCK_VIEWS)
+VIEWS_CLOCKS_cfr_lane := clk
+$(foreach top,$(HANDOFF_TOPS),$(eval VIEWS_DESIGN_$(top) := cfr_top) \
+  $(eval VIEWS_RESULTS_$(top) := $(HANDOFF_RESULTS_$(top))) $(eval VIEWS_MACROS_$(top) := $(TOP_BLOCK_VIEWS)) \
+  $(eval VIEWS_CLOCKS_$(top) := clk apb_pclk) \
+  $(eval VIEWS_OPTIONS_$(top) = --exceptions $(foreach port,$(VIEWS_TOP_EXCEPTIONS),'$(port)') \
+    --notch $$$$(tclsh $(TOP_FLOW)/geometry.tcl notch $(HANDOFF)/cfr_lane/cfr_lane.lef)))
+
+# $(call level_timing,level): the constrained ports and the port figures of
+# each mode, and the tables of the project's and the plain constraints.
+define level_timing
+.PHONY: views-timing-$(1)
+views-timing: views-timing-$(1)
+views-timing-$(1): views
+	mkdir -p $(VIEWS_WORK)/$(1)/func $(VIEWS_WORK)/$(1)/shift
+	for mode in $(HANDOFF_MODES); do \
+	  $$(call port_timing,slow,$$(VIEWS_RESULTS_$(1))/6_final.odb,$$(VIEWS_RESULTS_$(1))/6_final.spef,$$(VIEWS_MACROS_$(1)),$$(VIEWS_CLOCKS_$(1)),,$(VIEWS_WORK)/$(1)/$$$$mode/constrained.txt,PORTS_SDC=$(PROJECT_ROOT)/constraints/$$(VIEWS_DESIGN_$(1)).$$$$mode.sdc) || exit 1; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  $$(call port_timing,$$$$corner,$$(VIEWS_RESULTS_$(1))/6_final.odb,$$(VIEWS_RESULTS_$(1))/6_final.spef,$$(VIEWS_MACROS_$(1)),$$(VIEWS_CLOCKS_$(1)),scan_en 0 test_mode 0,$(VIEWS_WORK)/$(1)/func/$$$$corner.tsv) || exit 1; \
+	done
+	for corner in $(HANDOFF_SHIFT_CORNERS); do \
+	  $$(call port_timing,$$$$corner,$$(VIEWS_RESULTS_$(1))/6_final.odb,$$(VIEWS_RESULTS_$(1))/6_final.spef,$$(VIEWS_MACROS_$(1)),$$(VIEWS_CLOCKS_$(1)),,$(VIEWS_WORK)/$(1)/shift/$$$$corner.tsv) || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  for credit in 0 1; do \
+	    table=$(VIEWS_WORK)/$(1)/$$$$mode/sdc.project$$$$([ $$$$credit = 1 ] && echo .crpr).tsv; \
+	    $$(call sdc_timing,$$(VIEWS_RESULTS_$(1)),$$(VIEWS_MACROS_$(1)),$(PROJECT_ROOT)/constraints/$$(VIEWS_DESIGN_$(1)).$$$$mode.sdc,project,$$$$credit,$$$$table) \
+	      || { tail $$$$table.log; exit 1; }; \
+	  done; \
+	done
+	status=0; $$(call plain_timing,$(1),$(HANDOFF)/$(1),$(VIEWS_WORK)/$(1),$(HANDOFF_MODES)) exit $$$$status
+endef
+$(foreach level,$(VIEWS_LEVELS),$(eval $(call level_timing,$(level))))
+
+# $(call check_views,level,views folder,plain tables folder)
+check_views = $(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/check_views.py --design $(VIEWS_DESIGN_$(1)) --views $(2) \
+  --corners $(HANDOFF_CORNERS) --shift-corners $(HANDOFF_SHIFT_CORNERS) --modes $(HANDOFF_MODES) \
+  --kit-libs $(PLATFORM_DIR)/lib/NLDM --kit-gds $(VIEWS_KIT_GDS) --timing $(VIEWS_WORK)/$(1) --plain-timing $(3) \
+  --load $(VIEWS_LOAD) --tolerance $(VIEWS_TOLERANCE) --sdc-tolerance $(VIEWS_SDC_TOLERANCE) \
+  --shift-arcs $(foreach port,$(VIEWS_SHIFT_ARCS),'$(port)') $(VIEWS_OPTIONS_$(1))
 
 views-check: views-timing
 	status=0; \
-	$(call check_views,cfr_lane,$(HANDOFF)/cfr_lane) > $(VIEWS_WORK)/cfr_lane.check.log 2>&1 || status=1; \
-	$(call check_views,cfr_top,$(HANDOFF)/cfr_top,--exceptions $(foreach port,$(VIEWS_TOP_EXCEPTIONS),'$(port)') \
-	  --notch $$(tclsh $(TOP_FLOW)/geometry.tcl notch $(HANDOFF)/cfr_lane/cfr_lane.lef)) \
-	  > $(VIEWS_WORK)/cfr_top.check.log 2>&1 || status=1; \
-	cat $(VIEWS_WORK)/cfr_lane.check.log $(VIEWS_WORK)/cfr_top.check.log; exit $$status
+	$(foreach level,$(VIEWS_LEVELS),$(call check_views,$(level),$(HANDOFF)/$(level),$(VIEWS_WORK)/$(level)) \
+	  > $(VIEWS_WORK)/$(level).check.log 2>&1 || status=1;) \
+	cat $(foreach level,$(VIEWS_LEVELS),$(VIEWS_WORK)/$(level).check.log); exit $$status
 
 # Each bad copy of the lane's views must fail under the item it breaks.
 # The copies link to the good views but for the one file that is broken.
+# A copy of the constraints gets tables of its own, which its check reads
+# for every mode.
 VIEWS_BAD := $(VIEWS_WORK)/bad
 
 # $(call views_refuses,case,failing item)
 define views_refuses
-$(call check_views,cfr_lane,$(VIEWS_BAD)/$(1)) > $(VIEWS_BAD)/$(1).log 2>&1; status=$$?; \
+$(call check_views,cfr_lane,$(VIEWS_BAD)/$(1),$(VIEWS_BAD)/$(1).timing) > $(VIEWS_BAD)/$(1).log 2>&1; status=$$?; \
 grep '^FAIL  $(2):' $(VIEWS_BAD)/$(1).log \
   || { echo "FAIL  the views check passed the $(1) copy"; cat $(VIEWS_BAD)/$(1).log; exit 1; }; \
 [ $$status -ne 0 ] || { echo "FAIL  the views check ended with 0 on the $(1) copy"; exit 1; }
@@ -123,9 +229,18 @@ endef
 
 # $(call bad_copy,case,file)
 define bad_copy
-rm -rf $(VIEWS_BAD)/$(1) && mkdir -p $(VIEWS_BAD)/$(1) && \
+rm -rf $(VIEWS_BAD)/$(1) $(VIEWS_BAD)/$(1).timing && mkdir -p $(VIEWS_BAD)/$(1) && \
 for view in $(HANDOFF)/cfr_lane/*; do ln -s $$view $(VIEWS_BAD)/$(1)/; done && \
+ln -s $(VIEWS_WORK)/cfr_lane $(VIEWS_BAD)/$(1).timing && \
 rm $(VIEWS_BAD)/$(1)/$(2)
+endef
+
+# $(call bad_constraints,case,mode): the plain tables of the broken copy.
+define bad_constraints
+rm $(VIEWS_BAD)/$(1).timing && mkdir -p $(VIEWS_BAD)/$(1).timing && \
+for mode in $(HANDOFF_MODES); do \
+  [ $$mode = $(2) ] || ln -s $(VIEWS_WORK)/cfr_lane/$$mode $(VIEWS_BAD)/$(1).timing/; done
+status=0; $(call plain_timing,cfr_lane,$(VIEWS_BAD)/$(1),$(VIEWS_BAD)/$(1).timing,$(2)) true
 endef
 
 views-check-selftest: views-timing
@@ -135,6 +250,8 @@ views-check-selftest: views-timing
 	  $(HANDOFF)/cfr_lane/cfr_lane.lef > $(VIEWS_BAD)/lef_pin/cfr_lane.lef
 	$(call bad_copy,corner,cfr_lane_slow.lib)
 	cp $(HANDOFF)/cfr_lane/cfr_lane_typical.lib $(VIEWS_BAD)/corner/cfr_lane_slow.lib
+	$(call bad_copy,shift_view,cfr_lane_shift_slow.lib)
+	cp $(HANDOFF)/cfr_lane/cfr_lane_slow.lib $(VIEWS_BAD)/shift_view/cfr_lane_shift_slow.lib
 	$(call bad_copy,spef_net,cfr_lane_slow.spef)
 	awk '/^\*D_NET/ { net++; skip = net == 100 } !skip { print } /^\*END/ { skip = 0 }' \
 	  $(HANDOFF)/cfr_lane/cfr_lane_slow.spef > $(VIEWS_BAD)/spef_net/cfr_lane_slow.spef
@@ -145,12 +262,25 @@ views-check-selftest: views-timing
 	  [copy.insert(cell.shapes(layer)) for layer, copy in copies]; \
 	  [cell.shapes(layer).insert(copy) for layer, copy in copies]; layout.write(sys.argv[2])' \
 	  $(HANDOFF)/cfr_lane/cfr_lane.gds $(VIEWS_BAD)/kit_cell/cfr_lane.gds
-	for copy in lef_pin/cfr_lane.lef corner/cfr_lane_slow.lib spef_net/cfr_lane_slow.spef; do \
+	$(call bad_copy,sdc_output,cfr_lane.func.sdc)
+	awk '!done && /^set_output_delay .* -max / { $$2 = sprintf("%.4f", $$2 + 5); done = 1 } { print }' \
+	  $(HANDOFF)/cfr_lane/cfr_lane.func.sdc > $(VIEWS_BAD)/sdc_output/cfr_lane.func.sdc
+	$(call bad_constraints,sdc_output,func)
+	$(call bad_copy,sdc_source,cfr_lane.func.sdc)
+	{ cat $(HANDOFF)/cfr_lane/cfr_lane.func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_BAD)/sdc_source/cfr_lane.func.sdc
+	$(call bad_constraints,sdc_source,func)
+	grep -q 'the plain constraints source /opt/signoff/sdc.tcl' $(VIEWS_BAD)/sdc_source.timing/func/sdc.plain.tsv.log \
+	  || { echo "FAIL  the plain session ran the source line"; exit 1; }
+	for copy in lef_pin/cfr_lane.lef corner/cfr_lane_slow.lib shift_view/cfr_lane_shift_slow.lib \
+	  spef_net/cfr_lane_slow.spef sdc_output/cfr_lane.func.sdc sdc_source/cfr_lane.func.sdc; do \
 	  ! cmp -s $(VIEWS_BAD)/$$copy $(HANDOFF)/cfr_lane/$$(basename $$copy) || exit 1; done
 	@$(call views_refuses,lef_pin,pins/lef)
 	@$(call views_refuses,corner,timing/slow)
+	@$(call views_refuses,shift_view,arcs/shift/slow)
 	@$(call views_refuses,spef_net,spef/slow)
 	@$(call views_refuses,kit_cell,gds/kit_cells)
+	@$(call views_refuses,sdc_output,sdc/func/timing)
+	@$(call views_refuses,sdc_source,sdc/func/standalone)
 	@echo "every bad copy refused"
 
 # INTEGRATION TABLES
@@ -171,23 +301,29 @@ integration-tables: $(TOP_BUILD)/bumps.toml views
 # its own SPEF, one session for each corner and mode. A session fails on
 # negative slack, a skew over the limit, a missing input or a loaded net
 # without parasitics.
-FLAT_OUT := $(HIER_BUILD)/flat
+# The top's final layout and sign-off report. Release 1.1's are given as
+# CHECK_* overrides, which leave the stage stamps alone (see the Makefile).
+CHECK_TOP_RESULTS ?= $(TOP_RESULTS)
+CHECK_TOP_FINAL ?= $(TOP_FINAL)
+CHECK_TOP_REPORT ?= $(SIGNOFF_OUT)/cfr_top/report.json
+CHECK_OUT ?= $(HIER_BUILD)
+FLAT_OUT = $(CHECK_OUT)/flat
 FLAT_CORNERS := slow fast
 FLAT_SKEW_LIMIT := 100
-FLAT_TOP_SPEF = $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_SPEF = $(CHECK_TOP_RESULTS)/6_final.spef
 FLAT_LANE_SPEF = $(LANE_RESULTS)/6_final.spef
 
 # $(call flat_session,corner,mode,constraints,reports,other settings)
 define flat_session
 rm -rf $(4) && mkdir -p $(4) && \
 FLAT_DESIGN=cfr_top FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(3) FLAT_REPORTS=$(4) \
-  FLAT_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_SPEF=$(FLAT_TOP_SPEF) \
+  FLAT_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v FLAT_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_BLOCK_NETLIST=$(LANE_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(FLAT_LANE_SPEF) \
   FLAT_BLOCK_INSTANCES='$(LANE_INSTANCES)' FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
   $(PNR) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(4)/session.log 2>&1
 endef
 
-flat-timing: $(LANE_FINAL)/cfr_lane.gds $(TOP_FINAL)/cfr_top.gds
+flat-timing: $(LANE_FINAL)/cfr_lane.gds $(CHECK_TOP_FINAL)/cfr_top.gds
 	mkdir -p $(FLAT_OUT)
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
@@ -230,13 +366,13 @@ flat-timing-selftest: $(LANE_FINAL)/cfr_lane.gds $(TOP_FINAL)/cfr_top.gds
 # sign-off reports of both levels.
 TARGET_CHECK = python3 $(PROJECT_ROOT)/scripts/target_check.py \
   --lane-metrics $(LANE_WORK)/logs/asap7/cfr_lane/base/2_1_floorplan.json \
-  --lane-def $(LANE_FINAL)/cfr_lane.def --top-def $(TOP_FINAL)/cfr_top.def \
+  --lane-def $(LANE_FINAL)/cfr_lane.def --top-def $(CHECK_TOP_FINAL)/cfr_top.def \
   --lane-lef $(LANE_VIEWS)/cfr_lane.lef --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   --geometry $(PROJECT_ROOT)/flow/top/geometry.tcl \
-  --lane-report $(SIGNOFF_OUT)/cfr_lane/report.json --top-report $(SIGNOFF_OUT)/cfr_top/report.json
+  --lane-report $(SIGNOFF_OUT)/cfr_lane/report.json --top-report $(CHECK_TOP_REPORT)
 SIGNOFF_OUT ?= $(PROJECT_ROOT)/build/signoff
 
-target-check: $(LANE_FINAL)/cfr_lane.gds $(TOP_FINAL)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.lef
+target-check: $(LANE_FINAL)/cfr_lane.gds $(CHECK_TOP_FINAL)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.lef
 	$(TARGET_CHECK)
 
 # Each check must fail on a copy that breaks its target, under its own name.

@@ -19,16 +19,19 @@ parser.add_argument("--design", required=True)
 parser.add_argument("--views", required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--modes", nargs="+", required=True)
-parser.add_argument("--constraints", required=True)
 parser.add_argument("--kit-libs", required=True)
 parser.add_argument("--kit-gds", nargs="+", required=True)
-parser.add_argument("--port-timing", required=True, help="folder of port timing tables, CORNER.tsv")
-parser.add_argument("--constrained", required=True)
+parser.add_argument("--shift-corners", nargs="+", required=True)
+parser.add_argument("--timing", required=True,
+                    help="folder of the routed database's tables, MODE/CORNER.tsv, MODE/constrained.txt, MODE/sdc.*.tsv")
+parser.add_argument("--plain-timing", help="folder of the tables of the views' own constraints, MODE/sdc.plain*.tsv")
 parser.add_argument("--load", type=float, required=True)
 parser.add_argument("--tolerance", type=float, required=True)
+parser.add_argument("--sdc-tolerance", type=float, required=True)
 parser.add_argument("--notch", nargs=4, type=float)
 parser.add_argument("--exceptions", nargs="*", default=[],
-                    help="ports whose figures the view takes from timing exceptions")
+                    help="ports whose func figures the view takes from timing exceptions")
+parser.add_argument("--shift-arcs", nargs="*", default=[], help="ports that need an arc in the shift views")
 args = parser.parse_args()
 
 failures = []
@@ -70,6 +73,7 @@ def same_box(box, size):
 # FILES
 files = [view(".def"), view(".gds"), view(".lef"), view(".v")]
 files += [view(f"_{corner}.lib") for corner in args.corners]
+files += [view(f"_shift_{corner}.lib") for corner in args.shift_corners]
 files += [view(f"_{corner}.spef") for corner in args.corners]
 files += [view(f".{mode}.sdc") for mode in args.modes]
 absent = [path for path in files if not os.path.isfile(path) or os.path.getsize(path) == 0]
@@ -183,18 +187,35 @@ def kit_nominal(corner):
     return tuple(float(re.search(rf"nom_{name}\s*:\s*([0-9.]+)", head).group(1)) for name in ("voltage", "temperature"))
 
 
-constrained = {}
-with open(args.constrained) as file:
-    for line in file:
-        name, direction = line.split()
-        constrained[name] = direction
+def constrained_ports(mode):
+    found = {}
+    with open(os.path.join(args.timing, mode, "constrained.txt")) as file:
+        for line in file:
+            name, direction = line.split()
+            found[name] = direction
+    return found
 
-for corner in args.corners:
-    library = parse_liberty(view(f"_{corner}.lib"))
+
+# The shift views also need arcs on the scan and test ports, two of which
+# the shift constraints hold at a constant.
+constrained_of = {"func": constrained_ports("func"), "shift": constrained_ports("shift")}
+unmatched_patterns = [pattern for pattern in args.shift_arcs if not fnmatch.filter(ports, pattern)]
+report("arcs/shift_ports", not unmatched_patterns,
+       f"no port matches {sample(unmatched_patterns)}" if unmatched_patterns
+       else f"{len(args.shift_arcs)} port names, each found in the netlist")
+for pattern in args.shift_arcs:
+    constrained_of["shift"].update({name: ports[name] for name in fnmatch.filter(ports, pattern)})
+
+liberty_views = [("func", corner, corner, view(f"_{corner}.lib")) for corner in args.corners]
+liberty_views += [("shift", corner, f"shift/{corner}", view(f"_shift_{corner}.lib")) for corner in args.shift_corners]
+for mode, corner, label, path in liberty_views:
+    constrained = constrained_of[mode]
+    exceptions = args.exceptions if mode == "func" else []
+    library = parse_liberty(path)
     templates = {template["names"][0]: template["attributes"] for template in groups(library, "lu_table_template")}
     cells = [cell for cell in groups(library, "cell") if cell["names"][0] == args.design]
     if len(cells) != 1:
-        report(f"liberty/{corner}", False, f"{len(cells)} cells named {args.design}")
+        report(f"liberty/{label}", False, f"{len(cells)} cells named {args.design}")
         continue
     cell = cells[0]
     types = {kind["names"][0]: kind["attributes"] for kind in groups(library, "type")}
@@ -209,36 +230,36 @@ for corner in args.corners:
             pin["attributes"].setdefault("direction", bus["attributes"].get("direction"))
             lib_pins[pin["names"][0]] = pin
     directions = {name: pin["attributes"].get("direction") for name, pin in lib_pins.items()}
-    compare_pins(f"pins/liberty/{corner}", directions, ports)
+    compare_pins(f"pins/liberty/{label}", directions, ports)
     wrong = {name for name in buses if lib_buses.get(name) != buses[name]}
     wrong |= set(lib_buses) - set(buses)
-    report(f"buses/liberty/{corner}", not wrong,
+    report(f"buses/liberty/{label}", not wrong,
            f"range differs from the netlist: {sample(wrong)}" if wrong
            else f"{len(buses)} buses with the netlist's ranges")
 
     nominal = tuple(float(library["attributes"].get(f"nom_{name}", "nan")) for name in ("voltage", "temperature"))
     expected = kit_nominal(corner)
-    report(f"corner/{corner}", nominal == expected,
+    report(f"corner/{label}", nominal == expected,
            f"{nominal[0]} V, {nominal[1]} C, the kit's {corner} corner is {expected[0]} V, {expected[1]} C")
 
     bare = {name for name in constrained if name in lib_pins and not groups(lib_pins[name], "timing")}
-    report(f"arcs/{corner}", not bare,
-           f"constrained ports without a timing arc: {sample(bare)}" if bare
-           else f"every one of the {len(constrained)} constrained ports has an arc")
+    report(f"arcs/{label}", not bare,
+           f"{mode} ports without a timing arc: {sample(bare)}" if bare
+           else f"every one of the {len(constrained)} ports that {mode} mode times has an arc")
 
     # Two groups of one kind on an output are the early and the late
     # figures, and the early one carries an sdf_cond.
     tables = {"setup": ("setup_rising", "constraint"), "hold": ("hold_rising", "constraint"),
               "late": ("rising_edge", "delay"), "early": ("rising_edge", "delay"),
               "latency_min": ("min_clock_tree_path", "delay"), "latency_max": ("max_clock_tree_path", "delay")}
-    table_path = os.path.join(args.port_timing, f"{corner}.tsv")
+    table_path = os.path.join(args.timing, mode, f"{corner}.tsv")
     deviations = []
     unmatched = []
     with open(table_path) as file:
         next(file)
         for line in file:
             port, clock, check, edge, value = line.split()
-            if any(fnmatch.fnmatchcase(port, pattern) for pattern in args.exceptions):
+            if any(fnmatch.fnmatchcase(port, pattern) for pattern in exceptions):
                 continue
             timing_type, kind = tables[check]
             found = [timing for timing in groups(lib_pins.get(port, {"groups": []}), "timing")
@@ -265,7 +286,7 @@ for corner in args.corners:
             f"view {worst[4]:.2f}, timing {worst[5]:.2f}), {len(over)} over {args.tolerance} ps")
     if unmatched:
         text += f"; no single table for {len(unmatched)} timed figures ({sample(unmatched, 2)})"
-    report(f"timing/{corner}", bool(deviations) and not over and not unmatched, text)
+    report(f"timing/{label}", bool(deviations) and not over and not unmatched, text)
 
 # PARASITICS
 loaded = {name for name, count in connections.items() if count >= 2}
@@ -368,11 +389,81 @@ if args.notch:
     report("notch/gds", count == 0, f"{count} GDS shapes inside the notch, the die boundary layer aside")
 
 # CONSTRAINTS
-changed = [mode for mode in args.modes
-           if not filecmp.cmp(view(f".{mode}.sdc"), os.path.join(args.constraints, f"{args.design}.{mode}.sdc"),
-                              shallow=False)]
-report("sdc", not changed,
-       f"differs from the constraints: {changed}" if changed else f"modes {' '.join(args.modes)} as in the constraints")
+# Each mode's file must stand alone, and give the ports the timing that the
+# project's constraints give on the routed database at SS. Without the
+# reconvergence credit every figure must agree. With it, the plain file may
+# only take margin away, since a number against the clock cannot carry the
+# credit of a reference pin.
+helper = re.compile(r"^\s*source\b|reference_pin|/opt/signoff|at_mean_arrival|mean_clock_arrival|clock_arrival::", re.M)
+
+
+def sdc_table(folder, mode, name):
+    path = os.path.join(folder, mode, name)
+    if not os.path.isfile(path):
+        return None
+    table = {}
+    with open(path) as file:
+        next(file)
+        for line in file:
+            port, clock, figure, edge, side, value = line.rstrip("\n").split("\t")
+            table[(port, clock, figure, edge, side)] = None if value == "-" else float(value)
+    return table
+
+
+def compare_tables(project, plain, judge):
+    missing = {key[0] for key in set(project) ^ set(plain)}
+    failed = []
+    worst = (0.0, None)
+    for key in sorted(set(project) & set(plain)):
+        if project[key] is None or plain[key] is None:
+            continue
+        passed, gap = judge(key, project[key], plain[key])
+        if not passed:
+            failed.append(f"{' '.join(key)}: {plain[key]:.4f} against {project[key]:.4f}")
+        if abs(gap) > abs(worst[0]):
+            worst = (gap, key)
+    return missing, failed, worst
+
+
+plain_folder = args.plain_timing or args.timing
+for mode in args.modes:
+    with open(view(f".{mode}.sdc")) as file:
+        text = "\n".join(line for line in file.read().splitlines() if not line.lstrip().startswith("#"))
+    found = sorted({match.group(0).strip() for match in helper.finditer(text)})
+    clocks = len(re.findall(r"^create_clock ", text, re.M))
+    report(f"sdc/{mode}/standalone", not found and clocks > 0,
+           f"holds {', '.join(found)}" if found else f"{clocks} clocks, no source, reference pin or helper procedure")
+
+    project = sdc_table(args.timing, mode, "sdc.project.tsv")
+    plain = sdc_table(plain_folder, mode, "sdc.plain.tsv")
+    if project is None or plain is None:
+        report(f"sdc/{mode}/timing", False, "no table of the " + ("project's" if project is None else "plain") +
+               " constraints; the plain file did not run on its own")
+    else:
+        missing, failed, worst = compare_tables(
+            project, plain, lambda key, ours, theirs: (abs(theirs - ours) <= args.sdc_tolerance, theirs - ours))
+        text = (f"{len(project)} figures of {len({key[0] for key in project})} ports, worst {worst[0]:+.4f} ps"
+                f"{' at ' + ' '.join(worst[1]) if worst[1] else ''}, {len(failed)} over {args.sdc_tolerance} ps")
+        if missing:
+            text += f"; ports timed in one file only: {sample(missing)}"
+        if failed:
+            text += f"; first {failed[0]}"
+        report(f"sdc/{mode}/timing", not missing and not failed, text)
+
+    project = sdc_table(args.timing, mode, "sdc.project.crpr.tsv")
+    plain = sdc_table(plain_folder, mode, "sdc.plain.crpr.tsv")
+    if project is None or plain is None:
+        report(f"sdc/{mode}/credit", False, "no table with the reconvergence credit")
+        continue
+    missing, failed, worst = compare_tables(
+        project, plain, lambda key, ours, theirs: (key[2] != "slack" or theirs <= ours + args.sdc_tolerance,
+                                                   theirs - ours if key[2] == "slack" else 0.0))
+    text = f"largest slack change {worst[0]:+.4f} ps{' at ' + ' '.join(worst[1]) if worst[1] else ''}"
+    if missing:
+        text += f"; ports timed in one file only: {sample(missing)}"
+    if failed:
+        text += f"; {len(failed)} slacks larger with the plain file, first {failed[0]}"
+    report(f"sdc/{mode}/credit", not missing and not failed, text)
 
 print(f"{'FAIL' if failures else 'PASS'}  {args.design} views: {len(failures)} items failed")
 sys.exit(1 if failures else 0)

@@ -63,11 +63,19 @@ dict for {pin value} $::env(PORTS_CASE) {
 set_input_transition 0 [all_inputs]
 set_load $::env(PORTS_LOAD) [all_outputs]
 
+# Paths of a port can fall in several groups (a recovery check beside a
+# register's data), so each figure is read off the one of least slack.
 proc worst {paths property} {
   if {![llength $paths]} {
     return ""
   }
-  return [get_property [lindex $paths 0] $property]
+  set least [lindex $paths 0]
+  foreach path $paths {
+    if {[get_property $path slack] < [get_property $least slack]} {
+      set least $path
+    }
+  }
+  return [get_property $least $property]
 }
 
 # PORT FIGURES

@@ -1,0 +1,91 @@
+# LIBRARIES AT SS
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120 SEQ 220123} {
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib*] 0]
+  }
+}
+foreach view $::env(HANDOFF_BLOCK_VIEWS) {
+  read_liberty [string map {CORNER slow} $view]
+}
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
+
+# PROJECT CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+set out $::env(HANDOFF_OUT)/$::env(HANDOFF_DESIGN).$::env(HANDOFF_MODE).sdc
+write_sdc -digits 4 $out.timer
+set file [open $out.timer]
+set lines [split [read $file] \n]
+close $file
+file delete $out.timer
+if {[lsearch -regexp $lines {^create_clock .*-waveform}] >= 0} {
+  error "a clock with its own waveform, whose rising edge is not at 0"
+}
+
+# REFERENCE PINS
+# The budgets count from the clock's arrival at a register near the mean of
+# its tree, which the timer keeps as -reference_pin. Each such delay is
+# written as a number against the clock edge instead, with the arrival at
+# that pin at SS added, the late one where the timer takes it late (input
+# maximum, output minimum) and the early one elsewhere. The reconvergence
+# credit that the timer gives a reference pin at the outputs cannot be
+# carried by a number, so the outputs lose that margin.
+proc pin_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -digits 6 [get_pins $pin]}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at $pin"
+  }
+  return [list $early $late]
+}
+
+set plain {}
+set resolved 0
+foreach line $lines {
+  if {![regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+          $line -> command delay before pin after]} {
+    lappend plain $line
+    continue
+  }
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $before -> clock] || [string match *-clock_fall* $before]} {
+    error "no rising clock edge in: $line"
+  }
+  lassign [pin_arrival $pin $clock] early late
+  set sides [regexp -all -inline -- {-min|-max} $before]
+  if {![llength $sides]} {
+    set sides {-min -max}
+  }
+  regsub -all -- {-min |-max } "$before " {} before
+  foreach side $sides {
+    set late_side [expr {($command eq "set_input_delay") == ($side eq "-max")}]
+    set arrival [expr {$late_side ? $late : $early}]
+    set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+    lappend plain [format "%s %.4f %s%s %s" $command $value $before $side $after]
+    incr resolved
+  }
+}
+# Without the clock tree flag the helper would have given no reference pin,
+# and the budgets would miss the tree's latency.
+if {!$resolved} {
+  error "no port delay counts from a register's clock arrival"
+}
+puts "resolved $resolved port delays with a reference pin"
+
+# STANDING ALONE
+# The file must run in any timer without the sign-off command's helper.
+set note "# Port delays count from the clock edge. Where the project's constraints count\n"
+append note "# from a register's clock arrival, that arrival at SS is part of the number."
+set text [join [linsert $plain 2 $note] \n]
+if {[regexp -line {^\s*source\M} $text]} {
+  error "the written constraints source a file"
+}
+foreach word {reference_pin /opt/signoff at_mean_arrival mean_clock_arrival clock_arrival::} {
+  if {[regexp -line "^\[^#\]*$word" $text]} {
+    error "the written constraints still hold $word"
+  }
+}
+set file [open $out w]
+puts -nonewline $file $text
+close $file

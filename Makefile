@@ -28,9 +28,22 @@ ci: ci-lock ci-function ci-flow ci-early
 ci-lock:
 	$(SIGNOFF) lock
 
-ci-function:
-	$(SIGNOFF) run signoff/cfr_lane.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lane_function -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/cfr_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_top_function -j $(SIGNOFF_CORES)
+# The three levels' function checks run side by side, five cores each, and
+# their reports follow one another in the log.
+CI_FUNCTION_LEVELS := cfr_lane:cfr_lane cfr_top:cfr_top cfr_top_eco1:cfr_top-eco1
+ci-function: eco-sources
+	@mkdir -p $(SIGNOFF_OUT)
+	@pids=; for level in $(CI_FUNCTION_LEVELS); do \
+	  config=$${level%%:*}; name=$${level##*:}; \
+	  echo "$(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_$${name}_function -j 5"; \
+	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage,mutants \
+	    --out $(SIGNOFF_OUT)/ci_$${name}_function -j 5 > $(SIGNOFF_OUT)/ci_$${name}_function.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(CI_FUNCTION_LEVELS); do cat $(SIGNOFF_OUT)/ci_$${level##*:}_function.log; done; \
+	exit $$status
 
 ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-check lane-scan-selftest lane-reset-selftest lane-equiv-selftest
 

@@ -46,7 +46,7 @@ LANE_SETTINGS_cts = $(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW)
 
 $(LANE_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(LANE_STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(filter-out SIGNOFF_ARGS=% DFT_% CHECK_%,$(MAKEOVERRIDES))'; \
+	@{ sha256sum $(LANE_STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(filter-out SIGNOFF_ARGS=% DFT_% CHECK_% HANDOFF_%,$(MAKEOVERRIDES))'; \
 	  $(if $(LANE_SETTINGS_$*),echo '$(LANE_SETTINGS_$*)';) } \
 	  | sed 's| $(PROJECT_ROOT)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi

@@ -60,7 +60,7 @@ SETTINGS_cts = $(TOP_CLOCK_BUFFERS) $(TOP_CLOCK_SKEW)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(filter-out SIGNOFF_ARGS=% DFT_% CHECK_%,$(MAKEOVERRIDES))'; \
+	@{ sha256sum $(STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(filter-out SIGNOFF_ARGS=% DFT_% CHECK_% HANDOFF_%,$(MAKEOVERRIDES))'; \
 	  $(if $(SETTINGS_$*),echo '$(SETTINGS_$*)';) } \
 	  | sed 's| $(PROJECT_ROOT)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi

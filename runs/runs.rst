@@ -248,3 +248,13 @@ column are in this folder.
      - 0
      - 8,443 / 112,291 (die)
      - R2_release.rst
+   * - E1
+     - top, release 1.1
+     - ECO on R2's routed top (84 cells on fill, 165 nets rerouted), SIGNOFF PASS cfr_top-eco1 with --record
+     - +44.9
+     - 0
+     - +8.7
+     - 
+     - 0
+     - 112,291 (die)
+     - E1_eco_output_zero.rst

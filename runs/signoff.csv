@@ -26,3 +26,17 @@ cfr_top,setup_slack_ns,0.044931
 cfr_top,synth_cells,45579
 cfr_top,timed_endpoints,46222
 cfr_top,wire_length_um,501550
+cfr_top-eco1,bench_frame_cycles,320
+cfr_top-eco1,cell_area_um2,9339.01
+cfr_top-eco1,core_area_um2,26749.4
+cfr_top-eco1,die_area_um2,112291
+cfr_top-eco1,excepted_endpoints,630
+cfr_top-eco1,exceptions,44
+cfr_top-eco1,hold_slack_ns,0.008742
+cfr_top-eco1,max_delays_ns,4.90909
+cfr_top-eco1,period_ns,0.90909
+cfr_top-eco1,power_mw,275.489
+cfr_top-eco1,setup_slack_ns,0.044931
+cfr_top-eco1,synth_cells,45078
+cfr_top-eco1,timed_endpoints,46222
+cfr_top-eco1,wire_length_um,502227

@@ -24,7 +24,7 @@ STAMP_eco1_layout = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(FUNC
 STAMP_eco1_final = $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(TOP_CONFIG) $(LANE_GDS) \
   $(addprefix $(TOP_FLOW)/,final_prepare.tcl final_report.tcl lane_gds.py) $(TIMING_HOOKS)
 
-$(STAMPS)/eco1_synth.sha: $(ECO_SOURCES)/applied.txt
+$(STAMPS)/eco1_synth.sha: $(ECO_SOURCES)/applied.txt | lane-views
 $(STAMPS)/eco1_layout.sha: $(TOP_FINAL)/cfr_top.gds
 $(STAMPS)/eco1_final.sha: $(ECO_RESULTS)/5_route.odb
 

@@ -264,7 +264,7 @@ its specification that read only the requirements, the plan and the interface.
        pins) whenever the output valid register loads low, as an RTL patch
        and a layout ECO of 80 OR gates and 4 buffers.
      - The testbench's idle-output check in every run, seen to fail on
-       release 1.0. The ECO's sign-off (cfr_top-eco1) in runs E1 and R5.
+       release 1.0. The ECO's sign-off (cfr_top-eco1) in runs E1 and R6.
    * - DR-26
      - The interface's fourth edge after ``rst_n`` falls is one edge early
        where ``rst_n`` falls a few tens of ps before an edge. The first

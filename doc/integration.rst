@@ -7,7 +7,30 @@ polarization, and the transmit DSP deals frames to them round-robin. The
 symbol source feeds each slice from the west, and the slice combiner sits in
 the slice's notch and takes its output there. These notes give what the chip
 needs from a slice and what a slice needs from the chip. Figures name the run
-that made them. The release layout is run T9.
+that made them. The release 1.0 layout is run T9. Release 1.1 is that layout
+with one ECO (run E1, signed off again in the release run R6), and these notes
+hold for both unless a paragraph names one.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one thing at the ports: ``out_data`` is zero in every
+``clk`` cycle in which ``out_valid`` is low, once the slice has had a core
+reset with ``clk`` running (Campion-CFR interface, section Top ports). In
+release 1.0 ``out_data`` is undefined there. ``out_valid``, ``out_first``,
+every valid sample, the pins, the outline, the clock tree and the timing at
+every port are unchanged. The change is 80 OR gates and 4 buffers at the
+output registers, placed on fill, with 165 nets rerouted.
+
+The combiner may add the slices' outputs without gating each by its
+``out_valid`` only if every slice has had a core reset with ``clk`` running
+since power-up and since the last scan shift. Before that reset ``out_data``
+is unknown, and after shift it holds scan data, with ``out_valid`` low in
+both cases. The chip must sequence its resets so, or keep the gating.
+
+Release 1.1's views are in ``build/handoff/cfr_top_eco1`` (``make views``),
+with the lane's views unchanged in ``build/handoff/cfr_lane``. Its sign-off
+configuration is ``signoff/cfr_top_eco1.toml`` (``cfr_top-eco1``).
 
 Outline and pins
 ----------------
@@ -100,19 +123,17 @@ specification, section Resets.
 Slack
 -----
 
-The slice meets setup and hold at every corner in both modes. The worst func
-figures are below. Flat timing (``make flat-timing``) links every lane as its
-own netlist and parasitics. The sign-off command times the lanes by their
-Liberty views, and its figures are those of run T7, whose placement and
-routing T9 keeps. T9 only clips the supply shapes to the die. The release run
-R2, the whole sign-off of T9, will give T9's own figures.
+The slice meets setup and hold at every corner in both modes, in both
+releases, with the same worst figures (release run R6). Flat timing (``make
+flat-timing``) links every lane as its own netlist and parasitics. The
+sign-off command times the lanes by their Liberty views.
 
 .. list-table::
    :header-rows: 1
 
    * - slack
-     - flat timing, T9
-     - sign-off, T7
+     - flat timing, R6
+     - sign-off, R6
    * - setup at SS
      - +16.07 ps
      - +44.9 ps
@@ -336,8 +357,7 @@ ports less margin than the project's constraints do (at SS, func mode, up to
 
 The views of each top named in ``HANDOFF_TOPS`` go to a folder of their own
 (``build/handoff/cfr_top`` for release 1.0 and ``build/handoff/cfr_top_eco1``
-for release 1.1) and are written and checked by the same rules. Release
-1.1's views had not been written for these notes.
+for release 1.1) and are written and checked by the same rules.
 
 ``make views-check`` checks each view against its source once:
 
@@ -376,13 +396,16 @@ views, and each is refused under the item it breaks:
 * func constraints with a ``source`` of the helper, which the session
   refuses as well
 
-On T9, with the lane's views of its L4 layout, every item of both levels
-passed with the plain constraints and the shift views. The timing views
-agreed with the routed databases within 0.39 ps for the lane and 1.22 ps for
-the top, at SS in both modes. The plain constraints gave the project's port
-timing within 0.001 ps, the rounding of the written figures. The top's GDS
-defines each of its 304 kit cells once, and no shape of its LEF or GDS lies
-outside the die or in the notch.
+In the release run R6 (commit c4c0a8d), every item of the lane's views and
+of both tops' views passed with the plain constraints and the shift views.
+The timing views agreed with the routed databases within 0.39 ps for the lane
+and 1.22 ps for each top, at SS, TT and FF in func mode and at SS and FF in
+shift mode. The plain constraints gave the project's port timing within
+0.001 ps, the rounding of the written figures. Against the project's
+constraints with the reconvergence credit, they leave the outputs at most
+32.6 ps (lane), 40.4 ps (release 1.0's top) and 35.2 ps (release 1.1's top)
+less slack. Each top's GDS defines each of its 304 kit cells once, and no
+shape of its LEF or GDS lies outside the die or in the notch.
 
 Known weaknesses
 ----------------
@@ -400,10 +423,10 @@ Known weaknesses
 * The drop analysis loads each lane supply pin at the middle of its M6 shape,
   where the lane really draws its current all along the pin (run D1), so the
   top's figures at the lanes' pins are conservative.
-* The Liberty views are written in func mode alone. ``scan_en`` and
-  ``test_mode`` have no arcs, and the scan inputs have hold arcs only, so
-  shift timing rests on the shift constraints and the slice's own sign-off.
-* The hand-off constraints source the sign-off command's helper and do not
-  run without it, so the chip times the slice with the Liberty views.
+* The plain hand-off constraints give each port budget as a figure at SS for
+  the routed tree, without the reconvergence credit at the outputs, so they
+  leave the outputs up to 40 ps less margin than the project's constraints.
+* Release 1.1's zero outside frames needs a core reset with ``clk`` running
+  after power-up and after scan shift (Release 1.1).
 * The three SPEF files of each level are one extraction, so the wires'
   parasitics are the same at every corner.

@@ -258,3 +258,23 @@ column are in this folder.
      - 0
      - 112,291 (die)
      - E1_eco_output_zero.rst
+   * - R5
+     - all
+     - make -j2 signoff on c4c0a8d, stopped in the lane's routing: parallel flow steps (fill before the routed database)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - R6_release_1_1.rst
+   * - R6
+     - all
+     - make signoff SIGNOFF_ARGS=--release on c4c0a8d, SIGNOFF PASS cfr_lane, cfr_top and cfr_top-eco1, own checks and views check pass
+     - +19.6 / +44.9 / +44.9
+     - 0
+     - +10.6 / +8.7 / +8.7
+     - 1 track
+     - 0
+     - 8,443 / 112,291 (die)
+     - R6_release_1_1.rst

@@ -375,8 +375,8 @@ for release 1.1) and are written and checked by the same rules.
   netlist in the SPEF
 * every kit cell in the GDS defined once and drawn as in the kit, and no
   shape in the notch
-* each constraints file free of ``source``, reference pins and the helper's
-  procedures, and read in a session where ``source`` fails
+* each constraints file free of ``source``, reference pins and the sign-off command's
+  SDC procedures, and read in a session where ``source`` fails
 * the arrival, required time and slack at every port that each constraints
   file gives at SS against those of the project's constraints on the same
   database, within 0.01 ps when both are timed without reconvergence
@@ -393,7 +393,7 @@ views, and each is refused under the item it breaks:
 * a net taken out of the SPEF
 * a kit cell drawn twice
 * func constraints with one output delay 5 ps larger
-* func constraints with a ``source`` of the helper, which the session
+* func constraints with a ``source`` of the sign-off SDC library, which the session
   refuses as well
 
 In the release run R6 (commit c4c0a8d), every item of the lane's views and

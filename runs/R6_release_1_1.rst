@@ -121,5 +121,5 @@ Views check, in the same checkout:
 Not run
 -------
 
-CI is not part of this run; it ran on the release commit (see the run
-table).
+CI is not part of this run. ``.ci/run`` with an empty HOME passed on the
+tagged commit b988d07 in 20 min 42 s (row C2 of the run table).

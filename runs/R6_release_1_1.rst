@@ -122,4 +122,4 @@ Not run
 -------
 
 CI is not part of this run. ``.ci/run`` with an empty HOME passed on the
-tagged commit b988d07 in 20 min 42 s (row C2 of the run table).
+tagged commit b988d07 in 20 min 42 s (row C1 of the run table).

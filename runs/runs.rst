@@ -278,7 +278,7 @@ column are in this folder.
      - 0
      - 8,443 / 112,291 (die)
      - R6_release_1_1.rst
-   * - C2
+   * - C1
      - CI
      - .ci/run with an empty HOME on the tagged commit b988d07 (release-1.1): exit 0 in 20 min 42 s
      - 

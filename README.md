@@ -28,7 +28,8 @@ timing through the hierarchy, the target check with the drop total at 1.25
 times virus power, the scan shift of all 37 chains and the four-state reset
 check. `make views views-check` then wrote and checked the hand-off views of
 the lane and of both tops there. `signoff/pending` is empty. Later commits
-change only the run records, the documents and this file.
+change only the run records, the documents, this file and CI's package
+list (it installs `patch`).
 
 Release 1.1 changes one thing at the ports: `out_data` is zero in every
 cycle in which `out_valid` is low, once the slice has had a core reset with

@@ -118,7 +118,7 @@ lane-reset-selftest: $(LANE_NETLIST_STEP)
 	  echo "FAIL  the reset check passed a lane with a cut reset"; exit 1; fi
 	@echo "PASS  the reset check refused a lane with a cut reset"
 
-.PHONY: cell-counts cell-counts-eco1 cell-counts-selftest
+.PHONY: cell-counts cell-counts-selftest
 
 # CELL COUNTS
 # The placed cells of each level's final layout by kind, and the slice's total
@@ -134,14 +134,6 @@ CELL_KINDS = python3 $(PROJECT_ROOT)/scripts/cell_kinds.py \
 cell-counts:
 	mkdir -p $(CELLS_OUT)
 	$(CELL_KINDS) > $(CELLS_OUT)/cells.txt 2>&1; status=$$?; cat $(CELLS_OUT)/cells.txt; exit $$status
-
-# Release 1.1's top is release 1.0's synthesized netlist laid out, with the
-# ECO's gates, so its cells are sorted against that netlist.
-cell-counts-eco1:
-	mkdir -p $(CELLS_OUT)
-	$(CELL_KINDS) --top-def $(ECO_RESULTS)/6_final.def --top-netlist $(ECO_RESULTS)/6_final.v \
-	  --top-metrics $(ECO_WORK)/logs/asap7/cfr_top/base/6_report.json > $(CELLS_OUT)/eco1.txt 2>&1; \
-	  status=$$?; cat $(CELLS_OUT)/eco1.txt; exit $$status
 
 # The count must fail on a hold buffer renamed to no rule and on a missing
 # synthesized netlist.

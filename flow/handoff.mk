@@ -21,17 +21,12 @@ SRAM_VIEW := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 .PHONY: views views-timing views-check views-check-selftest integration-tables flat-timing flat-timing-selftest \
   target-check target-check-selftest
 
-# RELEASES OF THE TOP
+# TOPS
 # Each name is a folder of views, written from the routed database and the
-# final layout of that release. Release 1.1 is the ECO of release 1.0's
-# routed top, with the same ports, constraints and lane views. Give another
-# list in the environment (HANDOFF_TOPS=cfr_top make views), not on make's
-# command line, where it would enter every stage stamp and rerun the layout.
-HANDOFF_TOPS ?= cfr_top cfr_top_eco1
+# final layout of that top.
+HANDOFF_TOPS ?= cfr_top
 HANDOFF_RESULTS_cfr_top := $(TOP_RESULTS)
 HANDOFF_FINAL_cfr_top := $(TOP_FINAL)
-HANDOFF_RESULTS_cfr_top_eco1 := $(PROJECT_ROOT)/build/eco1/flow/results/asap7/cfr_top/base
-HANDOFF_FINAL_cfr_top_eco1 := $(PROJECT_ROOT)/build/eco1/final
 
 # HAND-OFF VIEWS
 # For each level: the routed DEF, the merged GDS, the LEF abstract, Liberty

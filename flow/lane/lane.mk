@@ -29,7 +29,7 @@ LANE_SHIFT_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.shift.sdc
 # Each stamp holds the hashes of the inputs, the tool versions and the settings
 # given on make's command line, and is rewritten only when these differ.
 LANE_STAMP_synth = $(LANE_RTL) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(LANE_FLOW_SDC)
-LANE_STAMP_floorplan = $(LANE_NETLIST) $(LANE_FLOW_SDC) $(LANE_CONFIG) $(TOOLS_DIR)/tools.mk \
+LANE_STAMP_floorplan = $(LANE_NETLIST) $(LANE_FLOW_SDC) $(LANE_CONFIG) $(LAYOUT_TOOL_FILES) \
   $(addprefix $(LANE_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl floorplan_report.tcl)
 LANE_STAMP_place = $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_CONFIG) \
   $(addprefix $(LANE_FLOW)/,scan_stitch.tcl detail_place.tcl place_report.tcl)

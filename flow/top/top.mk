@@ -40,7 +40,7 @@ OPENROAD_PYTHON ?= openroad -no_init -python -exit
 FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl notch.tcl macros.tcl rows.tcl pdn.tcl pdn_clip.tcl) \
   $(PROJECT_ROOT)/flow/lane/scan_swap.tcl
 STAMP_synth = $(TOP_RTL) $(FLOW_SDC) $(LANE_LIBS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
-STAMP_floorplan = $(TOP_NETLIST) $(FLOW_SDC) $(LANE_LEF) $(LANE_LIBS) $(TOP_CONFIG) $(FLOORPLAN_HOOKS) $(TOOLS_DIR)/tools.mk
+STAMP_floorplan = $(TOP_NETLIST) $(FLOW_SDC) $(LANE_LEF) $(LANE_LIBS) $(TOP_CONFIG) $(FLOORPLAN_HOOKS) $(LAYOUT_TOOL_FILES)
 STAMP_place = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) \
   $(addprefix $(TOP_FLOW)/,regions.tcl global_place.tcl unfence.tcl scan_stitch.tcl place_repair.tcl)
 STAMP_report = $(TOP_RESULTS)/3_place.odb $(FUNC_SDC) $(addprefix $(TOP_FLOW)/,place_report.tcl write_def.tcl)

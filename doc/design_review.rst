@@ -13,6 +13,10 @@ and bump plan after run T7, which read only the requirements and the plan.
 Rows DR-25 to DR-28 cover release 1.1, which holds ``out_data`` at zero outside
 frames. DR-25 is the change itself, and DR-26 to DR-28 come from a review of
 its specification that read only the requirements, the plan and the interface.
+Rows DR-29 to DR-34 cover release 1.2, which recovers power and cells. DR-29
+is the SRAM clock gate, and DR-30 to DR-34 come from a review of the
+proposed changes (the gate, the router's crosstalk cures off, spare cells)
+that read the requirements and the change, and ran the bench with the gate.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +297,66 @@ its specification that read only the requirements, the plan and the interface.
      - minor
      - The plan's Output section gives the shared edge as the reason.
      - Documents only.
+   * - DR-29
+     - Each SRAM's Liberty view charges 1.345 pJ to its clock pin on every
+       edge whatever ``ce_in`` is, 2.96 mW of its 3.09 mW computed power,
+       while the virus workload accesses it in 11.7% of cycles (run P1).
+     - moderate
+     - Release 1.2: a clock gate (``cfr_clock_gate``) in front of each
+       SRAM's clock, enabled by the SRAM's enable and opened by
+       ``scan_en``. The read data register is used only two cycles after a
+       granted read, so the held output in idle cycles changes nothing at
+       the ports.
+     - All bench runs, with the same SRAM access counts with and without
+       the gate. Sign-off power in run R7.
+   * - DR-30
+     - The gate alone drives the SRAM's 25 fF clock pin with 173 ps and a
+       357 ps edge at SS, over its own slew limit and the clock slew limit,
+       and would clock the SRAM over 100 ps after its neighbours, past the
+       skew limit and into hold misses at its inputs at FF.
+     - major
+     - A BUFx12f clock buffer at each SRAM pin, driven by the gate. The
+       gate's clock pin is off the clock while the tree is built and joins
+       it two levels above the nearest leaf, so gate and buffer take the
+       place of two tree levels.
+     - Clock tree hook of the lane; sign-off clocks and slack, and the flat
+       skew of the own checks, in run R7.
+   * - DR-31
+     - With the crosstalk cures off, nothing keeps coupling off the nets
+       from ``rst_n`` and ``apb_presetn`` to the reset synchronizers'
+       asynchronous pins, where a glitch resets a clock domain in
+       mid-traffic. Release 1.1's repair had also flagged these nets.
+       Sign-off has no noise analysis.
+     - major
+     - The 11 nets from the two reset ports through their buffers to the
+       synchronizers' set and reset pins route at twice the normal spacing
+       on every layer. The lane inputs, which are registered, and all
+       other nets are left to the integrator's noise analysis, which the
+       integration notes ask for.
+     - Global route hook of the top, which lists the nets. Not checked by
+       any noise analysis.
+   * - DR-32
+     - Spare cells with tied inputs and open outputs serve no function,
+       against the rule that every cell serves the function.
+     - minor
+     - They serve later metal-only fixes, which release 1.2 asks for. The
+       plan (Spare cells) gives the reason, and the cell counts list them
+       apart from the logic.
+     - Documents; ``make cell-counts``.
+   * - DR-33
+     - The projected top cell count and power after the cures leave out
+       that timing repair makes up part of the removed buffers: it resized
+       about three times as many cells and added more hold buffers, and the
+       SLVT share rose from 9.9% to 13.7% in a trial.
+     - minor
+     - Figures are taken from the layouts and sign-off of release 1.2, not
+       projected.
+     - Runs T10, T11 and R7; SLVT share in the target check.
+   * - DR-34
+     - The plan says that every clock gate is held open while its domain is
+       in reset. The SRAM gates follow the SRAM enable and stay closed in
+       reset.
+     - minor
+     - The plan (Resets) states the exception: the SRAMs hold no reset
+       state, and their read data is used only after a granted read.
+     - Bench runs ``test=core_reset`` and ``test=both_resets``.

@@ -133,6 +133,7 @@ module cfr_lane (
     .clk            (clk),
     .rst_n          (reset_n),
     .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .wr_valid       (wr_valid_q),
     .wr_slot        (wr_slot_q),
     .wr_word        (wr_word_q),

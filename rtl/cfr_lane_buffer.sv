@@ -3,6 +3,7 @@ module cfr_lane_buffer (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
+  input  logic             scan_en,
 
   input  logic             wr_valid,
   input  logic [3:0]       wr_slot,
@@ -200,6 +201,7 @@ module cfr_lane_buffer (
     cfr_sram u_sram (
       .clk        (clk),
       .test_mode  (test_mode),
+      .scan_en    (scan_en),
       .enable     (sram_enable[b]),
       .write      (sram_write[b]),
       .address    (sram_address[b]),

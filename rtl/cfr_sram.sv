@@ -2,6 +2,7 @@
 module cfr_sram (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -10,12 +11,22 @@ module cfr_sram (
 );
 
   logic chip_enable;
+  logic macro_clk;
 
   // The macro has no scan view, so it must not see shift activity.
   assign chip_enable = enable & ~test_mode;
 
+  // The macro's view charges its clock pin on every edge, enabled or not, so
+  // its clock stops in the cycles without an access.
+  cfr_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (chip_enable),
+    .scan_en   (scan_en),
+    .gated_clk (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (chip_enable),
     .we_in   (write),
     .addr_in (address),

@@ -327,7 +327,10 @@ Resets
 Both resets are asserted asynchronously and released synchronously by
 ``cfr_reset_sync`` (two stages), then piped to the lanes at equal depth. All
 other flip-flops take the synchronized reset as a synchronous reset, so every
-clock gate is held open while its domain is in reset.
+clock gate in front of flip-flops is held open while its domain is in reset.
+The SRAMs' clock gates follow the SRAM enable and stay closed in reset, since
+the SRAMs hold no reset state and their read data is used only two cycles
+after a granted read.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +409,15 @@ outputs low. Chains are stitched after the first placement.
 
 Clock gates (``cfr_clock_gate``, with ``scan_en`` on the cell's test enable) stop
 each interpolator and slot shift outside its pass, the top's output path
-between frames, and the BIST engines while idle.
+between frames, the BIST engines while idle, and from release 1.2 each SRAM
+in the cycles without an access. The SRAM's Liberty view charges 1.345 pJ to
+its clock pin on each edge whatever ``ce_in`` is, 2.96 mW at 1.1 GHz, and the
+virus workload accesses each SRAM in 11.7% of cycles, so the gate saves about
+2.6 mW an SRAM. A memory whose view charges its clock only with the enable
+high would save less. The gate cannot drive the SRAM's 25 fF clock pin
+alone, so a clock buffer at the pin drives it, and the pair joins the clock
+tree two levels above its leaves, which leaves the SRAM clocked with the
+registers around it.
 
 Each lane runs March C- over both of its SRAMs at once, with all-zero and
 all-one words:
@@ -464,6 +475,16 @@ and latest internal sinks of its timing view, and reports the falling edge,
 on which no register is clocked. The flat run pairs only the worst paths to
 each endpoint. The spread of midway arrivals over all registers of one clock
 bounds every pair, so it covers a pair that the search missed.
+
+Sign-off times with extracted parasitics and 5% on-chip variation, without
+coupling between wires, and no limit asks for crosstalk margin. From release
+1.2 the router's repair no longer buffers nets against coupling (the tool
+notes in ``tools/`` give the setting), which in release 1.1 put 13,595
+buffers on the top's nets into and over the lanes. The nets from ``rst_n``
+and ``apb_presetn`` to the reset synchronizers' asynchronous pins are routed
+at twice the normal spacing on every layer, because a glitch there would
+reset a clock domain. Every other net is left to an integrator's noise
+analysis (see the integration notes).
 
 Floorplan
 ---------
@@ -543,3 +564,69 @@ The sizes are derived in this order:
 Every lane port is registered at the lane boundary, so the lane keeps a
 quarter of the period (227 ps) on each side of its ports and the top the
 rest. Hold at the SRAM pins needs about 50 ps at every corner.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells in their bases, so that a later fix can be made
+in metal alone. The next change to the slice will be made with them.
+
+The spares are placed in groups on a square grid over the area where rows may
+hold logic. The grid starts half a pitch in from the core's lower left corner,
+and a group is placed at every grid point that lies over a row. Where a tap
+cell, a blockage or another group takes the spot, the group moves to the
+nearest free place within half a pitch, and a point without one is skipped. At
+least 90% of the points must receive their group. Groups keep 1.08 um from the
+ends of their row and from placement blockages. They therefore stay off the
+SRAMs and their halos, the hold buffer strip beside the SRAM pins, the top's
+notch and the lanes, and inside the rows that the top keeps in the spine and
+hub.
+
+A group holds the following RVT cells, of the smallest drive that the levels
+may use, side by side in one row:
+
+* one TIELOx1,
+* two INVx1,
+* one each of BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1 and
+  AO22x1.
+
+The kit has no 2:1 multiplexer, so a multiplexer is built from the AO22x1 and
+an inverter on the select. No flop is a spare, because a spare flop would need
+a clock and a place on a scan chain, and the scan check expects every flop on
+a chain.
+
+Every input of a group is tied to the group's own tie-low cell, and every
+output is left open, so the spares draw no clock and only leakage. They are
+created after the power grid and before global placement, and are fixed, so
+the placer and the legalizer work around them. The spares, their tie cells
+and tie nets are dont_touch, to keep repair from resizing, buffering or
+removing them. They are named ``spare_<group>_<kind>_<n>`` (for example
+``spare_7_nand2_0``), with the tie cell ``spare_<group>_tie`` and the net
+``spare_<group>_low``, and the cell count lists them in a row of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pitch
+     - groups
+     - spare cells
+     - logic cells
+     - share
+     - area
+   * - ``cfr_lane``
+     - 16 um
+     - 24 (4 columns of 6)
+     - 240
+     - 24,200
+     - 1.0%
+     - 24.8 um2
+   * - ``cfr_top``
+     - 22 um
+     - 46 (19 in each of two rows, 8 in a third row in the hub)
+     - 460
+     - 45,500
+     - 1.0%
+     - 47.6 um2
+
+With eight lanes the slice holds 2,380 spare cells.

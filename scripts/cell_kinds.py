@@ -12,24 +12,47 @@ ANY = r"\S+"
 # NAMING RULES
 # Each cell that the layout flow adds is known by its name, checked against
 # its master and the source that the database gives it. Cells named in the
-# synthesized netlist, macros and tie cells are matched in classify().
+# synthesized netlist, macros, tie cells and spare cells are matched in
+# classify().
 RULES = [
     # kind, part, shown rule, name, master, sources
     ("scan stitching", "port buffers", "scan_in_N_buffer, scan_out_N_buffer",
      r"scan_(in|out)_\d+_buffer", r"(BUF|HB)\S+", {None}),
     ("clock tree", "clock buffers", "clkbuf_*", r"clkbuf_\S+", r"(BUF|CKINV|INV|HB)\S+", {"TIMING"}),
+    ("clock tree", "SRAM clock buffers", "sram_clock_buffer_N", r"sram_clock_buffer_\d+", r"BUF\S+", {None}),
     ("repair", "port buffers", "input*, output*", r"(input|output)\d+", ANY, {"TIMING"}),
     ("repair", "rebuffering", "rebuffer*, split*", r"(rebuffer|split)\d+", ANY, {"TIMING"}),
     ("repair", "slew and load", "load_slew*, max_cap*", r"(load_slew|max_cap)\d+", ANY, {"TIMING"}),
     ("repair", "long wires", "max_length*, wire*", r"(max_length|wire)\d+", ANY, {"TIMING"}),
     ("repair", "rebuilt logic", "remap*", r"remap\d+", ANY, {"TIMING"}),
     ("hold", "hold buffers", "hold*", r"hold\d+", ANY, {"TIMING"}),
-    ("ECO", "release 1.1 gates", "eco1_zero_*", r"eco1_zero_(gate|buffer)\d+", r"(OR2|BUF)\S+", {None}),
     ("taps", "tap cells", "TAP_TAPCELL_ROW_*", r"TAP_TAPCELL_ROW(_\d+)+", r"TAPCELL_\S+", {"DIST"}),
     ("taps", "end caps", "PHY_EDGE_ROW_*", r"PHY_EDGE_ROW(_\d+)+_(Left|Right)_\d+", r"TAPCELL_\S+", {"DIST"}),
     ("fill", "fill", "FILLER_* on FILLER*", r"FILLER_\d+_\d+", r"FILLER\S*", {"DIST"}),
     ("fill", "decap", "FILLER_* on DECAP*", r"FILLER_\d+_\d+", r"DECAP\S*", {"DIST"}),
 ]
+
+# SPARE CELLS
+# Spare groups are named spare_<group>_<kind>_<n>, where kind is the master's
+# family in lower case, each with one tie-low cell spare_<group>_tie. A flop,
+# latch or clock gate is never a spare.
+SPARE_GATE = re.compile(r"spare_\d+_([a-z0-9]+)_\d+")
+SPARE_TIE = re.compile(r"spare_\d+_tie")
+SPARE_NOT = re.compile(r"(DFF|SDF|DHL|DLL|ICG|TIE)")
+
+
+def spare_problem(name, master):
+    gate = SPARE_GATE.fullmatch(name)
+    if SPARE_TIE.fullmatch(name):
+        return None if re.fullmatch(r"TIELO\S+", master) else f"{name} is {master}, not a tie-low cell"
+    if not gate:
+        return f"{name} follows neither spare_<group>_<kind>_<n> nor spare_<group>_tie"
+    family = re.match(r"([A-Z0-9]+?)x\d", master)
+    if not STANDARD_CELL.match(master) or SPARE_NOT.match(master) or not family \
+            or family.group(1).lower() != gate.group(1):
+        return f"{name} is {master}, not a combinational {gate.group(1).upper()} cell"
+    return None
+
 
 # Rows of the tables, in order. Parts of the netlist's own cells come first.
 PHYSICAL = ("taps", "fill")
@@ -41,6 +64,7 @@ SYNTHESIS_PARTS = [
 ROWS = ([("synthesis logic", part, rule) for part, rule in SYNTHESIS_PARTS]
         + [(kind, part, rule) for kind, part, rule, *_ in RULES if kind not in PHYSICAL]
         + [("ties", "tie cells", "<load>_N on TIEHI*, TIELO*")]
+        + [("spare cells", "gates and ties", "spare_N_<kind>_N, spare_N_tie")]
         + [(kind, part, rule) for kind, part, rule, *_ in RULES if kind in PHYSICAL]
         + [("macros", "blocks", "name in the synthesized netlist")])
 
@@ -205,6 +229,12 @@ def classify(components, synthesized):
             else:
                 kind, part = "synthesis logic", "resized"
             sources = {None, "NETLIST"}
+        elif name.startswith("spare_"):
+            problem = spare_problem(name, master)
+            if problem:
+                problems.append(problem)
+                continue
+            kind, part, sources = "spare cells", "gates and ties", {None}
         elif re.fullmatch(r"TIE(HI|LO)\S+", master) and re.fullmatch(r".+_\d+", name):
             kind, part, sources = "ties", "tie cells", {"TIMING"}
         elif len(flow_rules) == 1:
@@ -223,7 +253,7 @@ def classify(components, synthesized):
 
 def placed(counts, taps):
     return sum(count for (kind, _), count in counts.items()
-               if kind not in ("fill", "macros") and (taps or kind != "taps"))
+               if kind not in ("fill", "macros") and (taps or kind not in ("taps", "spare cells")))
 
 
 # LEVEL
@@ -236,6 +266,7 @@ class Level:
         if module != self.design:
             raise InputError(f"{synth_path} holds {module}, the layout is {self.design}")
         self.counts, self.problems = classify(self.components, self.synthesized)
+        self.spare_ties = sum(1 for name in self.components if SPARE_TIE.fullmatch(name))
         self.synthesized_cells = sum(1 for master in self.synthesized.values() if STANDARD_CELL.match(master))
         removed = [master for name, master in self.synthesized.items() if name not in self.components]
         self.removed = collections.Counter(re.sub(r"x\w*_ASAP7_75t_\w+$|_ASAP7_75t_\w+$", "", master)
@@ -277,8 +308,11 @@ class Level:
             ("fill and decap", f"{prefix}__class:fill_cell", self.count("fill")),
             ("taps", f"{prefix}__class:tap_cell", self.count("taps")),
             ("macros", f"{prefix}__class:macro", self.count("macros")),
-            ("clock tree", f"{prefix}__class:clock_buffer", self.count("clock tree")),
-            ("ties", f"{prefix}__class:tie_cell", self.count("ties")),
+            # The flow's clock class holds the tree builder's buffers alone,
+            # not the buffers that the clock tree hook puts at SRAM pins.
+            ("clock tree", f"{prefix}__class:clock_buffer", self.count("clock tree", "clock buffers")),
+            # The flow's tie class holds the spare groups' tie cells too.
+            ("ties", f"{prefix}__class:tie_cell", self.count("ties") + self.spare_ties),
         ]
         for label, key, ours in pairs:
             theirs = metrics.get(key, 0)
@@ -296,7 +330,7 @@ def level_table(level):
     lines.append(f"{'kind':<16} {'part':<22} {'rule':<38} {'cells':>8}")
     for kind, part, rule in ROWS:
         if kind == "taps" and part == "tap cells":
-            lines.append(f"{'placed cells, taps out':<78} {number(placed(level.counts, False)):>8}")
+            lines.append(f"{'placed cells, taps and spares out':<78} {number(placed(level.counts, False)):>8}")
         if kind == "fill" and part == "fill":
             lines.append(f"{'placed cells, taps in':<78} {number(placed(level.counts, True)):>8}")
         lines.append(f"{kind:<16} {part:<22} {rule:<38} {number(level.count(kind, part)):>8}")
@@ -321,7 +355,7 @@ def slice_table(lane, top, copies):
 
     for kind, part, _ in ROWS:
         if kind == "taps" and part == "tap cells":
-            lines.append(row("placed cells, taps out", placed(lane.counts, False), placed(top.counts, False)))
+            lines.append(row("placed cells, taps and spares out", placed(lane.counts, False), placed(top.counts, False)))
         if kind == "fill" and part == "fill":
             lines.append(row("placed cells, taps in", placed(lane.counts, True), placed(top.counts, True)))
         lines.append(row(f"{kind:<16} {part}", lane.count(kind, part), top.count(kind, part)))

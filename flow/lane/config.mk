@@ -32,10 +32,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* \
 # Margin, SRAM keep-out and the half-density strip at the SRAM pins are 8, 4
 # and 16 rows.
 export LANE_UTILIZATION = 54
-# Five lanes of width w and two rows of height h with 5 um channels and 2 um
-# edges make a 1.6:1 die with a 50 um spine when the core's w / h is about
-# 0.75. The spine height is set by the top's congestion map.
-export LANE_ASPECT = 0.75
+# The core of the frozen outline holds 54% of the lane as synthesized at RTL
+# freeze (3,432 um2 of cells and 702 um2 of SRAMs). Five lanes of width w and
+# two rows of height h with 5 um channels and 2 um edges make a 1.6:1 die
+# with a 50 um spine when the core's w / h is about 0.75. The spine height is
+# set by the top's congestion map.
+export LANE_CORE_SIZE = 75.654 101.250
 export LANE_CORE_MARGIN = 2.16
 export LANE_MACRO_HALO = 1.08
 export LANE_SRAM_BUFFER_ROOM = 4.32
@@ -46,6 +48,15 @@ export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = $(LANE_MACRO_HALO)
 export MACRO_ROWS_HALO_Y = $(LANE_MACRO_HALO)
 export PDN_TCL = $(LANE_FLOW)/pdn.tcl
+
+# SPARE CELLS
+# Groups of ten cells and a tie on a 16 um grid, about 1% of the logic cells,
+# placed and fixed once the grid is in (flow/spares.tcl, from the hook below).
+export SPARE_PITCH = 16
+export SPARE_MARGIN = 1.08
+export SPARE_CELLS = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+  OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R
 export POST_PDN_TCL = $(LANE_FLOW)/floorplan_report.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -63,13 +74,16 @@ export PRE_DETAIL_PLACE_TCL = $(LANE_FLOW)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_report.tcl
 
 # CLOCK TREE
-# The SRAM clock pins are off the clock while the tree is built and join the
-# register tree after it. The stock repair after the tree is skipped, because
-# the port budgets count from the tree's mean arrival. The hook reads the
+# Each SRAM is clocked through its own clock gate and a clock buffer at its
+# pin. The gates are off the clock while the tree is built and join the
+# register tree after it, two levels above the leaves. The stock repair after
+# the tree is skipped, because the port budgets count from the tree's mean
+# arrival. The hook reads the
 # constraints again and repairs setup and hold at both corners. The hold
 # buffers for the SRAM inputs (50 ps at each corner) go into the room beside
 # the SRAM pins. The hold margin covers the top's flat timing, which reads
 # hold inside a block some 5 ps worse.
+export LANE_SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(LANE_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(LANE_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,18 +1,29 @@
-# SRAM CLOCK PINS
-# The tree builder would put both SRAMs on a macro tree of their own, clocked
-# well ahead of the registers, which costs hold buffers on every SRAM path.
-# Their clock pins are taken off the clock for the build and put back on the
-# register tree by cts_repair.tcl, in the same session.
+# SRAM CLOCK GATES
+# Each SRAM is clocked through a clock gate of its own. The tree builder would
+# take the gate's clock pin for a register and clock the SRAM one gate delay
+# after the registers around it, which costs hold buffers on every SRAM input.
+# The gates' clock pins are taken off the clock for the build and put back one
+# level above the register leaves by cts_repair.tcl, in the same session.
 set block [ord::get_db_block]
-set ::lane_sram_clocks {}
+set ::lane_sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
+  set gated_net [[$inst findITerm clk] getNet]
+  if {$gated_net eq "NULL"} continue
+  set gate NULL
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL"} {
+    utl::error FLW 912 "SRAM [$inst getName] is not clocked through a clock gate."
+  }
+  set pin [$gate findITerm CLK]
   set net [$pin getNet]
-  if {$net eq "NULL"} continue
-  lappend ::lane_sram_clocks [list [$inst getName] [$net getName]]
+  lappend ::lane_sram_gates [list [$gate getName] [$net getName]]
   $pin disconnect
-  puts "SRAM clock: [$inst getName]/clk off [$net getName] for the tree build"
+  puts "SRAM clock gate: [$gate getName]/CLK off [$net getName] for the tree build"
 }
 
 # CLOCK WIRES

@@ -1,13 +1,18 @@
 source [file join [file dirname [info script]] timing_report.tcl]
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin goes back on the tree that its old net now drives, at
-# the leaf net whose buffer lies nearest to the pin, so that the SRAMs are
-# clocked with the registers around them. The tree is built of buffers alone,
-# so every leaf has the root's polarity.
-proc lane_leaf_nets {root} {
+# SRAM CLOCK GATES
+# The gate cannot drive the SRAM's 25 fF clock pin alone (about 170 ps and a
+# 360 ps edge at SS), so a clock buffer at the pin drives it. Gate and buffer
+# take about the delay of two tree levels, so the gate goes back on the tree
+# that its old net now drives two levels above the leaf buffer nearest to it,
+# and the SRAM is clocked with the registers around it. The tree is built of
+# buffers alone, so every net in it has the root's polarity.
+set sram_clock_buffer [lindex $::env(LANE_SRAM_CLOCK_BUFFER) 0]
+
+proc lane_tree_nets {root} {
   set leaves {}
+  set parents [dict create]
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
@@ -21,6 +26,7 @@ proc lane_leaf_nets {root} {
         foreach output [$inst getITerms] {
           if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
+            dict set parents [[$output getNet] getName] $net
           }
         }
       } elseif {[$master isSequential] && ![$master isBlock]} {
@@ -31,7 +37,7 @@ proc lane_leaf_nets {root} {
       lappend leaves $net
     }
   }
-  return $leaves
+  return [list $leaves $parents]
 }
 
 proc lane_driver {net} {
@@ -43,30 +49,63 @@ proc lane_driver {net} {
   return NULL
 }
 
-foreach entry $::lane_sram_clocks {
+proc lane_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set index 0
+foreach entry $::lane_sram_gates {
   lassign $entry name root_name
-  set pin [[$block findInst $name] findITerm clk]
-  set pin_box [$pin getBBox]
+  set gate [$block findInst $name]
+  lassign [lane_centre [$gate getBBox]] gate_x gate_y
+  lassign [lane_tree_nets [$block findNet $root_name]] leaves parents
   set best NULL
   set best_distance 0
-  foreach net [lane_leaf_nets [$block findNet $root_name]] {
+  foreach net $leaves {
     set driver [lane_driver $net]
     if {$driver eq "NULL"} continue
-    set box [$driver getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [$pin_box xMin]) +
-                        abs(([$box yMin] + [$box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2)}]
+    lassign [lane_centre [$driver getBBox]] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
     if {$best eq "NULL" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
   if {$best eq "NULL"} {
-    utl::error FLW 911 "No leaf net of $root_name for $name/clk."
+    utl::error FLW 911 "No leaf net of $root_name for $name/CLK."
   }
-  $pin connect $best
-  puts [format "SRAM clock: %s/clk on leaf net %s, driver %.1f um away" $name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set target $best
+  set levels 0
+  while {$levels < 2 && [dict exists $parents [$target getName]]} {
+    set target [dict get $parents [$target getName]]
+    incr levels
+  }
+  [$gate findITerm CLK] connect $target
+  puts [format "SRAM clock gate: %s/CLK on net %s, %d levels above leaf net %s whose driver is %.1f um away" \
+    $name [$target getName] $levels [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+
+  # Buffer at the SRAM pin
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      set sram_pin $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
+  set buffered_net [odb::dbNet_create $block sram_clock_$index]
+  $buffered_net setSigType CLOCK
+  $sram_pin disconnect
+  $sram_pin connect $buffered_net
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $buffered_net
+  lassign [lane_centre [$sram_pin getBBox]] pin_x pin_y
+  $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] - [$block getDbUnitsPerMicron]}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+  puts "SRAM clock buffer: [$buffer getName] drives [[$sram_pin getInst] getName]/clk"
+  incr index
 }
+global_connect
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which exists

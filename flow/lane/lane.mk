@@ -30,7 +30,8 @@ LANE_SHIFT_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.shift.sdc
 # given on make's command line, and is rewritten only when these differ.
 LANE_STAMP_synth = $(LANE_RTL) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(LANE_FLOW_SDC)
 LANE_STAMP_floorplan = $(LANE_NETLIST) $(LANE_FLOW_SDC) $(LANE_CONFIG) $(LAYOUT_TOOL_FILES) \
-  $(addprefix $(LANE_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl floorplan_report.tcl)
+  $(addprefix $(LANE_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl floorplan_report.tcl) \
+  $(PROJECT_ROOT)/flow/spares.tcl
 LANE_STAMP_place = $(LANE_RESULTS)/2_floorplan.odb $(LANE_RESULTS)/2_floorplan.sdc $(LANE_CONFIG) \
   $(addprefix $(LANE_FLOW)/,scan_stitch.tcl detail_place.tcl place_report.tcl)
 LANE_STAMP_cts = $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc $(LANE_FLOW_SDC) $(LANE_CONFIG) \

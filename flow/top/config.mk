@@ -48,6 +48,16 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/rows.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_clip.tcl
 
+# SPARE CELLS
+# Groups of ten cells and a tie on a 22 um grid over the spine and hub rows,
+# about 1% of the logic cells, placed and fixed once the grid is in
+# (flow/spares.tcl, from the hook above).
+export SPARE_PITCH = 22
+export SPARE_MARGIN = 1.08
+export SPARE_CELLS = INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R \
+  NOR2x1_ASAP7_75t_R AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R \
+  OAI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R
+
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl

@@ -60,3 +60,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 976 "$clipped_pins supply pin shapes clipped to the die"
+
+# SPARE CELLS
+# The flow runs this hook inside a procedure, and the spare script's own
+# procedures share its variables, so it runs at global level.
+uplevel #0 [list source [file join [file dirname [info script]] .. spares.tcl]]

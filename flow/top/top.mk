@@ -38,7 +38,7 @@ OPENROAD_PYTHON ?= openroad -no_init -python -exit
 # Each stamp holds the hashes of the inputs, the tool versions and the settings
 # given on make's command line, and is rewritten only when these differ.
 FLOORPLAN_HOOKS := $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl notch.tcl macros.tcl rows.tcl pdn.tcl pdn_clip.tcl) \
-  $(PROJECT_ROOT)/flow/lane/scan_swap.tcl
+  $(PROJECT_ROOT)/flow/lane/scan_swap.tcl $(PROJECT_ROOT)/flow/spares.tcl
 STAMP_synth = $(TOP_RTL) $(FLOW_SDC) $(LANE_LIBS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 STAMP_floorplan = $(TOP_NETLIST) $(FLOW_SDC) $(LANE_LEF) $(LANE_LIBS) $(TOP_CONFIG) $(FLOORPLAN_HOOKS) $(LAYOUT_TOOL_FILES)
 STAMP_place = $(TOP_RESULTS)/2_floorplan.odb $(TOP_CONFIG) \

@@ -51,3 +51,9 @@ workload = "+test=virus"
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench"
+
+# RELEASE 1.2 GOALS
+# Virus power, down from release 1.1's 28.95 mW.
+[[goal]]
+figure = "power_mw"
+max = 28.0

@@ -88,3 +88,9 @@ reason = "the test_mode bypass of the core reset synchronizer; with test_mode lo
 scheme = "other"
 from = ["scan_in"]
 reason = "scan data, which reaches the lanes' scan inputs and is used only with scan_en high in shift; in func scan_en is held low"
+
+# RELEASE 1.2 GOALS
+# Virus power, down from release 1.1's 275.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 264.5

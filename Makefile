@@ -75,5 +75,5 @@ signoff-top: signoff-lane top-final top-signoff-bumps
 # Overrides named DFT_* and CHECK_* point the checks at a netlist and leave
 # the layout stages' stamps alone.
 signoff-checks: signoff-top
-	$(MAKE) -k flat-timing target-check lane-scan-check lane-reset-check top-scan-check top-reset-check \
+	$(MAKE) -k flat-timing target-check cell-counts lane-scan-check lane-reset-check top-scan-check top-reset-check \
 	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v

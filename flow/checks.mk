@@ -129,7 +129,12 @@ CELL_KINDS = python3 $(PROJECT_ROOT)/scripts/cell_kinds.py \
   --lane-def $(LANE_RESULTS)/6_final.def --lane-synth $(LANE_NETLIST) --lane-netlist $(LANE_RESULTS)/6_final.v \
   --lane-metrics $(LANE_WORK)/logs/asap7/cfr_lane/base/6_report.json \
   --top-def $(TOP_RESULTS)/6_final.def --top-synth $(TOP_NETLIST) --top-netlist $(TOP_RESULTS)/6_final.v \
-  --top-metrics $(TOP_WORK)/logs/asap7/cfr_top/base/6_report.json
+  --top-metrics $(TOP_WORK)/logs/asap7/cfr_top/base/6_report.json \
+  --lane-goal $(CELLS_LANE_GOAL) --top-goal $(CELLS_TOP_GOAL)
+# Release 1.2's goals: the lane no larger than release 1.1's, the top at most
+# 55,000 placed cells.
+CELLS_LANE_GOAL := 25883
+CELLS_TOP_GOAL := 55000
 
 cell-counts:
 	mkdir -p $(CELLS_OUT)
@@ -154,4 +159,5 @@ cell-counts-selftest:
 	! cmp -s $(CELLS_BAD)/unknown_name.def $(LANE_RESULTS)/6_final.def
 	@$(call cells_refuse,unknown_name,cfr_lane: no rule for 1 cells named gainN,--lane-def $(CELLS_BAD)/unknown_name.def)
 	@$(call cells_refuse,missing,missing input,--top-synth $(CELLS_BAD)/missing.v)
+	@$(call cells_refuse,over_goal,cfr_top: .* placed cells.*(at most 1),--top-goal 1)
 	@echo "every bad input refused"

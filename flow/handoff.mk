@@ -403,5 +403,6 @@ target-check-selftest: $(LANE_FINAL)/cfr_lane.gds $(TOP_FINAL)/cfr_top.gds $(LAN
 	@$(call target_refuses,orient,orientations,orientations/lanes,--top-def $(TARGET_BAD)/orient.def)
 	@$(call target_refuses,slvt,slvt,slvt/lane,--lane-def $(TARGET_BAD)/slvt.def)
 	@$(call target_refuses,ir,ir,ir/lane,--lane-report $(TARGET_BAD)/report.json)
+	@$(call target_refuses,ir_goal,ir,ir/goal,--lane-report $(TARGET_BAD)/report.json)
 	@$(call target_refuses,missing,utilization,utilization,--lane-metrics $(TARGET_BAD)/missing.json)
 	@echo "every bad copy refused"

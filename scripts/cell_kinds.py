@@ -371,6 +371,8 @@ for level_name in ("lane", "top"):
     parser.add_argument(f"--{level_name}-synth", required=True)
     parser.add_argument(f"--{level_name}-netlist", required=True)
     parser.add_argument(f"--{level_name}-metrics", required=True)
+    parser.add_argument(f"--{level_name}-goal", type=int,
+                        help="most placed cells, taps and spares out, that the level may have")
 args = parser.parse_args()
 
 try:
@@ -400,3 +402,15 @@ for level in levels:
 if failed:
     sys.exit(1)
 print("\nevery component of both levels matched one rule")
+
+# GOALS
+for level in levels:
+    goal = getattr(args, f"{level.name}_goal")
+    if goal is None:
+        continue
+    count = placed(level.counts, False)
+    good = count <= goal
+    print(f"{'PASS' if good else 'FAIL'}  {level.design}: {number(count)} placed cells, taps and spares out "
+          f"(at most {number(goal)})")
+    failed = failed or not good
+sys.exit(1 if failed else 0)

@@ -22,6 +22,7 @@ TARGETS = {
     "top_ir_pct": 1.6,
     "ir_power_factor": 1.25,
     "total_ir_pct": 3.0,
+    "total_ir_goal_pct": 2.44,
 }
 
 # Every signal pin of the lane faces the spine. The top's pins follow the
@@ -356,6 +357,10 @@ def ir_drop(args, layouts):
         total = factor * (figures["lane"] + figures["top"])
         verdict("ir/total", total <= limit,
                 f"{factor} x ({figures['lane']:.3f} + {figures['top']:.3f}) = {total:.3f}% (at most {limit}%)",
+                f"{args.lane_report}, {args.top_report}")
+        # Release 1.2 may not give back drop margin: release 1.1 had 2.44%.
+        goal = TARGETS["total_ir_goal_pct"]
+        verdict("ir/goal", total <= goal, f"{total:.3f}% (at most release 1.1's {goal}%)",
                 f"{args.lane_report}, {args.top_report}")
     else:
         verdict("ir/total", False, f"not computed, {2 - len(figures)} level figures missing",

@@ -58,11 +58,9 @@ done
 endef
 
 # CLOCK TREE
-# $(call tree_options,buffers,skew limit[,leaf slew]): the stock flow's
-# arguments for the tree builder, whose skew is left free for timing unless
-# -max_skew bounds it. Where the rows have room, its leaves aim at the slew
-# that the libraries suggest unless -max_slew gives another.
-tree_options = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {$(1)} -max_skew $(2)$(if $(3), -max_slew $(3))'
+# $(call tree_options,buffers,skew limit): the stock flow's arguments for the
+# tree builder, whose skew is left free for timing unless -max_skew bounds it.
+tree_options = CTS_ARGS='-sink_clustering_enable -repair_clock_nets -buf_list {$(1)} -max_skew $(2)'
 
 # GATE-LEVEL CHECKS
 # $(call simulate_netlist,file list,testbench,log): one four-state run of a

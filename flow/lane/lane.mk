@@ -43,7 +43,7 @@ LANE_STAMP_final = $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc $(LAN
   $(addprefix $(LANE_FLOW)/,final_report.tcl timing_report.tcl)
 LANE_STAMP_views = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_FUNC_SDC) $(LANE_FLOW)/views.tcl
 # Settings that live in this file rather than in the design's settings.
-LANE_SETTINGS_cts = $(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW) $(LANE_CLOCK_SLEW)
+LANE_SETTINGS_cts = $(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW)
 
 $(LANE_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -83,17 +83,13 @@ $(LANE_RESULTS)/3_place.odb: $(LANE_STAMPS)/place.sha
 
 # CLOCK TREE
 # LVT buffers alone, so that every leaf keeps the root's polarity. The tree
-# builder's skew is bounded, since it is otherwise spent on timing. Its leaves
-# aim at 44 ps at the registers, the slew of release 1.1's signed-off tree.
-# Left at the libraries' 37.5 ps, a placement with room in the rows took 18
-# more leaf buffers (run L9).
+# builder's skew is bounded, since it is otherwise spent on timing.
 LANE_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 LANE_CLOCK_SKEW := 30
-LANE_CLOCK_SLEW := 44
 lane-cts: $(LANE_RESULTS)/4_cts.odb
 $(LANE_RESULTS)/4_cts.odb: $(LANE_STAMPS)/cts.sha
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-cts \
-	  $(call tree_options,$(LANE_CLOCK_BUFFERS),$(LANE_CLOCK_SKEW),$(LANE_CLOCK_SLEW)))
+	  $(call tree_options,$(LANE_CLOCK_BUFFERS),$(LANE_CLOCK_SKEW)))
 	grep -E '^(tns|wns|worst slack)' $(LANE_REPORTS)/4_cts_timing.rpt
 
 # GLOBAL ROUTE

@@ -13,10 +13,11 @@ and bump plan after run T7, which read only the requirements and the plan.
 Rows DR-25 to DR-28 cover release 1.1, which holds ``out_data`` at zero outside
 frames. DR-25 is the change itself, and DR-26 to DR-28 come from a review of
 its specification that read only the requirements, the plan and the interface.
-Rows DR-29 to DR-34 cover release 1.2, which recovers power and cells. DR-29
+Rows DR-29 to DR-35 cover release 1.2, which recovers power and cells. DR-29
 is the SRAM clock gate, and DR-30 to DR-34 come from a review of the
 proposed changes (the gate, the router's crosstalk cures off, spare cells)
 that read the requirements and the change, and ran the bench with the gate.
+DR-35 comes from the mutant check of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -360,3 +361,12 @@ that read the requirements and the change, and ran the bench with the gate.
      - The plan (Resets) states the exception: the SRAMs hold no reset
        state, and their read data is used only after a granted read.
      - Bench runs ``test=core_reset`` and ``test=both_resets``.
+   * - DR-35
+     - The mutant that holds ``~test_mode`` at 1 in the SRAM enable, which
+       now also opens the SRAM's clock gate, survives: in test mode the SRAM
+       would follow the arbiters' scanned state. No bench run compares an
+       SRAM access at the ports with ``test_mode`` high.
+     - minor
+     - None in release 1.2, whose testbench is locked. A test would need a
+       run that compares the SRAMs' content across a scan capture.
+     - Not covered; listed in the README.

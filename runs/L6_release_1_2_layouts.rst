@@ -1,5 +1,5 @@
-L6 to L9, T10 to T12: release 1.2 layouts
-=========================================
+L6 to L11, T10 to T12: release 1.2 layouts
+==========================================
 
 These runs took the plan of run P1 into the layout: the SRAM clock gates in
 the lane, the router's crosstalk cures off at both levels, spare cells, and
@@ -64,6 +64,22 @@ spares left out, as ``make cell-counts`` counts them.
      - +13.1
      - 25,886
      - signed off in W1 except the record of the moved figures
+   * - L10
+     - L9 with the tree's leaves aimed at 44 ps, the largest register slew of
+       release 1.1's tree, where L9 had the libraries' 37.5 ps
+     - +14.4
+     - +12.2
+     - 25,925
+     - 110 clock buffers instead of 130, but more rebuffering and hold
+       buffers on the new placement and 8.6 ps less setup; taken back
+   * - L11
+     - L9 with RVT BUFx2 port buffers in place of the SLVT BUFx3 that the
+       port buffering picks (a scratch build, not signed off)
+     - +13.2
+     - +11.9
+     - 25,796
+     - meets the count, with 9.8 ps less setup in the flow's report; not
+       taken into release 1.2, whose release run was due
    * - T12
      - top on L9's lane, spares and reset spacing
      - +16.2
@@ -85,6 +101,11 @@ of the search path from 2,106 to 2,186 cells). L8 tried to take the scan
 enable's tree off the setup repair, which the log of L7 showed as 165
 rebuffering cells behind the ``scan_en`` port. The tree stayed, because its
 buffers hold the slew of 3,400 scan-enable pins, and the count rose.
+
+The lane's cell goal therefore stands open at L9's 25,886 (run R7). Of
+the three layouts aimed at it, L8 and L10 came out above L9, and L11 met it
+at a cost in setup margin that was not signed off. Its port buffers are the
+first candidate for the next base.
 
 What was not checked here: the layouts were judged by the flow's reports;
 sign-off of L9 and T12 is run W1.

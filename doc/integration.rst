@@ -7,20 +7,16 @@ polarization, and the transmit DSP deals frames to them round-robin. The
 symbol source feeds each slice from the west, and the slice combiner sits in
 the slice's notch and takes its output there. These notes give what the chip
 needs from a slice and what a slice needs from the chip. Figures name the run
-that made them. The release 1.0 layout is run T9. Release 1.1 is that layout
-with one ECO (run E1, signed off again in the release run R6), and these notes
-hold for both unless a paragraph names one.
+that made them. They describe release 1.2, whose release run is R7; release
+1.1's figures are those of its release run R6.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 changes one thing at the ports: ``out_data`` is zero in every
-``clk`` cycle in which ``out_valid`` is low, once the slice has had a core
-reset with ``clk`` running (Campion-CFR interface, section Top ports). In
-release 1.0 ``out_data`` is undefined there. ``out_valid``, ``out_first``,
-every valid sample, the pins, the outline, the clock tree and the timing at
-every port are unchanged. The change is 80 OR gates and 4 buffers at the
-output registers, placed on fill, with 165 nets rerouted.
+Release 1.1 made ``out_data`` zero in every ``clk`` cycle in which
+``out_valid`` is low, once the slice has had a core reset with ``clk``
+running (Campion-CFR interface, section Top ports). Release 1.0 left it
+undefined there. Release 1.2 keeps this in its RTL.
 
 The combiner may add the slices' outputs without gating each by its
 ``out_valid`` only if every slice has had a core reset with ``clk`` running
@@ -28,9 +24,20 @@ since power-up and since the last scan shift. Before that reset ``out_data``
 is unknown, and after shift it holds scan data, with ``out_valid`` low in
 both cases. The chip must sequence its resets so, or keep the gating.
 
-Release 1.1's views are in ``build/handoff/cfr_top_eco1`` (``make views``),
-with the lane's views unchanged in ``build/handoff/cfr_lane``. Its sign-off
-configuration is ``signoff/cfr_top_eco1.toml`` (``cfr_top-eco1``).
+Release 1.2 is a new layout of both levels with the same ports, pins,
+outline, lane placement, bumps, modes and port budgets as release 1.1. The
+top's pins are where they were. Inside, each SRAM is clocked through a clock
+gate, both levels carry spare cells for metal-only fixes (the plan, section
+Spare cells), and the router no longer buffers nets against crosstalk. The
+slice draws 233 mW at virus power where release 1.1 drew 275 mW, and the
+top has 50,826 placed cells where it had 62,908 (run R7).
+
+Sign-off times without coupling between wires, and the slice has had no
+noise analysis. Release 1.2's long nets, the lanes' buses over the spine
+among them, carry no buffers against coupling. Only the nets from
+``rst_n`` and ``apb_presetn`` to the reset synchronizers' asynchronous pins
+are routed at double spacing. The chip's noise analysis should include the
+slice.
 
 Outline and pins
 ----------------
@@ -40,7 +47,9 @@ by 35% of its height (run T9: 423.870 x 264.919 um, notch 169.548 x 92.700 um
 from x = 254.322 um and y = 172.219 um). The slice routes signals on M1 to M7
 and uses M8 and M9 for its supply mesh, so no layer over the slice is free for
 the chip's wiring. The notch is empty on every layer in the LEF and in the
-GDS of T9, and the combiner may use all layers there.
+GDS of T9, and the combiner may use all layers there. Release 1.2 keeps the
+outline and the pins of T9: the pin section of its DEF (run R7) is the same,
+shape for shape.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +83,7 @@ GDS of T9, and the combiner may use all layers there.
 The ``out_*`` pins sit on M5 tracks and end on the notch's edge, so the
 combiner reaches them from the north. While routing the slice, its own
 blockage in the notch stood 0.1 um back from the pin ends on M5 and on the
-edge on every other layer, and the router left no marker (runs T6 to T9). The
+edge on every other layer, and the router left no marker (runs T6 to T9 and R7). The
 combiner should keep its other M5 shapes at least that far from the pin ends.
 
 Clocks and resets
@@ -99,8 +108,9 @@ sinks with that delay, as the slice does with its lanes.
 
 Skew is measured as the Campion-CFR specification, section Clocks, defines
 it, by flat timing through the hierarchy. The clock tree's own latency report
-is not the measure. On T9 the worst pair is 27.8 ps at SS, a pair across a
-lane boundary, and 15.6 ps at FF, against the limit of 100 ps.
+is not the measure. On release 1.2's layout the worst pair is 15.7 ps at SS
+and 16.3 ps at FF, against the limit of 100 ps (run R7; release 1.1 had
+27.8 ps at SS).
 
 Both resets are active low, asserted asynchronously and released through
 two-stage synchronizers inside the slice. Each may be asserted alone. What
@@ -123,29 +133,35 @@ specification, section Resets.
 Slack
 -----
 
-The slice meets setup and hold at every corner in both modes, in both
-releases, with the same worst figures (release run R6). Flat timing (``make
-flat-timing``) links every lane as its own netlist and parasitics. The
-sign-off command times the lanes by their Liberty views.
+The slice meets setup and hold at every corner in both modes (release run
+R7). Flat timing (``make flat-timing``) links every lane as its own netlist
+and parasitics. The sign-off command times the lanes by their Liberty
+views.
 
 .. list-table::
    :header-rows: 1
 
    * - slack
-     - flat timing, R6
-     - sign-off, R6
+     - flat timing, R7
+     - sign-off, R7
+     - release 1.1, flat and sign-off (R6)
    * - setup at SS
-     - +16.07 ps
-     - +44.9 ps
+     - +16.21 ps
+     - +26.0 ps
+     - +16.07 ps, +44.9 ps
    * - hold at SS
-     - +25.86 ps
-     - +25.5 ps
+     - +27.29 ps
+     - +27.1 ps
+     - +25.86 ps, +25.5 ps
    * - hold at FF
-     - +9.20 ps
-     - +8.7 ps
+     - +10.26 ps
+     - +10.1 ps
+     - +9.20 ps, +8.7 ps
 
-The worst flat setup paths end inside the lanes, in every lane's transmit slot
-shift, which the top's sign-off sees only through the lane's views.
+The worst flat setup path of run R7 runs in the top, from the multiplexer to a
+peak tracker (+16.21 ps). The next ones end inside the lanes, in each lane's
+transmit slot shift (+23.02 ps), which the top's sign-off sees only through
+the lane's views.
 
 Port timing
 -----------
@@ -178,8 +194,8 @@ sooner than its budget before the next one. Every port is driven by a
      - assertion within one period of their clock
      - 4 ns
 
-The mean clock arrival that the budgets count from was the same in both
-modes on run T7, by the sign-off report.
+The mean clock arrival that the budgets count from, by the sign-off report
+of run R7, is the same in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -189,16 +205,16 @@ modes on run T7, by the sign-off report.
      - TT
      - FF
    * - ``clk``
-     - 353.4 ps
-     - 259.0 ps
-     - 206.8 ps
+     - 348.3 ps
+     - 259.8 ps
+     - 210.4 ps
    * - ``apb_pclk``
-     - 219.5 ps
-     - 162.0 ps
-     - 130.6 ps
+     - 198.3 ps
+     - 147.0 ps
+     - 118.7 ps
 
 The chip times the slice with its Liberty views, which are written in func
-mode. The table below is generated from the views of T9
+mode. The table below is generated from the views of R7
 (``make integration-tables``) and gives the worst of each port group at the
 slice's pins, with no input slew and 5 fF on each output. It counts from the
 edge at the slice's clock pin, so the clock tree rows are the insertion delay
@@ -250,28 +266,30 @@ Power and IR drop
 -----------------
 
 Power is at TT with the activity of the named bench run. The SRAMs have a
-typical model only and count 4 mW each, so every figure is an estimate.
+typical model only and count 4 mW each on top of what their Liberty view
+gives, so every figure is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - virus (``+test=virus``)
-     - sustained workload (``+test=workload``)
+     - virus (``+test=virus``), R7
+     - virus, release 1.1 (R6)
    * - lane, each
-     - 28.9 mW (L4)
-     - 28.2 mW (L4 layout)
+     - 23.9 mW
+     - 28.9 mW
    * - top without the lanes
-     - 43.9 mW (T7)
-     - 36.4 mW (T9 layout)
+     - 41.5 mW
+     - 43.9 mW
    * - slice
-     - 275.5 mW (T7)
-     - 262.0 mW (T9 and L4)
+     - 232.7 mW
+     - 275.5 mW
 
-The workload figures come from the sign-off command's power check alone on
-the L4 and T9 layouts, with the workload named instead of the virus. The
-slice's workload figure adds the top's own and eight lanes at their workload
-power.
+The lane's saving is its SRAM clock gates, and the top's is the crosstalk
+buffers that its repair no longer adds. Run P1 gives release 1.1's power by
+unit and kind, and run R7 release 1.2's. The sustained workload
+(``+test=workload``) was measured on release 1.0's layouts only (28.2 mW a
+lane, 262.0 mW for the slice, layouts L4 and T9), not on release 1.2's.
 
 The slice takes the whole static IR budget of 3% of each rail at 1.25 times
 virus power, measured from its bumps. The package and the bumps themselves are
@@ -282,20 +300,23 @@ the chip's. Inside the slice the budget is shared as below.
 
    * - level
      - share at virus power
-     - result
+     - result, R7
+     - release 1.1 (R6)
    * - lane
      - 0.8%
-     - 0.689% (L5)
+     - 0.417% on VDD, 0.435% on VSS
+     - 0.689%
    * - top
      - 1.6%
-     - 1.262% (8.83 mV) on VDD, 0.963% (6.74 mV) on VSS (T9)
+     - 1.184% (8.29 mV) on VDD, 0.839% (5.88 mV) on VSS
+     - 1.262% on VDD, 0.963% on VSS
    * - slice at 1.25 times virus power
      - 3%
-     - 2.439% (T9 with L5)
+     - 2.024%
+     - 2.439%
 
 The top's worst VDD point is a clock buffer at the hub's north-east corner,
-under the notch's east end, which is the farthest point from a VDD bump. Its
-worst node at a lane's supply pin is 1.07% (lane 3, VDD).
+under the notch's east end, which is the farthest point from a VDD bump.
 
 Supply and bumps
 ----------------
@@ -355,9 +376,8 @@ outputs, which a plain figure cannot carry, so the files leave the output
 ports less margin than the project's constraints do (at SS, func mode, up to
 32.6 ps at the lane and 40.4 ps at the top).
 
-The views of each top named in ``HANDOFF_TOPS`` go to a folder of their own
-(``build/handoff/cfr_top`` for release 1.0 and ``build/handoff/cfr_top_eco1``
-for release 1.1) and are written and checked by the same rules.
+The top's views go to ``build/handoff/cfr_top`` and the lane's to
+``build/handoff/cfr_lane``.
 
 ``make views-check`` checks each view against its source once:
 
@@ -418,15 +438,17 @@ Known weaknesses
   so it does not count them as caught.
 * The lane's equivalence check in CI pairs registers freely, not one to one,
   and leaves the scan outputs out.
-* Hold at FF is the thinnest margin, +9.2 ps in flat timing on T9 and
-  +8.7 ps by the sign-off command on T7.
+* Hold at FF is the thinnest margin, +10.26 ps in flat timing and +10.1 ps
+  by the sign-off command (run R7).
+* Sign-off has no crosstalk or noise analysis, and release 1.2's long nets
+  carry no buffers against coupling (Releases).
 * The drop analysis loads each lane supply pin at the middle of its M6 shape,
   where the lane really draws its current all along the pin (run D1), so the
   top's figures at the lanes' pins are conservative.
 * The plain hand-off constraints give each port budget as a figure at SS for
   the routed tree, without the reconvergence credit at the outputs, so they
   leave the outputs up to 40 ps less margin than the project's constraints.
-* Release 1.1's zero outside frames needs a core reset with ``clk`` running
-  after power-up and after scan shift (Release 1.1).
+* The zero outside frames needs a core reset with ``clk`` running after
+  power-up and after scan shift (Releases).
 * The three SPEF files of each level are one extraction, so the wires'
   parasitics are the same at every corner.

@@ -514,7 +514,9 @@ The sizes are derived in this order:
   in R0 against the east edge, one grid step apart, their M4 pins facing the
   logic, with a 4.32 um strip at half density for hold buffers at the pins.
   Signal pins lie on the north edge, which faces the spine in both rows. With
-  2.16 um margins the lane is 79.974 x 105.570 um.
+  2.16 um margins the lane is 79.974 x 105.570 um. This outline is frozen,
+  and each new netlist is placed in it. Release 1.2's lane, with the SRAM
+  clock gates, fills 54.3% (run R7).
 * Spine. The top's logic came out at about 44,500 cells, and horizontal wires
   in the spine have only M2, M4 and M6, since over the lanes the top has only
   M7. Global routing after placement overflowed 66,000 tracks with a 36 um
@@ -558,8 +560,9 @@ The sizes are derived in this order:
   between the levels: 0.8% for the lane from its pins to its cells, and
   1.6% for the top from the bumps to its cells and to the lanes' pins, both
   at virus power and 0.7 V. At 1.25 times, their sum must stay within 3%.
-  Virus power is 28.9 mW a lane (SRAMs at 4 mW each) and 275 mW for the
-  slice (run L5 and the top's sign-off runs).
+  Virus power was 28.9 mW a lane (SRAMs at 4 mW each) and 275 mW for the
+  slice in release 1.1 (run R6), and is 23.9 mW and 233 mW in release 1.2
+  (run R7), with the SRAM clock gates.
 
 Every lane port is registered at the lane boundary, so the lane keeps a
 quarter of the period (227 ps) on each side of its ports and the top the
@@ -618,15 +621,16 @@ removing them. They are named ``spare_<group>_<kind>_<n>`` (for example
      - 16 um
      - 24 (4 columns of 6)
      - 240
-     - 24,200
+     - 24,303
      - 1.0%
      - 24.8 um2
    * - ``cfr_top``
      - 22 um
      - 46 (19 in each of two rows, 8 in a third row in the hub)
      - 460
-     - 45,500
+     - 44,731
      - 1.0%
      - 47.6 um2
 
-With eight lanes the slice holds 2,380 spare cells.
+With eight lanes the slice holds 2,380 spare cells, or 2,618 with the tie
+cells. The logic cells are those of run R7 as sign-off counts them.

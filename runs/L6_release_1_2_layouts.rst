@@ -107,5 +107,22 @@ the three layouts aimed at it, L8 and L10 came out above L9, and L11 met it
 at a cost in setup margin that was not signed off. Its port buffers are the
 first candidate for the next base.
 
-What was not checked here: the layouts were judged by the flow's reports;
-sign-off of L9 and T12 is run W1.
+Run W1 was ``make signoff`` on commit 71c9a10 in the working build, on L9
+and T12. Every check of both levels passed except the record, whose
+figures had moved, and the top's levels check, which reads the lane's
+verdict. The own checks passed. From the sign-off reports:
+
+.. code-block:: text
+
+   cfr_lane  power_mw=23.899  setup_slack_ns=0.025994  hold_slack_ns=0.012992  ir_drop_pct=0.435
+   cfr_top   power_mw=232.74  setup_slack_ns=0.026017  hold_slack_ns=0.010066  ir_drop_pct=1.184
+   flat      func SS setup 16.21 ps, func FF hold 10.26 ps, skew 15.7 / 16.3 ps
+   ir/total  1.25 x (0.435 + 1.184) = 2.024% (at most release 1.1's 2.44%)
+
+The lane was then signed off again in full with ``--record`` (SIGNOFF
+PASS), and the top with ``--record`` on placement, size, power, slack and
+routing, which wrote the new figures to ``runs/signoff.csv`` for the
+release run.
+
+What was not checked here: L6 to L8, L10, L11, T10 and T11 were judged by
+the flow's reports and not signed off.

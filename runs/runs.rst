@@ -288,3 +288,113 @@ column are in this folder.
      - 
      - 
      - 
+   * - P1
+     - both
+     - power and repair cells of R6's layouts measured at the virus workload; plan for release 1.2
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - P1_power_breakdown.rst
+   * - T10
+     - top
+     - release 1.1's top, RTL folded, crosstalk cures off, global route
+     - +21.0
+     - 0
+     - +9.7
+     - 0.5% of the die over 100%
+     - 
+     - about 51,000 cells
+     - L6_release_1_2_layouts.rst
+   * - L6
+     - lane
+     - SRAM clock gates and pin buffers, to GDS
+     - +24.3
+     - 0
+     - +14.9
+     - none
+     - 
+     - 25,875 cells
+     - L6_release_1_2_layouts.rst
+   * - L7
+     - lane
+     - L6 with spare cells, to GDS
+     - +19.9
+     - 0
+     - +10.2
+     - none
+     - 
+     - 25,948 cells
+     - L6_release_1_2_layouts.rst
+   * - L8
+     - lane
+     - L7 with a six-cycle setup on the scan enable in the flow constraints; taken back
+     - 
+     - 
+     - 
+     - none
+     - 
+     - 26,035 cells
+     - L6_release_1_2_layouts.rst
+   * - T11
+     - top
+     - top on L7's grown lane: 61 router violations at the upper lanes' pins
+     - 
+     - 
+     - 
+     - 
+     - 61
+     - 
+     - L6_release_1_2_layouts.rst
+   * - L9
+     - lane
+     - L7 on the frozen outline, to GDS
+     - +23.0
+     - 0
+     - +13.1
+     - none
+     - 0
+     - 25,886 cells, 8,443 (die)
+     - L6_release_1_2_layouts.rst
+   * - T12
+     - top
+     - top on L9's lane, spares and reset spacing, to GDS
+     - +16.2
+     - 0
+     - +10.3
+     - 
+     - 0
+     - 50,826 cells, 112,291 (die)
+     - L6_release_1_2_layouts.rst
+   * - W1
+     - both
+     - make signoff on 71c9a10 in the working build: every check passes but the record of the moved figures (and the top's levels check, which reads the lane's verdict); own checks pass
+     - +26.0 / +26.0
+     - 0
+     - +13.0 / +10.1
+     - 
+     - 0
+     - 8,443 / 112,291 (die)
+     - L6_release_1_2_layouts.rst
+   * - L10
+     - lane
+     - L9 with the tree's leaves aimed at 44 ps; taken back
+     - +14.4
+     - 0
+     - +12.2
+     - none
+     - 
+     - 25,925 cells
+     - L6_release_1_2_layouts.rst
+   * - L11
+     - lane
+     - L9 with RVT port buffers, scratch build, not signed off
+     - +13.2
+     - 0
+     - +11.9
+     - none
+     - 
+     - 25,796 cells
+     - L6_release_1_2_layouts.rst

@@ -356,7 +356,9 @@ of its own, with the derates off and no driving cell on the clock pins.
    * - ``<level>_shift_<corner>.lib``
      - shift mode at SS and FF
    * - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - constraints of each mode, plain SDC
+     - constraints of each mode, plain SDC, port delays at SS
+   * - ``<level>.func.fast.sdc``, ``<level>.shift.fast.sdc``
+     - the same at FF
 
 The shift views are written with the shift constraints, both clocks at
 100 MHz, but with ``scan_en`` and ``test_mode`` left free instead of held
@@ -365,12 +367,13 @@ high. Both pins then have setup and hold arcs, so the chip can time
 and the arcs of the other ports cover either value of the two pins.
 
 The constraints stand alone. They are written by the timer from the
-project's constraints on the routed database at SS, with propagated clocks,
+project's constraints on the routed database, one file at SS and one at FF
+for each mode, with propagated clocks,
 and contain no ``source`` and none of the sign-off command's procedures, so
 any timer reads them with the netlist and nothing else. Where the project's
 budgets count from the mean clock arrival, that arrival at SS is added into
 the number, and every port delay is a plain figure against its clock edge.
-These figures hold for the routed tree at SS. The timer also gives a budget
+These figures hold for the routed tree at the file's corner. The timer also gives a budget
 that counts from a register's clock pin some reconvergence credit at the
 outputs, which a plain figure cannot carry, so the files leave the output
 ports less margin than the project's constraints do (at SS, func mode, up to
@@ -398,13 +401,14 @@ The top's views go to ``build/handoff/cfr_top`` and the lane's to
 * each constraints file free of ``source``, reference pins and the sign-off command's
   SDC procedures, and read in a session where ``source`` fails
 * the arrival, required time and slack at every port that each constraints
-  file gives at SS against those of the project's constraints on the same
+  file gives at its corner (SS or FF) against those of the project's
+  constraints at that corner on the same
   database, within 0.01 ps when both are timed without reconvergence
   credit, and with the credit no slack larger than the project's
 
 The top's resets and scan inputs are left out of the func timing comparison,
 because its views keep their timing exceptions. ``make
-views-check-selftest`` feeds the check seven broken copies of the lane's
+views-check-selftest`` feeds the check eight broken copies of the lane's
 views, and each is refused under the item it breaks:
 
 * a pin taken out of the LEF
@@ -413,6 +417,7 @@ views, and each is refused under the item it breaks:
 * a net taken out of the SPEF
 * a kit cell drawn twice
 * func constraints with one output delay 5 ps larger
+* func constraints for FF with one minimum output delay 5 ps smaller
 * func constraints with a ``source`` of the sign-off SDC library, which the session
   refuses as well
 

@@ -59,11 +59,17 @@ for corner in $(6); do \
 done
 endef
 
+# The plain constraints are written for SS (LEVEL.MODE.sdc) and for FF
+# (LEVEL.MODE.fast.sdc).
+HANDOFF_SDC_CORNERS := slow fast
+
 # $(call write_constraints,design,work folder,database folder,block views)
 define write_constraints
 for mode in $(HANDOFF_MODES); do \
-  $(call handoff_session,$(HANDOFF_FLOW)/write_sdc.tcl,$(1),$(2),sdc_$$mode,$(3),$(4),HANDOFF_MODE=$$mode \
-    HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(1).$$mode.sdc); \
+  for corner in $(HANDOFF_SDC_CORNERS); do \
+    $(call handoff_session,$(HANDOFF_FLOW)/write_sdc.tcl,$(1),$(2),sdc_$${mode}_$$corner,$(3),$(4),HANDOFF_MODE=$$mode \
+      HANDOFF_CORNER=$$corner HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(1).$$mode.sdc); \
+  done; \
 done
 endef
 
@@ -112,9 +118,9 @@ $(foreach top,$(HANDOFF_TOPS),$(eval $(call top_views,$(top),$(HANDOFF_RESULTS_$
 # figures of each level come from its routed database, with every output
 # loaded by VIEWS_LOAD, and the view may differ from them by
 # VIEWS_TOLERANCE, which covers the view's interpolation between its load
-# points. The constraints are timed at SS, the project's with the helper and
-# the plain ones in a session without it, and must agree within
-# VIEWS_SDC_TOLERANCE, the rounding of the written numbers.
+# points. The constraints are timed at SS and at FF, the project's with the
+# helper and each corner's plain file in a session without it, and must agree
+# within VIEWS_SDC_TOLERANCE, the rounding of the written numbers.
 VIEWS_LEVELS = cfr_lane $(HANDOFF_TOPS)
 VIEWS_LOAD := 5
 VIEWS_TOLERANCE := 2
@@ -136,10 +142,10 @@ PORTS_CORNER=$(1) PORTS_DB=$(2) PORTS_SPEF=$(3) PORTS_MACRO_VIEWS='$(4)' PORTS_C
   $(PNR) $(PROJECT_ROOT)/scripts/port_timing.tcl > $(7).log 2>&1 || { tail $(7).log; exit 1; }
 endef
 
-# $(call sdc_timing,database folder,macro views,constraints,project or plain,credit 0 or 1,table)
+# $(call sdc_timing,database folder,macro views,constraints,project or plain,credit 0 or 1,table,corner)
 define sdc_timing
 SDC_DB=$(1)/6_final.odb SDC_SPEF=$(1)/6_final.spef SDC_MACRO_VIEWS='$(2)' SDC_FILE=$(3) SDC_KIND=$(4) \
-  SDC_CRPR=$(5) SDC_OUT=$(6) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SDC_CRPR=$(5) SDC_OUT=$(6) SDC_CORNER=$(7) PLATFORM_DIR=$(PLATFORM_DIR) \
   $(PNR) $(PROJECT_ROOT)/scripts/sdc_timing.tcl > $(6).log 2>&1
 endef
 
@@ -149,10 +155,13 @@ endef
 define plain_timing
 for mode in $(4); do \
   mkdir -p $(3)/$$mode && \
-  for credit in 0 1; do \
-    table=$(3)/$$mode/sdc.plain$$([ $$credit = 1 ] && echo .crpr).tsv; \
-    $(call sdc_timing,$(VIEWS_RESULTS_$(1)),$(VIEWS_MACROS_$(1)),$(2)/$(VIEWS_DESIGN_$(1)).$$mode.sdc,plain,$$credit,$$table) \
-      || { tail -3 $$table.log; status=1; }; \
+  for corner in $(HANDOFF_SDC_CORNERS); do \
+    suffix=$$([ $$corner = fast ] && echo .fast); \
+    for credit in 0 1; do \
+      table=$(3)/$$mode/sdc.plain$$suffix$$([ $$credit = 1 ] && echo .crpr).tsv; \
+      $(call sdc_timing,$(VIEWS_RESULTS_$(1)),$(VIEWS_MACROS_$(1)),$(2)/$(VIEWS_DESIGN_$(1)).$$mode$$suffix.sdc,plain,$$credit,$$table,$$corner) \
+        || { tail -3 $$table.log; status=1; }; \
+    done; \
   done; \
 done;
 endef
@@ -185,10 +194,13 @@ views-timing-$(1): views
 	  $$(call port_timing,$$$$corner,$$(VIEWS_RESULTS_$(1))/6_final.odb,$$(VIEWS_RESULTS_$(1))/6_final.spef,$$(VIEWS_MACROS_$(1)),$$(VIEWS_CLOCKS_$(1)),,$(VIEWS_WORK)/$(1)/shift/$$$$corner.tsv) || exit 1; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-	  for credit in 0 1; do \
-	    table=$(VIEWS_WORK)/$(1)/$$$$mode/sdc.project$$$$([ $$$$credit = 1 ] && echo .crpr).tsv; \
-	    $$(call sdc_timing,$$(VIEWS_RESULTS_$(1)),$$(VIEWS_MACROS_$(1)),$(PROJECT_ROOT)/constraints/$$(VIEWS_DESIGN_$(1)).$$$$mode.sdc,project,$$$$credit,$$$$table) \
-	      || { tail $$$$table.log; exit 1; }; \
+	  for corner in $(HANDOFF_SDC_CORNERS); do \
+	    suffix=$$$$([ $$$$corner = fast ] && echo .fast); \
+	    for credit in 0 1; do \
+	      table=$(VIEWS_WORK)/$(1)/$$$$mode/sdc.project$$$$suffix$$$$([ $$$$credit = 1 ] && echo .crpr).tsv; \
+	      $$(call sdc_timing,$$(VIEWS_RESULTS_$(1)),$$(VIEWS_MACROS_$(1)),$(PROJECT_ROOT)/constraints/$$(VIEWS_DESIGN_$(1)).$$$$mode.sdc,project,$$$$credit,$$$$table,$$$$corner) \
+	        || { tail $$$$table.log; exit 1; }; \
+	    done; \
 	  done; \
 	done
 	status=0; $$(call plain_timing,$(1),$(HANDOFF)/$(1),$(VIEWS_WORK)/$(1),$(HANDOFF_MODES)) exit $$$$status
@@ -261,13 +273,18 @@ views-check-selftest: views-timing
 	awk '!done && /^set_output_delay .* -max / { $$2 = sprintf("%.4f", $$2 + 5); done = 1 } { print }' \
 	  $(HANDOFF)/cfr_lane/cfr_lane.func.sdc > $(VIEWS_BAD)/sdc_output/cfr_lane.func.sdc
 	$(call bad_constraints,sdc_output,func)
+	$(call bad_copy,sdc_fast,cfr_lane.func.fast.sdc)
+	awk '!done && /^set_output_delay .* -min / { $$2 = sprintf("%.4f", $$2 - 5); done = 1 } { print }' \
+	  $(HANDOFF)/cfr_lane/cfr_lane.func.fast.sdc > $(VIEWS_BAD)/sdc_fast/cfr_lane.func.fast.sdc
+	$(call bad_constraints,sdc_fast,func)
 	$(call bad_copy,sdc_source,cfr_lane.func.sdc)
 	{ cat $(HANDOFF)/cfr_lane/cfr_lane.func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_BAD)/sdc_source/cfr_lane.func.sdc
 	$(call bad_constraints,sdc_source,func)
 	grep -q 'the plain constraints source /opt/signoff/sdc.tcl' $(VIEWS_BAD)/sdc_source.timing/func/sdc.plain.tsv.log \
 	  || { echo "FAIL  the plain session ran the source line"; exit 1; }
 	for copy in lef_pin/cfr_lane.lef corner/cfr_lane_slow.lib shift_view/cfr_lane_shift_slow.lib \
-	  spef_net/cfr_lane_slow.spef sdc_output/cfr_lane.func.sdc sdc_source/cfr_lane.func.sdc; do \
+	  spef_net/cfr_lane_slow.spef sdc_output/cfr_lane.func.sdc sdc_fast/cfr_lane.func.fast.sdc \
+  sdc_source/cfr_lane.func.sdc; do \
 	  ! cmp -s $(VIEWS_BAD)/$$copy $(HANDOFF)/cfr_lane/$$(basename $$copy) || exit 1; done
 	@$(call views_refuses,lef_pin,pins/lef)
 	@$(call views_refuses,corner,timing/slow)
@@ -275,6 +292,7 @@ views-check-selftest: views-timing
 	@$(call views_refuses,spef_net,spef/slow)
 	@$(call views_refuses,kit_cell,gds/kit_cells)
 	@$(call views_refuses,sdc_output,sdc/func/timing)
+	@$(call views_refuses,sdc_fast,sdc/func/FF/timing)
 	@$(call views_refuses,sdc_source,sdc/func/standalone)
 	@echo "every bad copy refused"
 

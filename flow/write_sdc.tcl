@@ -1,12 +1,16 @@
-# LIBRARIES AT SS
+# LIBRARIES OF ONE CORNER
+# A file is written for SS and one for FF, since the clock arrivals that the
+# port delays take in differ by corner.
+set corner $::env(HANDOFF_CORNER)
+set tag [dict get {slow SS fast FF} $corner]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach {group date} {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib*] 0]
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*] 0]
   }
 }
 foreach view $::env(HANDOFF_BLOCK_VIEWS) {
-  read_liberty [string map {CORNER slow} $view]
+  read_liberty [string map [list CORNER $corner] $view]
 }
 read_db $::env(HANDOFF_DB)
 read_spef $::env(HANDOFF_SPEF)
@@ -15,7 +19,7 @@ read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-set out $::env(HANDOFF_OUT)/$::env(HANDOFF_DESIGN).$::env(HANDOFF_MODE).sdc
+set out $::env(HANDOFF_OUT)/$::env(HANDOFF_DESIGN).$::env(HANDOFF_MODE)[dict get {slow {} fast .fast} $corner].sdc
 write_sdc -digits 4 $out.timer
 set file [open $out.timer]
 set lines [split [read $file] \n]
@@ -29,7 +33,8 @@ if {[lsearch -regexp $lines {^create_clock .*-waveform}] >= 0} {
 # The budgets count from the clock's arrival at a register near the mean of
 # its tree, which the timer keeps as -reference_pin. Each such delay is
 # written as a number against the clock edge instead, with the arrival at
-# that pin at SS added, the late one where the timer takes it late (input
+# that pin at the file's corner added, the late one where the timer takes it
+# late (input
 # maximum, output minimum) and the early one elsewhere. The reconvergence
 # credit that the timer gives a reference pin at the outputs cannot be
 # carried by a number, so the outputs lose that margin.
@@ -76,7 +81,7 @@ puts "resolved $resolved port delays with a reference pin"
 # STANDING ALONE
 # The file must run in any timer without the sign-off command's helper.
 set note "# Port delays count from the clock edge. Where the project's constraints count\n"
-append note "# from a register's clock arrival, that arrival at SS is part of the number."
+append note "# from a register's clock arrival, that arrival at $tag is part of the number."
 set text [join [linsert $plain 2 $note] \n]
 if {[regexp -line {^\s*source\M} $text]} {
   error "the written constraints source a file"

@@ -34,6 +34,10 @@ parser.add_argument("--exceptions", nargs="*", default=[],
 parser.add_argument("--shift-arcs", nargs="*", default=[], help="ports that need an arc in the shift views")
 args = parser.parse_args()
 
+# The plain constraints of each corner: the SS file keeps the plain name, the
+# FF file carries .fast.
+SDC_CORNERS = [("", "SS"), (".fast", "FF")]
+
 failures = []
 
 
@@ -75,7 +79,7 @@ files = [view(".def"), view(".gds"), view(".lef"), view(".v")]
 files += [view(f"_{corner}.lib") for corner in args.corners]
 files += [view(f"_shift_{corner}.lib") for corner in args.shift_corners]
 files += [view(f"_{corner}.spef") for corner in args.corners]
-files += [view(f".{mode}.sdc") for mode in args.modes]
+files += [view(f".{mode}{suffix}.sdc") for mode in args.modes for suffix, _ in SDC_CORNERS]
 absent = [path for path in files if not os.path.isfile(path) or os.path.getsize(path) == 0]
 report("files", not absent, f"missing or empty {sample(absent)}" if absent else f"{len(files)} views")
 if absent:
@@ -427,43 +431,45 @@ def compare_tables(project, plain, judge):
 
 plain_folder = args.plain_timing or args.timing
 for mode in args.modes:
-    with open(view(f".{mode}.sdc")) as file:
-        text = "\n".join(line for line in file.read().splitlines() if not line.lstrip().startswith("#"))
-    found = sorted({match.group(0).strip() for match in helper.finditer(text)})
-    clocks = len(re.findall(r"^create_clock ", text, re.M))
-    report(f"sdc/{mode}/standalone", not found and clocks > 0,
-           f"holds {', '.join(found)}" if found else f"{clocks} clocks, no source, reference pin or helper procedure")
+    for suffix, tag in SDC_CORNERS:
+        label = f"sdc/{mode}" if tag == "SS" else f"sdc/{mode}/{tag}"
+        with open(view(f".{mode}{suffix}.sdc")) as file:
+            text = "\n".join(line for line in file.read().splitlines() if not line.lstrip().startswith("#"))
+        found = sorted({match.group(0).strip() for match in helper.finditer(text)})
+        clocks = len(re.findall(r"^create_clock ", text, re.M))
+        report(f"{label}/standalone", not found and clocks > 0,
+               f"holds {', '.join(found)}" if found else f"{clocks} clocks, no source, reference pin or helper procedure")
 
-    project = sdc_table(args.timing, mode, "sdc.project.tsv")
-    plain = sdc_table(plain_folder, mode, "sdc.plain.tsv")
-    if project is None or plain is None:
-        report(f"sdc/{mode}/timing", False, "no table of the " + ("project's" if project is None else "plain") +
-               " constraints; the plain file did not run on its own")
-    else:
+        project = sdc_table(args.timing, mode, f"sdc.project{suffix}.tsv")
+        plain = sdc_table(plain_folder, mode, f"sdc.plain{suffix}.tsv")
+        if project is None or plain is None:
+            report(f"{label}/timing", False, f"no table at {tag} of the " + ("project's" if project is None else "plain") +
+                   " constraints; the plain file did not run on its own")
+        else:
+            missing, failed, worst = compare_tables(
+                project, plain, lambda key, ours, theirs: (abs(theirs - ours) <= args.sdc_tolerance, theirs - ours))
+            text = (f"{len(project)} figures of {len({key[0] for key in project})} ports at {tag}, worst {worst[0]:+.4f} ps"
+                    f"{' at ' + ' '.join(worst[1]) if worst[1] else ''}, {len(failed)} over {args.sdc_tolerance} ps")
+            if missing:
+                text += f"; ports timed in one file only: {sample(missing)}"
+            if failed:
+                text += f"; first {failed[0]}"
+            report(f"{label}/timing", not missing and not failed, text)
+
+        project = sdc_table(args.timing, mode, f"sdc.project{suffix}.crpr.tsv")
+        plain = sdc_table(plain_folder, mode, f"sdc.plain{suffix}.crpr.tsv")
+        if project is None or plain is None:
+            report(f"{label}/credit", False, f"no table at {tag} with the reconvergence credit")
+            continue
         missing, failed, worst = compare_tables(
-            project, plain, lambda key, ours, theirs: (abs(theirs - ours) <= args.sdc_tolerance, theirs - ours))
-        text = (f"{len(project)} figures of {len({key[0] for key in project})} ports, worst {worst[0]:+.4f} ps"
-                f"{' at ' + ' '.join(worst[1]) if worst[1] else ''}, {len(failed)} over {args.sdc_tolerance} ps")
+            project, plain, lambda key, ours, theirs: (key[2] != "slack" or theirs <= ours + args.sdc_tolerance,
+                                                       theirs - ours if key[2] == "slack" else 0.0))
+        text = f"largest slack change at {tag} {worst[0]:+.4f} ps{' at ' + ' '.join(worst[1]) if worst[1] else ''}"
         if missing:
             text += f"; ports timed in one file only: {sample(missing)}"
         if failed:
-            text += f"; first {failed[0]}"
-        report(f"sdc/{mode}/timing", not missing and not failed, text)
-
-    project = sdc_table(args.timing, mode, "sdc.project.crpr.tsv")
-    plain = sdc_table(plain_folder, mode, "sdc.plain.crpr.tsv")
-    if project is None or plain is None:
-        report(f"sdc/{mode}/credit", False, "no table with the reconvergence credit")
-        continue
-    missing, failed, worst = compare_tables(
-        project, plain, lambda key, ours, theirs: (key[2] != "slack" or theirs <= ours + args.sdc_tolerance,
-                                                   theirs - ours if key[2] == "slack" else 0.0))
-    text = f"largest slack change {worst[0]:+.4f} ps{' at ' + ' '.join(worst[1]) if worst[1] else ''}"
-    if missing:
-        text += f"; ports timed in one file only: {sample(missing)}"
-    if failed:
-        text += f"; {len(failed)} slacks larger with the plain file, first {failed[0]}"
-    report(f"sdc/{mode}/credit", not missing and not failed, text)
+            text += f"; {len(failed)} slacks larger with the plain file, first {failed[0]}"
+        report(f"{label}/credit", not missing and not failed, text)
 
 print(f"{'FAIL' if failures else 'PASS'}  {args.design} views: {len(failures)} items failed")
 sys.exit(1 if failures else 0)

@@ -1,12 +1,14 @@
-# LIBRARIES AT SS
+# LIBRARIES OF ONE CORNER
+set corner $::env(SDC_CORNER)
+set tag [dict get {slow SS fast FF} $corner]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach vt {RVT LVT SLVT} {
   foreach {group date} {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120 SEQ 220123} {
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_${date}.lib*] 0]
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*] 0]
   }
 }
 foreach view $::env(SDC_MACRO_VIEWS) {
-  read_liberty [string map {CORNER slow} $view]
+  read_liberty [string map [list CORNER $corner] $view]
 }
 read_db $::env(SDC_DB)
 read_spef $::env(SDC_SPEF)

@@ -373,7 +373,8 @@ and contain no ``source`` and none of the sign-off command's procedures, so
 any timer reads them with the netlist and nothing else. Where the project's
 budgets count from the mean clock arrival, that arrival at SS is added into
 the number, and every port delay is a plain figure against its clock edge.
-These figures hold for the routed tree at the file's corner. The timer also gives a budget
+These figures hold for the routed tree at the file's corner. The timer also
+gives a budget
 that counts from a register's clock pin some reconvergence credit at the
 outputs, which a plain figure cannot carry, so the files leave the output
 ports less margin than the project's constraints do (at SS, func mode, up to
@@ -421,16 +422,18 @@ views, and each is refused under the item it breaks:
 * func constraints with a ``source`` of the sign-off SDC library, which the session
   refuses as well
 
-In the release run R6 (commit c4c0a8d), every item of the lane's views and
-of both tops' views passed with the plain constraints and the shift views.
-The timing views agreed with the routed databases within 0.39 ps for the lane
-and 1.22 ps for each top, at SS, TT and FF in func mode and at SS and FF in
-shift mode. The plain constraints gave the project's port timing within
-0.001 ps, the rounding of the written figures. Against the project's
-constraints with the reconvergence credit, they leave the outputs at most
-32.6 ps (lane), 40.4 ps (release 1.0's top) and 35.2 ps (release 1.1's top)
-less slack. Each top's GDS defines each of its 304 kit cells once, and no
-shape of its LEF or GDS lies outside the die or in the notch.
+The views of release 1.2 were written and checked on the release run R7's
+checkout, at commit c9c5114, whose changes after R7's commit are these
+hand-off scripts and documents; no layout stage ran again. Every item of the
+lane's and the top's views passed. The timing views agreed with the routed
+databases within 0.40 ps for the lane and 1.37 ps for the top, at SS, TT and
+FF in func mode and at SS and FF in shift mode. The plain constraints gave
+the project's port timing within 0.001 ps at SS and at FF, the rounding of
+the written figures. Against the project's constraints with the
+reconvergence credit, they leave the outputs at most 19.8 ps (lane) and
+34.2 ps (top) less slack at SS, and 10.1 ps and 11.4 ps at FF. The top's GDS
+defines each of its 288 kit cells once, and no shape of its LEF or GDS lies
+in the notch.
 
 Known weaknesses
 ----------------
@@ -450,9 +453,10 @@ Known weaknesses
 * The drop analysis loads each lane supply pin at the middle of its M6 shape,
   where the lane really draws its current all along the pin (run D1), so the
   top's figures at the lanes' pins are conservative.
-* The plain hand-off constraints give each port budget as a figure at SS for
-  the routed tree, without the reconvergence credit at the outputs, so they
-  leave the outputs up to 40 ps less margin than the project's constraints.
+* The plain hand-off constraints give each port budget as a figure for the
+  routed tree at SS or FF, without the reconvergence credit at the outputs,
+  so they leave the outputs up to 34 ps less margin than the project's
+  constraints.
 * The zero outside frames needs a core reset with ``clk`` running after
   power-up and after scan shift (Releases).
 * The three SPEF files of each level are one extraction, so the wires'

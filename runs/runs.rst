@@ -398,3 +398,13 @@ column are in this folder.
      - 
      - 25,796 cells
      - L6_release_1_2_layouts.rst
+   * - R7
+     - both
+     - make signoff SIGNOFF_ARGS=--release on cca5447, SIGNOFF PASS cfr_lane and cfr_top with the power goals; own checks pass but the lane's cell goal (25,886 against 25,883); views check passes at c9c5114
+     - +26.0 / +26.0
+     - 0
+     - +13.0 / +10.1
+     - 
+     - 0
+     - 8,443 / 112,291 (die)
+     - R7_release_1_2.rst

@@ -18,7 +18,7 @@ mesh hidden, drawn by `scripts/layout_picture.py`.
 ## Status
 
 Release 1.2. The release run R7, `make signoff SIGNOFF_ARGS=--release` on a
-clean checkout of commit R7COMMIT with an empty `build/`, rebuilt both levels
+clean checkout of commit cca5447 with an empty `build/`, rebuilt both levels
 from the RTL to GDS and gave SIGNOFF PASS for `cfr_lane` and `cfr_top`, with
 the power goals of release 1.2 among the sign-off goals. The project's own
 checks passed there: flat timing through the hierarchy, the target check
@@ -26,8 +26,10 @@ with the drop total at 1.25 times virus power, the scan shift of all 37
 chains and the four-state reset check. Of the cell counts, the top's goal
 is met and the lane's is not: the lane has 25,886 placed cells against its
 goal of release 1.1's 25,883. That goal stands open in `signoff/pending`,
-and release 1.2 is not signed off on it. `make views views-check` wrote and
-checked the hand-off views there.
+and release 1.2 is not signed off on it. `make views views-check` then wrote
+and checked the hand-off views on the same checkout at commit c9c5114, which
+changes only the hand-off scripts (plain constraints at FF as well as SS)
+and documents, with no layout stage run again; every item passed.
 
 Release 1.2 is a new implementation of both levels with release 1.1's
 function and ports. It folds release 1.1's output change into the RTL and
@@ -44,7 +46,7 @@ before and after.
 |---|---|---|---|
 | 1.0 | ed608bd | R4 | first release, RTL frozen at 7811cde |
 | 1.1 | c4c0a8d | R6 | 1.0 with an ECO of the top that zeroes `out_data` outside frames |
-| 1.2 | R7COMMIT | R7 | new implementation for power and cells, spare cells |
+| 1.2 | cca5447 | R7 | new implementation for power and cells, spare cells |
 
 An earlier release is rebuilt from its commit: clone the repository,
 `git checkout` the commit, link `build/` to an empty folder, and run `make
@@ -81,7 +83,7 @@ release 1.1's from its release run R6. Records of the runs are in `runs/`.
 | static IR drop at 1.25 times virus power (goal) | at most 3%, and at most release 1.1's 2.44% | | 1.25 x (0.435 + 1.184) = 2.024% | 2.439% |
 | DRC, LVS, router | no class of error beyond a stock block's | pass, 0 markers | pass, 0 markers | pass |
 | coverage | 90% of lines and branches | 100%, 100% | 100%, 99.7% | the same |
-| mutants | 85% of 30, 70% of 20 in control | MUTLANE | 90.0%, 90.0% | 96.7%, 90.0% / 86.7%, 95.0% |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | 90.0%, 90.0% | 96.7%, 90.0% / 86.7%, 95.0% |
 | scan, reset | every chain shifts, no control output unknown after reset | 4 chains | 37 chains (lanes' included); `out_data` known after reset | the same |
 
 Power is at TT with the activity of the virus test. The lane's drop in

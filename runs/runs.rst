@@ -408,3 +408,13 @@ column are in this folder.
      - 0
      - 8,443 / 112,291 (die)
      - R7_release_1_2.rst
+   * - C2
+     - CI
+     - .ci/run with an empty HOME on a clean clone of e818ea4 (release-1.2): exit 0 in 19 min 4 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -52,8 +52,9 @@ An earlier release is rebuilt from its commit: clone the repository,
 `git checkout` the commit, link `build/` to an empty folder, and run `make
 signoff SIGNOFF_ARGS=--release` and then `make views views-check`. The
 commit's own README and `runs/` describe that release. The release tags
-(`release-1.0`, `release-1.1`, `release-1.2`) point at commits whose build
-is the same as the run's, with later records and documents only.
+(`release-1.0` on c7fc099, `release-1.1` on b988d07, `release-1.2` on
+e818ea4) point at commits whose build is the same as the run's, with later
+records, documents and, for 1.2, the hand-off scripts only.
 
 ## Targets and results
 
@@ -148,6 +149,9 @@ Other targets:
   the project's constraints at both corners.
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
   cells apart, and checks the cell goals.
+
+CI with an empty HOME passed on a clean clone of the release commit e818ea4
+in 19 min 4 s (run C2), within its 20-minute aim.
 
 `doc/integration.rst` is written for the chip's integration.
 

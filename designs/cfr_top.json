@@ -75,7 +75,8 @@
       "+test=both_resets +seed=1",
       "+test=bist",
       "+test=corners",
-      "+test=bist_fault +sram_stuck_bit"
+      "+test=bist_fault +sram_stuck_bit",
+      "+test=capture"
     ],
     "timescale": "1ns/1ps"
   },

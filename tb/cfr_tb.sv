@@ -25,6 +25,7 @@ module cfr_tb;
   localparam int STATUS_WAIT_PCLK = 3;             // extra wait of a status read after either reset
   localparam int BIST_CYCLES = 10 * 256;           // March C- makes ten accesses to each word, one a cycle
   localparam int BIST_SLACK_PCLK = 48;
+  localparam int CAPTURE_KEPT = 24;                // words at the end of a capture frame that match the slot
   localparam real PCLK_PERIOD_NS = 4.0;
   localparam real PCLK_START_NS = 1.37;
   localparam real PCLK_SAMPLE_NS = 1.9;            // after the falling edge, just before the rising one
@@ -1764,6 +1765,44 @@ module cfr_tb;
     wait_outputs_done();
   endtask
 
+  // In a capture (test_mode high, scan_en low) the SRAMs are not clocked while
+  // the distributor and the write queues run on, so the frame offered then is
+  // lost and its slot keeps the frame stored there before. Writes still queued
+  // when test_mode falls do reach the SRAMs, so the frame ends with the last
+  // CAPTURE_KEPT words of the stored one.
+  task automatic test_capture();
+    logic [31:0] stored [FRAME_WORDS];
+    logic [31:0] words [FRAME_WORDS];
+    cfr_frame stored_frame;
+
+    // the same frame in every slot
+    make_frame(FRAME_QAM, stored);
+    for (int f = 0; f < SLOTS; f++)
+      queue_words(stored, 100);
+    wait_outputs_done();
+
+    // a different frame offered in test mode
+    make_frame(FRAME_FULL, words);
+    for (int w = 0; w < FRAME_WORDS; w++)
+      if (w >= FRAME_WORDS - CAPTURE_KEPT)
+        words[w] = stored[w];
+      else if (words[w] == stored[w])
+        words[w] = ~stored[w];
+    @(negedge clk);
+    test_mode = 1'b1;
+    queue_words(words, 100);
+    wait_input_drained();
+    test_mode = 1'b0;
+    stored_frame = new(stored, expected_frames[expected_frames.size() - 1].id);
+    expected_frames[expected_frames.size() - 1] = stored_frame;
+    wait_outputs_done();
+
+    // writes reach the slots again
+    queue_frame(FRAME_FULL, 100);
+    queue_frame(FRAME_QAM, 100);
+    wait_outputs_done();
+  endtask
+
   task automatic test_corners();
     logic [15:0] tables [4];
     logic [15:0] turn_table;
@@ -1860,6 +1899,7 @@ module cfr_tb;
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "corners": test_corners();
+      "capture": test_capture();
       "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

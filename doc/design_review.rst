@@ -131,8 +131,9 @@ DR-35 comes from the mutant check of release 1.2.
        lanes on different frames.
      - serious
      - Words are discarded until ``sym_first``. An early ``sym_first``
-       restarts the frame in the same slot. Each write carries its slot and
-       word number to the lane, so lanes keep no write counters.
+       restarts the frame in the same slot (releases 1.0 to 1.2; release 1.3
+       stores it in place, DR-36). Each write carries its slot and word
+       number to the lane, so lanes keep no write counters.
      - ``test=settings`` (early and missing ``sym_first``) and
        ``test=core_reset`` (reset in mid-frame).
    * - DR-13

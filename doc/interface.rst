@@ -247,8 +247,14 @@ reset once the APB side sees the core out of it, a read of ``STATUS``,
 ``CLIP_ACTIVE`` or ``BIST_STATUS`` also waits until the first status snapshot
 taken after that reset has arrived. Once the APB side has seen the core in
 reset, these three registers never return a value taken before that reset. An
-address not listed, or not word aligned, ends with ``apb_pslverr``, reads 0 and
-writes nothing.
+address that is not word aligned ends with ``apb_pslverr``, reads 0 and writes
+nothing.
+
+From release 1.3, an access to a word-aligned address that no register uses
+(0x028, 0x02C, and 0x038 to 0xFFC) completes without ``apb_pslverr``, reads 0
+and writes nothing. Every other rule of this section is unchanged. In releases
+1.0 to 1.2 such an access ends with ``apb_pslverr``, reads 0 and writes
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +267,8 @@ writes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x43465231
-     - slice identifier
+     - 0x43465232
+     - slice identifier, 0x43465231 in releases 1.0 to 1.2
    * - 0x004
      - ``CONTROL``
      - RW
@@ -330,9 +336,16 @@ Where requests meet
        written wins
    * - two writes to one setting in one transfer window
      - the later value is sent
-   * - ``sym_first`` high in mid-frame
-     - the frame restarts in the same slot with this word as word 0;
-       ``ERROR.first_early`` is set
+   * - ``sym_first`` high on a word of an open frame
+     - from release 1.3, the word is stored as the next word of the open frame
+       in its slot, and ``ERROR.first_early`` is set. The frame ends at its
+       256th word counted from the word that opened it, so a stray start on
+       its last word also ends it. Where the source really did cut a frame
+       short and start a new one, the open frame is filled up with the new
+       frame's first words, and the new frame's remaining words arrive where a
+       frame must start, so they are discarded and set
+       ``ERROR.first_missing`` until the next ``sym_first``. In releases 1.0
+       to 1.2 the frame restarts in the same slot with this word as word 0
    * - word without ``sym_first`` where a frame must start
      - accepted and discarded; ``ERROR.first_missing`` is set
    * - buffer full (16 slots taken)
@@ -357,6 +370,10 @@ Where requests meet
      - ``apb_pslverr``; reads return 0 and writes are ignored
    * - access to other registers while the core is in reset
      - completes normally
+   * - access to a word-aligned address that no register uses, while the core
+       is in reset or in the first cycles after either reset
+     - from release 1.3, as at any other time: no ``apb_pslverr``, reads 0,
+       writes nothing, with the wait of the first cycles after an APB reset
    * - APB access while ``apb_presetn`` is low, and in the first cycles after
        it rises
      - ``apb_pready`` is low until the APB reset synchronizer releases (two

@@ -169,7 +169,9 @@ Frame buffer
 Two 256x32 single-port SRAMs hold 16 frame slots. Slot ``s`` lives in SRAM
 ``s[0]`` at address ``{s[3:1], word[4:0]}``. The distributor sends each word
 with its slot and word number (``wr_slot``, ``wr_word``), so the lane keeps no
-write counter of its own and a restarted frame cannot shift its words.
+write counter of its own, and the framing rules of the distributor (a restart
+in releases 1.0 to 1.2, a stray start stored in place from release 1.3)
+cannot shift its words.
 
 Writes enter a queue of two words. Each SRAM has an arbiter that serves, in
 this order, a queued write that has waited 7 cycles, the search pass's read,
@@ -272,10 +274,12 @@ high, counts 256 words a frame and sends each to its lane with slot and word
 number. A frame starts only on a word with ``sym_first`` high. Words that
 arrive while no frame is open (after reset, after a full frame, or after
 ``CONTROL.run`` fell) without ``sym_first`` are accepted and discarded, and set
-``ERROR.first_missing``. A word with ``sym_first`` high in the middle of a frame
-restarts the frame in the same slot as its word 0 and sets
-``ERROR.first_early``. The words of the cut frame are overwritten or left
-unread, and no lane ever sees two frames in one slot.
+``ERROR.first_missing``. From release 1.3 a word with ``sym_first`` high in
+an open frame sets ``ERROR.first_early`` and is stored as the next word of that
+frame, so the frame still ends at its 256th word and every slot holds exactly
+the words of one frame. In releases 1.0 to 1.2 such a word restarts the frame
+in the same slot as its word 0, and the words of the cut frame are overwritten
+or left unread.
 
 Frame sequencer
 ~~~~~~~~~~~~~~~
@@ -350,7 +354,10 @@ after a granted read.
        release 1.1, ``out_valid`` is low and ``out_data`` zero from the fourth
        ``clk`` edge of the reset. The synchronizer asserts at once, and the
        three registers of the reset pipe and the output register each take
-       one edge.
+       one edge. ``sym_ready`` falls at the same fourth edge, so words
+       accepted at the edges before it are lost with the rest of the frame,
+       and an ``ERROR`` event from about the last 6 ``clk`` cycles before the
+       reset can be lost with the event crossing that the reset clears.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
      - Returns the APB registers to their defaults and holds ``apb_pready``

@@ -2,6 +2,7 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(PROJECT_ROOT)/flow/lane/lane.mk
 include $(PROJECT_ROOT)/flow/top/top.mk
+include $(PROJECT_ROOT)/flow/top/eco.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
 
@@ -9,7 +10,7 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff
 SIGNOFF_CORES ?= 8
 
-.PHONY: all sim ci ci-lock ci-function ci-flow ci-early signoff signoff-lane signoff-top signoff-checks views
+.PHONY: all sim ci ci-lock ci-function ci-flow ci-early signoff signoff-lane signoff-top signoff-eco signoff-checks views
 
 all: views
 
@@ -27,16 +28,16 @@ ci: ci-lock ci-function ci-flow ci-early
 ci-lock:
 	$(SIGNOFF) lock
 
-# The two levels' function checks run side by side, seven cores each, and
-# their reports follow one another in the log.
-CI_FUNCTION_LEVELS := cfr_lane:cfr_lane cfr_top:cfr_top
-ci-function:
+# The function checks of the two levels and of release 1.3's top run side by
+# side, five cores each, and their reports follow one another in the log.
+CI_FUNCTION_LEVELS := cfr_lane:cfr_lane cfr_top:cfr_top cfr_top_eco2:cfr_top-eco2
+ci-function: eco-sources
 	@mkdir -p $(SIGNOFF_OUT)
 	@pids=; for level in $(CI_FUNCTION_LEVELS); do \
 	  config=$${level%%:*}; name=$${level##*:}; \
-	  echo "$(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_$${name}_function -j 7"; \
+	  echo "$(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_$${name}_function -j 5"; \
 	  $(SIGNOFF) run signoff/$$config.toml --only lock,design,bench,coverage,mutants \
-	    --out $(SIGNOFF_OUT)/ci_$${name}_function -j 7 > $(SIGNOFF_OUT)/ci_$${name}_function.log 2>&1 & \
+	    --out $(SIGNOFF_OUT)/ci_$${name}_function -j 5 > $(SIGNOFF_OUT)/ci_$${name}_function.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	status=0; \
@@ -49,12 +50,13 @@ ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-che
 ci-early: lane-early top-early top-check
 
 # SIGN-OFF
-# Each level is rebuilt to GDS first, the lane before the top, whose check
-# of the levels reads the lane's own run. The project's own checks then run
-# on the final netlists.
-SIGNOFF_LEVELS := cfr_lane cfr_top
+# Each level is rebuilt to GDS first, the lane before the tops, whose check
+# of the levels reads the lane's own run. Release 1.2's top and release 1.3's
+# metal-only change of it are signed off one after the other. The project's
+# own checks then run on the final netlists of both tops.
+SIGNOFF_LEVELS := cfr_lane cfr_top cfr_top-eco2
 
-signoff: signoff-lane signoff-top signoff-checks
+signoff: signoff-lane signoff-top signoff-eco signoff-checks
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "$$level: sign-off exit $$(cat $(SIGNOFF_OUT)/$$level.exit)"; done
 	@! grep -qv '^0$$' $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).exit)
@@ -72,8 +74,20 @@ signoff-top: signoff-lane top-final top-signoff-bumps
 	$(SIGNOFF) run signoff/cfr_top.toml --out $(SIGNOFF_OUT)/cfr_top -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
 	  echo $$? > $(SIGNOFF_OUT)/cfr_top.exit
 
+signoff-eco: signoff-top eco-final eco-synth
+	$(SIGNOFF) run signoff/cfr_top_eco2.toml --out $(SIGNOFF_OUT)/cfr_top-eco2 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
+	  echo $$? > $(SIGNOFF_OUT)/cfr_top-eco2.exit
+
 # Overrides named DFT_* and CHECK_* point the checks at a netlist and leave
 # the layout stages' stamps alone.
-signoff-checks: signoff-top
+signoff-checks: signoff-top signoff-eco
+	status=0; \
 	$(MAKE) -k flat-timing target-check cell-counts lane-scan-check lane-reset-check top-scan-check top-reset-check \
-	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v
+	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v || status=1; \
+	$(MAKE) -k flat-timing target-check cell-counts top-scan-check top-reset-check \
+	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	  DFT_TOP_SCAN_WORK=$(DFT_BUILD)/eco2_top_scan DFT_TOP_RESET_WORK=$(DFT_BUILD)/eco2_top_reset \
+	  CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_FINAL=$(ECO_FINAL) \
+	  CHECK_TOP_METRICS=$(ECO_WORK)/logs/asap7/cfr_top/base/6_report.json \
+	  CHECK_TOP_REPORT=$(SIGNOFF_OUT)/cfr_top-eco2/report.json CHECK_OUT=$(PROJECT_ROOT)/build/hier/eco2 || status=1; \
+	exit $$status

@@ -124,15 +124,19 @@ lane-reset-selftest: $(LANE_NETLIST_STEP)
 # The placed cells of each level's final layout by kind, and the slice's total
 # of its lanes and the top. The layouts are not prerequisites, to avoid
 # starting the flow from here, so a missing one fails the count.
-CELLS_OUT := $(PROJECT_ROOT)/build/hier/cells
+CELLS_OUT = $(CHECK_OUT)/cells
 CELL_KINDS = python3 $(PROJECT_ROOT)/scripts/cell_kinds.py \
   --lane-def $(LANE_RESULTS)/6_final.def --lane-synth $(LANE_NETLIST) --lane-netlist $(LANE_RESULTS)/6_final.v \
   --lane-metrics $(LANE_WORK)/logs/asap7/cfr_lane/base/6_report.json \
-  --top-def $(TOP_RESULTS)/6_final.def --top-synth $(TOP_NETLIST) --top-netlist $(TOP_RESULTS)/6_final.v \
-  --top-metrics $(TOP_WORK)/logs/asap7/cfr_top/base/6_report.json \
+  --top-def $(CHECK_TOP_RESULTS)/6_final.def --top-synth $(TOP_NETLIST) --top-netlist $(CHECK_TOP_RESULTS)/6_final.v \
+  --top-metrics $(CHECK_TOP_METRICS) \
   --lane-goal $(CELLS_LANE_GOAL) --top-goal $(CELLS_TOP_GOAL)
 # Release 1.2's goals: the lane no larger than release 1.1's, the top at most
 # 55,000 placed cells.
+# A metal-only change of the top is counted from its own final layout, with
+# the cell names of the synthesis that the layout came from (CHECK_*
+# overrides, see the Makefile).
+CHECK_TOP_METRICS ?= $(TOP_WORK)/logs/asap7/cfr_top/base/6_report.json
 CELLS_LANE_GOAL := 25883
 CELLS_TOP_GOAL := 55000
 

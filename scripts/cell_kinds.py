@@ -65,6 +65,7 @@ ROWS = ([("synthesis logic", part, rule) for part, rule in SYNTHESIS_PARTS]
         + [(kind, part, rule) for kind, part, rule, *_ in RULES if kind not in PHYSICAL]
         + [("ties", "tie cells", "<load>_N on TIEHI*, TIELO*")]
         + [("spare cells", "gates and ties", "spare_N_<kind>_N, spare_N_tie")]
+        + [("spare cells", "gates in use", "spare_N_<kind>_N with its output joined")]
         + [(kind, part, rule) for kind, part, rule, *_ in RULES if kind in PHYSICAL]
         + [("macros", "blocks", "name in the synthesized netlist")])
 
@@ -201,8 +202,19 @@ def read_instances(path):
     return modules[0], instances
 
 
+# A spare gate is in use once a metal change has joined its output to a net.
+# An unused spare's output is left out of the final netlist.
+def read_spares_in_use(path):
+    text = open(need(path)).read()
+    in_use = set()
+    for name, pins in re.findall(r"^\s*\S+\s+(spare_\d+_[a-z0-9]+_\d+)\s*\((.*?)\);", text, re.M | re.S):
+        if re.search(r"\.Y\(\s*[^\s)]", pins):
+            in_use.add(name)
+    return in_use
+
+
 # CLASSIFICATION
-def classify(components, synthesized):
+def classify(components, synthesized, spares_in_use):
     counts = collections.Counter()
     unknown = collections.Counter()
     problems = []
@@ -234,7 +246,8 @@ def classify(components, synthesized):
             if problem:
                 problems.append(problem)
                 continue
-            kind, part, sources = "spare cells", "gates and ties", {None}
+            part = "gates in use" if name in spares_in_use else "gates and ties"
+            kind, sources = "spare cells", {None}
         elif re.fullmatch(r"TIE(HI|LO)\S+", master) and re.fullmatch(r".+_\d+", name):
             kind, part, sources = "ties", "tie cells", {"TIMING"}
         elif len(flow_rules) == 1:
@@ -265,7 +278,8 @@ class Level:
         module, self.synthesized = read_instances(synth_path)
         if module != self.design:
             raise InputError(f"{synth_path} holds {module}, the layout is {self.design}")
-        self.counts, self.problems = classify(self.components, self.synthesized)
+        self.spares_in_use = read_spares_in_use(netlist_path)
+        self.counts, self.problems = classify(self.components, self.synthesized, self.spares_in_use)
         self.spare_ties = sum(1 for name in self.components if SPARE_TIE.fullmatch(name))
         self.synthesized_cells = sum(1 for master in self.synthesized.values() if STANDARD_CELL.match(master))
         removed = [master for name, master in self.synthesized.items() if name not in self.components]

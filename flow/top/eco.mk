@@ -1,0 +1,92 @@
+# RELEASE 1.3: METAL-ONLY CHANGE OF THE TOP
+# Release 1.2's RTL, testbench and layout scripts stay as they are, and make
+# rebuilds its databases from them. The patches in eco/release_1_3 are
+# applied to a copy of the sources, and the layout change is a script on
+# release 1.2's routed top that reconnects its spare gates. Stamps and stages
+# work as in top.mk.
+ECO_PATCHES := $(sort $(wildcard $(PROJECT_ROOT)/eco/release_1_3/*.patch))
+ECO_BUILD := $(PROJECT_ROOT)/build/eco2
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_DESIGN := $(PROJECT_ROOT)/designs/cfr_top_eco2.json
+ECO_RTL = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
+ECO_NETLIST := $(ECO_BUILD)/synth/cfr_top.v
+ECO_WORK := $(ECO_BUILD)/flow
+ECO_RESULTS := $(ECO_WORK)/results/asap7/cfr_top/base
+ECO_FLOW_REPORTS := $(ECO_WORK)/reports/asap7/cfr_top/base
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_FINAL := $(ECO_BUILD)/final
+
+.PHONY: eco-sources eco-synth eco-layout eco-final eco-sim
+
+# A new gate takes the nearest free spare that can make it, and fails beyond
+# ECO_SPARE_REACH (um): 60 um holds two spare groups on the 22 um grid in
+# every direction. A substitute kind (a NOR2 made from an AOI21, say) counts
+# as ECO_SUBSTITUTE_COST (um) further away than the named kind.
+ECO_SPARE_REACH := 60
+ECO_SUBSTITUTE_COST := 8
+
+# A new branch longer than this (um, driver to load) gets a spare buffer
+# halfway along it.
+ECO_LONG_NET := 30
+
+STAMP_eco2_sources = $(ECO_PATCHES) $(wildcard $(addprefix $(PROJECT_ROOT)/,rtl/* model/* tb/*))
+STAMP_eco2_synth = $(ECO_SOURCES)/applied.txt $(ECO_RTL) $(FLOW_SDC) $(LANE_LIBS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
+STAMP_eco2_layout = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(FUNC_SDC) \
+  $(LANE_LIBS) $(TOP_FLOW)/eco_spares.tcl
+STAMP_eco2_final = $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(TOP_CONFIG) $(LANE_GDS) \
+  $(addprefix $(TOP_FLOW)/,final_prepare.tcl final_report.tcl lane_gds.py) $(TIMING_HOOKS)
+SETTINGS_eco2_layout = ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_SUBSTITUTE_COST=$(ECO_SUBSTITUTE_COST) ECO_LONG_NET=$(ECO_LONG_NET)
+
+$(STAMPS)/eco2_synth.sha: $(ECO_SOURCES)/applied.txt | lane-views
+$(STAMPS)/eco2_layout.sha: $(TOP_FINAL)/cfr_top.gds
+$(STAMPS)/eco2_final.sha: $(ECO_RESULTS)/5_route.odb
+
+# SOURCES
+# rtl/, model/ and tb/ copied, and every patch applied to the copy.
+eco-sources: $(ECO_SOURCES)/applied.txt
+$(ECO_SOURCES)/applied.txt: $(STAMPS)/eco2_sources.sha
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/model $(PROJECT_ROOT)/tb $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SOURCES) < $$patch || exit 1; \
+	done
+	cd $(PROJECT_ROOT) && sha256sum $(ECO_PATCHES:$(PROJECT_ROOT)/%=%) > $@
+
+# SIMULATION
+# Every run of the patched testbench on the patched RTL.
+eco-sim: $(ECO_SOURCES)/applied.txt
+	cd $(ECO_SOURCES) && $(call simulate_bench,$(ECO_DESIGN),$(ECO_BUILD)/sim)
+
+# SYNTHESIS
+# The patched RTL, synthesized as release 1.2's. Sign-off proves the ECO's
+# netlist equal to it.
+eco-synth: $(ECO_NETLIST)
+$(ECO_NETLIST): $(STAMPS)/eco2_synth.sha | lane-views
+	$(call synthesize,cfr_top,$(ECO_RTL),$(FLOW_SDC),$@,$(ECO_BUILD)/synth,cfr_lane,$(LANE_VIEWS)/cfr_lane_slow.lib)
+
+# LAYOUT CHANGE
+# The spare gates are reconnected and only the nets whose pins changed are
+# routed again. The result is the routed database of a second flow folder,
+# whose finishing steps then run as release 1.2's did.
+eco-layout: $(ECO_RESULTS)/5_route.odb
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco2_layout.sha
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_BASE_DB=$(TOP_RESULTS)/6_final.odb ECO_BASE_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(FUNC_SDC) \
+	ECO_BLOCK_VIEWS=$(LANE_VIEWS)/cfr_lane_CORNER.lib ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_CONNECTED_DB=$(ECO_BUILD)/eco_connected.odb ECO_ROUTED_DB=$@.new ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_SUBSTITUTE_COST=$(ECO_SUBSTITUTE_COST) ECO_LONG_NET=$(ECO_LONG_NET) \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(PNR) $(TOP_FLOW)/eco_spares.tcl > $(ECO_REPORTS)/eco.log 2>&1 || { grep -E '^ECO' $(ECO_REPORTS)/eco.log; tail -5 $(ECO_REPORTS)/eco.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	mv $@.new $@
+	grep '^ECO: ' $(ECO_REPORTS)/eco.log
+
+# FINAL REPORT, DEF AND GDS
+eco-final: $(ECO_FINAL)/cfr_top.gds
+$(ECO_FINAL)/cfr_top.gds: $(STAMPS)/eco2_final.sha
+	$(call layout,$(TOP_CONFIG),$(ECO_WORK),do-finish do-gds)
+	mkdir -p $(ECO_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/cfr_top.def
+	cp $(ECO_RESULTS)/6_final.gds $@
+	grep -E '^(tns|wns|worst slack)' $(ECO_FLOW_REPORTS)/6_final_timing.rpt

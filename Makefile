@@ -84,7 +84,7 @@ signoff-checks: signoff-top signoff-eco
 	status=0; \
 	$(MAKE) -k flat-timing target-check cell-counts lane-scan-check lane-reset-check top-scan-check top-reset-check \
 	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v || status=1; \
-	$(MAKE) -k flat-timing target-check cell-counts top-scan-check top-reset-check \
+	$(MAKE) -k flat-timing target-check cell-counts top-scan-check top-reset-check eco-selftest \
 	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  DFT_TOP_SCAN_WORK=$(DFT_BUILD)/eco2_top_scan DFT_TOP_RESET_WORK=$(DFT_BUILD)/eco2_top_reset \
 	  CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_FINAL=$(ECO_FINAL) \

@@ -90,3 +90,31 @@ $(ECO_FINAL)/cfr_top.gds: $(STAMPS)/eco2_final.sha
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/cfr_top.def
 	cp $(ECO_RESULTS)/6_final.gds $@
 	grep -E '^(tns|wns|worst slack)' $(ECO_FLOW_REPORTS)/6_final_timing.rpt
+
+# SELF-TEST
+# The stage must stop, and say why, on a base whose word_first register has
+# another name and on a reach that holds no spare.
+ECO_BAD := $(ECO_BUILD)/bad
+
+# $(call eco_refuses,case,base database,reach,expected failure)
+define eco_refuses
+mkdir -p $(ECO_BAD)/$(1)
+if ECO_BASE_DB=$(2) ECO_BASE_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(FUNC_SDC) \
+  ECO_BLOCK_VIEWS=$(LANE_VIEWS)/cfr_lane_CORNER.lib ECO_REPORTS=$(ECO_BAD)/$(1) \
+  ECO_CONNECTED_DB=$(ECO_BAD)/$(1)/connected.odb ECO_ROUTED_DB=$(ECO_BAD)/$(1)/routed.odb \
+  ECO_SPARE_REACH=$(3) ECO_SUBSTITUTE_COST=$(ECO_SUBSTITUTE_COST) ECO_LONG_NET=$(ECO_LONG_NET) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(TOP_FLOW)/eco_spares.tcl > $(ECO_BAD)/$(1)/eco.log 2>&1; then \
+  echo "FAIL  the ECO stage passed the $(1) case"; exit 1; fi; \
+grep -q '^ECO FAILED: $(4)' $(ECO_BAD)/$(1)/eco.log \
+  || { echo "FAIL  the ECO stage failed the $(1) case for another reason"; tail -3 $(ECO_BAD)/$(1)/eco.log; exit 1; }; \
+echo "refused $(1): $$(grep -m1 '^ECO FAILED' $(ECO_BAD)/$(1)/eco.log)"
+endef
+
+.PHONY: eco-selftest
+eco-selftest: $(TOP_FINAL)/cfr_top.gds
+	mkdir -p $(ECO_BAD)
+	printf 'read_db %s\n[[ord::get_db_block] findInst {%s}] rename u_distributor.word_start\nwrite_db %s\n' \
+	  $(TOP_RESULTS)/6_final.odb 'u_distributor.word_first$$_DFF_P_' $(ECO_BAD)/renamed.odb > $(ECO_BAD)/rename.tcl
+	$(PNR) $(ECO_BAD)/rename.tcl > $(ECO_BAD)/rename.log 2>&1 || { tail $(ECO_BAD)/rename.log; exit 1; }
+	@$(call eco_refuses,renamed_register,$(ECO_BAD)/renamed.odb,$(ECO_SPARE_REACH),register u_distributor.word_first matches 0 cells)
+	@$(call eco_refuses,no_spare_in_reach,$(TOP_RESULTS)/6_final.odb,1,nearest spare)

@@ -74,9 +74,8 @@
       "+test=apb_reset",
       "+test=both_resets +seed=1",
       "+test=bist",
-      "+test=corners",
-      "+test=bist_fault +sram_stuck_bit",
-      "+test=capture"
+      "+test=corners +then=capture",
+      "+test=bist_fault +sram_stuck_bit"
     ],
     "timescale": "1ns/1ps"
   },

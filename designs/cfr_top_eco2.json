@@ -69,16 +69,13 @@
       "+test=backtoback",
       "+test=late_last",
       "+test=unlike_gap",
-      "+test=settings",
+      "+test=settings +then=stray",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset +then=unused",
       "+test=both_resets +seed=1",
       "+test=bist",
-      "+test=corners",
-      "+test=bist_fault +sram_stuck_bit",
-      "+test=capture",
-      "+test=unused",
-      "+test=stray"
+      "+test=corners +then=capture",
+      "+test=bist_fault +sram_stuck_bit"
     ],
     "timescale": "1ns/1ps"
   },

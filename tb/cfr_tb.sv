@@ -107,6 +107,7 @@ module cfr_tb;
 
   // BENCH STATE
   string test_name = "workload";
+  string then_name;
   int seed = 1;
   int unsigned rng_state = 32'h1234_5678;
   int unsigned noise_state = 32'h9E37_79B9;
@@ -1877,16 +1878,8 @@ module cfr_tb;
   end
 
   // MAIN
-  initial begin
-    $timeformat(-9, 3, " ns", 0);
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    rng_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
-    if (rng_state == 0)
-      rng_state = 1;
-    $display("test %s seed %0d period %0.5f ns", test_name, seed, period_ns);
-    start_bench();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       "virus": test_virus();
       "backtoback": test_backtoback();
@@ -1901,8 +1894,26 @@ module cfr_tb;
       "corners": test_corners();
       "capture": test_capture();
       "mix": test_mix();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
+    if (rng_state == 0)
+      rng_state = 1;
+    $display("test %s seed %0d period %0.5f ns", test_name, seed, period_ns);
+    start_bench();
+    run_test(test_name);
+    // A second test may follow in the same run, from the state that the
+    // first one leaves.
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("then %s", then_name);
+      run_test(then_name);
+    end
     finish_bench();
   end
 

@@ -9,7 +9,7 @@
    localparam real PCLK_PERIOD_NS = 4.0;
    localparam real PCLK_START_NS = 1.37;
    localparam real PCLK_SAMPLE_NS = 1.9;            // after the falling edge, just before the rising one
-@@ -116,6 +118,8 @@
+@@ -117,6 +119,8 @@
    int clock_edges = -1;                            // rising edges still allowed, -1 for a free clock
    longint cycle = 0;
    int errors = 0;
@@ -18,7 +18,7 @@
    bit finished = 1'b0;
  
    // input stream and distributor model
-@@ -130,6 +134,8 @@
+@@ -131,6 +135,8 @@
    int stall_cycles = 0;
    int expect_error = 0;
    cfr_frame expected_frames [$];
@@ -27,7 +27,7 @@
  
    // output monitor
    bit monitor_on = 1'b0;
-@@ -196,7 +202,7 @@
+@@ -197,7 +203,7 @@
    function automatic void fail(string text);
      errors++;
      $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
@@ -36,7 +36,7 @@
        $display("BENCH FAIL: test %s stopped after %0d errors", test_name, errors);
        $fatal(1, "cfr_tb: too many errors");
      end
-@@ -433,11 +439,12 @@
+@@ -434,11 +440,12 @@
      end
    endtask
  
@@ -52,7 +52,7 @@
        frame_open = 1'b1;
        frame_fill = 0;
      end else if (!frame_open) begin
-@@ -451,6 +458,7 @@
+@@ -452,6 +459,7 @@
        frame = new(frame_words, frame_serial);
        frame_serial++;
        expected_frames.push_back(frame);
@@ -60,7 +60,7 @@
        frame_open = 1'b0;
        frame_fill = 0;
      end
-@@ -477,6 +485,7 @@
+@@ -478,6 +486,7 @@
        return;
      end
      frame = expected_frames.pop_front();
@@ -68,7 +68,7 @@
      floor_index = state_floor;
      for (int k = 0; k < commit_index.size(); k++)
        if (capture_start > commit_cycle[k] + longint'(START_TO_OUTPUT) && commit_index[k] > floor_index)
-@@ -517,7 +526,7 @@
+@@ -518,7 +527,7 @@
               frame.id, wrong, samples, frame.choice, frame.settings.clip_level, states.size() - floor_index, floor_index);
      fail($sformatf("frame %0d does not match the model", frame.id));
      bad_frames++;
@@ -77,7 +77,7 @@
        $display("BENCH FAIL: test %s, %0d frames differ from the model", test_name, bad_frames);
        $fatal(1, "cfr_tb: frames differ");
      end
-@@ -810,7 +819,7 @@
+@@ -811,7 +820,7 @@
    task automatic check_register_defaults();
      longint seen;
      logic [31:0] data;
@@ -86,7 +86,7 @@
      apb_read_expect(ADDR_CONTROL, 32'h1, 32'h1);
      apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
      apb_read_expect(ADDR_CANDIDATE0, {16'h0, CANDIDATE0_DEFAULT}, 32'hFFFF);
-@@ -825,13 +834,58 @@
+@@ -826,13 +835,58 @@
        fail($sformatf("BIST_STATUS after reset reads %h", data));
    endtask
  
@@ -149,7 +149,7 @@
    endtask
  
    // SEQUENCING HELPERS
-@@ -931,12 +985,12 @@
+@@ -932,12 +986,12 @@
    // RESETS
    // offer_frame queues a frame two cycles before the end, so its first word is
    // offered in the first cycle after the reset.
@@ -164,7 +164,7 @@
        @(negedge clk);
      if (offer_frame)
        queue_frame(FRAME_QAM, 100);
-@@ -1126,7 +1180,7 @@
+@@ -1127,7 +1181,7 @@
      rst_n = 1'b1;
      core_release_time = $realtime;
      check_register_defaults();
@@ -173,7 +173,7 @@
      wait_ready();
    endtask
  
-@@ -1296,8 +1350,9 @@
+@@ -1297,8 +1351,9 @@
      wait_clip_active(reg_clip, seen);
      commit_settings();
  
@@ -185,7 +185,7 @@
      queue_frame(FRAME_QAM, 100);
      make_frame(FRAME_FULL, words);
      queue_words(words, 100, 1'b0, 97);
-@@ -1322,16 +1377,15 @@
+@@ -1323,16 +1378,15 @@
      apb_write(ADDR_ERROR, 32'h3);
      apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
  
@@ -207,7 +207,7 @@
        queue_frame(FRAME_FULL, 100);
        wait_outputs_done();
      end
-@@ -1497,7 +1551,7 @@
+@@ -1498,7 +1552,7 @@
      // reset in mid-traffic, access in the first cycle after it
      apb_reset_pulse();
      apb_access(1'b0, ADDR_ID, '0, data, error, 1'b1);
@@ -216,7 +216,7 @@
        fail($sformatf("first access after APB reset: pslverr %b data %h", error, data));
      apb_read_expect(ADDR_CONTROL, 32'h1, 32'h1);
      apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
-@@ -1563,7 +1617,7 @@
+@@ -1564,7 +1618,7 @@
        end
      join
      commit_settings();
@@ -225,7 +225,7 @@
      apb_read_expect(ADDR_CONTROL, 32'h1, 32'h1);
      apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
      apb_read_expect(ADDR_CANDIDATE1, {16'h0, CANDIDATE1_DEFAULT}, 32'hFFFF);
-@@ -1803,6 +1857,224 @@
+@@ -1804,6 +1858,227 @@
      wait_outputs_done();
    endtask
  
@@ -342,12 +342,17 @@
 +      fail($sformatf("STATUS shows %0d frames buffered, expected %0d to %0d", buffered, lowest, highest));
 +  endtask
 +
-+  task automatic count_reader(ref bit reading, ref int most);
++  // The reader runs beside the input until count_reading falls, and keeps the
++  // largest count it saw in count_most.
++  bit count_reading;
++  int count_most;
++
++  task automatic count_reader();
 +    int buffered;
-+    while (reading) begin
++    while (count_reading) begin
 +      check_frame_count(buffered);
-+      if (buffered > most)
-+        most = buffered;
++      if (buffered > count_most)
++        count_most = buffered;
 +      repeat (16)
 +        @(negedge apb_pclk);
 +    end
@@ -383,8 +388,6 @@
 +  task automatic test_stray();
 +    logic [15:0] tables [4];
 +    int buffered;
-+    int most;
-+    bit reading;
 +    int stalls_before;
 +    int waited;
 +    int no_words [$];
@@ -420,10 +423,10 @@
 +    // In a frame that waited for a slot, so every slot is taken. The first
 +    // stall before a word 0 shows the buffer full.
 +    stalls_before = stall_cycles;
-+    most = 0;
-+    reading = 1'b1;
++    count_most = 0;
++    count_reading = 1'b1;
 +    fork
-+      count_reader(reading, most);
++      count_reader();
 +    join_none
 +    waited = 0;
 +    while (stall_cycles == stalls_before && waited < 100 * FRAME_CYCLES) begin
@@ -440,17 +443,26 @@
 +    wait_input_drained();
 +    repeat (COUNT_AGE_PCLK)
 +      @(negedge apb_pclk);
-+    reading = 1'b0;
++    count_reading = 1'b0;
 +    wait_outputs_done(SLOTS * FRAME_CYCLES + 4000);
-+    if (most < SLOTS - 1)
-+      fail($sformatf("STATUS never showed more than %0d frames buffered", most));
++    if (count_most < SLOTS - 1)
++      fail($sformatf("STATUS never showed more than %0d frames buffered", count_most));
 +    end_stray_case();
 +  endtask
 +
    task automatic test_corners();
      logic [15:0] tables [4];
      logic [15:0] turn_table;
-@@ -1881,6 +2153,8 @@
+@@ -1893,6 +2168,8 @@
+       "bist_fault": test_bist_fault();
+       "corners": test_corners();
+       "capture": test_capture();
++      "unused": test_unused();
++      "stray": test_stray();
+       "mix": test_mix();
+       default: fail($sformatf("unknown test %s", name));
+     endcase
+@@ -1902,6 +2179,8 @@
      $timeformat(-9, 3, " ns", 0);
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
@@ -459,12 +471,3 @@
      rng_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
      if (rng_state == 0)
        rng_state = 1;
-@@ -1900,6 +2174,8 @@
-       "bist_fault": test_bist_fault();
-       "corners": test_corners();
-       "capture": test_capture();
-+      "unused": test_unused();
-+      "stray": test_stray();
-       "mix": test_mix();
-       default: fail($sformatf("unknown test %s", test_name));
-     endcase

@@ -52,8 +52,8 @@ ci-early: lane-early top-early top-check
 # SIGN-OFF
 # Each level is rebuilt to GDS first, the lane before the tops, whose check
 # of the levels reads the lane's own run. Release 1.2's top and release 1.3's
-# metal-only change of it are signed off one after the other. The project's
-# own checks then run on the final netlists of both tops.
+# metal-only change of it are signed off next. The project's own checks then
+# run on the final netlists of both tops.
 SIGNOFF_LEVELS := cfr_lane cfr_top cfr_top-eco2
 
 signoff: signoff-lane signoff-top signoff-eco signoff-checks
@@ -74,7 +74,10 @@ signoff-top: signoff-lane top-final top-signoff-bumps
 	$(SIGNOFF) run signoff/cfr_top.toml --out $(SIGNOFF_OUT)/cfr_top -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
 	  echo $$? > $(SIGNOFF_OUT)/cfr_top.exit
 
-signoff-eco: signoff-top eco-final eco-synth
+# Release 1.3's sign-off needs the lane's run and its own layout, not the
+# base top's sign-off, so with make -j 2 the two tops are signed off side by
+# side.
+signoff-eco: signoff-lane eco-final eco-synth
 	$(SIGNOFF) run signoff/cfr_top_eco2.toml --out $(SIGNOFF_OUT)/cfr_top-eco2 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
 	  echo $$? > $(SIGNOFF_OUT)/cfr_top-eco2.exit
 

@@ -17,7 +17,14 @@ Rows DR-29 to DR-35 cover release 1.2, which recovers power and cells. DR-29
 is the SRAM clock gate, and DR-30 to DR-34 come from a review of the
 proposed changes (the gate, the router's crosstalk cures off, spare cells)
 that read the requirements and the change, and ran the bench with the gate.
-DR-35 comes from the mutant check of release 1.2.
+DR-35 comes from the mutant check of release 1.2. Rows DR-36 to DR-42 cover
+release 1.3, a metal-only change of release 1.2's top. DR-36 is the stray-start
+change, and DR-37 to DR-42 come from a review of the three requested changes
+that read the requirements and the changes and worked the cases through the
+proposed RTL, partly in simulation. It found the other cases it worked (stray
+starts on words 1, 128 and 255, several in a frame, with the buffer full or
+``run`` cleared, around a core reset, unused and misaligned addresses in every
+reset state) to behave as the changes say.
 
 .. list-table::
    :header-rows: 1
@@ -368,6 +375,72 @@ DR-35 comes from the mutant check of release 1.2.
        would follow the arbiters' scanned state. No bench run compares an
        SRAM access at the ports with ``test_mode`` high.
      - minor
-     - None in release 1.2, whose testbench is locked. A test would need a
-       run that compares the SRAMs' content across a scan capture.
-     - Not covered; listed in the README.
+     - None in release 1.2, whose testbench was locked. Since then the
+       bench has a capture test: a frame offered with ``test_mode`` high and
+       ``scan_en`` low is lost, and its slot keeps the frame stored before.
+       The test passes on the design and fails on the mutant.
+     - Bench run ``test=corners`` followed by ``test=capture``.
+   * - DR-36
+     - Release 1.3: a stray ``sym_first`` in an open frame restarted the
+       frame, which lost the words already stored and shifted the rest.
+     - change
+     - Release 1.3 stores such a word as the next word of the open frame and
+       still sets ``ERROR.first_early`` (Campion-CFR interface, Where
+       requests meet). The distributor's word index is the word count alone.
+       The reset, slot and ready rules are unchanged.
+     - Bench run ``test=settings`` followed by ``test=stray`` (word 1, word
+       128 of a cut frame, the last word, two in one frame, a full buffer),
+       on release 1.3's configuration.
+   * - DR-37
+     - Release 1.3: the release 1.2 bench fails every run on the patched RTL
+       (it expects ``apb_pslverr`` at unused addresses and a restart on a
+       stray start).
+     - major
+     - The bench of release 1.3 is a patch beside the RTL patches, with the
+       unused-address check, the frame model and the error counts changed.
+     - Every run of release 1.3's configuration.
+   * - DR-38
+     - Release 1.3: the bench compared ``ID`` with the RTL package's value,
+       which changes with the RTL, so a wrong ID could not fail.
+     - minor
+     - The bench holds the specification's value 0x43465232 itself.
+     - Every run (register defaults); seen to fail on release 1.2's RTL.
+   * - DR-39
+     - Release 1.3: where the source really cuts a frame short and starts a
+       new one, the open frame is filled up with the new frame's first
+       words, and the rest of the new frame is discarded, so two frames are
+       lost and ``ERROR`` reads 3.
+     - minor
+     - Follows from the change. The specification states it.
+     - Bench run ``test=settings`` (cut after word 97 and a sweep, ``ERROR``
+       reads 3) and ``test=stray`` (word 128).
+   * - DR-40
+     - For every release: ``sym_ready`` falls only at the fourth ``clk``
+       edge at which ``rst_n`` is low, so words are still accepted at the
+       edges before it and go to logic that is already in reset. A stray
+       start accepted from one edge before the reset to that edge leaves
+       ``ERROR.first_early`` clear, because the reset clears the event
+       crossing (seen in a review simulation on release 1.2 and 1.3 RTL).
+     - minor
+     - Not changed in release 1.3, whose change is metal-only and limited
+       to the three requested changes. The plan (Resets) states the delay
+       and the possible loss.
+     - Not covered by a bench run; listed in the README.
+   * - DR-41
+     - Release 1.3: the metal-only change of the ID bits, the reserved
+       decode and the word index could differ from the patched RTL in a
+       case the bench does not reach.
+     - minor
+     - The final netlist of the ECO is proved equal to the synthesized
+       patched RTL, register by register.
+     - Sign-off check ``equiv`` of ``cfr_top-eco2``.
+   * - DR-42
+     - Release 1.3: the settings run's stray-start sweep was built to put
+       the cut word and the new word 0 into one lane in consecutive cycles.
+       Stored words now always rotate through the lanes, so the top can no
+       longer reach that lane case.
+     - note
+     - The sweep stays as a check of storage in place. The lane's coverage
+       and mutant results come from its own configuration, which runs the
+       release 1.2 bench.
+     - Sign-off of ``cfr_lane``.

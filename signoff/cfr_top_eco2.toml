@@ -3,6 +3,9 @@ name = "cfr_top-eco2"
 design = "designs/cfr_top_eco2.json"
 patience = 4
 
+[vars]
+workload = "virus"
+
 # Release 1.3 is release 1.2's routed top changed in metal only: the RTL,
 # model and testbench are release 1.2's with the patches of eco/release_1_3
 # applied (make eco-sources), and the layout is release 1.2's routed top with
@@ -52,8 +55,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first placement"
 
+# Sign-off measures virus power. The sustained workload's power of release
+# 1.3 is measured with -D workload=workload (make eco-workload-power).
 [power]
-workload = "+test=virus"
+workload = "+test=$workload"
 
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"

@@ -1771,18 +1771,9 @@ module cfr_tb;
   // lost and its slot keeps the frame stored there before. Writes still queued
   // when test_mode falls do reach the SRAMs, so the frame ends with the last
   // CAPTURE_KEPT words of the stored one.
-  task automatic test_capture();
-    logic [31:0] stored [FRAME_WORDS];
+  task automatic capture_frame(input logic [31:0] stored [FRAME_WORDS]);
     logic [31:0] words [FRAME_WORDS];
     cfr_frame stored_frame;
-
-    // the same frame in every slot
-    make_frame(FRAME_QAM, stored);
-    for (int f = 0; f < SLOTS; f++)
-      queue_words(stored, 100);
-    wait_outputs_done();
-
-    // a different frame offered in test mode
     make_frame(FRAME_FULL, words);
     for (int w = 0; w < FRAME_WORDS; w++)
       if (w >= FRAME_WORDS - CAPTURE_KEPT)
@@ -1797,6 +1788,24 @@ module cfr_tb;
     stored_frame = new(stored, expected_frames[expected_frames.size() - 1].id);
     expected_frames[expected_frames.size() - 1] = stored_frame;
     wait_outputs_done();
+  endtask
+
+  // A core reset first, so that the two captured frames take slots 0 and 1,
+  // one in each SRAM of every lane, whatever ran before.
+  task automatic test_capture();
+    logic [31:0] stored [FRAME_WORDS];
+    core_reset_pulse();
+    wait_ready();
+
+    // the same frame in every slot
+    make_frame(FRAME_QAM, stored);
+    for (int f = 0; f < SLOTS; f++)
+      queue_words(stored, 100);
+    wait_outputs_done();
+
+    // a different frame offered in test mode, into slot 0 and then slot 1
+    capture_frame(stored);
+    capture_frame(stored);
 
     // writes reach the slots again
     queue_frame(FRAME_FULL, 100);

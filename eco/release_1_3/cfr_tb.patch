@@ -225,7 +225,7 @@
      apb_read_expect(ADDR_CONTROL, 32'h1, 32'h1);
      apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
      apb_read_expect(ADDR_CANDIDATE1, {16'h0, CANDIDATE1_DEFAULT}, 32'hFFFF);
-@@ -1804,6 +1858,227 @@
+@@ -1813,6 +1867,227 @@
      wait_outputs_done();
    endtask
  
@@ -453,7 +453,7 @@
    task automatic test_corners();
      logic [15:0] tables [4];
      logic [15:0] turn_table;
-@@ -1893,6 +2168,8 @@
+@@ -1902,6 +2177,8 @@
        "bist_fault": test_bist_fault();
        "corners": test_corners();
        "capture": test_capture();
@@ -462,7 +462,7 @@
        "mix": test_mix();
        default: fail($sformatf("unknown test %s", name));
      endcase
-@@ -1902,6 +2179,8 @@
+@@ -1911,6 +2188,8 @@
      $timeformat(-9, 3, " ns", 0);
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));

@@ -118,3 +118,12 @@ eco-selftest: $(TOP_FINAL)/cfr_top.gds
 	$(PNR) $(ECO_BAD)/rename.tcl > $(ECO_BAD)/rename.log 2>&1 || { tail $(ECO_BAD)/rename.log; exit 1; }
 	@$(call eco_refuses,renamed_register,$(ECO_BAD)/renamed.odb,$(ECO_SPARE_REACH),register u_distributor.word_first matches 0 cells)
 	@$(call eco_refuses,no_spare_in_reach,$(TOP_RESULTS)/6_final.odb,1,nearest spare)
+
+# SUSTAINED WORKLOAD POWER
+# Release 1.3's power on the sustained workload instead of the virus, once,
+# for the integration notes. The check is run alone, so its verdict is
+# partial.
+.PHONY: eco-workload-power
+eco-workload-power: $(ECO_FINAL)/cfr_top.gds $(ECO_NETLIST)
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cfr_top_eco2.toml --only power -D workload=workload \
+	  --out $(SIGNOFF_OUT)/cfr_top-eco2-workload -j $(SIGNOFF_CORES)

@@ -57,6 +57,10 @@ while read -r args; do \
 done
 endef
 
+# $(call simulate_run,plusargs,log): one run of the testbench in the
+# four-state simulator, on the rtl/, model/ and tb/ of the current folder.
+simulate_run = $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $(1) +period_ns=0.90909 > $(2) 2>&1
+
 # CLOCK TREE
 # $(call tree_options,buffers,skew limit): the stock flow's arguments for the
 # tree builder, whose skew is left free for timing unless -max_skew bounds it.

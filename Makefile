@@ -23,7 +23,7 @@ sim:
 	$(call simulate_bench,$(PROJECT_ROOT)/designs/cfr_top.json,$(PROJECT_ROOT)/build/sim)
 
 # CONTINUOUS INTEGRATION
-ci: ci-lock ci-function ci-flow ci-early
+ci: ci-lock ci-function ci-flow ci-early eco-bench-on-base
 
 ci-lock:
 	$(SIGNOFF) lock
@@ -87,7 +87,7 @@ signoff-checks: signoff-top signoff-eco
 	status=0; \
 	$(MAKE) -k flat-timing target-check cell-counts lane-scan-check lane-reset-check top-scan-check top-reset-check \
 	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v || status=1; \
-	$(MAKE) -k flat-timing target-check cell-counts top-scan-check top-reset-check eco-selftest \
+	$(MAKE) -k flat-timing target-check cell-counts top-scan-check top-reset-check eco-selftest eco-bench-on-base \
 	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
 	  DFT_TOP_SCAN_WORK=$(DFT_BUILD)/eco2_top_scan DFT_TOP_RESET_WORK=$(DFT_BUILD)/eco2_top_reset \
 	  CHECK_TOP_RESULTS=$(ECO_RESULTS) CHECK_TOP_FINAL=$(ECO_FINAL) \

@@ -127,3 +127,34 @@ eco-selftest: $(TOP_FINAL)/cfr_top.gds
 eco-workload-power: $(ECO_FINAL)/cfr_top.gds $(ECO_NETLIST)
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cfr_top_eco2.toml --only power -D workload=workload \
 	  --out $(SIGNOFF_OUT)/cfr_top-eco2-workload -j $(SIGNOFF_CORES)
+
+# BENCH ON RELEASE 1.2
+# Release 1.3's testbench on release 1.2's unpatched RTL. The runs that hold
+# the new checks must fail, and each new check must be among the errors. The
+# error limits are raised so that no check hides behind an earlier one.
+# CHECK_ON_BASE_RTL=build/eco2/src/rtl gives the patched RTL, on which this
+# check must fail.
+ECO_ON_BASE := $(ECO_BUILD)/on_base
+CHECK_ON_BASE_RTL ?= $(PROJECT_ROOT)/rtl
+ECO_ON_BASE_ERRORS := 'register 000 reads 43465231, expected 43465232' \
+  'first access after APB reset: pslverr 0 data 43465231' \
+  'read of unused address 028 ended with pslverr' 'write of unused address 02c ended with pslverr' \
+  'does not match the model' 'register 00c reads 00000002, expected 00000003' \
+  'STATUS shows 0 frames buffered'
+
+.PHONY: eco-bench-on-base
+eco-bench-on-base: $(ECO_SOURCES)/applied.txt
+	rm -rf $(ECO_ON_BASE)
+	mkdir -p $(ECO_ON_BASE)
+	cp -r $(CHECK_ON_BASE_RTL) $(PROJECT_ROOT)/model $(ECO_SOURCES)/tb $(ECO_ON_BASE)/
+	cd $(ECO_ON_BASE) && { \
+	  $(call simulate_run,+test=settings +then=stray +max_errors=1000 +max_bad_frames=1000,settings_stray.log); \
+	  $(call simulate_run,+test=apb_reset +then=unused +max_errors=1000 +max_bad_frames=1000,apb_reset_unused.log); \
+	  true; }
+	@for log in settings_stray apb_reset_unused; do \
+	  grep -q '^BENCH FAIL' $(ECO_ON_BASE)/$$log.log || { echo "FAIL  $$log did not fail on release 1.2's RTL"; exit 1; }; \
+	done
+	@for error in $(ECO_ON_BASE_ERRORS); do \
+	  grep -q "$$error" $(ECO_ON_BASE)/*.log || { echo "FAIL  no error '$$error' on release 1.2's RTL"; exit 1; }; \
+	  echo "failed on release 1.2: $$(grep -h -m1 "$$error" $(ECO_ON_BASE)/*.log | head -1)"; \
+	done

@@ -2,6 +2,9 @@ include = "signoff/cfr_lane.limits.toml"
 design = "designs/cfr_lane.json"
 patience = 3
 
+[vars]
+workload = "virus"
+
 [files]
 synth = "build/lane/synth/cfr_lane.v"
 def = "build/lane/final/cfr_lane.def"
@@ -45,8 +48,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first placement"
 
+# Sign-off measures virus power. The sustained workload's power is measured
+# with -D workload=workload (make eco-workload-power).
 [power]
-workload = "+test=virus"
+workload = "+test=$workload"
 
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"

@@ -121,12 +121,21 @@ eco-selftest: $(TOP_FINAL)/cfr_top.gds
 
 # SUSTAINED WORKLOAD POWER
 # Release 1.3's power on the sustained workload instead of the virus, once,
-# for the integration notes. The check is run alone, so its verdict is
-# partial.
+# for the integration notes. Each check is run alone, so its verdict is
+# partial. The top's run counts every lane at the power of the lane's own
+# sign-off run, so the slice's figure is the top's logic plus eight lanes at
+# the workload.
 .PHONY: eco-workload-power
 eco-workload-power: $(ECO_FINAL)/cfr_top.gds $(ECO_NETLIST)
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cfr_lane.toml --only power -D workload=workload \
+	  --out $(SIGNOFF_OUT)/cfr_lane-workload -j $(SIGNOFF_CORES)
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cfr_top_eco2.toml --only power -D workload=workload \
 	  --out $(SIGNOFF_OUT)/cfr_top-eco2-workload -j $(SIGNOFF_CORES)
+	python3 -c 'import json, sys; \
+	lane = json.load(open(sys.argv[1]))["figures"]["power_mw"]; top = json.load(open(sys.argv[2]))["figures"]; \
+	logic = top["power_mw"] - top["macro_power_mw"]; \
+	print("workload power: lane %.2f mW, top logic %.2f mW, slice %.2f mW" % (lane, logic, logic + 8 * lane))' \
+	  $(SIGNOFF_OUT)/cfr_lane-workload/report.json $(SIGNOFF_OUT)/cfr_top-eco2-workload/report.json
 
 # BENCH ON RELEASE 1.2
 # Release 1.3's testbench on release 1.2's unpatched RTL. The runs that hold

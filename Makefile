@@ -77,7 +77,7 @@ signoff-top: signoff-lane top-final top-signoff-bumps
 # Release 1.3's sign-off needs the lane's run and its own layout, not the
 # base top's sign-off, so with make -j 2 the two tops are signed off side by
 # side.
-signoff-eco: signoff-lane eco-final eco-synth
+signoff-eco: signoff-lane eco-final eco-synth top-signoff-bumps
 	$(SIGNOFF) run signoff/cfr_top_eco2.toml --out $(SIGNOFF_OUT)/cfr_top-eco2 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
 	  echo $$? > $(SIGNOFF_OUT)/cfr_top-eco2.exit
 

@@ -7,8 +7,9 @@ polarization, and the transmit DSP deals frames to them round-robin. The
 symbol source feeds each slice from the west, and the slice combiner sits in
 the slice's notch and takes its output there. These notes give what the chip
 needs from a slice and what a slice needs from the chip. Figures name the run
-that made them. They describe release 1.2, whose release run is R7; release
-1.1's figures are those of its release run R6.
+that made them. They describe release 1.3, whose release run is R8, which
+also rebuilt and signed off release 1.2; release 1.1's figures are those of
+its release run R6.
 
 Releases
 --------
@@ -31,6 +32,27 @@ gate, both levels carry spare cells for metal-only fixes (the plan, section
 Spare cells), and the router no longer buffers nets against crosstalk. The
 slice draws 233 mW at virus power where release 1.1 drew 275 mW, and the
 top has 50,826 placed cells where it had 62,908 (run R7).
+
+Release 1.3 is a metal-only change of release 1.2's top, made on its spare
+cells (run E2). The chip sees three changes, all at the top's ports:
+
+* ``ID`` reads 0x43465232 (0x43465231 in releases 1.0 to 1.2), so software
+  can tell the revision.
+* An APB access to a word-aligned address that no register uses (0x028,
+  0x02C, 0x038 to 0xFFC) completes without ``apb_pslverr``, reads 0 and
+  writes nothing. A misaligned access still ends with ``apb_pslverr``.
+* ``sym_first`` high on a word of an open frame no longer restarts the
+  frame: the word is stored as the frame's next word and
+  ``ERROR.first_early`` is set. Where the source really cuts a frame short
+  and starts another, the slice now sends one frame made of the cut frame
+  and the new frame's first words, and drops the rest of the new frame with
+  ``ERROR.first_missing``, so ``ERROR`` reads 3.
+
+Everything else is release 1.2's: the lanes and their views, the top's LEF,
+outline and pins (the pin section of its DEF is the same, shape for shape),
+bumps, modes, constraints and port budgets. Every cell of release 1.2's top
+keeps its master and place; 39 spare gates are joined to the logic and 62
+nets are routed again.
 
 Sign-off times without coupling between wires, and the slice has had no
 noise analysis. Release 1.2's long nets, the lanes' buses over the spine
@@ -273,23 +295,38 @@ gives, so every figure is an estimate.
    :header-rows: 1
 
    * - part
-     - virus (``+test=virus``), R7
+     - virus (``+test=virus``), release 1.3 (R8)
+     - sustained workload (``+test=workload``), release 1.3 (P2)
+     - virus, release 1.2 (R8)
      - virus, release 1.1 (R6)
    * - lane, each
      - 23.9 mW
+     - 23.1 mW
+     - 23.9 mW
      - 28.9 mW
    * - top without the lanes
+     - TOPV13 mW
+     - 34.5 mW
      - 41.5 mW
      - 43.9 mW
    * - slice
+     - SLICEV13 mW
+     - 219.0 mW
      - 232.7 mW
      - 275.5 mW
 
-The lane's saving is its SRAM clock gates, and the top's is the crosstalk
-buffers that its repair no longer adds. Run P1 gives release 1.1's power by
-unit and kind, and run R7 release 1.2's. The sustained workload
-(``+test=workload``) was measured on release 1.0's layouts only (28.2 mW a
-lane, 262.0 mW for the slice, layouts L4 and T9), not on release 1.2's.
+The lane's saving against release 1.1 is its SRAM clock gates, and the top's
+is the crosstalk buffers that its repair no longer adds. Run P1 gives
+release 1.1's power by unit and kind, and run R7 release 1.2's. Run P2 is
+``make eco-workload-power`` on the working build of release 1.3, whose
+final layouts are those of R8 file for file: the power check alone, with the
+workload test, on the lane and on release 1.3's top, the slice being the
+top's logic plus eight lanes. The workload sends 64-QAM frames at the
+default clip level, the input at 85% of its rate after two frames, which
+still keeps the output busy. The virus sends full-scale random symbols with
+the clip level at its floor, so the clipper and the comb act on most samples;
+most of the difference is in the top. Release 1.0 drew 28.2 mW a lane and
+262.0 mW for the slice on the same workload (layouts L4 and T9).
 
 The slice takes the whole static IR budget of 3% of each rail at 1.25 times
 virus power, measured from its bumps. The package and the bumps themselves are
@@ -380,8 +417,9 @@ outputs, which a plain figure cannot carry, so the files leave the output
 ports less margin than the project's constraints do (at SS, func mode, up to
 32.6 ps at the lane and 40.4 ps at the top).
 
-The top's views go to ``build/handoff/cfr_top`` and the lane's to
-``build/handoff/cfr_lane``.
+Release 1.3's top goes to ``build/handoff/cfr_top_eco2``, release 1.2's to
+``build/handoff/cfr_top`` and the lane, which both releases share, to
+``build/handoff/cfr_lane``. Release 1.3's LEF equals release 1.2's.
 
 ``make views-check`` checks each view against its source once:
 

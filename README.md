@@ -12,33 +12,37 @@ the top `cfr_top`.
 
 ![Routed slice: eight lanes in two rows, spine and hub, the northeast notch empty](runs/cfr_top_layout.png)
 
-The picture is the routed top of release 1.2 (run R7) with the M8 and M9
+The picture is the routed top of release 1.3 (run R8) with the M8 and M9
 mesh hidden, drawn by `scripts/layout_picture.py`.
 
 ## Status
 
-Release 1.2. The release run R7, `make signoff SIGNOFF_ARGS=--release` on a
-clean checkout of commit cca5447 with an empty `build/`, rebuilt both levels
-from the RTL to GDS and gave SIGNOFF PASS for `cfr_lane` and `cfr_top`, with
-the power goals of release 1.2 among the sign-off goals. The project's own
-checks passed there: flat timing through the hierarchy, the target check
-with the drop total at 1.25 times virus power, the scan shift of all 37
-chains and the four-state reset check. Of the cell counts, the top's goal
-is met and the lane's is not: the lane has 25,886 placed cells against its
-goal of release 1.1's 25,883. That goal stands open in `signoff/pending`,
-and release 1.2 is not signed off on it. `make views views-check` then wrote
-and checked the hand-off views on the same checkout at commit c9c5114, which
-changes only the hand-off scripts (plain constraints at FF as well as SS)
-and documents, with no layout stage run again; every item passed.
+Release 1.3. The release run R8, `make -j 2 signoff SIGNOFF_ARGS=--release`
+on a clean checkout of commit RELEASE_COMMIT with an empty `build/`, rebuilt
+the lane and release 1.2's top from the RTL to GDS, ran the ECO stage of
+release 1.3 on that top, and gave SIGNOFF PASS for `cfr_lane`, `cfr_top` and
+`cfr_top-eco2`, the goals of each configuration included (power, and for
+release 1.3 no cell added, removed, moved or resized). The project's own
+checks passed on both tops: flat timing through the hierarchy, the target
+check with the drop total, the scan shift of all 37 chains, the four-state
+reset check, the ECO stage's self-test and the run of release 1.3's bench
+on release 1.2's RTL. Of the cell counts, the tops' goals are met and the
+lane's is not: the lane, which release 1.3 keeps, has 25,886 placed cells
+against its goal of release 1.1's 25,883. That goal stands open in
+`signoff/pending`, and the lane is not signed off on it. `make views
+views-check` then wrote and checked the hand-off views of release 1.3 and
+1.2 on the same checkout; every item passed.
 
-Release 1.2 is a new implementation of both levels with release 1.1's
-function and ports. It folds release 1.1's output change into the RTL and
-testbench (the testbench is now locked), clocks each SRAM through a clock
-gate, turns the router's crosstalk buffering off, routes the reset
-synchronizers' asynchronous inputs at double spacing and adds spare cells
-to both levels. Run P1 in `runs/` measured release 1.1 before any change
-and gives the plan; run L6 and run R7 give the layouts and the figures
-before and after.
+Release 1.3 is a metal-only change of release 1.2's routed top: `ID`
+reads 0x43465232, a word-aligned address that no register uses completes
+without `apb_pslverr`, and a stray `sym_first` in an open frame is stored as
+the frame's next word (Campion-CFR interface). Release 1.2's RTL, flow and
+sign-off configurations stay as they are, so `make` still builds release
+1.2; the RTL, testbench and specification changes of release 1.3 are
+patches in `eco/release_1_3`, and `flow/top/eco_spares.tcl` reconnects 39 of
+the top's 460 spare gates and routes only the 62 nets whose pins changed.
+Run E2 in `runs/` gives the stage, its gates and the slack of the touched
+paths. The lanes, the top's LEF and its pins are release 1.2's.
 
 ### Releases
 
@@ -47,14 +51,12 @@ before and after.
 | 1.0 | ed608bd | R4 | first release, RTL frozen at 7811cde |
 | 1.1 | c4c0a8d | R6 | 1.0 with an ECO of the top that zeroes `out_data` outside frames |
 | 1.2 | cca5447 | R7 | new implementation for power and cells, spare cells |
+| 1.3 | RELEASE_COMMIT | R8 | 1.2 with a metal-only ECO of the top on its spare cells: ID, reserved addresses, stray frame starts |
 
-An earlier release is rebuilt from its commit: clone the repository,
-`git checkout` the commit, link `build/` to an empty folder, and run `make
-signoff SIGNOFF_ARGS=--release` and then `make views views-check`. The
-commit's own README and `runs/` describe that release. The release tags
-(`release-1.0` on c7fc099, `release-1.1` on b988d07, `release-1.2` on
-e818ea4) point at commits whose build is the same as the run's, with later
-records, documents and, for 1.2, the hand-off scripts only.
+A release is rebuilt from its commit: clone the repository, `git checkout`
+the commit, link `build/` to an empty folder, and run `make signoff
+SIGNOFF_ARGS=--release` and then `make views views-check`. The commit's own
+README and `runs/` describe that release. Releases are named by commit only.
 
 ## Targets and results
 
@@ -121,8 +123,10 @@ follows its enable would gain less from the gates.
 
 The test command is `bash .ci/run`, which runs `make -k ci`:
 
-* `signoff run --only lock,design,bench,coverage,mutants` for the lane and
-  the top, side by side;
+* `signoff run --only lock,design,bench,coverage,mutants` for the lane,
+  release 1.2's top and release 1.3's top, side by side;
+* release 1.3's testbench on release 1.2's RTL, where each of its new checks
+  must fail (`make eco-bench-on-base`);
 * the lane's flow through global placement, with checks that fail on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply, and the equivalence check of that netlist against
@@ -135,20 +139,26 @@ The test command is `bash .ci/run`, which runs `make -k ci`:
 Other targets:
 
 * `make sim` runs the testbench.
-* `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-  whole sign-off command on `cfr_lane` and `cfr_top` (`SIGNOFF_ARGS=--record`
-  or `--release` are passed on), and then the project's own checks (flat
-  timing, targets and drop goal, cell counts and their goals, scan shift and
-  reset on the final netlists). It prints both verdicts and fails if either
-  level or an own check failed.
-* `make views` writes the hand-off views of the lane and the top (routed
+* `make signoff` rebuilds both levels from a clean checkout to GDS, runs
+  release 1.3's ECO stage on the top, runs the whole sign-off command on
+  `cfr_lane`, `cfr_top` and `cfr_top-eco2` (`SIGNOFF_ARGS=--record` or
+  `--release` are passed on; `make -j 2` signs the two tops off side by
+  side), and then the project's own checks on both tops (flat timing,
+  targets and drop goal, cell counts and their goals, scan shift and reset
+  on the final netlists, the ECO stage's self-test, release 1.3's bench on
+  release 1.2's RTL). It prints the three verdicts and fails if a level or
+  an own check failed.
+* `make eco-final` runs release 1.3's ECO stage alone (`eco-sources`,
+  `eco-synth`, `eco-layout` are its steps), and `make eco-workload-power`
+  measures release 1.3's power on the sustained workload.
+* `make views` writes the hand-off views of the lane and of both tops (routed
   DEF, GDS, LEF, Liberty in func mode at SS, TT and FF and in shift mode at
   SS and FF, netlist, SPEF per corner, and plain SDC per mode that needs no
   Tcl library of the sign-off command) into `build/handoff/`, and `make
   views-check` checks them against their sources and the plain SDC against
   the project's constraints at both corners.
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
-  cells apart, and checks the cell goals.
+  cells apart and those in use apart again, and checks the cell goals.
 
 CI with an empty HOME passed on a clean clone of the release commit e818ea4
 in 19 min 4 s (run C2), within its 20-minute aim.
@@ -192,11 +202,19 @@ stage stamps and restart the layout; set a thread count in the environment.
 * Five top mutants of release 1.1's draw survive without a test at the
   ports (DR-15 to DR-18). Release 1.2's draw caught 27 of 30 and 18 of 20 in
   control; the survivors are listed in the sign-off report of R7.
-* A lane mutant survives in the SRAM clock gate's enable: with
-  `~test_mode` stuck at 1, an SRAM would be enabled in test mode. The bench
-  raises `test_mode` only where no SRAM access is compared at the ports, and
-  the testbench is locked in this release, so no test was added (DR-35).
-  The bench runs give the same SRAM access counts with and without the gate.
+* `sym_ready` falls only at the fourth `clk` edge at which `rst_n` is low,
+  in every release, so words accepted at the edges before it go to logic
+  already in reset, and a stray start from about the last six cycles before
+  a core reset can leave `ERROR.first_early` clear (DR-40). The plan states
+  it; release 1.3 does not change it, and no bench run checks it.
+* In release 1.3's top the distributor's path from `word_count` through the
+  new gate to `sym_ready` lost most of its margin (+159.7 ps to +21.9 ps at SS
+  in the ECO stage's own timing, +28.9 ps in sign-off's; the top's worst
+  sign-off slack, +26.3 ps, is on a path that the change does not touch). Spare gates are x1 cells, so the stage splits the most
+  critical reader onto a gate of its own and buffers long branches.
+* The capture test that catches the SRAM gate enable's mutant (DR-35)
+  shows lost writes only; a mutant that let SRAM reads through in test mode
+  alone would not be caught, and scan shift is not simulated at the ports.
 * Hold at FF is the thinnest margin: +10.1 ps at the top's sign-off and
   +10.26 ps in flat timing.
 * The top's VDD drop is 1.18% against its 1.6%, worst near the hub's

@@ -32,11 +32,12 @@ endef
 # LAYOUT
 # $(call layout,design config,work folder,targets): steps of the stock flow,
 # run on the place-and-route tool. Every step loads the tool's own settings
-# with the platform's wire values.
+# with the platform's wire values. The steps are goals in their order, so
+# they run one at a time even under make -j.
 LAYOUT_TOOL_FILES := $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/layout_settings.tcl
 define layout
 LAYER_PARASITICS_FILE=$(TOOLS_DIR)/layout_settings.tcl \
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
+$(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
   WORK_HOME=$(2) FLOW_HOME=$(FLOW_HOME) OPENROAD_EXE=$(PNR_BIN) NUM_CORES=$(THREADS) $(3)
 endef
 

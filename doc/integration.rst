@@ -52,7 +52,11 @@ Everything else is release 1.2's: the lanes and their views, the top's LEF,
 outline and pins (the pin section of its DEF is the same, shape for shape),
 bumps, modes, constraints and port budgets. Every cell of release 1.2's top
 keeps its master and place; 39 spare gates are joined to the logic and 62
-nets are routed again.
+nets are routed again. At the pins, the APB inputs' setup figure rises from
+701.0 to 809.0 ps at SS, because the address now also runs through the new
+decode, which leaves them 1.39 ns of the 2.2 ns that the 1.8 ns input budget
+leaves in the 4 ns period; the other port figures move by under 1 ps (Port
+timing, from the views of R8).
 
 Sign-off times without coupling between wires, and the slice has had no
 noise analysis. Release 1.2's long nets, the lanes' buses over the spine
@@ -236,7 +240,7 @@ of run R7, is the same in both modes.
      - 118.7 ps
 
 The chip times the slice with its Liberty views, which are written in func
-mode. The table below is generated from the views of R7
+mode. The table below is generated from release 1.3's views of R8
 (``make integration-tables``) and gives the worst of each port group at the
 slice's pins, with no input slew and 5 fF on each output. It counts from the
 edge at the slice's clock pin, so the clock tree rows are the insertion delay
@@ -305,12 +309,12 @@ gives, so every figure is an estimate.
      - 23.9 mW
      - 28.9 mW
    * - top without the lanes
-     - TOPV13 mW
+     - 41.4 mW
      - 34.5 mW
      - 41.5 mW
      - 43.9 mW
    * - slice
-     - SLICEV13 mW
+     - 232.6 mW
      - 219.0 mW
      - 232.7 mW
      - 275.5 mW
@@ -419,7 +423,9 @@ ports less margin than the project's constraints do (at SS, func mode, up to
 
 Release 1.3's top goes to ``build/handoff/cfr_top_eco2``, release 1.2's to
 ``build/handoff/cfr_top`` and the lane, which both releases share, to
-``build/handoff/cfr_lane``. Release 1.3's LEF equals release 1.2's.
+``build/handoff/cfr_lane``. Release 1.3's LEF has release 1.2's size and
+pins, shape for shape; only some of its obstruction rectangles differ, where
+the change routed new wires.
 
 ``make views-check`` checks each view against its source once:
 
@@ -460,18 +466,19 @@ views, and each is refused under the item it breaks:
 * func constraints with a ``source`` of the sign-off SDC library, which the session
   refuses as well
 
-The views of release 1.2 were written and checked on the release run R7's
-checkout, at commit c9c5114, whose changes after R7's commit are these
-hand-off scripts and documents; no layout stage ran again. Every item of the
-lane's and the top's views passed. The timing views agreed with the routed
-databases within 0.40 ps for the lane and 1.37 ps for the top, at SS, TT and
+The views of releases 1.3 and 1.2 were written and checked on the release
+run R8's checkout, at its commit 2da2f26, right after the run; no layout
+stage ran again. Every item of the lane's and both tops' views passed. The
+timing views agreed with the routed databases within 0.40 ps for the lane,
+1.37 ps for release 1.2's top and 1.38 ps for release 1.3's, at SS, TT and
 FF in func mode and at SS and FF in shift mode. The plain constraints gave
-the project's port timing within 0.001 ps at SS and at FF, the rounding of
+the project's port timing within 0.01 ps at SS and at FF, the rounding of
 the written figures. Against the project's constraints with the
 reconvergence credit, they leave the outputs at most 19.8 ps (lane) and
-34.2 ps (top) less slack at SS, and 10.1 ps and 11.4 ps at FF. The top's GDS
-defines each of its 288 kit cells once, and no shape of its LEF or GDS lies
-in the notch.
+34.2 ps (both tops) less slack at SS, and 10.1 ps, 11.4 ps (release 1.2) and
+15.8 ps (release 1.3) at FF. No shape of a top's LEF or GDS lies in the
+notch. Release 1.2's views were first checked on run R7's checkout at commit
+c9c5114 with the same results.
 
 Known weaknesses
 ----------------
@@ -499,3 +506,13 @@ Known weaknesses
   power-up and after scan shift (Releases).
 * The three SPEF files of each level are one extraction, so the wires'
   parasitics are the same at every corner.
+* ``sym_ready`` falls only at the fourth ``clk`` edge at which ``rst_n`` is
+  low, in every release, so words offered at the edges before it are taken
+  and lost with the reset, and a stray start in about the last six cycles
+  before a core reset can leave ``ERROR.first_early`` clear (design review
+  DR-40). The symbol source should stop offering words before it asserts
+  ``rst_n``.
+* In release 1.3 the distributor's path from ``word_count`` to ``sym_ready``
+  runs through a spare gate and has +28.9 ps at SS (run R8), against
+  +159.7 ps in release 1.2's stage timing; the top's worst path (+26.3 ps)
+  is elsewhere.

@@ -418,3 +418,43 @@ column are in this folder.
      - 
      - 
      - 
+   * - E2
+     - top
+     - release 1.3's ECO stage on release 1.2's routed top in the working build: 39 spares joined, 62 nets routed again, 0 router violations; four versions, the record gives each
+     - +21.9 (touched paths, stage's timing)
+     - 0
+     - +49.1 (touched paths)
+     - 
+     - 0
+     - 112,291 (die)
+     - E2_release_1_3_eco.rst
+   * - W2
+     - top 1.3
+     - working sign-off of release 1.3 with --record: SIGNOFF PASS cfr_top-eco2, 31 passed; 0 cells added, removed, moved or resized, 88 nets rerouted; own checks pass on it (flat timing, scan, reset, targets but the drop total, which waited for this run's report)
+     - +26.3
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 112,291 (die)
+     - E2_release_1_3_eco.rst
+   * - P2
+     - both
+     - make eco-workload-power in the working build: power check alone with +test=workload, lane 23.06 mW, top logic 34.51 mW, slice 219.00 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R8
+     - all
+     - make -j 2 signoff SIGNOFF_ARGS=--release on 2da2f26 in 54 min: SIGNOFF PASS cfr_lane, cfr_top and cfr_top-eco2 with their goals (no cell added, removed, moved or resized); own checks pass on both tops but the lane's cell goal (25,886 against 25,883)
+     - +26.0 / +26.0 / +26.3
+     - 0
+     - +13.0 / +10.1 / +10.1
+     - 
+     - 0
+     - 8,443 / 112,291 / 112,291 (die)
+     - R8_release_1_3.rst

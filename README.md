@@ -18,7 +18,7 @@ mesh hidden, drawn by `scripts/layout_picture.py`.
 ## Status
 
 Release 1.3. The release run R8, `make -j 2 signoff SIGNOFF_ARGS=--release`
-on a clean checkout of commit RELEASE_COMMIT with an empty `build/`, rebuilt
+on a clean checkout of commit 2da2f26 with an empty `build/`, rebuilt
 the lane and release 1.2's top from the RTL to GDS, ran the ECO stage of
 release 1.3 on that top, and gave SIGNOFF PASS for `cfr_lane`, `cfr_top` and
 `cfr_top-eco2`, the goals of each configuration included (power, and for
@@ -29,9 +29,9 @@ reset check, the ECO stage's self-test and the run of release 1.3's bench
 on release 1.2's RTL. Of the cell counts, the tops' goals are met and the
 lane's is not: the lane, which release 1.3 keeps, has 25,886 placed cells
 against its goal of release 1.1's 25,883. That goal stands open in
-`signoff/pending`, and the lane is not signed off on it. `make views
-views-check` then wrote and checked the hand-off views of release 1.3 and
-1.2 on the same checkout; every item passed.
+`signoff/pending`, and the lane is not signed off on it. The run took 54
+minutes. `make views views-check` then wrote and checked the hand-off views
+of the lane and of both tops on the same checkout; every item passed.
 
 Release 1.3 is a metal-only change of release 1.2's routed top: `ID`
 reads 0x43465232, a word-aligned address that no register uses completes
@@ -42,7 +42,8 @@ sign-off configurations stay as they are, so `make` still builds release
 patches in `eco/release_1_3`, and `flow/top/eco_spares.tcl` reconnects 39 of
 the top's 460 spare gates and routes only the 62 nets whose pins changed.
 Run E2 in `runs/` gives the stage, its gates and the slack of the touched
-paths. The lanes, the top's LEF and its pins are release 1.2's.
+paths. The lanes, the top's outline and its pins are release 1.2's, and so
+is its LEF but for obstruction rectangles where new wires run.
 
 ### Releases
 
@@ -51,7 +52,7 @@ paths. The lanes, the top's LEF and its pins are release 1.2's.
 | 1.0 | ed608bd | R4 | first release, RTL frozen at 7811cde |
 | 1.1 | c4c0a8d | R6 | 1.0 with an ECO of the top that zeroes `out_data` outside frames |
 | 1.2 | cca5447 | R7 | new implementation for power and cells, spare cells |
-| 1.3 | RELEASE_COMMIT | R8 | 1.2 with a metal-only ECO of the top on its spare cells: ID, reserved addresses, stray frame starts |
+| 1.3 | 2da2f26 | R8 | 1.2 with a metal-only ECO of the top on its spare cells: ID, reserved addresses, stray frame starts |
 
 A release is rebuilt from its commit: clone the repository, `git checkout`
 the commit, link `build/` to an empty folder, and run `make signoff
@@ -60,59 +61,69 @@ README and `runs/` describe that release. Releases are named by commit only.
 
 ## Targets and results
 
-Figures are from the release run R7 unless a row names another run, and
-release 1.1's from its release run R6. Records of the runs are in `runs/`.
+Figures are from the release run R8 unless a row names another run. R8
+rebuilt release 1.2 as well, with the figures of its release run R7, and
+release 1.3's lane is release 1.2's. Records of the runs are in `runs/`.
 
-| target | required | lane 1.2 | top 1.2 | release 1.1 (R6), lane / top |
+| target | required | lane (1.2 and 1.3) | top 1.3 | top 1.2 |
 |---|---|---|---|---|
-| clock | 1.1 GHz (909.09 ps) | setup +26.0 ps at SS | setup +26.0 ps at SS | +19.6 / +44.9 ps |
-| hold | SS and FF, 8 ps uncertainty | +13.0 ps (FF) | +10.1 ps (FF) | +10.6 / +8.7 ps (FF) |
-| flat timing through the hierarchy | no negative slack | | setup +16.21 ps at SS, hold +10.26 ps at FF | +16.07 / +9.20 ps |
-| clock skew through the hierarchy | at most 100 ps | 8.6 ps | 15.7 ps at SS, 16.3 ps at FF by flat timing | 22.6 / 27.8 ps |
+| clock | 1.1 GHz (909.09 ps) | setup +26.0 ps at SS | setup +26.3 ps at SS | +26.0 ps |
+| hold | SS and FF, 8 ps uncertainty | +13.0 ps (FF) | +10.1 ps (FF) | +10.1 ps (FF) |
+| flat timing through the hierarchy | no negative slack | | setup +16.21 ps at SS, hold +10.26 ps at FF | the same |
+| clock skew through the hierarchy | at most 100 ps | 8.6 ps | 15.7 ps at SS, 16.3 ps at FF by flat timing | the same |
 | throughput | 320 cycles a frame | 320 | 320 | 320 |
-| search loop | at most 12 cycles | 11 (top assertion) | | 11 |
-| `out_data` outside frames | zero | | zero, checked in every bench run | zero |
-| virus power (goal) | lane at most 28.0 mW, slice at most 264.5 mW | 23.9 mW (SRAMs at 4 mW each added) | 232.7 mW with the lanes, 41.5 mW without | 28.9 / 275.5 mW |
-| placed cells (goal) | lane at most 25,883, top at most 55,000 | 25,886, **missed by 3** | 50,826 | 25,883 / 62,908 |
-| spare cells | about 1% of logic cells | 240 and 24 ties | 460 and 46 ties | none |
-| cells in the slice | about 226,000 placed | | 257,914 placed (8 x 25,886 + 50,826) | 269,972 |
-| lane utilization at the floorplan | 54% | 54.3% on the frozen outline | | 54.0% |
+| search loop | at most 12 cycles | 11 (top assertion) | | |
+| `out_data` outside frames | zero | | zero, checked in every bench run | the same |
+| virus power (goal) | lane at most 28.0 mW, slice at most 264.5 mW | 23.9 mW (SRAMs at 4 mW each added) | 232.6 mW with the lanes, 41.4 mW without | 232.7 / 41.5 mW |
+| sustained workload power | | 23.1 mW (run P2) | 219.0 mW with the lanes, 34.5 mW without (run P2) | not measured |
+| metal-only change (goal) | no cell added, removed, moved or resized | | 0, 0, 0, 0; 39 spare gates joined, 88 nets rerouted | |
+| placed cells (goal) | lane at most 25,883, top at most 55,000 | 25,886, **missed by 3** | 50,826 | 50,826 |
+| spare cells | about 1% of logic cells | 240 and 24 ties | 460 and 46 ties, 39 in use | 460 and 46 ties |
+| cells in the slice | about 226,000 placed | | 257,914 placed (8 x 25,886 + 50,826) | the same |
+| lane utilization at the floorplan | 54% | 54.3% on the frozen outline | | |
 | outline | 1.6:1 less a 40% x 35% notch | 79.974 x 105.570 um | 423.870 x 264.919 um, notch 169.5 x 92.7 um | the same |
 | plain channels | at most 10 um | | 5.0 um, 2.3 um to the notch | the same |
 | edges | symbols west, output on the notch edges, APB and scan south | signal pins north, facing the spine | as required | the same |
 | layers | lanes to M6, top to M7, M8 and M9 power | M6 | M7, M8 and M9 supply only | the same |
-| SLVT share | at most 28% of cells | 16.3% | 11.4% | 16.1% / 9.9% |
-| static IR drop at virus power | lane 0.8%, top 1.6% | 0.435% | 1.184% | 0.689% / 1.262% |
-| static IR drop at 1.25 times virus power (goal) | at most 3%, and at most release 1.1's 2.44% | | 1.25 x (0.435 + 1.184) = 2.024% | 2.439% |
-| DRC, LVS, router | no class of error beyond a stock block's | pass, 0 markers | pass, 0 markers | pass |
-| coverage | 90% of lines and branches | 100%, 100% | 100%, 99.7% | the same |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | 90.0%, 90.0% | 96.7%, 90.0% / 86.7%, 95.0% |
+| SLVT share | at most 28% of cells | 16.3% | 11.4% | 11.4% |
+| static IR drop at virus power | lane 0.8%, top 1.6% | 0.435% | 1.179% | 1.184% |
+| static IR drop at 1.25 times virus power (goal) | at most 3%, and at most release 1.1's 2.44% | | 1.25 x (0.435 + 1.179) = 2.018% | 2.024% |
+| DRC, LVS, router | no class of error beyond a stock block's | pass, 0 markers | pass, 0 markers | pass, 0 markers |
+| coverage | 90% of lines and branches | 100%, 100% | 99.8%, 99.2% | 100%, 99.7% |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% (29 and 18 caught; 93.3% in R7) | 90.0%, 90.0% | 90.0%, 90.0% |
 | scan, reset | every chain shifts, no control output unknown after reset | 4 chains | 37 chains (lanes' included); `out_data` known after reset | the same |
 
-Power is at TT with the activity of the virus test. The lane's drop in
-release 1.2 is lower mainly because the SRAM clock gates take 5.2 mW off
-each lane. The top's setup margin at sign-off fell from 44.9 to 26.0 ps
-once the repair no longer put its crosstalk buffers on the long nets; flat
-timing through the hierarchy, which binds, is unchanged at 16 ps.
+Power is at TT with the activity of the virus test unless a row names the
+sustained workload. Release 1.3's top differs from release 1.2's only by
+its 39 joined spares and 88 rerouted nets, so its figures move by fractions
+of a percent; its coverage is lower because the stray-start sweep no longer
+reaches a lane write-queue case (DR-42). The lane's mutant score rose with
+the capture test, which catches the SRAM gate enable's mutant (DR-35).
+Against release 1.1 (run R6: lane 28.9 mW, slice 275.5 mW, top 62,908
+placed cells, setup +44.9 ps at the top) the lane is lower mainly because
+the SRAM clock gates take 5.2 mW off each lane, and the top's sign-off
+margin fell once the repair no longer put its crosstalk buffers on the long
+nets; flat timing through the hierarchy, which binds, is unchanged at 16 ps.
 
 The placed counts leave out fill, decap, tap and spare cells. The
 customer's 226,000 is the sum of the estimates (8 x 26,000 + 18,000). The
 slice is 14% over it, the top 2.8 times its own estimate, because its
 synthesized logic is 44,849 cells. By kind, from the final databases of
-R7 (`make cell-counts`):
+R8 for releases 1.2 and 1.3 and of R6 for release 1.1 (`make cell-counts`):
 
-| kind | lane 1.1 | lane 1.2 | top 1.1 | top 1.2 |
-|---|---|---|---|---|
-| logic from synthesis (as synthesized, resized, swapped to scan flops) | 24,037 | 24,132 | 43,711 | 44,501 |
-| scan port buffers | 4 | 4 | 6 | 9 |
-| clock tree (tree buffers, SRAM clock buffers) | 109 | 130 and 2 | 302 | 324 |
-| repair: port buffers, rebuffering, slew and load, long wires, rebuilt logic | 224, 1,018, 2, 0, 0 | 224, 1,039, 0, 0, 0 | 60, 2,217, 13,953, 167, 1,257 | 203, 3,693, 446, 0, 26 |
-| hold buffers | 489 | 355 | 1,062 | 1,535 |
-| tie cells | 0 | 0 | 89 | 89 |
-| ECO gates | | | 84 | |
-| placed cells | 25,883 | 25,886 | 62,908 | 50,826 |
-| spare cells and their ties (not counted) | | 264 | | 506 |
-| tap cells and end caps (not counted) | 404 and 750 | 404 and 750 | 1,442 and 2,730 | 1,442 and 2,730 |
+| kind | lane 1.1 | lane 1.2 and 1.3 | top 1.1 | top 1.2 | top 1.3 |
+|---|---|---|---|---|---|
+| logic from synthesis (as synthesized, resized, swapped to scan flops) | 24,037 | 24,132 | 43,711 | 44,501 | 44,501 |
+| scan port buffers | 4 | 4 | 6 | 9 | 9 |
+| clock tree (tree buffers, SRAM clock buffers) | 109 | 130 and 2 | 302 | 324 | 324 |
+| repair: port buffers, rebuffering, slew and load, long wires, rebuilt logic | 224, 1,018, 2, 0, 0 | 224, 1,039, 0, 0, 0 | 60, 2,217, 13,953, 167, 1,257 | 203, 3,693, 446, 0, 26 | the same |
+| hold buffers | 489 | 355 | 1,062 | 1,535 | 1,535 |
+| tie cells | 0 | 0 | 89 | 89 | 89 |
+| ECO gates (1.1 on fill) | | | 84 | | |
+| placed cells | 25,883 | 25,886 | 62,908 | 50,826 | 50,826 |
+| spare gates in use (not counted) | | | | | 39 |
+| other spare cells and their ties (not counted) | | 264 | | 506 | 467 |
+| tap cells and end caps (not counted) | 404 and 750 | 404 and 750 | 1,442 and 2,730 | 1,442 and 2,730 | the same |
 
 The SRAM's Liberty view charges its clock pin on every edge whatever the
 enable, and no SRAM model here has more than a typical corner, so every

@@ -458,3 +458,13 @@ column are in this folder.
      - 0
      - 8,443 / 112,291 / 112,291 (die)
      - R8_release_1_3.rst
+   * - C3
+     - CI
+     - .ci/run with an empty HOME on a clean clone of 2da2f26 (R8's commit): exit 0 in 19 min 53 s, the hand-off views of R8 being written beside it for its first minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -171,8 +171,9 @@ Other targets:
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
   cells apart and those in use apart again, and checks the cell goals.
 
-CI with an empty HOME passed on a clean clone of the release commit e818ea4
-in 19 min 4 s (run C2), within its 20-minute aim.
+CI with an empty HOME passed on a clean clone of the release commit 2da2f26
+in 19 min 53 s (run C3), within its 20-minute aim; the hand-off views of R8
+were being written beside it for its first minutes.
 
 `doc/integration.rst` is written for the chip's integration.
 
@@ -212,7 +213,10 @@ stage stamps and restart the layout; set a thread count in the environment.
   chip's noise analysis.
 * Five top mutants of release 1.1's draw survive without a test at the
   ports (DR-15 to DR-18). Release 1.2's draw caught 27 of 30 and 18 of 20 in
-  control; the survivors are listed in the sign-off report of R7.
+  control, as does release 1.3's (run R8); the survivors are listed in the
+  sign-off reports. Both tops' draws, which also cover the lanes' RTL,
+  leave the same five survivors, four in the lanes' write arbiter and one in
+  the status crossing.
 * `sym_ready` falls only at the fourth `clk` edge at which `rst_n` is low,
   in every release, so words accepted at the edges before it go to logic
   already in reset, and a stray start from about the last six cycles before
@@ -221,8 +225,9 @@ stage stamps and restart the layout; set a thread count in the environment.
 * In release 1.3's top the distributor's path from `word_count` through the
   new gate to `sym_ready` lost most of its margin (+159.7 ps to +21.9 ps at SS
   in the ECO stage's own timing, +28.9 ps in sign-off's; the top's worst
-  sign-off slack, +26.3 ps, is on a path that the change does not touch). Spare gates are x1 cells, so the stage splits the most
-  critical reader onto a gate of its own and buffers long branches.
+  sign-off slack, +26.3 ps, is on a path that the change does not touch).
+  Spare gates are x1 cells, so the stage gives the most critical reader a
+  gate of its own and buffers long branches.
 * The capture test that catches the SRAM gate enable's mutant (DR-35)
   shows lost writes only; a mutant that let SRAM reads through in test mode
   alone would not be caught, and scan shift is not simulated at the ports.
@@ -242,7 +247,9 @@ stage stamps and restart the layout; set a thread count in the environment.
 * The lane's equivalence check in CI compares registers freely, not one to
   one, and leaves the scan outputs out. The sign-off command's `equiv` and
   `rtl` checks cover the final netlists.
-* One branch of the top is not covered (the settings crossing's
-  `rtl/cfr_settings_xfer.sv:123`).
+* One branch of release 1.2's top is not covered (the settings crossing's
+  `rtl/cfr_settings_xfer.sv:123`), and in release 1.3's bench two lines and
+  three branches of the lanes' write queue (`cfr_lane_buffer.sv:103`) are
+  no longer reached from the top (DR-42); the lane's own run covers them.
 * The lane's power is measured on one lane copy's activity and counted eight
   times in the slice.

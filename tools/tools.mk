@@ -62,6 +62,12 @@ endef
 # four-state simulator, on the rtl/, model/ and tb/ of the current folder.
 simulate_run = $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $(1) +period_ns=0.90909 > $(2) 2>&1
 
+# $(call simulate_random_start,seed,module,plusargs,log): one run of the
+# testbench as above, with every register of the module drawn at random in
+# two states at the start.
+simulate_random_start = $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) --two-state=random:$(1) \
+  --two-state-module $(2) $(3) +period_ns=0.90909 > $(4) 2>&1
+
 # CLOCK TREE
 # $(call tree_options,buffers,skew limit): the stock flow's arguments for the
 # tree builder, whose skew is left free for timing unless -max_skew bounds it.

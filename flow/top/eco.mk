@@ -33,7 +33,7 @@ ECO_LONG_NET := 30
 STAMP_eco2_sources = $(ECO_PATCHES) $(wildcard $(addprefix $(PROJECT_ROOT)/,rtl/* model/* tb/*))
 STAMP_eco2_synth = $(ECO_SOURCES)/applied.txt $(ECO_RTL) $(FLOW_SDC) $(LANE_LIBS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 STAMP_eco2_layout = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(FUNC_SDC) \
-  $(LANE_LIBS) $(TOP_FLOW)/eco_spares.tcl
+  $(LANE_LIBS) $(addprefix $(TOP_FLOW)/,eco_spares.tcl eco_common.tcl)
 STAMP_eco2_final = $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(TOP_CONFIG) $(LANE_GDS) \
   $(addprefix $(TOP_FLOW)/,final_prepare.tcl final_report.tcl lane_gds.py) $(TIMING_HOOKS)
 SETTINGS_eco2_layout = ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_SUBSTITUTE_COST=$(ECO_SUBSTITUTE_COST) ECO_LONG_NET=$(ECO_LONG_NET)
@@ -44,15 +44,20 @@ $(STAMPS)/eco2_final.sha: $(ECO_RESULTS)/5_route.odb
 
 # SOURCES
 # rtl/, model/ and tb/ copied, and every patch applied to the copy.
+# $(call apply_patches,source folder,patches)
+define apply_patches
+rm -rf $(1)
+mkdir -p $(1)
+cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/model $(PROJECT_ROOT)/tb $(1)/
+for patch in $(2); do \
+  patch -p1 --no-backup-if-mismatch --forward -d $(1) < $$patch || exit 1; \
+done
+cd $(PROJECT_ROOT) && sha256sum $(2:$(PROJECT_ROOT)/%=%) > $(1)/applied.txt
+endef
+
 eco-sources: $(ECO_SOURCES)/applied.txt
 $(ECO_SOURCES)/applied.txt: $(STAMPS)/eco2_sources.sha
-	rm -rf $(ECO_SOURCES)
-	mkdir -p $(ECO_SOURCES)
-	cp -r $(PROJECT_ROOT)/rtl $(PROJECT_ROOT)/model $(PROJECT_ROOT)/tb $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch --forward -d $(ECO_SOURCES) < $$patch || exit 1; \
-	done
-	cd $(PROJECT_ROOT) && sha256sum $(ECO_PATCHES:$(PROJECT_ROOT)/%=%) > $@
+	$(call apply_patches,$(ECO_SOURCES),$(ECO_PATCHES))
 
 # SIMULATION
 # Every run of the patched testbench on the patched RTL.
@@ -96,28 +101,29 @@ $(ECO_FINAL)/cfr_top.gds: $(STAMPS)/eco2_final.sha
 # another name and on a reach that holds no spare.
 ECO_BAD := $(ECO_BUILD)/bad
 
-# $(call eco_refuses,case,base database,reach,expected failure)
+# $(call eco_refuses,case,stage script,base database folder,constraints,reach,expected failure,folder)
 define eco_refuses
-mkdir -p $(ECO_BAD)/$(1)
-if ECO_BASE_DB=$(2) ECO_BASE_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(FUNC_SDC) \
-  ECO_BLOCK_VIEWS=$(LANE_VIEWS)/cfr_lane_CORNER.lib ECO_REPORTS=$(ECO_BAD)/$(1) \
-  ECO_CONNECTED_DB=$(ECO_BAD)/$(1)/connected.odb ECO_ROUTED_DB=$(ECO_BAD)/$(1)/routed.odb \
-  ECO_SPARE_REACH=$(3) ECO_SUBSTITUTE_COST=$(ECO_SUBSTITUTE_COST) ECO_LONG_NET=$(ECO_LONG_NET) \
-  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(TOP_FLOW)/eco_spares.tcl > $(ECO_BAD)/$(1)/eco.log 2>&1; then \
+mkdir -p $(7)/$(1)
+if ECO_BASE_DB=$(3)/6_final.odb ECO_BASE_SPEF=$(3)/6_final.spef ECO_SDC='$(4)' \
+  ECO_BLOCK_VIEWS=$(LANE_VIEWS)/cfr_lane_CORNER.lib ECO_REPORTS=$(7)/$(1) \
+  ECO_CONNECTED_DB=$(7)/$(1)/connected.odb ECO_ROUTED_DB=$(7)/$(1)/routed.odb \
+  ECO_SPARE_REACH=$(5) ECO_SUBSTITUTE_COST=$(ECO_SUBSTITUTE_COST) ECO_LONG_NET=$(ECO_LONG_NET) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) $(2) > $(7)/$(1)/eco.log 2>&1; then \
   echo "FAIL  the ECO stage passed the $(1) case"; exit 1; fi; \
-grep -q '^ECO FAILED: $(4)' $(ECO_BAD)/$(1)/eco.log \
-  || { echo "FAIL  the ECO stage failed the $(1) case for another reason"; tail -3 $(ECO_BAD)/$(1)/eco.log; exit 1; }; \
-echo "refused $(1): $$(grep -m1 '^ECO FAILED' $(ECO_BAD)/$(1)/eco.log)"
+grep -q '^ECO FAILED: $(6)' $(7)/$(1)/eco.log \
+  || { echo "FAIL  the ECO stage failed the $(1) case for another reason"; tail -3 $(7)/$(1)/eco.log; exit 1; }; \
+echo "refused $(1): $$(grep -m1 '^ECO FAILED' $(7)/$(1)/eco.log)"
 endef
 
 .PHONY: eco-selftest
 eco-selftest: $(TOP_FINAL)/cfr_top.gds
-	mkdir -p $(ECO_BAD)
+	mkdir -p $(ECO_BAD)/renamed
 	printf 'read_db %s\n[[ord::get_db_block] findInst {%s}] rename u_distributor.word_start\nwrite_db %s\n' \
-	  $(TOP_RESULTS)/6_final.odb 'u_distributor.word_first$$_DFF_P_' $(ECO_BAD)/renamed.odb > $(ECO_BAD)/rename.tcl
+	  $(TOP_RESULTS)/6_final.odb 'u_distributor.word_first$$_DFF_P_' $(ECO_BAD)/renamed/6_final.odb > $(ECO_BAD)/rename.tcl
+	ln -sf $(TOP_RESULTS)/6_final.spef $(ECO_BAD)/renamed/6_final.spef
 	$(PNR) $(ECO_BAD)/rename.tcl > $(ECO_BAD)/rename.log 2>&1 || { tail $(ECO_BAD)/rename.log; exit 1; }
-	@$(call eco_refuses,renamed_register,$(ECO_BAD)/renamed.odb,$(ECO_SPARE_REACH),register u_distributor.word_first matches 0 cells)
-	@$(call eco_refuses,no_spare_in_reach,$(TOP_RESULTS)/6_final.odb,1,nearest spare)
+	@$(call eco_refuses,renamed_register,$(TOP_FLOW)/eco_spares.tcl,$(ECO_BAD)/renamed,$(FUNC_SDC),$(ECO_SPARE_REACH),register u_distributor.word_first matches 0 cells,$(ECO_BAD))
+	@$(call eco_refuses,no_spare_in_reach,$(TOP_FLOW)/eco_spares.tcl,$(TOP_RESULTS),$(FUNC_SDC),1,nearest spare,$(ECO_BAD))
 
 # SUSTAINED WORKLOAD POWER
 # Release 1.3's power on the sustained workload instead of the virus, once,

@@ -43,14 +43,14 @@ endef
 
 # SIMULATION
 # $(call simulate_bench,design json,work folder): every run of the testbench in
-# the four-state simulator, one log a run; fails when any run does not end
-# with BENCH PASS.
+# the four-state simulator, on the rtl/, model/ and tb/ of the current folder,
+# one log a run; fails when any run does not end with BENCH PASS.
 define simulate_bench
-mkdir -p $(2)
+mkdir -p $(2) && \
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) | \
 while read -r args; do \
   name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
-  $(SIM_BIN) sim -f $(PROJECT_ROOT)/tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $$args +period_ns=0.90909 \
+  $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $$args +period_ns=0.90909 \
     > $(2)/$$name.log 2>&1; \
   last=$$(tail -n 1 $(2)/$$name.log); \
   echo "$$name: $$last"; \

@@ -122,8 +122,8 @@ synchronizer and the reset pipe, so ``out_valid`` falls and ``out_data`` is
 zero from the fourth rising edge of ``clk`` at which ``rst_n`` is low, and both
 stay so until the first frame after the reset. Where ``rst_n`` falls less than
 the synchronizer's clear delay and the first pipe register's setup before an
-edge (some tens of ps), that edge may miss it and the zero comes one edge
-later. Until then a frame in flight may still leave with ``out_valid`` high.
+edge, that edge may miss it and the zero comes one edge later. Sign-off
+bounds that delay by one ``clk`` period; at SS it is some hundreds of ps. Until then a frame in flight may still leave with ``out_valid`` high.
 
 Before the first reset after power-up the outputs are unknown, and in that
 reset the output clock gate may start closed, so the zero can come one edge
@@ -137,6 +137,127 @@ In release 1.0 ``out_data`` is undefined while ``out_valid`` is low. Its
 output registers load the flush of the clipper and the comb for up to 27
 cycles after a frame and then hold the last value, which is most often not
 zero.
+
+Ports in reset
+--------------
+
+From release 1.4 each ready output is its ready register gated by its own
+reset pin, through gates alone, so it falls as soon as the pin falls:
+
+* ``sym_ready`` is the distributor's ready register and ``rst_n``, and the
+  distributor's word register takes ``sym_valid`` and the same gated ready.
+* ``apb_pready`` is the APB registers' ready register, held for one cycle
+  as `Where requests meet`_ says, and ``apb_presetn``.
+
+The pins are asynchronous, so the fall reaches the receiver's register some
+time after the pin. Sign-off bounds that time at SS and FF, with the port's
+own budget included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound, budget included
+     - port budget
+     - time at SS, pin to port
+   * - ``rst_n`` to ``sym_ready``
+     - 1.82 ns (two ``clk`` periods)
+     - 455 ps, the source's
+     - RST_SYM_SS
+   * - ``rst_n`` to the distributor's word register
+     - 0.91 ns (one ``clk`` period)
+     - none, the register is the slice's
+     - RST_WORD_SS
+   * - ``apb_presetn`` to ``apb_pready``
+     - 3 ns
+     - 1.8 ns, the master's
+     - APB_READY_SS
+
+No word is therefore transferred at a ``clk`` edge at which ``rst_n`` has
+been low for 1.82 ns or longer, which is every edge from the third after the
+fall, and the word register takes no word at an edge at which ``rst_n`` has
+been low for 0.91 ns or longer. No APB access completes at an ``apb_pclk``
+edge at which ``apb_presetn`` has been low for 3 ns or longer. Closer to the
+pin's fall a word or an access may still complete, as in earlier releases:
+
+* A word transferred at the first or second edge is discarded with the rest
+  of the slice's frames, as every word taken before the reset is. Because
+  the source and the word register see the fall at different times, one of
+  them can count such a word and the other not. The source must treat every
+  word offered from the pin's fall on as lost, and must take ``sym_ready``
+  as an asynchronous input while ``rst_n`` can fall, or be reset with it.
+* An access that completes at the first edge, because ``apb_presetn`` fell
+  less than 3 ns before it, has no effect: the registers take their reset at
+  that edge, so its write is lost.
+
+In zero-delay simulation both gates act at once, so no word is transferred
+and no access completes at any edge at which the pin is low.
+
+In the tables below, edge k is the k-th rising edge of the clock concerned
+after the reset pin falls, and a port's value at an edge is the value that
+the receiver samples there, just before it. The tables give the behaviour
+with the gates and the synchronizers acting at once, as in simulation; the
+bounds above say how far before an edge the pin must fall for the gates to
+hold there. Where ``rst_n`` falls less than one ``clk`` period before an edge
+(sign-off's bound on the way to the synchronizer), that edge may miss it and
+the core's own steps come one edge later.
+
+``rst_n`` asserted alone, ``clk`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - release 1.4
+     - releases 1.0 to 1.3
+   * - ``sym_ready``
+     - low at every edge, so no word is transferred (see the bounds above)
+     - the ready register's value at edges 1 to 4, so words are
+       transferred there, the last at the edge at which the distributor
+       takes its reset, and all of them are discarded; low from edge 5
+   * - ``out_valid``, ``out_first``, ``out_data``
+     - as without the reset at edges 1 to 4, so a frame in flight goes on
+       leaving; the output registers take their reset at edge 4, so from
+       edge 5 ``out_valid`` and ``out_first`` are low and ``out_data`` is
+       zero
+     - the same (``out_data`` from release 1.1 on)
+   * - ``apb_pready``, ``apb_pslverr``, ``apb_prdata``
+     - as without the reset until the APB side sees the core in reset, then
+       as `Where requests meet`_ says for accesses while the core is in
+       reset
+     - the same, except that an access to a core register whose access
+       phase follows that moment can still end without ``apb_pslverr``
+
+``apb_presetn`` asserted alone, ``apb_pclk`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - release 1.4
+     - releases 1.0 to 1.3
+   * - ``apb_pready``
+     - low at every edge, so no access completes (see the bounds above); an
+       access held by the reset completes after it, once the APB reset
+       synchronizer has released
+     - the ready register's value at edge 1, so an access in its access
+       phase completes there while the registers take their reset and its
+       write is lost; low from edge 2
+   * - ``apb_pslverr``, ``apb_prdata``
+     - the values loaded for the access in flight at edge 1, zero from
+       edge 2 on; they carry no transfer, since ``apb_pready`` is low
+     - the same values, and those at edge 1 end the access there
+   * - ``sym_ready``, ``out_valid``, ``out_first``, ``out_data``
+     - not affected; the output runs on
+     - the same
+
+With both pins asserted each port follows its own table. The minimum lengths
+are the plan's and do not change. After either reset ends, the ready
+registers themselves are held low as in earlier releases: ``sym_ready``
+rises only after the core has received a settings set, and ``apb_pready``
+only after the APB reset synchronizer releases. In scan shift the tester
+holds both pins high, so the gates pass the registers, which are on the
+chains.
 
 Lane ports
 ----------
@@ -366,8 +487,24 @@ Where requests meet
        ``BIST_STATUS`` shows that run's outcome
      - ``apb_pslverr``, the write is ignored
    * - access to ``STATUS``, ``CLIP_ACTIVE``, ``BIST_CONTROL`` or ``BIST_STATUS`` while
-       the core is in reset
-     - ``apb_pslverr``; reads return 0 and writes are ignored
+       the APB side sees the core in reset
+     - ``apb_pslverr``; reads return 0 and writes are ignored. The APB side
+       sees the core in reset 3 or 4 ``clk`` edges and then 2 to 4
+       ``apb_pclk`` edges after ``rst_n`` falls (at most about 20 ns). In
+       simulation that is the second ``apb_pclk`` edge after the third
+       ``clk`` edge of the reset, at which the reset pipe's last register
+       falls. An access that completes before then completes as at any
+       other time: a read returns the last snapshot taken before the reset,
+       and a ``BIST_CONTROL.start`` is kept and runs after the reset
+   * - access whose access phase falls in the ``apb_pclk`` cycle after the
+       edge at which the APB side first sees the core in reset
+     - from release 1.4, ``apb_pready`` is low for that cycle and the
+       access is decided again, so an access to a core register ends one
+       cycle later with ``apb_pslverr``, reads 0 and writes nothing, and any
+       other access completes one cycle later. In releases 1.0 to 1.3 the
+       access completes as decided at its setup edge, so a core register
+       read can return a snapshot taken before the reset and a
+       ``BIST_CONTROL.start`` can be accepted
    * - access to other registers while the core is in reset
      - completes normally
    * - access to a word-aligned address that no register uses, while the core

@@ -354,14 +354,24 @@ after a granted read.
        release 1.1, ``out_valid`` is low and ``out_data`` zero from the fourth
        ``clk`` edge of the reset. The synchronizer asserts at once, and the
        three registers of the reset pipe and the output register each take
-       one edge. ``sym_ready`` falls at the same fourth edge, so words
-       accepted at the edges before it are lost with the rest of the frame,
-       and an ``ERROR`` event from about the last 6 ``clk`` cycles before the
-       reset can be lost with the event crossing that the reset clears.
+       one edge. From release 1.4 ``sym_ready`` is the ready register gated
+       by ``rst_n`` itself, so it falls with the pin, and no word is
+       transferred from the third edge of the reset on, or earlier as the
+       pin's fall allows (Campion-CFR interface, Ports in reset). In
+       releases 1.0 to 1.3 it falls at the same fourth edge, so words
+       accepted up to that edge, the last of them at the edge at which the
+       distributor takes its reset, are lost with the rest of the frame. An ``ERROR`` event from about the last 6
+       ``clk`` cycles before the reset can be lost with the event crossing
+       that the reset clears.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
      - Returns the APB registers to their defaults and holds ``apb_pready``
-       low. After the reset ends the defaults are sent with a new handshake
+       low. From release 1.4 ``apb_pready`` is the ready register gated by
+       ``apb_presetn`` itself, so it falls with the pin, and no access
+       completes at an edge 3 ns or more after the pin's fall. In releases
+       1.0 to 1.3 it falls at the first ``apb_pclk`` edge of the reset, which
+       can still complete an access whose write the reset then discards. After
+       the reset ends the defaults are sent with a new handshake
        and taken by the core at the next frame's search start. The output
        runs on. A set caught by the core during the reset is the old set or
        the new, never a mix.

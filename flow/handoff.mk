@@ -14,7 +14,6 @@ HANDOFF_SHIFT_CORNERS := slow fast
 HANDOFF_MODES := func shift
 LANE_INSTANCES := $(addprefix u_lane,0 1 2 3 4 5 6 7)
 TOP_FUNC_SDC := $(PROJECT_ROOT)/constraints/cfr_top.func.sdc
-TOP_SDCS := $(foreach mode,$(HANDOFF_MODES),$(PROJECT_ROOT)/constraints/cfr_top.$(mode).sdc)
 LANE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(PROJECT_ROOT)/constraints/cfr_lane.$(mode).sdc)
 SRAM_VIEW := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
@@ -22,17 +21,24 @@ SRAM_VIEW := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
   target-check target-check-selftest
 
 # RELEASES OF THE TOP
-# Each name is a folder of views, written from the routed database and the
-# final layout of that release. Release 1.3 (cfr_top_eco2) is the metal-only
-# change of release 1.2's routed top (cfr_top), with the same ports, pins,
-# constraints and lane views. Give another list in the environment
+# Each name is a folder of views, written from the routed database, the final
+# layout and the constraints of that release. Release 1.3 (cfr_top_eco2) is
+# the metal-only change of release 1.2's routed top (cfr_top), with the same
+# ports, pins, constraints and lane views. Release 1.4 (cfr_top_eco3) changes
+# release 1.3's routed top in metal again, and its func constraints add
+# release 1.4's lines to release 1.2's. Give another list in the environment
 # (HANDOFF_TOPS=cfr_top make views), not on make's command line, where it
 # would enter every stage stamp and rerun the layout.
-HANDOFF_TOPS ?= cfr_top cfr_top_eco2
+HANDOFF_TOPS ?= cfr_top cfr_top_eco2 cfr_top_eco3
 HANDOFF_RESULTS_cfr_top := $(TOP_RESULTS)
 HANDOFF_FINAL_cfr_top := $(TOP_FINAL)
+HANDOFF_CONSTRAINTS_cfr_top := $(PROJECT_ROOT)/constraints
 HANDOFF_RESULTS_cfr_top_eco2 := $(PROJECT_ROOT)/build/eco2/flow/results/asap7/cfr_top/base
 HANDOFF_FINAL_cfr_top_eco2 := $(PROJECT_ROOT)/build/eco2/final
+HANDOFF_CONSTRAINTS_cfr_top_eco2 := $(PROJECT_ROOT)/constraints
+HANDOFF_RESULTS_cfr_top_eco3 := $(PROJECT_ROOT)/build/eco3/flow/results/asap7/cfr_top/base
+HANDOFF_FINAL_cfr_top_eco3 := $(PROJECT_ROOT)/build/eco3/final
+HANDOFF_CONSTRAINTS_cfr_top_eco3 := $(PROJECT_ROOT)/build/eco3/constraints
 
 # HAND-OFF VIEWS
 # For each level: the routed DEF, the merged GDS, the LEF abstract, Liberty
@@ -57,11 +63,12 @@ HANDOFF_DESIGN=$(2) HANDOFF_OUT=$(3) HANDOFF_DB=$(5)/6_final.odb HANDOFF_SPEF=$(
   $(PNR) $(1) > $(3)/$(4).log 2>&1 || { tail $(3)/$(4).log; exit 1; }
 endef
 
-# $(call write_libraries,design,work folder,database folder,block views,mode,corners): one session a corner.
+# $(call write_libraries,design,work folder,database folder,block views,mode,corners,constraints folder):
+# one session a corner.
 define write_libraries
 for corner in $(6); do \
   $(call handoff_session,$(HANDOFF_FLOW)/handoff.tcl,$(1),$(2),$(5)_$$corner,$(3),$(4),HANDOFF_MODE=$(5) \
-    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(1).$(5).sdc); \
+    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(7)/$(1).$(5).sdc); \
 done
 endef
 
@@ -69,12 +76,12 @@ endef
 # (LEVEL.MODE.fast.sdc).
 HANDOFF_SDC_CORNERS := slow fast
 
-# $(call write_constraints,design,work folder,database folder,block views)
+# $(call write_constraints,design,work folder,database folder,block views,constraints folder)
 define write_constraints
 for mode in $(HANDOFF_MODES); do \
   for corner in $(HANDOFF_SDC_CORNERS); do \
     $(call handoff_session,$(HANDOFF_FLOW)/write_sdc.tcl,$(1),$(2),sdc_$${mode}_$$corner,$(3),$(4),HANDOFF_MODE=$$mode \
-      HANDOFF_CORNER=$$corner HANDOFF_SDC=$(PROJECT_ROOT)/constraints/$(1).$$mode.sdc); \
+      HANDOFF_CORNER=$$corner HANDOFF_SDC=$(5)/$(1).$$mode.sdc); \
   done; \
 done
 endef
@@ -85,8 +92,8 @@ views: $(HANDOFF)/cfr_lane/cfr_lane.lef
 $(HANDOFF)/cfr_lane/cfr_lane.lef: $(LANE_VIEWS)/cfr_lane.lef $(LANE_FINAL)/cfr_lane.gds $(LANE_SDCS) $(HANDOFF_SCRIPTS)
 	rm -rf $(VIEWS_WORK)/views/cfr_lane $(@D)
 	mkdir -p $(VIEWS_WORK)/views/cfr_lane $(@D)
-	$(call write_libraries,cfr_lane,$(VIEWS_WORK)/views/cfr_lane,$(LANE_RESULTS),$(LANE_BLOCK_VIEWS),shift,$(HANDOFF_SHIFT_CORNERS))
-	$(call write_constraints,cfr_lane,$(VIEWS_WORK)/views/cfr_lane,$(LANE_RESULTS),$(LANE_BLOCK_VIEWS))
+	$(call write_libraries,cfr_lane,$(VIEWS_WORK)/views/cfr_lane,$(LANE_RESULTS),$(LANE_BLOCK_VIEWS),shift,$(HANDOFF_SHIFT_CORNERS),$(PROJECT_ROOT)/constraints)
+	$(call write_constraints,cfr_lane,$(VIEWS_WORK)/views/cfr_lane,$(LANE_RESULTS),$(LANE_BLOCK_VIEWS),$(PROJECT_ROOT)/constraints)
 	cp $(VIEWS_WORK)/views/cfr_lane/*.lib $(VIEWS_WORK)/views/cfr_lane/*.sdc $(@D)/
 	cp $(LANE_FINAL)/cfr_lane.def $(LANE_FINAL)/cfr_lane.gds $(@D)/
 	cp $(LANE_RESULTS)/6_final.v $(@D)/cfr_lane.v
@@ -98,22 +105,22 @@ $(HANDOFF)/cfr_lane/cfr_lane.lef: $(LANE_VIEWS)/cfr_lane.lef $(LANE_FINAL)/cfr_l
 
 # Each top's views are written from its routed database, one corner a
 # session, with the lanes timed by their views of the same corner.
-# $(call top_views,views folder name,database folder,final layout folder)
+# $(call top_views,views folder name,database folder,final layout folder,constraints folder)
 define top_views
 views: $(HANDOFF)/$(1)/cfr_top.lef
-$(HANDOFF)/$(1)/cfr_top.lef: $(3)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.lef $(TOP_SDCS) $(HANDOFF_SCRIPTS)
+$(HANDOFF)/$(1)/cfr_top.lef: $(3)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.lef $(foreach mode,$(HANDOFF_MODES),$(4)/cfr_top.$(mode).sdc) $(HANDOFF_SCRIPTS)
 	rm -rf $(VIEWS_WORK)/views/$(1) $$(@D)
 	mkdir -p $(VIEWS_WORK)/views/$(1) $$(@D)
-	$$(call write_libraries,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),func,$(HANDOFF_CORNERS))
-	$$(call write_libraries,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),shift,$(HANDOFF_SHIFT_CORNERS))
-	$$(call write_constraints,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS))
+	$$(call write_libraries,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),func,$(HANDOFF_CORNERS),$(4))
+	$$(call write_libraries,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),shift,$(HANDOFF_SHIFT_CORNERS),$(4))
+	$$(call write_constraints,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),$(4))
 	cp $(VIEWS_WORK)/views/$(1)/*.lib $(VIEWS_WORK)/views/$(1)/*.sdc $$(@D)/
 	for corner in $(HANDOFF_CORNERS); do cp $(2)/6_final.spef $$(@D)/cfr_top_$$$$corner.spef || exit 1; done
 	cp $(3)/cfr_top.def $(3)/cfr_top.gds $$(@D)/
 	cp $(2)/6_final.v $$(@D)/cfr_top.v
 	cp $(VIEWS_WORK)/views/$(1)/cfr_top.lef $$@
 endef
-$(foreach top,$(HANDOFF_TOPS),$(eval $(call top_views,$(top),$(HANDOFF_RESULTS_$(top)),$(HANDOFF_FINAL_$(top)))))
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call top_views,$(top),$(HANDOFF_RESULTS_$(top)),$(HANDOFF_FINAL_$(top)),$(HANDOFF_CONSTRAINTS_$(top)))))
 
 # VIEW CHECKS
 # Each view against its source: pins of the Liberty, LEF and DEF against the
@@ -174,10 +181,12 @@ endef
 
 # Settings of each level.
 VIEWS_DESIGN_cfr_lane := cfr_lane
+VIEWS_CONSTRAINTS_cfr_lane := $(PROJECT_ROOT)/constraints
 VIEWS_RESULTS_cfr_lane := $(LANE_RESULTS)
 VIEWS_MACROS_cfr_lane := $(LANE_BLOCK_VIEWS)
 VIEWS_CLOCKS_cfr_lane := clk
 $(foreach top,$(HANDOFF_TOPS),$(eval VIEWS_DESIGN_$(top) := cfr_top) \
+  $(eval VIEWS_CONSTRAINTS_$(top) := $(HANDOFF_CONSTRAINTS_$(top))) \
   $(eval VIEWS_RESULTS_$(top) := $(HANDOFF_RESULTS_$(top))) $(eval VIEWS_MACROS_$(top) := $(TOP_BLOCK_VIEWS)) \
   $(eval VIEWS_CLOCKS_$(top) := clk apb_pclk) \
   $(eval VIEWS_OPTIONS_$(top) = --exceptions $(foreach port,$(VIEWS_TOP_EXCEPTIONS),'$(port)') \
@@ -191,7 +200,7 @@ views-timing: views-timing-$(1)
 views-timing-$(1): views
 	mkdir -p $(VIEWS_WORK)/$(1)/func $(VIEWS_WORK)/$(1)/shift
 	for mode in $(HANDOFF_MODES); do \
-	  $$(call port_timing,slow,$$(VIEWS_RESULTS_$(1))/6_final.odb,$$(VIEWS_RESULTS_$(1))/6_final.spef,$$(VIEWS_MACROS_$(1)),$$(VIEWS_CLOCKS_$(1)),,$(VIEWS_WORK)/$(1)/$$$$mode/constrained.txt,PORTS_SDC=$(PROJECT_ROOT)/constraints/$$(VIEWS_DESIGN_$(1)).$$$$mode.sdc) || exit 1; \
+	  $$(call port_timing,slow,$$(VIEWS_RESULTS_$(1))/6_final.odb,$$(VIEWS_RESULTS_$(1))/6_final.spef,$$(VIEWS_MACROS_$(1)),$$(VIEWS_CLOCKS_$(1)),,$(VIEWS_WORK)/$(1)/$$$$mode/constrained.txt,PORTS_SDC=$$(VIEWS_CONSTRAINTS_$(1))/$$(VIEWS_DESIGN_$(1)).$$$$mode.sdc) || exit 1; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  $$(call port_timing,$$$$corner,$$(VIEWS_RESULTS_$(1))/6_final.odb,$$(VIEWS_RESULTS_$(1))/6_final.spef,$$(VIEWS_MACROS_$(1)),$$(VIEWS_CLOCKS_$(1)),scan_en 0 test_mode 0,$(VIEWS_WORK)/$(1)/func/$$$$corner.tsv) || exit 1; \
@@ -204,7 +213,7 @@ views-timing-$(1): views
 	    suffix=$$$$([ $$$$corner = fast ] && echo .fast); \
 	    for credit in 0 1; do \
 	      table=$(VIEWS_WORK)/$(1)/$$$$mode/sdc.project$$$$suffix$$$$([ $$$$credit = 1 ] && echo .crpr).tsv; \
-	      $$(call sdc_timing,$$(VIEWS_RESULTS_$(1)),$$(VIEWS_MACROS_$(1)),$(PROJECT_ROOT)/constraints/$$(VIEWS_DESIGN_$(1)).$$$$mode.sdc,project,$$$$credit,$$$$table,$$$$corner) \
+	      $$(call sdc_timing,$$(VIEWS_RESULTS_$(1)),$$(VIEWS_MACROS_$(1)),$$(VIEWS_CONSTRAINTS_$(1))/$$(VIEWS_DESIGN_$(1)).$$$$mode.sdc,project,$$$$credit,$$$$table,$$$$corner) \
 	        || { tail $$$$table.log; exit 1; }; \
 	    done; \
 	  done; \
@@ -328,6 +337,7 @@ CHECK_TOP_REPORT ?= $(SIGNOFF_OUT)/cfr_top/report.json
 CHECK_OUT ?= $(HIER_BUILD)
 FLAT_OUT = $(CHECK_OUT)/flat
 FLAT_CORNERS := slow fast
+CHECK_TOP_CONSTRAINTS ?= $(PROJECT_ROOT)/constraints
 FLAT_SKEW_LIMIT := 100
 FLAT_TOP_SPEF = $(CHECK_TOP_RESULTS)/6_final.spef
 FLAT_LANE_SPEF = $(LANE_RESULTS)/6_final.spef
@@ -342,12 +352,12 @@ FLAT_DESIGN=cfr_top FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(3) FLAT_REPORTS=$
   $(PNR) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(4)/session.log 2>&1
 endef
 
-flat-timing: $(LANE_FINAL)/cfr_lane.gds $(CHECK_TOP_FINAL)/cfr_top.gds
+flat-timing: $(LANE_FINAL)/cfr_lane.gds $(CHECK_TOP_FINAL)/cfr_top.gds $(foreach mode,$(HANDOFF_MODES),$(CHECK_TOP_CONSTRAINTS)/cfr_top.$(mode).sdc)
 	mkdir -p $(FLAT_OUT)
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
-	    $(call flat_session,$$corner,$$mode,$(PROJECT_ROOT)/constraints/cfr_top.$$mode.sdc,$(FLAT_OUT)/$${mode}_$$corner) \
+	    $(call flat_session,$$corner,$$mode,$(CHECK_TOP_CONSTRAINTS)/cfr_top.$$mode.sdc,$(FLAT_OUT)/$${mode}_$$corner) \
 	      || status=1; \
 	    sed -n '/^\(PASS\|FAIL\)  /,$$p' $(FLAT_OUT)/$${mode}_$$corner/session.log; \
 	  done; \

@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
-      "+test=backtoback",
+      "+test=backtoback +then=core_down_access",
       "+test=late_last",
       "+test=unlike_gap",
       "+test=settings +then=stray",

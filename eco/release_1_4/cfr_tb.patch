@@ -16,16 +16,21 @@
    localparam int BIST_CYCLES = 10 * 256;           // March C- makes ten accesses to each word, one a cycle
    localparam int BIST_SLACK_PCLK = 48;
    localparam int CAPTURE_KEPT = 24;                // words at the end of a capture frame that match the slot
-@@ -32,6 +34,8 @@
+@@ -32,6 +34,13 @@
    localparam real PCLK_START_NS = 1.37;
    localparam real PCLK_SAMPLE_NS = 1.9;            // after the falling edge, just before the rising one
    localparam real SAMPLE_LEAD_NS = 0.05;
 +  localparam real RESET_SKEW_NS = 0.1;             // rst_n against the nearest clk edge in reset_in_traffic
 +  localparam real APB_RESET_LEAD_NS = 1.0;         // apb_presetn against the nearest apb_pclk edge
++  localparam int PIPE_DOWN_EDGES = 3;              // clk edges of a core reset until the pipe's last register falls
++  localparam int CORE_DOWN_PCLK = 2;               // apb_pclk edges from that fall until the APB side sees it
++  localparam int DOWN_LEAD_PCLK = 5;               // apb_pclk edges from the reference of core_down_access to edge E
++  localparam real DOWN_MARGIN_NS = 0.1;            // pipe fall against the nearest apb_pclk edge
++  localparam int BIST_QUIET_PCLK = 64;             // apb_pclk after rst_n rises in which a refused start must not run
  
    // A frame whose out_first comes this many cycles after a set was seen in the
    // core must have started its search after that. The margin assumes fewer than
-@@ -158,7 +162,20 @@
+@@ -158,7 +167,24 @@
    realtime core_reset_time = 0.0;
    realtime core_release_time = 0.0;
    realtime apb_release_time = 0.0;
@@ -43,10 +48,14 @@
 +  longint apb_cycle = 0;
 +  longint apb_release_cycle = 0;
 +  longint apb_done_cycle = -1;                     // apb_pclk edge of the last completed access
++  realtime pipe_down_time = 0.0;
++  int core_down_edges = CORE_DOWN_PCLK;            // apb_pclk edges counted since the pipe fell
++  longint core_down_cycle = -1;                    // edge E of the last core reset
++  realtime core_down_time = 0.0;
  
    // settings as written and as sets the core may take
    logic reg_run = 1'b1;
-@@ -243,6 +260,49 @@
+@@ -243,6 +269,64 @@
      end
    end
  
@@ -63,6 +72,10 @@
 +      end
 +      reset_edges++;
 +      release_edges = 0;
++      if (reset_edges == PIPE_DOWN_EDGES) begin
++        pipe_down_time = $realtime;
++        core_down_edges = 0;
++      end
 +      if (sym_valid === 1'b1)
 +        reset_offers++;
 +      if (sym_valid === 1'b1 && sym_ready === 1'b1) begin
@@ -85,6 +98,17 @@
 +
 +  always @(posedge apb_pclk) begin
 +    apb_cycle++;
++
++    // An apb_pclk edge at the same instant as the pipe's fall still samples
++    // the pipe high, so it does not count.
++    if (core_down_edges < CORE_DOWN_PCLK && $realtime > pipe_down_time) begin
++      core_down_edges++;
++      if (core_down_edges == CORE_DOWN_PCLK) begin
++        core_down_cycle = apb_cycle;
++        core_down_time = $realtime;
++      end
++    end
++
 +    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
 +      apb_done_cycle = apb_cycle;
 +      if (apb_presetn !== 1'b1)
@@ -96,7 +120,7 @@
    // SETTINGS STATES
    function automatic void push_state();
      cfr_settings_t settings;
-@@ -539,6 +599,8 @@
+@@ -539,6 +623,8 @@
      capturing = 1'b0;
      expected_frames.delete();
      input_queue.delete();
@@ -105,7 +129,7 @@
      frame_open = 1'b0;
      frame_fill = 0;
    endfunction
-@@ -621,6 +683,7 @@
+@@ -621,6 +707,7 @@
      if (waiting_ready && sym_ready === 1'b1) begin
        waiting_ready = 1'b0;
        ready_rise_cycle = cycle;
@@ -113,7 +137,7 @@
      end
      if (bist_window && sym_ready !== 1'b0)
        fail("sym_ready high while BIST runs");
-@@ -1081,6 +1144,7 @@
+@@ -1081,6 +1168,7 @@
        @(negedge apb_pclk);
      apb_presetn = 1'b1;
      apb_release_time = $realtime;
@@ -121,7 +145,7 @@
    endtask
  
    // Access a core register where the APB side must see the core in reset, and
-@@ -2146,6 +2210,361 @@
+@@ -2146,6 +2234,641 @@
      wait_outputs_done();
    endtask
  
@@ -480,16 +504,297 @@
 +    wait_outputs_done();
 +  endtask
 +
++  // CORE REGISTERS AS THE APB SIDE SEES THE CORE GO DOWN
++  // Edge E is the apb_pclk edge at which the APB side first sees the core in
++  // reset. The bench finds it by counting the clk and apb_pclk edges it drives,
++  // so the same checks hold on a netlist.
++  function automatic string edge_label(int offset);
++    if (offset == 0)
++      return "E";
++    else if (offset > 0)
++      return $sformatf("E+%0d", offset);
++    return $sformatf("E-%0d", -offset);
++  endfunction
++
++  function automatic string access_label(logic [11:0] address);
++    case (address)
++      ADDR_STATUS: return "STATUS read";
++      ADDR_CLIP_LEVEL: return "CLIP_LEVEL read";
++      ADDR_CLIP_ACTIVE: return "CLIP_ACTIVE read";
++      ADDR_BIST_STATUS: return "BIST_STATUS read";
++      ADDR_BIST_CONTROL: return "BIST start";
++      default: return $sformatf("access to %h", address);
++    endcase
++  endfunction
++
++  // BIST busy and the clip level before the reset, none of which a read
++  // after the reset may show
++  function automatic bit from_before_reset(logic [11:0] address, logic [31:0] data, int old_level);
++    case (address)
++      ADDR_STATUS: return data[2] === 1'b1;
++      ADDR_BIST_STATUS: return data[0] === 1'b1;
++      ADDR_CLIP_ACTIVE: return int'(data[14:0]) == old_level;
++      default: return 1'b0;
++    endcase
++  endfunction
++
++  task automatic start_bist_for_reset();
++    logic [31:0] data;
++    wait_core_visible();
++    apb_write(ADDR_BIST_CONTROL, 32'h1);
++    data = '0;
++    for (int k = 0; k < 40 && data[0] !== 1'b1; k++)
++      apb_read(ADDR_BIST_STATUS, data);
++    if (data[0] !== 1'b1)
++      fail("BIST_STATUS never showed busy before a core reset in core_down_access");
++  endtask
++
++  // Reads from the first apb_pclk cycle after rst_n rises until one is
++  // answered, which must not show the state from before the reset.
++  task automatic read_after_core_down(input logic [11:0] address, input string what, input int old_level);
++    logic [31:0] data;
++    logic error;
++    realtime started;
++    realtime visible;
++    visible = core_release_time + 4 * PCLK_PERIOD_NS + 5.0 * period_ns;
++    @(negedge apb_pclk);
++    forever begin
++      started = $realtime;
++      apb_access(1'b0, address, '0, data, error, 1'b1);
++      if (error === 1'b0) begin
++        if (from_before_reset(address, data, old_level))
++          fail($sformatf("%s after the core reset (%s) returned %h, a value from before the reset",
++                         access_label(address), what, data));
++        return;
++      end
++      if (data !== '0)
++        fail($sformatf("refused %s after the core reset (%s) returned %h", access_label(address), what, data));
++      if (started >= visible) begin
++        fail($sformatf("%s still refused %0.1f ns after rst_n rose (%s)", access_label(address),
++                       started - core_release_time, what));
++        return;
++      end
++    end
++  endtask
++
++  // A start kept through the reset runs once after it. A refused one never
++  // runs and leaves CONTROL open to writes.
++  task automatic bist_after_core_down(input bit accepted, input string what);
++    logic [31:0] data;
++    logic error;
++    bit busy_seen;
++    bit ran;
++    realtime quiet_end;
++    wait_core_visible();
++    quiet_end = core_release_time + BIST_QUIET_PCLK * PCLK_PERIOD_NS;
++    if (!accepted) begin
++      apb_access(1'b1, ADDR_CONTROL, 32'h0, data, error);
++      if (error !== 1'b0)
++        fail($sformatf("CONTROL write after the core reset ended with pslverr (%s)", what));
++    end
++    ran = 1'b0;
++    while ($realtime < quiet_end && !ran) begin
++      apb_read(ADDR_BIST_STATUS, data);
++      ran = data[0] === 1'b1 || (!accepted && data[1] === 1'b1);
++    end
++    if (accepted && !ran) begin
++      fail($sformatf("%s never ran after the core reset, BIST_STATUS %h", what, data));
++      return;
++    end
++    if (!accepted && ran)
++      fail($sformatf("%s ran after the core reset, BIST_STATUS %h", what, data));
++    if (!ran)
++      return;
++    wait_bist_outcome(data, busy_seen);
++    if (!accepted)
++      return;
++    check_bist_outcome(data, core_release_time, 16'h0);
++
++    // once only
++    quiet_end = $realtime + BIST_QUIET_PCLK * PCLK_PERIOD_NS;
++    while ($realtime < quiet_end) begin
++      apb_read(ADDR_BIST_STATUS, data);
++      if (data[0] !== 1'b0) begin
++        fail($sformatf("%s ran a second time after the core reset, BIST_STATUS %h", what, data));
++        wait_bist_outcome(data, busy_seen);
++        return;
++      end
++    end
++  endtask
++
++  // One access set up at edge E + offset. E comes DOWN_LEAD_PCLK edges after
++  // the reference, because rst_n falls at the clk falling edge that puts the
++  // pipe's fall between the two apb_pclk edges before E, step clk periods
++  // into that window.
++  task automatic core_down_trial(input logic [11:0] address, input int offset, input int step, input int length,
++                                 input int old_level, input int new_level);
++    string what;
++    bit write;
++    bit core;
++    bit refused;
++    logic [31:0] data;
++    logic [31:0] more_data;
++    logic error;
++    logic more_error;
++    longint reference;
++    longint setup_cycle;
++    longint done_cycle;
++    int expected_edges;
++    realtime edge_e;
++    realtime pipe_lead;
++    realtime window_end;
++    realtime release_due;
++    longint seen;
++
++    write = address == ADDR_BIST_CONTROL;
++    core = address != ADDR_CLIP_LEVEL;
++    refused = core && offset >= 0;
++    what = $sformatf("%s with its access phase after edge %s", access_label(address), edge_label(offset));
++
++    // state that the reset ends
++    case (address)
++      ADDR_STATUS, ADDR_BIST_STATUS: start_bist_for_reset();
++      ADDR_CLIP_ACTIVE: begin
++        apb_write(ADDR_CLIP_LEVEL, old_level);
++        wait_clip_active(old_level, seen);
++      end
++      default: wait_core_visible();
++    endcase
++
++    // access and reset
++    @(negedge apb_pclk);
++    reference = apb_cycle;
++    edge_e = $realtime + (DOWN_LEAD_PCLK - 0.5) * PCLK_PERIOD_NS;
++    pipe_lead = clk_low_ns + (PIPE_DOWN_EDGES - 1) * (clk_low_ns + clk_high_ns);
++    window_end = edge_e - (CORE_DOWN_PCLK - 1) * PCLK_PERIOD_NS - DOWN_MARGIN_NS;
++    fork
++      begin
++        repeat (DOWN_LEAD_PCLK - 1 + offset)
++          @(negedge apb_pclk);
++        setup_cycle = apb_cycle + 1;
++        apb_access(write, address, 32'h1, data, error, 1'b1);
++        done_cycle = apb_done_cycle;
++
++        // A new level written before the APB side sees the core out of reset
++        // is the only one that the core can show after it.
++        if (address == ADDR_CLIP_ACTIVE) begin
++          apb_access(1'b1, ADDR_CLIP_LEVEL, new_level, more_data, more_error, 1'b1);
++          if (more_error !== 1'b0 || rst_n !== 1'b0)
++            fail($sformatf("core_down_access set up wrongly: CLIP_LEVEL write in the core reset, pslverr %b rst_n %b",
++                           more_error, rst_n));
++        end
++
++        // more accesses set up after E
++        if (core) begin
++          while (apb_cycle < reference + longint'(DOWN_LEAD_PCLK))
++            @(negedge apb_pclk);
++          release_due = core_reset_time + length * (clk_low_ns + clk_high_ns);
++          while ($realtime + 3 * PCLK_PERIOD_NS < release_due) begin
++            apb_access(write, address, 32'h1, more_data, more_error, 1'b1);
++            if (more_error !== 1'b1)
++              fail($sformatf("%s set up after edge E in the core reset ended without pslverr", access_label(address)));
++            else if (more_data !== '0)
++              fail($sformatf("refused %s in the core reset returned %h", access_label(address), more_data));
++          end
++        end
++      end
++      begin
++        /* verilator lint_off ZERODLY */
++        #(window_end - PCLK_PERIOD_NS + 2 * DOWN_MARGIN_NS - pipe_lead - $realtime);
++        /* verilator lint_on ZERODLY */
++        @(negedge clk);
++        for (int k = 0; k < step; k++)
++          if ($realtime + period_ns + pipe_lead < window_end)
++            @(negedge clk);
++        rst_n = 1'b0;
++        input_queue.delete();
++        core_reset_time = $realtime;
++        repeat (length)
++          @(negedge clk);
++        rst_n = 1'b1;
++        core_release_time = $realtime;
++      end
++    join
++
++    // where the access fell
++    if (core_down_time < core_reset_time || core_down_cycle - reference != longint'(DOWN_LEAD_PCLK)) begin
++      fail($sformatf("core_down_access set up wrongly: edge E came %0d apb_pclk edges after the reference, expected %0d",
++                     core_down_cycle - reference, DOWN_LEAD_PCLK));
++      return;
++    end
++
++    // the access itself
++    expected_edges = offset == 0 ? 2 : 1;
++    if (done_cycle - setup_cycle != longint'(expected_edges))
++      fail($sformatf("%s completed at edge %s, expected %s", what, edge_label(int'(done_cycle - core_down_cycle)),
++                     edge_label(offset + expected_edges)));
++    if (refused) begin
++      if (error !== 1'b1 && !write)
++        fail($sformatf("%s ended without pslverr and returned %h", what, data));
++      else if (error !== 1'b1)
++        fail($sformatf("%s ended without pslverr", what));
++      else if (data !== '0)
++        fail($sformatf("%s returned %h with pslverr", what, data));
++    end else if (error !== 1'b0)
++      fail($sformatf("%s ended with pslverr", what));
++    else if (address == ADDR_CLIP_LEVEL && data !== reg_clip)
++      fail($sformatf("%s returned %h, expected %h", what, data, reg_clip));
++    else if (!write && core && !from_before_reset(address, data, old_level))
++      fail($sformatf("%s returned %h, not the snapshot from before the reset", what, data));
++
++    // after the reset
++    case (address)
++      ADDR_STATUS, ADDR_BIST_STATUS: read_after_core_down(address, what, old_level);
++      ADDR_CLIP_ACTIVE: begin
++        read_after_core_down(address, what, old_level);
++        wait_clip_active(new_level, seen);
++      end
++      ADDR_BIST_CONTROL: bist_after_core_down(!refused, what);
++      default: ;
++    endcase
++  endtask
++
++  // Each access in turn is set up from two edges before E to three after it,
++  // once with the pipe's fall early in its window and rst_n at its minimum
++  // length, and once late with a longer reset. run stays low throughout, so
++  // that a BIST start can be accepted.
++  task automatic test_core_down_access();
++    logic [11:0] addresses [5];
++    int trial;
++    addresses = '{ADDR_CLIP_LEVEL, ADDR_STATUS, ADDR_CLIP_ACTIVE, ADDR_BIST_STATUS, ADDR_BIST_CONTROL};
++    wait_outputs_done();
++    apb_write(ADDR_CONTROL, 32'h0);
++    check_idle_status();
++    trial = 0;
++    for (int pass = 0; pass < 2; pass++) begin
++      for (int offset = -2; offset <= 3; offset++) begin
++        foreach (addresses[a]) begin
++          core_down_trial(addresses[a], offset, 3 * pass, CORE_RESET_CYCLES + 20 * pass, 2000 + 50 * trial,
++                          5000 + 50 * trial);
++          trial++;
++        end
++      end
++    end
++
++    // traffic again
++    apb_write(ADDR_CONTROL, 32'h1);
++    wait_ready();
++    commit_settings();
++    queue_frame(FRAME_QAM, 100);
++    wait_outputs_done();
++  endtask
++
    // WATCHDOG
    initial begin
      longint limit_cycles;
-@@ -2180,6 +2599,9 @@
+@@ -2180,6 +2903,10 @@
        "unused": test_unused();
        "stray": test_stray();
        "mix": test_mix();
 +      "reset_in_traffic": test_reset_in_traffic();
 +      "reset_in_access": test_reset_in_access();
 +      "reset_in_bist": test_reset_in_bist();
++      "core_down_access": test_core_down_access();
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask

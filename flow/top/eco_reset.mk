@@ -59,7 +59,7 @@ eco3-sim: $(ECO3_SOURCES)/applied.txt
 # RESETS FROM A RANDOM START
 # The reset runs of release 1.4's bench, each at the resets' minimum
 # lengths, from three random two-state starts of the top's registers.
-ECO3_RANDOM_RUNS := core_reset apb_reset both_resets reset_in_traffic reset_in_access reset_in_bist
+ECO3_RANDOM_RUNS := core_reset apb_reset both_resets reset_in_traffic reset_in_access reset_in_bist core_down_access
 ECO3_RANDOM_SEEDS := 1 2 3
 eco3-reset-random: $(ECO3_SOURCES)/applied.txt
 	rm -rf $(ECO3_BUILD)/random
@@ -125,11 +125,14 @@ eco3-selftest: $(ECO_FINAL)/cfr_top.gds
 # check must fail.
 ECO3_ON_1_3 := $(ECO3_BUILD)/on_1_3
 CHECK_ON_1_3_RTL ?= $(ECO_SOURCES)/rtl
-ECO3_ON_1_3_LOGS := reset_in_traffic reset_in_access
+ECO3_ON_1_3_LOGS := reset_in_traffic reset_in_access core_down_access
 ECO3_ON_1_3_ERRORS := 'word transferred at a clk edge with rst_n low' \
   '4 words transferred in a core reset at word 255' \
   'APB access completed at an apb_pclk edge with apb_presetn low' \
-  'completed at apb_pclk edge -3 counted from apb_presetn rising'
+  'completed at apb_pclk edge -3 counted from apb_presetn rising' \
+  'CLIP_LEVEL read with its access phase after edge E completed at edge E+1, expected E+2' \
+  'STATUS read with its access phase after edge E ended without pslverr' \
+  'BIST start with its access phase after edge E ran after the core reset'
 
 eco3-bench-on-1-3: $(ECO3_SOURCES)/applied.txt $(ECO_SOURCES)/applied.txt
 	rm -rf $(ECO3_ON_1_3)
@@ -138,6 +141,7 @@ eco3-bench-on-1-3: $(ECO3_SOURCES)/applied.txt $(ECO_SOURCES)/applied.txt
 	cd $(ECO3_ON_1_3) && { \
 	  $(call simulate_run,+test=core_reset +then=reset_in_traffic +max_errors=1000 +max_bad_frames=1000,reset_in_traffic.log); \
 	  $(call simulate_run,+test=both_resets +seed=1 +then=reset_in_access +max_errors=1000 +max_bad_frames=1000,reset_in_access.log); \
+	  $(call simulate_run,+test=backtoback +then=core_down_access +max_errors=1000 +max_bad_frames=1000,core_down_access.log); \
 	  true; }
 	@for log in $(ECO3_ON_1_3_LOGS); do \
 	  grep -q '^BENCH FAIL' $(ECO3_ON_1_3)/$$log.log || { echo "FAIL  $$log did not fail on release 1.3's RTL"; exit 1; }; \

@@ -48,6 +48,7 @@ proc pin_arrival {pin clock} {
 
 set plain {}
 set resolved 0
+set output_arrival {}
 foreach line $lines {
   if {![regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
           $line -> command delay before pin after]} {
@@ -68,6 +69,9 @@ foreach line $lines {
     set arrival [expr {$late_side ? $late : $early}]
     set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
     lappend plain [format "%s %.4f %s%s %s" $command $value $before $side $after]
+    if {$command eq "set_output_delay" && $side eq "-max" && [regexp {\[get_ports \{([^\}]+)\}\]} $after -> port]} {
+      dict set output_arrival $port $arrival
+    }
     incr resolved
   }
 }
@@ -77,6 +81,42 @@ if {!$resolved} {
   error "no port delay counts from a register's clock arrival"
 }
 puts "resolved $resolved port delays with a reference pin"
+
+# BOUNDS TO OUTPUTS
+# A maximum delay without clock latency that ends at an output takes that
+# output's delay off its bound. The output delay here has the reference
+# arrival taken off, so the bound loses it too, and the port keeps the
+# project's limit. The timer writes such a bound as one statement whose last
+# line holds the port and the value.
+set statements {}
+set statement {}
+foreach line $plain {
+  lappend statement $line
+  if {![string match {*\\} $line]} {
+    lappend statements $statement
+    set statement {}
+  }
+}
+set plain {}
+foreach statement $statements {
+  set text [join $statement \n]
+  set ports [regexp -all -inline {\[get_ports \{[^\}]+\}\]} $text]
+  set bounded [lmap port $ports { regexp {\{([^\}]+)\}} $port -> name; expr {[dict exists $output_arrival $name] ? $name : [continue]} }]
+  if {[string match set_max_delay* $text] && [regexp {\-to} $text] && [llength $bounded]} {
+    if {![string match "*-ignore_clock_latency*" $text]
+        || ![regexp {^(.*-to \[get_ports \{([^\}]+)\}\]) ([-0-9.]+)$} $text -> head port value]
+        || [llength $bounded] != 1 || [lindex $bounded 0] ne $port} {
+      error "a maximum delay to an output with a reference pin in a form not handled: $text"
+    }
+    set text [format "%s %.4f" $head [expr {$value - [dict get $output_arrival $port]}]]
+    puts "bound to $port: $value less its reference arrival"
+  }
+  if {$text eq ""} {
+    lappend plain ""
+  } else {
+    lappend plain {*}[split $text \n]
+  }
+}
 
 # STANDING ALONE
 # The file must run in any timer without the sign-off command's helper.

@@ -252,9 +252,11 @@ for mode, corner, label, path in liberty_views:
            else f"every one of the {len(constrained)} ports that {mode} mode times has an arc")
 
     # Two groups of one kind on an output are the early and the late
-    # figures, and the early one carries an sdf_cond.
+    # figures, and the early one carries an sdf_cond. An arc through gates
+    # alone from an input names that input in the clock column.
     tables = {"setup": ("setup_rising", "constraint"), "hold": ("hold_rising", "constraint"),
               "late": ("rising_edge", "delay"), "early": ("rising_edge", "delay"),
+              "through_late": ("combinational", "delay"), "through_early": ("combinational", "delay"),
               "latency_min": ("min_clock_tree_path", "delay"), "latency_max": ("max_clock_tree_path", "delay")}
     table_path = os.path.join(args.timing, mode, f"{corner}.tsv")
     deviations = []
@@ -269,8 +271,9 @@ for mode, corner, label, path in liberty_views:
             found = [timing for timing in groups(lib_pins.get(port, {"groups": []}), "timing")
                      if timing["attributes"].get("related_pin", clock) == clock
                      and timing["attributes"].get("timing_type") == timing_type]
-            if check in ("early", "late") and len(found) == 2:
-                found = [timing for timing in found if ("sdf_cond" in timing["attributes"]) == (check == "early")]
+            if check in ("early", "late", "through_early", "through_late") and len(found) == 2:
+                early = check in ("early", "through_early")
+                found = [timing for timing in found if ("sdf_cond" in timing["attributes"]) == early]
             table_kind = f"{edge}_constraint" if kind == "constraint" else f"cell_{edge}"
             found = [table for timing in found for table in groups(timing, table_kind)]
             if len(found) != 1:

@@ -81,11 +81,12 @@ proc worst {paths property} {
 # PORT FIGURES
 # Setup is the period less the setup slack, hold the negative hold slack,
 # and an output's figure its arrival, each for a rising and a falling port.
+# Inputs are timed with no output delay and outputs with no input delay, so
+# that a path through gates alone from an input to an output enters neither.
 puts $out "port\tclock\tcheck\tedge\tps"
 foreach clock $clock_ports {
   set data_inputs [get_ports $inputs]
   set_input_delay 0 -clock $clock $data_inputs
-  set_output_delay 0 -clock $clock [get_ports $outputs]
   foreach name $inputs {
     set port [get_ports $name]
     foreach edge {rise fall} {
@@ -99,6 +100,8 @@ foreach clock $clock_ports {
       }
     }
   }
+  unset_input_delay -clock $clock $data_inputs
+  set_output_delay 0 -clock $clock [get_ports $outputs]
   foreach name $outputs {
     set port [get_ports $name]
     foreach edge {rise fall} {
@@ -110,9 +113,38 @@ foreach clock $clock_ports {
       }
     }
   }
-  unset_input_delay -clock $clock $data_inputs
   unset_output_delay -clock $clock [get_ports $outputs]
 }
+
+# ARCS THROUGH GATES ALONE
+# An input that reaches an output without a register between (from release
+# 1.4 the reset pins to the ready ports) gives the output's arrival with the
+# input switching at 0, late and early, with the input's name in the clock
+# column.
+set clock [lindex $clock_ports 0]
+set_input_delay 0 -clock $clock [get_ports $inputs]
+set_output_delay 0 -clock $clock [get_ports $outputs]
+foreach name $outputs {
+  foreach edge {rise fall} {
+    foreach {side check} {max through_late min through_early} {
+      set figures {}
+      foreach path [find_timing_paths -from [get_ports $inputs] -${edge}_to [get_ports $name] -path_delay $side \
+                      -group_path_count 10000 -endpoint_path_count 10000 -unique_paths_to_endpoint] {
+        set from [get_full_name [get_property $path startpoint]]
+        set arrival [get_property $path arrival]
+        if {![dict exists $figures $from]
+            || ($side eq "max" ? $arrival > [dict get $figures $from] : $arrival < [dict get $figures $from])} {
+          dict set figures $from $arrival
+        }
+      }
+      dict for {from arrival} $figures {
+        puts $out [format "%s\t%s\t%s\t%s\t%.3f" $name $from $check $edge $arrival]
+      }
+    }
+  }
+}
+unset_input_delay -clock $clock [get_ports $inputs]
+unset_output_delay -clock $clock [get_ports $outputs]
 
 # CLOCK LATENCY
 # The earliest and the latest rising arrival at a register, the clock tree

@@ -94,7 +94,7 @@ signoff-eco3: signoff-lane eco3-final eco3-synth top-signoff-bumps
 # the layout stages' stamps alone.
 signoff-checks: signoff-eco3 $(ECO3_CONSTRAINTS)/cfr_top.func.sdc $(ECO3_CONSTRAINTS)/cfr_top.shift.sdc
 	$(MAKE) -k flat-timing target-check cell-counts lane-scan-check lane-reset-check top-scan-check top-reset-check \
-	  eco-selftest eco3-selftest eco3-bench-on-1-3 eco3-reset-random \
+	  eco-selftest eco3-selftest eco3-bench-on-1-3 eco3-reset-random eco3-reset-times \
 	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(ECO3_RESULTS)/6_final.v \
 	  DFT_TOP_SCAN_WORK=$(DFT_BUILD)/eco3_top_scan DFT_TOP_RESET_WORK=$(DFT_BUILD)/eco3_top_reset \
 	  CHECK_TOP_RESULTS=$(ECO3_RESULTS) CHECK_TOP_FINAL=$(ECO3_FINAL) CHECK_TOP_CONSTRAINTS=$(ECO3_CONSTRAINTS) \

@@ -151,7 +151,9 @@ reset pin, through gates alone, so it falls as soon as the pin falls:
 
 The pins are asynchronous, so the fall reaches the receiver's register some
 time after the pin. Sign-off bounds that time at SS and FF, with the port's
-own budget included:
+own budget included. The times inside the slice are those of release 1.4's
+routed top with the sign-off's extraction at SS (``make eco3-reset-times``,
+run W4):
 
 .. list-table::
    :header-rows: 1
@@ -159,19 +161,19 @@ own budget included:
    * - path
      - bound, budget included
      - port budget
-     - time at SS, pin to port
+     - time at SS inside the slice
    * - ``rst_n`` to ``sym_ready``
      - 1.82 ns (two ``clk`` periods)
      - 455 ps, the source's
-     - RST_SYM_SS
+     - 581 ps
    * - ``rst_n`` to the distributor's word register
      - 0.91 ns (one ``clk`` period)
      - none, the register is the slice's
-     - RST_WORD_SS
+     - 618 ps
    * - ``apb_presetn`` to ``apb_pready``
      - 3 ns
      - 1.8 ns, the master's
-     - APB_READY_SS
+     - 588 ps
 
 No word is therefore transferred at a ``clk`` edge at which ``rst_n`` has
 been low for 1.82 ns or longer, which is every edge from the third after the

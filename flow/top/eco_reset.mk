@@ -32,7 +32,8 @@ $(ECO3_CONSTRAINTS)/cfr_top.shift.sdc: $(PROJECT_ROOT)/constraints/cfr_top.shift
 	mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: eco3-sources eco3-sim eco3-synth eco3-layout eco3-final eco3-selftest eco3-bench-on-1-3 eco3-reset-random
+.PHONY: eco3-sources eco3-sim eco3-synth eco3-layout eco3-final eco3-selftest eco3-bench-on-1-3 eco3-reset-random \
+  eco3-reset-times
 
 STAMP_eco3_sources = $(ECO3_PATCHES) $(wildcard $(addprefix $(PROJECT_ROOT)/,rtl/* model/* tb/*))
 STAMP_eco3_synth = $(ECO3_SOURCES)/applied.txt $(ECO3_RTL) $(FLOW_SDC) $(LANE_LIBS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
@@ -105,9 +106,26 @@ $(ECO3_FINAL)/cfr_top.gds: $(STAMPS)/eco3_final.sha
 	cp $(ECO3_RESULTS)/6_final.gds $@
 	grep -E '^(tns|wns|worst slack)' $(ECO3_FLOW_REPORTS)/6_final_timing.rpt
 
+# TIMES FROM THE RESET PINS
+# The specification states the time from each reset pin to its gated port,
+# from the sign-off timing at SS. Sign-off holds the bounds; this gives the
+# figures, with the sign-off run's own extraction.
+# $(call reset_times,database)
+define reset_times
+RESET_DB=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RESET_BLOCK_VIEWS=$(LANE_VIEWS)/cfr_lane_CORNER.lib \
+  RESET_SDC='$(ECO3_SDC)' RESET_PARASITICS=$(SIGNOFF_OUT)/cfr_top-eco3/parasitics \
+  $(PNR) $(PROJECT_ROOT)/scripts/reset_times.tcl
+endef
+
+eco3-reset-times: $(ECO3_FINAL)/cfr_top.gds
+	$(call reset_times,$(ECO3_RESULTS)/6_final.odb) > $(ECO3_REPORTS)/reset_times.log 2>&1 \
+	  || { tail -3 $(ECO3_REPORTS)/reset_times.log; exit 1; }
+	grep ' ps, slack ' $(ECO3_REPORTS)/reset_times.log
+
 # SELF-TEST
 # The stage must stop, and say why, on a base whose ready register has
-# another name and on a reach that holds no spare.
+# another name and on a reach that holds no spare. The reset times must fail
+# on release 1.3's top, which has no path from rst_n to sym_ready.
 eco3-selftest: $(ECO_FINAL)/cfr_top.gds
 	mkdir -p $(ECO3_BAD)/renamed
 	printf 'read_db %s\n[[ord::get_db_block] findInst {%s}] rename u_distributor.ready_held\nwrite_db %s\n' \
@@ -116,6 +134,11 @@ eco3-selftest: $(ECO_FINAL)/cfr_top.gds
 	$(PNR) $(ECO3_BAD)/rename.tcl > $(ECO3_BAD)/rename.log 2>&1 || { tail $(ECO3_BAD)/rename.log; exit 1; }
 	@$(call eco_refuses,renamed_register,$(TOP_FLOW)/eco_reset.tcl,$(ECO3_BAD)/renamed,$(ECO3_SDC),$(ECO_SPARE_REACH),register u_distributor.sym_ready matches 0 cells,$(ECO3_BAD))
 	@$(call eco_refuses,no_spare_in_reach,$(TOP_FLOW)/eco_reset.tcl,$(ECO_RESULTS),$(ECO3_SDC),1,nearest spare,$(ECO3_BAD))
+	@if $(call reset_times,$(ECO_RESULTS)/6_final.odb) > $(ECO3_BAD)/reset_times.log 2>&1; then \
+	  echo "FAIL  the reset times passed release 1.3's top"; exit 1; fi; \
+	grep -q '0 paths from rst_n to sym_ready' $(ECO3_BAD)/reset_times.log \
+	  || { echo "FAIL  the reset times failed on release 1.3's top for another reason"; tail -3 $(ECO3_BAD)/reset_times.log; exit 1; }; \
+	echo "refused release 1.3's top: $$(grep -m1 -o '0 paths from rst_n to sym_ready.*' $(ECO3_BAD)/reset_times.log)"
 
 # BENCH ON RELEASE 1.3
 # Release 1.4's testbench on release 1.3's RTL. The runs that hold the new

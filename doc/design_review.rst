@@ -24,7 +24,17 @@ that read the requirements and the changes and worked the cases through the
 proposed RTL, partly in simulation. It found the other cases it worked (stray
 starts on words 1, 128 and 255, several in a frame, with the buffer full or
 ``run`` cleared, around a core reset, unused and misaligned addresses in every
-reset state) to behave as the changes say.
+reset state) to behave as the changes say. Rows DR-43 to DR-49 cover release
+1.4, a second metal-only change, which keeps the ports from completing a
+transfer while the logic behind them is in reset. DR-43 to DR-47 come from a
+review that read the requirements, the plan's resets and the proposed change
+and worked the cases partly in simulation. It reviewed a gate on the core
+reset synchronizer's output; the change then took the reset pins themselves,
+since the synchronizer's asynchronous set arc would have to be timed and its
+clocked path to ``sym_ready`` did not fit the port budget (run E3). DR-48 and
+DR-49 come from a second review of the final change and its specification,
+which found the one-cycle hold of ``apb_pready`` correct for every access
+kind it tried.
 
 .. list-table::
    :header-rows: 1
@@ -422,10 +432,15 @@ reset state) to behave as the changes say.
        ``ERROR.first_early`` clear, because the reset clears the event
        crossing (seen in a review simulation on release 1.2 and 1.3 RTL).
      - minor
-     - Not changed in release 1.3, whose change is metal-only and limited
-       to the three requested changes. The plan (Resets) states the delay
-       and the possible loss.
-     - Not covered by a bench run; listed in the README.
+     - Not changed in release 1.3. Fixed in release 1.4: ``sym_ready`` is
+       the ready register gated by ``rst_n`` itself, and the word register
+       takes the same gated ready (DR-43 to DR-45). A stray start just
+       before a core reset can still leave ``ERROR.first_early`` clear,
+       which the plan states.
+     - Release 1.4: every bench run checks at each ``clk`` edge that no
+       word is transferred while ``rst_n`` is low; ``test=reset_in_traffic``
+       resets on words 0, 128 and 255 and between frames; both fail on
+       release 1.3's RTL (``make eco3-bench-on-1-3``).
    * - DR-41
      - Release 1.3: the metal-only change of the ID bits, the reserved
        decode and the word index could differ from the patched RTL in a
@@ -444,3 +459,89 @@ reset state) to behave as the changes say.
        and mutant results come from its own configuration, which runs the
        release 1.2 bench.
      - Sign-off of ``cfr_lane``.
+   * - DR-43
+     - Release 1.4: ``sym_ready`` falls asynchronously with ``rst_n``. The
+       word register sees the fall over a short path and the source only
+       after the port path and its 455 ps budget, so for a fall in the last
+       nanosecond or so before an edge the source can count a word that the
+       slice does not take, or the reverse, and the source's ready register
+       can go metastable (worked by hand and in a review simulation with a
+       transport delay at the source).
+     - serious
+     - The change asks for ``sym_ready`` to be low from the moment ``rst_n``
+       is asserted, so the fall stays asynchronous; a gate on a settled
+       stage of the reset pipe, which the review proposed, would still
+       transfer words at two edges after the assertion. The window is
+       bounded by sign-off (1.82 ns from the pin to the source's register,
+       budget included) and stated in the interface: no word from the third
+       edge on, and every word offered from the fall on is lost. The
+       integration notes ask that the source be reset with ``rst_n`` or take
+       ``sym_ready`` as asynchronous while ``rst_n`` can fall.
+     - Sign-off ``slack`` of ``cfr_top-eco3`` (the bound is a maximum
+       delay); zero-delay behaviour in every bench run's port check.
+   * - DR-44
+     - Release 1.4: the bench of release 1.3 passed on release 1.3 and on
+       the change alike, although release 1.3 transfers a word at the edge
+       at which the distributor takes its reset (seen in simulation).
+     - moderate
+     - Port checks at every edge of both clocks in every run, and tests of
+       resets in mid-traffic and in mid-access.
+     - ``make eco3-bench-on-1-3``: the new checks fail on release 1.3's
+       RTL; the same bench passes on release 1.4.
+   * - DR-45
+     - Release 1.3: ``apb_presetn`` falling in an access phase lets the
+       access complete at the first ``apb_pclk`` edge while the registers
+       take their reset, so a write that the master saw complete is lost
+       (seen in simulation).
+     - moderate
+     - Release 1.4 gates ``apb_pready`` with ``apb_presetn`` itself. An
+       access held by the reset completes after it. Falls in the last 3 ns
+       before the edge keep the release 1.3 behaviour; sign-off bounds the
+       time and the interface states it.
+     - ``test=reset_in_access`` (setup, write and read access phases, a
+       waiting status read; write read back after the reset); sign-off
+       ``slack`` for the bound.
+   * - DR-46
+     - Release 1.3: an access to a core register is decided at its setup
+       edge. When the APB side sees the core go into reset at that edge,
+       the access still completes without ``apb_pslverr``: a ``STATUS`` read
+       returns a snapshot from before the reset and a
+       ``BIST_CONTROL.start`` is accepted and runs after it (seen in
+       simulation).
+     - moderate
+     - Release 1.4 holds ``apb_pready`` low for the one cycle after the APB
+       side first sees the core in reset, and the access is decided again.
+       Four spare gates (two inverters, two NAND2) make it.
+     - ``test=core_down_access`` (every register kind with its setup edge
+       at each of six edges around that moment, 60 resets); fails on release
+       1.3's RTL (``make eco3-bench-on-1-3``).
+   * - DR-47
+     - The interface said that core register accesses end with
+       ``apb_pslverr`` while the core is in reset, but the APB side sees
+       the core's reset 3 or 4 ``clk`` edges and then 2 to 4 ``apb_pclk``
+       edges late, up to about 20 ns.
+     - minor
+     - Interface wording: the rule holds once the APB side sees the core in
+       reset, and an access before then completes as at any other time. A
+       faster view would need the pin in the APB domain without a
+       synchronizer.
+     - Bench runs ``test=core_reset`` (accesses during and after the reset)
+       and ``test=core_down_access`` (accesses completing before that
+       moment).
+   * - DR-48
+     - Release 1.4's first interface text said that no word is transferred
+       and no access completes at any edge at which the pin is low, which
+       only zero-delay simulation gives (second review, with path delays
+       within the sign-off bounds in simulation).
+     - moderate
+     - Interface and plan state the bounds and the edges from which they
+       hold, and what happens closer to the fall.
+     - Review of the text; the bounds are sign-off's.
+   * - DR-49
+     - Release 1.4's first bound from ``apb_presetn`` to ``apb_pready`` was
+       one ``apb_pclk`` period, budget included, which guarantees nothing at
+       the first edge, the only edge at which release 1.4 differs.
+     - moderate
+     - The bound is 3 ns, budget included, 1.2 ns inside the slice.
+     - Sign-off ``slack`` of ``cfr_top-eco3``.
+

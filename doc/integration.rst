@@ -7,9 +7,10 @@ polarization, and the transmit DSP deals frames to them round-robin. The
 symbol source feeds each slice from the west, and the slice combiner sits in
 the slice's notch and takes its output there. These notes give what the chip
 needs from a slice and what a slice needs from the chip. Figures name the run
-that made them. They describe release 1.3, whose release run is R8, which
-also rebuilt and signed off release 1.2; release 1.1's figures are those of
-its release run R6.
+that made them. They describe release 1.4, whose figures are those of the
+working sign-off W4 until its release run confirms them; release 1.3's and
+1.2's figures are those of release 1.3's run R8, which signed off both, and
+release 1.1's those of its release run R6.
 
 Releases
 --------
@@ -57,6 +58,49 @@ nets are routed again. At the pins, the APB inputs' setup figure rises from
 decode, which leaves them 1.39 ns of the 2.2 ns that the 1.8 ns input budget
 leaves in the 4 ns period; the other port figures move by under 1 ps (Port
 timing, from the views of R8).
+
+Release 1.4 is a second metal-only change of release 1.2's top, on top of
+release 1.3 (run E3). It changes how the ports behave while a reset is
+asserted (Campion-CFR interface, Ports in reset):
+
+* ``sym_ready`` is gated by ``rst_n`` itself, so it falls as soon as the pin
+  falls, through gates alone. Sign-off bounds the time from ``rst_n`` at the
+  pin to the source's register at 1.82 ns with the source's 455 ps
+  included; the path inside the slice takes 581 ps at SS and 274 ps at FF
+  (run W4, ``make eco3-reset-times``). So no word is transferred from the third ``clk`` edge
+  after the fall, and in practice from the second once the pin has been low
+  for about 1.04 ns (581 ps and the 455 ps). Up to release 1.3 words were transferred at the
+  first four edges of a core reset. Every word offered from the fall on is
+  lost, as before.
+* ``sym_ready`` now changes asynchronously to ``clk`` when ``rst_n`` falls.
+  The source must be reset with ``rst_n``, or take ``sym_ready`` through its
+  own synchronizer while ``rst_n`` can fall, or its ready register can go
+  metastable; the slice's word register and the source can disagree about a
+  word offered within that window, which is lost either way (DR-43).
+* ``apb_pready`` is gated by ``apb_presetn`` itself. Sign-off bounds the
+  time from the pin to the master's register at 3 ns with the master's
+  1.8 ns included; the path inside the slice takes 588 ps at SS. An
+  access completes at the first ``apb_pclk`` edge of an APB reset only if
+  the pin fell less than 3 ns before that edge, and its write is then lost
+  as in earlier releases. An access that the master holds through the reset
+  completes after it. ``apb_presetn`` should be asserted alone only with the
+  master idle or reset with it.
+* An APB access whose access phase falls in the ``apb_pclk`` cycle after the
+  APB side first sees the core in reset takes one wait state and is decided
+  again, so a core register access then ends with ``apb_pslverr``.
+* ``out_valid``, ``out_first`` and ``out_data`` keep release 1.1's rule and
+  their reset behaviour: a frame in flight leaves for four edges, and the
+  outputs are idle from the fifth ``clk`` edge of a core reset.
+
+``ID`` still reads 0x43465232, so software cannot tell release 1.4 from
+release 1.3. The lanes, their views and GDS, the top's outline, pins, bumps,
+modes and port budgets are release 1.2's. The top's LEF has release 1.2's
+size and pins, and its obstructions differ where new wires run. Eight more
+spare gates are joined to the logic and 15 nets are routed again; against
+release 1.3, 31 nets are routed differently, against release 1.2
+116 (run W4). The func constraints add release 1.4's bounds on
+the paths from the reset pins (``constraints/cfr_top.func.release_1_4.sdc``),
+and release 1.4's hand-off constraints and views carry them.
 
 Sign-off times without coupling between wires, and the slice has had no
 noise analysis. Release 1.2's long nets, the lanes' buses over the spine

@@ -468,3 +468,33 @@ column are in this folder.
      - 
      - 
      - 
+   * - E3
+     - top
+     - release 1.4's ECO stage on release 1.3's routed top in the working build: 8 spares joined, 15 nets routed again, 0 router violations, 31 nets routed differently from release 1.3; the record gives the versions that failed
+     - +111.0 (touched paths, stage's timing)
+     - 0
+     - +37.2 (touched paths)
+     - 
+     - 0
+     - 112,291 (die)
+     - E3_release_1_4_eco.rst
+   * - W3
+     - top 1.4
+     - working sign-off of release 1.4 before the bench's last test: 31 passed, record failed for want of rows; 0 cells added, removed, moved or resized, 116 nets rerouted against release 1.2
+     - +26.3
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 112,291 (die)
+     - E3_release_1_4_eco.rst
+   * - W4
+     - top 1.4
+     - working sign-off of release 1.4 with --record on the final bench: SIGNOFF PASS cfr_top-eco3, 31 passed, 116 nets rerouted; own checks pass on it but the lane's cell goal (flat timing, scan, reset, targets with the drop total, bench on release 1.3, random starts, reset times)
+     - +26.3
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 112,291 (die)
+     - E3_release_1_4_eco.rst

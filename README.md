@@ -17,33 +17,37 @@ mesh hidden, drawn by `scripts/layout_picture.py`.
 
 ## Status
 
-Release 1.3. The release run R8, `make -j 2 signoff SIGNOFF_ARGS=--release`
-on a clean checkout of commit 2da2f26 with an empty `build/`, rebuilt
-the lane and release 1.2's top from the RTL to GDS, ran the ECO stage of
-release 1.3 on that top, and gave SIGNOFF PASS for `cfr_lane`, `cfr_top` and
-`cfr_top-eco2`, the goals of each configuration included (power, and for
-release 1.3 no cell added, removed, moved or resized). The project's own
-checks passed on both tops: flat timing through the hierarchy, the target
+Release 1.4. In the working build, the sign-off run W4 gave SIGNOFF PASS for
+`cfr_top-eco3`, release 1.4's top, with its goals (power, and no cell of
+release 1.2 added, removed, moved or resized), on the lane that the release
+run R8 of release 1.3 signed off. The project's own checks passed on the lane
+and on release 1.4's top: flat timing through the hierarchy, the target
 check with the drop total, the scan shift of all 37 chains, the four-state
-reset check, the ECO stage's self-test and the run of release 1.3's bench
-on release 1.2's RTL. Of the cell counts, the tops' goals are met and the
-lane's is not: the lane, which release 1.3 keeps, has 25,886 placed cells
-against its goal of release 1.1's 25,883. That goal stands open in
-`signoff/pending`, and the lane is not signed off on it. The run took 54
-minutes. `make views views-check` then wrote and checked the hand-off views
-of the lane and of both tops on the same checkout; every item passed.
+reset check, both ECO stages' self-tests, the run of release 1.4's bench on
+release 1.3's RTL and the reset runs from random starts. Of the cell counts,
+the top's goal is met and the lane's is not: the lane, which releases 1.3
+and 1.4 keep, has 25,886 placed cells against its goal of release 1.1's
+25,883. That goal stands open in `signoff/pending`, and the lane is not
+signed off on it. The release run of release 1.4, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout with an empty `build/`, is to
+confirm these figures; until it has, the figures below are W4's and E3's.
+`make views views-check` wrote and checked the hand-off views of the lane and
+of release 1.4's top in the working build; every item passed.
 
-Release 1.3 is a metal-only change of release 1.2's routed top: `ID`
-reads 0x43465232, a word-aligned address that no register uses completes
-without `apb_pslverr`, and a stray `sym_first` in an open frame is stored as
-the frame's next word (Campion-CFR interface). Release 1.2's RTL, flow and
-sign-off configurations stay as they are, so `make` still builds release
-1.2; the RTL, testbench and specification changes of release 1.3 are
-patches in `eco/release_1_3`, and `flow/top/eco_spares.tcl` reconnects 39 of
-the top's 460 spare gates and routes only the 62 nets whose pins changed.
-Run E2 in `runs/` gives the stage, its gates and the slack of the touched
-paths. The lanes, the top's outline and its pins are release 1.2's, and so
-is its LEF but for obstruction rectangles where new wires run.
+Release 1.4 is a second metal-only change of release 1.2's top, on top of
+release 1.3: no port completes a transfer while the logic behind it is in
+reset (Campion-CFR interface, Ports in reset). `sym_ready` is the ready
+register gated by `rst_n` itself and the slice's word register takes the
+same gated ready, `apb_pready` is gated by `apb_presetn` itself, and an APB
+access that the APB side decided just before it saw the core go into reset
+waits one cycle and is decided again. The RTL, testbench and specification
+changes are patches in `eco/release_1_4`, applied after those of
+`eco/release_1_3`, and `flow/top/eco_reset.tcl` reconnects 8 more of the
+top's spare gates on release 1.3's routed top. Run E3 in `runs/` gives the
+stage, its gates and the slack of the touched paths. Release 1.2's RTL,
+flow and configurations stay as they are, so `make` still builds releases
+1.2 and 1.3. The lanes, the top's outline and its pins are release 1.2's,
+and so is its LEF but for obstruction rectangles where new wires run.
 
 ### Releases
 
@@ -53,6 +57,7 @@ is its LEF but for obstruction rectangles where new wires run.
 | 1.1 | c4c0a8d | R6 | 1.0 with an ECO of the top that zeroes `out_data` outside frames |
 | 1.2 | cca5447 | R7 | new implementation for power and cells, spare cells |
 | 1.3 | 2da2f26 | R8 | 1.2 with a metal-only ECO of the top on its spare cells: ID, reserved addresses, stray frame starts |
+| 1.4 | (release run to come) | | 1.3 with a second metal-only ECO of the top: no port completes a transfer while the logic behind it is in reset |
 
 A release is rebuilt from its commit: clone the repository, `git checkout`
 the commit, link `build/` to an empty folder, and run `make signoff
@@ -61,42 +66,45 @@ README and `runs/` describe that release. Releases are named by commit only.
 
 ## Targets and results
 
-Figures are from the release run R8 unless a row names another run. R8
-rebuilt release 1.2 as well, with the figures of its release run R7, and
-release 1.3's lane is release 1.2's. Records of the runs are in `runs/`.
+Figures of release 1.4 are from the working sign-off W4, its own checks and
+`make eco3-reset-times` unless a row names another run; the columns of
+releases 1.3 and 1.2 are from release 1.3's run R8, which signed off both. The lane of releases 1.3 and 1.4 is release 1.2's. Records of the
+runs are in `runs/`.
 
-| target | required | lane (1.2 and 1.3) | top 1.3 | top 1.2 |
-|---|---|---|---|---|
-| clock | 1.1 GHz (909.09 ps) | setup +26.0 ps at SS | setup +26.3 ps at SS | +26.0 ps |
-| hold | SS and FF, 8 ps uncertainty | +13.0 ps (FF) | +10.1 ps (FF) | +10.1 ps (FF) |
-| flat timing through the hierarchy | no negative slack | | setup +16.21 ps at SS, hold +10.26 ps at FF | the same |
-| clock skew through the hierarchy | at most 100 ps | 8.6 ps | 15.7 ps at SS, 16.3 ps at FF by flat timing | the same |
-| throughput | 320 cycles a frame | 320 | 320 | 320 |
-| search loop | at most 12 cycles | 11 (top assertion) | | |
-| `out_data` outside frames | zero | | zero, checked in every bench run | the same |
-| virus power (goal) | lane at most 28.0 mW, slice at most 264.5 mW | 23.9 mW (SRAMs at 4 mW each added) | 232.6 mW with the lanes, 41.4 mW without | 232.7 / 41.5 mW |
-| sustained workload power | | 23.1 mW (run P2) | 219.0 mW with the lanes, 34.5 mW without (run P2) | not measured |
-| metal-only change (goal) | no cell added, removed, moved or resized | | 0, 0, 0, 0; 39 spare gates joined, 88 nets rerouted | |
-| placed cells (goal) | lane at most 25,883, top at most 55,000 | 25,886, **missed by 3** | 50,826 | 50,826 |
-| spare cells | about 1% of logic cells | 240 and 24 ties | 460 and 46 ties, 39 in use | 460 and 46 ties |
-| cells in the slice | about 226,000 placed | | 257,914 placed (8 x 25,886 + 50,826) | the same |
-| lane utilization at the floorplan | 54% | 54.3% on the frozen outline | | |
-| outline | 1.6:1 less a 40% x 35% notch | 79.974 x 105.570 um | 423.870 x 264.919 um, notch 169.5 x 92.7 um | the same |
-| plain channels | at most 10 um | | 5.0 um, 2.3 um to the notch | the same |
-| edges | symbols west, output on the notch edges, APB and scan south | signal pins north, facing the spine | as required | the same |
-| layers | lanes to M6, top to M7, M8 and M9 power | M6 | M7, M8 and M9 supply only | the same |
-| SLVT share | at most 28% of cells | 16.3% | 11.4% | 11.4% |
-| static IR drop at virus power | lane 0.8%, top 1.6% | 0.435% | 1.179% | 1.184% |
-| static IR drop at 1.25 times virus power (goal) | at most 3%, and at most release 1.1's 2.44% | | 1.25 x (0.435 + 1.179) = 2.018% | 2.024% |
-| DRC, LVS, router | no class of error beyond a stock block's | pass, 0 markers | pass, 0 markers | pass, 0 markers |
-| coverage | 90% of lines and branches | 100%, 100% | 99.8%, 99.2% | 100%, 99.7% |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% (29 and 18 caught; 93.3% in R7) | 90.0%, 90.0% | 90.0%, 90.0% |
-| scan, reset | every chain shifts, no control output unknown after reset | 4 chains | 37 chains (lanes' included); `out_data` known after reset | the same |
+| target | required | lane (1.2 to 1.4) | top 1.4 | top 1.3 | top 1.2 |
+|---|---|---|---|---|---|---|
+| clock | 1.1 GHz (909.09 ps) | setup +26.0 ps at SS | setup +26.3 ps at SS | +26.3 ps | +26.0 ps |
+| hold | SS and FF, 8 ps uncertainty | +13.0 ps (FF) | +10.1 ps (FF) | +10.1 ps (FF) | +10.1 ps (FF) |
+| flat timing through the hierarchy | no negative slack | | setup +16.21 ps at SS, hold +10.26 ps at FF | setup +16.21 ps at SS, hold +10.26 ps at FF | the same |
+| clock skew through the hierarchy | at most 100 ps | 8.6 ps | 15.7 ps at SS, 16.3 ps at FF by flat timing | 15.7 ps at SS, 16.3 ps at FF by flat timing | the same |
+| throughput | 320 cycles a frame | 320 | 320 | 320 | 320 |
+| search loop | at most 12 cycles | 11 (top assertion) | | | |
+| `out_data` outside frames | zero | | zero, checked in every bench run | the same | the same |
+| no transfer while the logic behind the port is in reset | | | `rst_n` to `sym_ready` 581 ps at SS, bound 1.82 ns with the source's 455 ps; `apb_presetn` to `apb_pready` 588 ps, bound 3 ns with the master's 1.8 ns; checked at every edge of every bench run | words transferred at the first four edges of a core reset, an access at the first edge of an APB reset | the same |
+| virus power (goal) | lane at most 28.0 mW, slice at most 264.5 mW | 23.9 mW (SRAMs at 4 mW each added) | 232.6 mW with the lanes, 41.4 mW without | 232.6 / 41.4 mW | 232.7 / 41.5 mW |
+| sustained workload power | | 23.1 mW (run P2) | not measured | 219.0 mW with the lanes, 34.5 mW without (run P2) | not measured |
+| metal-only change (goal) | no cell added, removed, moved or resized | | 0, 0, 0, 0; 47 spare gates joined, 116 nets rerouted against 1.2, 31 against 1.3 | 0, 0, 0, 0; 39 spare gates joined, 88 nets rerouted | |
+| placed cells (goal) | lane at most 25,883, top at most 55,000 | 25,886, **missed by 3** | 50,826 | 50,826 | 50,826 |
+| spare cells | about 1% of logic cells | 240 and 24 ties | 460 and 46 ties, 47 in use | 460 and 46 ties, 39 in use | 460 and 46 ties |
+| cells in the slice | about 226,000 placed | | 257,914 placed (8 x 25,886 + 50,826) | the same | the same |
+| lane utilization at the floorplan | 54% | 54.3% on the frozen outline | | | |
+| outline | 1.6:1 less a 40% x 35% notch | 79.974 x 105.570 um | 423.870 x 264.919 um, notch 169.5 x 92.7 um | the same | the same |
+| plain channels | at most 10 um | | 5.0 um, 2.3 um to the notch | the same | the same |
+| edges | symbols west, output on the notch edges, APB and scan south | signal pins north, facing the spine | as required | the same | the same |
+| layers | lanes to M6, top to M7, M8 and M9 power | M6 | M7, M8 and M9 supply only | the same | the same |
+| SLVT share | at most 28% of cells | 16.3% | 11.4% | 11.4% | 11.4% |
+| static IR drop at virus power | lane 0.8%, top 1.6% | 0.435% | 1.179% | 1.179% | 1.184% |
+| static IR drop at 1.25 times virus power (goal) | at most 3%, and at most release 1.1's 2.44% | | 1.25 x (0.435 + 1.179) = 2.018% | 2.018% | 2.024% |
+| DRC, LVS, router | no class of error beyond a stock block's | pass, 0 markers | pass, 0 markers | pass, 0 markers | pass, 0 markers |
+| coverage | 90% of lines and branches | 100%, 100% | 99.8%, 99.2% | 99.8%, 99.2% | 100%, 99.7% |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% (29 and 18 caught; 93.3% in R7) | 90.0%, 90.0% | 90.0%, 90.0% | 90.0%, 90.0% |
+| scan, reset | every chain shifts, no control output unknown after reset | 4 chains | 37 chains (lanes' included); `out_data` known after reset; reset tests from random starts | 37 chains | the same |
 
 Power is at TT with the activity of the virus test unless a row names the
 sustained workload. Release 1.3's top differs from release 1.2's only by
-its 39 joined spares and 88 rerouted nets, so its figures move by fractions
-of a percent; its coverage is lower because the stray-start sweep no longer
+its 39 joined spares and 88 rerouted nets, and release 1.4's by 8 more
+spares and 31 more rerouted nets, so their figures move by fractions of a
+percent; their coverage is lower because the stray-start sweep no longer
 reaches a lane write-queue case (DR-42). The lane's mutant score rose with
 the capture test, which catches the SRAM gate enable's mutant (DR-35).
 Against release 1.1 (run R6: lane 28.9 mW, slice 275.5 mW, top 62,908
@@ -109,21 +117,22 @@ The placed counts leave out fill, decap, tap and spare cells. The
 customer's 226,000 is the sum of the estimates (8 x 26,000 + 18,000). The
 slice is 14% over it, the top 2.8 times its own estimate, because its
 synthesized logic is 44,849 cells. By kind, from the final databases of
-R8 for releases 1.2 and 1.3 and of R6 for release 1.1 (`make cell-counts`):
+W4 for release 1.4, of R8 for releases 1.2 and 1.3 and of R6 for release
+1.1 (`make cell-counts`):
 
-| kind | lane 1.1 | lane 1.2 and 1.3 | top 1.1 | top 1.2 | top 1.3 |
-|---|---|---|---|---|---|
-| logic from synthesis (as synthesized, resized, swapped to scan flops) | 24,037 | 24,132 | 43,711 | 44,501 | 44,501 |
-| scan port buffers | 4 | 4 | 6 | 9 | 9 |
-| clock tree (tree buffers, SRAM clock buffers) | 109 | 130 and 2 | 302 | 324 | 324 |
-| repair: port buffers, rebuffering, slew and load, long wires, rebuilt logic | 224, 1,018, 2, 0, 0 | 224, 1,039, 0, 0, 0 | 60, 2,217, 13,953, 167, 1,257 | 203, 3,693, 446, 0, 26 | the same |
-| hold buffers | 489 | 355 | 1,062 | 1,535 | 1,535 |
-| tie cells | 0 | 0 | 89 | 89 | 89 |
-| ECO gates (1.1 on fill) | | | 84 | | |
-| placed cells | 25,883 | 25,886 | 62,908 | 50,826 | 50,826 |
-| spare gates in use (not counted) | | | | | 39 |
-| other spare cells and their ties (not counted) | | 264 | | 506 | 467 |
-| tap cells and end caps (not counted) | 404 and 750 | 404 and 750 | 1,442 and 2,730 | 1,442 and 2,730 | the same |
+| kind | lane 1.1 | lane 1.2 to 1.4 | top 1.1 | top 1.2 | top 1.3 | top 1.4 |
+|---|---|---|---|---|---|---|
+| logic from synthesis (as synthesized, resized, swapped to scan flops) | 24,037 | 24,132 | 43,711 | 44,501 | 44,501 | 44,501 |
+| scan port buffers | 4 | 4 | 6 | 9 | 9 | 9 |
+| clock tree (tree buffers, SRAM clock buffers) | 109 | 130 and 2 | 302 | 324 | 324 | 324 |
+| repair: port buffers, rebuffering, slew and load, long wires, rebuilt logic | 224, 1,018, 2, 0, 0 | 224, 1,039, 0, 0, 0 | 60, 2,217, 13,953, 167, 1,257 | 203, 3,693, 446, 0, 26 | the same | the same |
+| hold buffers | 489 | 355 | 1,062 | 1,535 | 1,535 | 1,535 |
+| tie cells | 0 | 0 | 89 | 89 | 89 | 89 |
+| ECO gates (1.1 on fill) | | | 84 | | | |
+| placed cells | 25,883 | 25,886 | 62,908 | 50,826 | 50,826 | 50,826 |
+| spare gates in use (not counted) | | | | | 39 | 47 |
+| other spare cells and their ties (not counted) | | 264 | | 506 | 467 | 459 |
+| tap cells and end caps (not counted) | 404 and 750 | 404 and 750 | 1,442 and 2,730 | 1,442 and 2,730 | the same | the same |
 
 The SRAM's Liberty view charges its clock pin on every edge whatever the
 enable, and no SRAM model here has more than a typical corner, so every
@@ -134,10 +143,10 @@ follows its enable would gain less from the gates.
 
 The test command is `bash .ci/run`, which runs `make -k ci`:
 
-* `signoff run --only lock,design,bench,coverage,mutants` for the lane,
-  release 1.2's top and release 1.3's top, side by side;
-* release 1.3's testbench on release 1.2's RTL, where each of its new checks
-  must fail (`make eco-bench-on-base`);
+* `signoff run --only lock,design,bench,coverage,mutants` for the lane and
+  release 1.4's top, side by side;
+* release 1.4's testbench on release 1.3's RTL, where each of its new checks
+  must fail (`make eco3-bench-on-1-3`);
 * the lane's flow through global placement, with checks that fail on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply, and the equivalence check of that netlist against
@@ -147,27 +156,36 @@ The test command is `bash .ci/run`, which runs `make -k ci`:
 * `signoff run --early` on the lane's and the top's placed DEF, and the
   top's floorplan targets on its placement.
 
+The function checks of releases 1.2's and 1.3's tops, and release 1.3's
+bench on release 1.2's RTL, moved out of CI into `make function-earlier`.
+
 Other targets:
 
-* `make sim` runs the testbench.
+* `make sim` runs the testbench of release 1.2 on `rtl/`; `make eco-sim` and
+  `make eco3-sim` run those of releases 1.3 and 1.4 on their patched sources.
 * `make signoff` rebuilds both levels from a clean checkout to GDS, runs
-  release 1.3's ECO stage on the top, runs the whole sign-off command on
-  `cfr_lane`, `cfr_top` and `cfr_top-eco2` (`SIGNOFF_ARGS=--record` or
-  `--release` are passed on; `make -j 2` signs the two tops off side by
-  side), and then the project's own checks on both tops (flat timing,
-  targets and drop goal, cell counts and their goals, scan shift and reset
-  on the final netlists, the ECO stage's self-test, release 1.3's bench on
-  release 1.2's RTL). It prints the three verdicts and fails if a level or
+  release 1.3's and then release 1.4's ECO stage on the top, runs the whole
+  sign-off command on `cfr_lane` and `cfr_top-eco3` (`SIGNOFF_ARGS=--record`
+  or `--release` are passed on), and then the project's own checks on the
+  lane and release 1.4's top (flat timing, targets and drop goal, cell counts
+  and their goals, scan shift and reset on the final netlists, both ECO
+  stages' self-tests, release 1.4's bench on release 1.3's RTL, the reset
+  runs from random starts). It prints both verdicts and fails if a level or
   an own check failed.
-* `make eco-final` runs release 1.3's ECO stage alone (`eco-sources`,
-  `eco-synth`, `eco-layout` are its steps), and `make eco-workload-power`
-  measures release 1.3's power on the sustained workload.
-* `make views` writes the hand-off views of the lane and of both tops (routed
-  DEF, GDS, LEF, Liberty in func mode at SS, TT and FF and in shift mode at
-  SS and FF, netlist, SPEF per corner, and plain SDC per mode that needs no
-  Tcl library of the sign-off command) into `build/handoff/`, and `make
-  views-check` checks them against their sources and the plain SDC against
-  the project's constraints at both corners.
+* `make signoff-earlier` signs off release 1.2's and 1.3's tops with their
+  own configurations (`cfr_top`, `cfr_top-eco2`).
+* `make eco3-final` runs release 1.4's ECO stage alone (`eco3-sources`,
+  `eco3-synth`, `eco3-layout` are its steps), `make eco-final` release
+  1.3's, and `make eco-workload-power` measures release 1.3's power on the
+  sustained workload.
+* `make eco3-reset-random` runs release 1.4's reset tests from three random
+  two-state starts of the top's registers each.
+* `make views` writes the hand-off views of the lane and of the three tops
+  (routed DEF, GDS, LEF, Liberty in func mode at SS, TT and FF and in shift
+  mode at SS and FF, netlist, SPEF per corner, and plain SDC per mode that
+  needs no Tcl library of the sign-off command) into `build/handoff/`, and
+  `make views-check` checks them against their sources and the plain SDC
+  against the project's constraints at both corners.
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
   cells apart and those in use apart again, and checks the cell goals.
 
@@ -208,7 +226,9 @@ stage stamps and restart the layout; set a thread count in the environment.
   flow's report and was not taken into this release. See `signoff/pending`.
 * Sign-off has no crosstalk or noise analysis, and release 1.2 turned off
   the router's crosstalk buffering. Only the nets into the reset
-  synchronizers' asynchronous pins keep a guard (double spacing). The other
+  synchronizers' asynchronous pins keep a guard (double spacing); release
+  1.4's new branches from the reset pins to the ready gates do not, and a
+  glitch on them now reaches `sym_ready` and `apb_pready`. The other
   long nets, the lanes' buses over the spine included, are left to the
   chip's noise analysis.
 * Five top mutants of release 1.1's draw survive without a test at the
@@ -217,11 +237,25 @@ stage stamps and restart the layout; set a thread count in the environment.
   sign-off reports. Both tops' draws, which also cover the lanes' RTL,
   leave the same five survivors, four in the lanes' write arbiter and one in
   the status crossing.
-* `sym_ready` falls only at the fourth `clk` edge at which `rst_n` is low,
-  in every release, so words accepted at the edges before it go to logic
-  already in reset, and a stray start from about the last six cycles before
-  a core reset can leave `ERROR.first_early` clear (DR-40). The plan states
-  it; release 1.3 does not change it, and no bench run checks it.
+* From release 1.4 `sym_ready` and `apb_pready` fall asynchronously with
+  their reset pins. A word offered or an access completing within the
+  bounds (1.82 ns before a `clk` edge, 3 ns before an `apb_pclk` edge) can
+  still complete, and is lost; the source's or master's ready register can
+  go metastable unless it is reset with the pin (DR-43, DR-45). Zero-delay
+  simulation cannot show that window; sign-off bounds it.
+* The APB side sees a core reset 3 or 4 `clk` edges and 2 to 4 `apb_pclk`
+  edges late (up to about 20 ns). Core register accesses that complete
+  before then complete as at any other time: a read returns a snapshot from
+  before the reset and a `BIST_CONTROL.start` runs after it (DR-47). A stray
+  start just before a core reset can still leave `ERROR.first_early` clear
+  (DR-40).
+* `ID` reads the same in releases 1.3 and 1.4, so software cannot tell them
+  apart.
+* In release 1.4's bench, four checks of `core_down_access` and the bench's
+  own check that `sym_valid` is high through a reset in traffic were never
+  seen to fail (run E3). The `both_resets` test draws two random numbers in
+  one argument list, whose order the language leaves open, so the simulator
+  and Verilator run different stimulus; both pass.
 * In release 1.3's top the distributor's path from `word_count` through the
   new gate to `sym_ready` lost most of its margin (+159.7 ps to +21.9 ps at SS
   in the ECO stage's own timing, +28.9 ps in sign-off's; the top's worst

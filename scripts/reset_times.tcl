@@ -1,22 +1,8 @@
 # DATABASE AND PARASITICS
 # The routed top with the sign-off's own extraction at SS and FF.
 read_db $::env(RESET_DB)
-set platform $::env(PLATFORM_DIR)
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach {group date} {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120 SEQ 220123} {
-      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*] 0]
-    }
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty -corner $corner [string map [list CORNER $corner] $::env(RESET_BLOCK_VIEWS)]
-}
-set ::clock_tree_built 1
-foreach sdc $::env(RESET_SDC) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. flow top top_corners.tcl]
+read_top_corners $::env(PLATFORM_DIR) $::env(RESET_BLOCK_VIEWS) $::env(RESET_SDC)
 read_spef -corner slow $::env(RESET_PARASITICS)/SS.spef
 read_spef -corner fast $::env(RESET_PARASITICS)/FF.spef
 

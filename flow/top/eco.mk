@@ -33,7 +33,7 @@ ECO_LONG_NET := 30
 STAMP_eco2_sources = $(ECO_PATCHES) $(wildcard $(addprefix $(PROJECT_ROOT)/,rtl/* model/* tb/*))
 STAMP_eco2_synth = $(ECO_SOURCES)/applied.txt $(ECO_RTL) $(FLOW_SDC) $(LANE_LIBS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 STAMP_eco2_layout = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(FUNC_SDC) \
-  $(LANE_LIBS) $(addprefix $(TOP_FLOW)/,eco_spares.tcl eco_common.tcl)
+  $(LANE_LIBS) $(addprefix $(TOP_FLOW)/,eco_spares.tcl eco_common.tcl top_corners.tcl)
 STAMP_eco2_final = $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(TOP_CONFIG) $(LANE_GDS) \
   $(addprefix $(TOP_FLOW)/,final_prepare.tcl final_report.tcl lane_gds.py) $(TIMING_HOOKS)
 SETTINGS_eco2_layout = ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_SUBSTITUTE_COST=$(ECO_SUBSTITUTE_COST) ECO_LONG_NET=$(ECO_LONG_NET)

@@ -10,22 +10,9 @@ set reports $::env(ECO_REPORTS)
 file mkdir $reports
 
 # TIMING
+source [file join [file dirname [info script]] top_corners.tcl]
 set platform $::env(PLATFORM_DIR)
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach {group date} {INVBUF 220122 AO 211120 OA 211120 SIMPLE 211120 SEQ 220123} {
-      read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*] 0]
-    }
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-  read_liberty -corner $corner [string map [list CORNER $corner] $::env(ECO_BLOCK_VIEWS)]
-}
-set ::clock_tree_built 1
-foreach sdc $::env(ECO_SDC) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
+read_top_corners $platform $::env(ECO_BLOCK_VIEWS) $::env(ECO_SDC)
 read_spef -corner slow $::env(ECO_BASE_SPEF)
 read_spef -corner fast $::env(ECO_BASE_SPEF)
 

@@ -38,7 +38,7 @@ $(ECO3_CONSTRAINTS)/cfr_top.shift.sdc: $(PROJECT_ROOT)/constraints/cfr_top.shift
 STAMP_eco3_sources = $(ECO3_PATCHES) $(wildcard $(addprefix $(PROJECT_ROOT)/,rtl/* model/* tb/*))
 STAMP_eco3_synth = $(ECO3_SOURCES)/applied.txt $(ECO3_RTL) $(FLOW_SDC) $(LANE_LIBS) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 STAMP_eco3_layout = $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.spef $(ECO3_SDC) \
-  $(LANE_LIBS) $(addprefix $(TOP_FLOW)/,eco_reset.tcl eco_common.tcl)
+  $(LANE_LIBS) $(addprefix $(TOP_FLOW)/,eco_reset.tcl eco_common.tcl top_corners.tcl)
 STAMP_eco3_final = $(ECO3_RESULTS)/5_route.odb $(ECO3_RESULTS)/5_route.sdc $(TOP_CONFIG) $(LANE_GDS) \
   $(addprefix $(TOP_FLOW)/,final_prepare.tcl final_report.tcl lane_gds.py) $(TIMING_HOOKS) \
   $(PROJECT_ROOT)/scripts/rerouted_nets.py $(ECO_FINAL)/cfr_top.def

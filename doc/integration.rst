@@ -7,10 +7,9 @@ polarization, and the transmit DSP deals frames to them round-robin. The
 symbol source feeds each slice from the west, and the slice combiner sits in
 the slice's notch and takes its output there. These notes give what the chip
 needs from a slice and what a slice needs from the chip. Figures name the run
-that made them. They describe release 1.4, whose figures are those of the
-working sign-off W4 until its release run confirms them; release 1.3's and
-1.2's figures are those of release 1.3's run R8, which signed off both, and
-release 1.1's those of its release run R6.
+that made them. They describe release 1.4, whose release run is R9; release
+1.3's and 1.2's figures are those of release 1.3's run R8, which signed off
+both, and release 1.1's those of its release run R6.
 
 Releases
 --------
@@ -67,7 +66,7 @@ asserted (Campion-CFR interface, Ports in reset):
   falls, through gates alone. Sign-off bounds the time from ``rst_n`` at the
   pin to the source's register at 1.82 ns with the source's 455 ps
   included; the path inside the slice takes 581 ps at SS and 274 ps at FF
-  (run W4, ``make eco3-reset-times``). So no word is transferred from the third ``clk`` edge
+  (run R9, ``make eco3-reset-times``). So no word is transferred from the third ``clk`` edge
   after the fall, and in practice from the second once the pin has been low
   for about 1.04 ns (581 ps and the 455 ps). Up to release 1.3 words were transferred at the
   first four edges of a core reset. Every word offered from the fall on is
@@ -98,9 +97,15 @@ modes and port budgets are release 1.2's. The top's LEF has release 1.2's
 size and pins, and its obstructions differ where new wires run. Eight more
 spare gates are joined to the logic and 15 nets are routed again; against
 release 1.3, 31 nets are routed differently, against release 1.2
-116 (run W4). The func constraints add release 1.4's bounds on
+116 (run R9). The func constraints add release 1.4's bounds on
 the paths from the reset pins (``constraints/cfr_top.func.release_1_4.sdc``),
-and release 1.4's hand-off constraints and views carry them.
+and release 1.4's hand-off constraints and views carry them. At the pins
+(Port timing, from the views of R9), ``sym_ready``'s latest clock to output
+rises from 519.3 to 576.6 ps at SS and the APB outputs' from 601.4 to
+674.8 ps, through the new gates, within their budgets; ``rst_n``'s setup
+figure is now that of its way to the word register (293.5 ps at SS), and the
+views carry the arcs from ``rst_n`` to ``sym_ready`` and from ``apb_presetn``
+to ``apb_pready``. The other port figures move by under 1 ps.
 
 Sign-off times without coupling between wires, and the slice has had no
 noise analysis. Release 1.2's long nets, the lanes' buses over the spine
@@ -284,12 +289,14 @@ of run R7, is the same in both modes.
      - 118.7 ps
 
 The chip times the slice with its Liberty views, which are written in func
-mode. The table below is generated from release 1.3's views of R8
+mode. The table below is generated from release 1.4's views of R9
 (``make integration-tables``) and gives the worst of each port group at the
 slice's pins, with no input slew and 5 fF on each output. It counts from the
 edge at the slice's clock pin, so the clock tree rows are the insertion delay
 that the chip's tree must balance. The resets' figures stand for their bound
-on the assertion, not for a register's setup.
+on the assertion, not for a register's setup. From release 1.4 the views
+also carry arcs through gates alone from ``rst_n`` to ``sym_ready`` and from
+``apb_presetn`` to ``apb_pready``.
 
 .. csv-table::
    :file: port_timing.csv
@@ -343,21 +350,25 @@ gives, so every figure is an estimate.
    :header-rows: 1
 
    * - part
-     - virus (``+test=virus``), release 1.3 (R8)
+     - virus (``+test=virus``), release 1.4 (R9)
+     - virus, release 1.3 (R8)
      - sustained workload (``+test=workload``), release 1.3 (P2)
      - virus, release 1.2 (R8)
      - virus, release 1.1 (R6)
    * - lane, each
+     - 23.9 mW
      - 23.9 mW
      - 23.1 mW
      - 23.9 mW
      - 28.9 mW
    * - top without the lanes
      - 41.4 mW
+     - 41.4 mW
      - 34.5 mW
      - 41.5 mW
      - 43.9 mW
    * - slice
+     - 232.6 mW
      - 232.6 mW
      - 219.0 mW
      - 232.7 mW
@@ -465,11 +476,13 @@ outputs, which a plain figure cannot carry, so the files leave the output
 ports less margin than the project's constraints do (at SS, func mode, up to
 32.6 ps at the lane and 40.4 ps at the top).
 
-Release 1.3's top goes to ``build/handoff/cfr_top_eco2``, release 1.2's to
-``build/handoff/cfr_top`` and the lane, which both releases share, to
-``build/handoff/cfr_lane``. Release 1.3's LEF has release 1.2's size and
-pins, shape for shape; only some of its obstruction rectangles differ, where
-the change routed new wires.
+Release 1.4's top goes to ``build/handoff/cfr_top_eco3``, release 1.3's to
+``build/handoff/cfr_top_eco2``, release 1.2's to ``build/handoff/cfr_top``
+and the lane, which all three share, to ``build/handoff/cfr_lane``. The LEFs
+of releases 1.3 and 1.4 have release 1.2's size and pins, shape for shape;
+only some of their obstruction rectangles differ, where the changes routed
+new wires. Release 1.4's constraints are release 1.2's func constraints with
+release 1.4's lines, joined into one file for each mode.
 
 ``make views-check`` checks each view against its source once:
 
@@ -481,7 +494,8 @@ the change routed new wires.
   the mode's constraints time, and in the shift views also on ``scan_en``,
   ``test_mode`` and every scan port
 * every setup, hold, clock-to-output and clock tree figure of each Liberty
-  view against the routed database timed at the same corner and in the same
+  view, and every arc through gates alone from an input to an output,
+  against the routed database timed at the same corner and in the same
   mode, with no input slew and 5 fF on each output, within 2 ps
 * every net of each SPEF against the netlist, and every loaded net of the
   netlist in the SPEF
@@ -510,19 +524,20 @@ views, and each is refused under the item it breaks:
 * func constraints with a ``source`` of the sign-off SDC library, which the session
   refuses as well
 
-The views of releases 1.3 and 1.2 were written and checked on the release
-run R8's checkout, at its commit 2da2f26, right after the run; no layout
-stage ran again. Every item of the lane's and both tops' views passed. The
-timing views agreed with the routed databases within 0.40 ps for the lane,
-1.37 ps for release 1.2's top and 1.38 ps for release 1.3's, at SS, TT and
-FF in func mode and at SS and FF in shift mode. The plain constraints gave
-the project's port timing within 0.01 ps at SS and at FF, the rounding of
-the written figures. Against the project's constraints with the
-reconvergence credit, they leave the outputs at most 19.8 ps (lane) and
-34.2 ps (both tops) less slack at SS, and 10.1 ps, 11.4 ps (release 1.2) and
-15.8 ps (release 1.3) at FF. No shape of a top's LEF or GDS lies in the
-notch. Release 1.2's views were first checked on run R7's checkout at commit
-c9c5114 with the same results.
+The views of releases 1.4, 1.3 and 1.2 were written and checked on the
+release run R9's checkout, at its commit 9b06c76, right after the run, in
+5 minutes; no layout stage ran again. Every item of the lane's and the three
+tops' views passed. The timing views agreed with the routed databases within
+0.40 ps for the lane, 1.37 ps for release 1.2's top and 1.38 ps for releases
+1.3 and 1.4, at SS, TT and FF in func mode and at SS and FF in shift mode;
+release 1.4's views carry 8 more figures, the arcs from the reset pins. The
+plain constraints gave the project's port timing within 0.01 ps at SS and at
+FF, the rounding of the written figures. Against the project's constraints
+with the reconvergence credit, they leave the outputs at most 19.8 ps
+(lane), 34.2 ps (releases 1.2 and 1.3) and 46.2 ps (release 1.4) less slack
+at SS, and 10.1 ps, 11.4 ps, 15.8 ps and 25.9 ps at FF. No shape of a top's
+LEF or GDS lies in the notch. Release 1.3's and 1.2's views were first
+checked on run R8's checkout at commit 2da2f26 with the same results.
 
 Known weaknesses
 ----------------
@@ -544,19 +559,27 @@ Known weaknesses
   top's figures at the lanes' pins are conservative.
 * The plain hand-off constraints give each port budget as a figure for the
   routed tree at SS or FF, without the reconvergence credit at the outputs,
-  so they leave the outputs up to 34 ps less margin than the project's
-  constraints.
+  so they leave the outputs up to 46 ps less margin than the project's
+  constraints (release 1.4's top at SS).
 * The zero outside frames needs a core reset with ``clk`` running after
   power-up and after scan shift (Releases).
 * The three SPEF files of each level are one extraction, so the wires'
   parasitics are the same at every corner.
-* ``sym_ready`` falls only at the fourth ``clk`` edge at which ``rst_n`` is
-  low, in every release, so words offered at the edges before it are taken
-  and lost with the reset, and a stray start in about the last six cycles
-  before a core reset can leave ``ERROR.first_early`` clear (design review
-  DR-40). The symbol source should stop offering words before it asserts
-  ``rst_n``.
-* In release 1.3 the distributor's path from ``word_count`` to ``sym_ready``
-  runs through a spare gate and has +28.9 ps at SS (run R8), against
-  +159.7 ps in release 1.2's stage timing; the top's worst path (+26.3 ps)
-  is elsewhere.
+* Up to release 1.3 ``sym_ready`` falls only at the fourth ``clk`` edge of
+  a core reset, so words offered at the edges before it are taken and lost
+  (design review DR-40). From release 1.4 it falls with ``rst_n``,
+  asynchronously, and ``apb_pready`` with ``apb_presetn``; a word or an access
+  within the bounds of the Releases section can still complete and is lost,
+  and the source's or master's ready register can go metastable unless it is
+  reset with the pin (DR-43, DR-45). A stray start in about the last six
+  cycles before a core reset can still leave ``ERROR.first_early`` clear.
+* The APB side sees a core reset up to about 20 ns late, and core register
+  accesses completing before then return snapshots from before the reset or
+  start a BIST that runs after it (DR-47).
+* In releases 1.3 and 1.4 the distributor's path from ``word_count`` to
+  ``sym_ready``'s register runs through a spare gate and has +28.9 ps at SS
+  (run R8), against +159.7 ps in release 1.2's stage timing; the top's worst
+  path (+26.3 ps) is elsewhere.
+* Release 1.4's new branches from the reset pins to the ready gates are not
+  routed at double spacing, and a glitch on them reaches ``sym_ready`` or
+  ``apb_pready``.

@@ -153,7 +153,7 @@ The pins are asynchronous, so the fall reaches the receiver's register some
 time after the pin. Sign-off bounds that time at SS and FF, with the port's
 own budget included. The times inside the slice are those of release 1.4's
 routed top with the sign-off's extraction at SS (``make eco3-reset-times``,
-run W4):
+run R9):
 
 .. list-table::
    :header-rows: 1

@@ -498,3 +498,23 @@ column are in this folder.
      - 0
      - 112,291 (die)
      - E3_release_1_4_eco.rst
+   * - R9
+     - lane, top 1.4
+     - make -j 2 signoff SIGNOFF_ARGS=--release on 9b06c76 in 60 min: SIGNOFF PASS cfr_lane and cfr_top-eco3 with their goals (no cell of release 1.2 added, removed, moved or resized, 116 nets rerouted); own checks pass on the lane and release 1.4's top but the lane's cell goal (25,886 against 25,883)
+     - +26.0 / +26.3
+     - 0
+     - +13.0 / +10.1
+     - 
+     - 0
+     - 8,443 / 112,291 (die)
+     - R9_release_1_4.rst
+   * - C4
+     - CI
+     - .ci/run with an empty HOME on a clean clone of 9b06c76 (R9's commit): exit 0 in 21 min 10 s by the machine's clock, the hand-off views of R9 being written beside it for its first 5 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -12,27 +12,32 @@ the top `cfr_top`.
 
 ![Routed slice: eight lanes in two rows, spine and hub, the northeast notch empty](runs/cfr_top_layout.png)
 
-The picture is the routed top of release 1.3 (run R8) with the M8 and M9
-mesh hidden, drawn by `scripts/layout_picture.py`.
+The picture is the routed top of release 1.4 (run R9) with the M8 and M9
+mesh, their vias and the outline layers hidden (GDS layers 80, 85, 90, 100
+and 235), drawn by `scripts/layout_picture.py`.
 
 ## Status
 
-Release 1.4. In the working build, the sign-off run W4 gave SIGNOFF PASS for
-`cfr_top-eco3`, release 1.4's top, with its goals (power, and no cell of
-release 1.2 added, removed, moved or resized), on the lane that the release
-run R8 of release 1.3 signed off. The project's own checks passed on the lane
-and on release 1.4's top: flat timing through the hierarchy, the target
-check with the drop total, the scan shift of all 37 chains, the four-state
-reset check, both ECO stages' self-tests, the run of release 1.4's bench on
-release 1.3's RTL and the reset runs from random starts. Of the cell counts,
-the top's goal is met and the lane's is not: the lane, which releases 1.3
-and 1.4 keep, has 25,886 placed cells against its goal of release 1.1's
-25,883. That goal stands open in `signoff/pending`, and the lane is not
-signed off on it. The release run of release 1.4, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout with an empty `build/`, is to
-confirm these figures; until it has, the figures below are W4's and E3's.
-`make views views-check` wrote and checked the hand-off views of the lane and
-of release 1.4's top in the working build; every item passed.
+Release 1.4. The release run R9, `make -j 2 signoff SIGNOFF_ARGS=--release`
+on a clean checkout of commit 9b06c76 with an empty `build/`, rebuilt the
+lane and release 1.2's top from the RTL to GDS, ran the ECO stages of
+releases 1.3 and 1.4 on that top, and gave SIGNOFF PASS for `cfr_lane` and
+`cfr_top-eco3`, the goals of each configuration included (power, and for
+release 1.4 no cell of release 1.2 added, removed, moved or resized). R9 did
+not sign off release 1.2's and 1.3's configurations, which release 1.3's run
+R8 signed off and `make signoff-earlier` signs off again; their layouts in R9
+are R8's byte for byte. The project's own checks passed on the lane and on
+release 1.4's top: flat timing through the hierarchy, the target check with
+the drop total, the scan shift of all 37 chains, the four-state reset check,
+both ECO stages' self-tests, the run of release 1.4's bench on release 1.3's
+RTL, the reset runs from random starts and the times from the reset pins. Of
+the cell counts, the top's goal is met and the lane's is not: the lane, which
+releases 1.3 and 1.4 keep, has 25,886 placed cells against its goal of
+release 1.1's 25,883. That goal stands open in `signoff/pending`, and the
+lane is not signed off on it. The run took 60 minutes by the machine's
+clock. `make views views-check` then wrote and checked the hand-off views of
+the lane and of the three tops on the same checkout in 5 minutes; every item
+passed.
 
 Release 1.4 is a second metal-only change of release 1.2's top, on top of
 release 1.3: no port completes a transfer while the logic behind it is in
@@ -57,7 +62,7 @@ and so is its LEF but for obstruction rectangles where new wires run.
 | 1.1 | c4c0a8d | R6 | 1.0 with an ECO of the top that zeroes `out_data` outside frames |
 | 1.2 | cca5447 | R7 | new implementation for power and cells, spare cells |
 | 1.3 | 2da2f26 | R8 | 1.2 with a metal-only ECO of the top on its spare cells: ID, reserved addresses, stray frame starts |
-| 1.4 | (release run to come) | | 1.3 with a second metal-only ECO of the top: no port completes a transfer while the logic behind it is in reset |
+| 1.4 | 9b06c76 | R9 | 1.3 with a second metal-only ECO of the top: no port completes a transfer while the logic behind it is in reset |
 
 A release is rebuilt from its commit: clone the repository, `git checkout`
 the commit, link `build/` to an empty folder, and run `make signoff
@@ -66,9 +71,9 @@ README and `runs/` describe that release. Releases are named by commit only.
 
 ## Targets and results
 
-Figures of release 1.4 are from the working sign-off W4, its own checks and
-`make eco3-reset-times` unless a row names another run; the columns of
-releases 1.3 and 1.2 are from release 1.3's run R8, which signed off both. The lane of releases 1.3 and 1.4 is release 1.2's. Records of the
+Figures of release 1.4 are from the release run R9, its own checks and
+`make eco3-reset-times` in it, unless a row names another run; the columns
+of releases 1.3 and 1.2 are from release 1.3's run R8, which signed off both. The lane of releases 1.3 and 1.4 is release 1.2's. Records of the
 runs are in `runs/`.
 
 | target | required | lane (1.2 to 1.4) | top 1.4 | top 1.3 | top 1.2 |
@@ -117,7 +122,7 @@ The placed counts leave out fill, decap, tap and spare cells. The
 customer's 226,000 is the sum of the estimates (8 x 26,000 + 18,000). The
 slice is 14% over it, the top 2.8 times its own estimate, because its
 synthesized logic is 44,849 cells. By kind, from the final databases of
-W4 for release 1.4, of R8 for releases 1.2 and 1.3 and of R6 for release
+R9 for release 1.4, of R8 for releases 1.2 and 1.3 and of R6 for release
 1.1 (`make cell-counts`):
 
 | kind | lane 1.1 | lane 1.2 to 1.4 | top 1.1 | top 1.2 | top 1.3 | top 1.4 |
@@ -189,9 +194,10 @@ Other targets:
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
   cells apart and those in use apart again, and checks the cell goals.
 
-CI with an empty HOME passed on a clean clone of the release commit 2da2f26
-in 19 min 53 s (run C3), within its 20-minute aim; the hand-off views of R8
-were being written beside it for its first minutes.
+CI with an empty HOME passed on a clean clone of the release commit 9b06c76
+in 21 min 10 s by the machine's clock (run C4), a little over its 20-minute
+aim; the hand-off views of R9 were being written beside it for its first
+5 minutes.
 
 `doc/integration.rst` is written for the chip's integration.
 

@@ -159,7 +159,7 @@ How the script got there
 ------------------------
 
 The first versions gated ``sym_ready`` with the core synchronizer's second
-stage, whose QN the pin sets at once, as the first review's brief proposed:
+stage, whose QN the pin sets at once, which is the change that the first review read:
 
 * The timer has the set arc of a flip-flop off by default, so no path from
   ``rst_n`` through it to ``sym_ready`` existed, and a bound on it matched

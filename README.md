@@ -214,9 +214,10 @@ stage stamps and restart the layout; set a thread count in the environment.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `cfr_coef_pkg.sv` is written by `scripts/gen_rrc_coef.py` |
 | `model/`, `tb/`, `tests/` | reference model, testbench, SRAM and cell models for simulation, fault patch |
-| `constraints/` | func, shift and flow constraints of each level |
-| `flow/` | floorplan, grid, spare cells, placement, clock tree, routing and report hooks of each level, the hand-off scripts and the make files |
-| `signoff/` | sign-off configurations of both levels, the locked limits, the bump sources and the pending list |
+| `constraints/` | func, shift and flow constraints of each level, and the lines that release 1.4 adds to the top's func constraints |
+| `flow/` | floorplan, grid, spare cells, placement, clock tree, routing and report hooks of each level, the ECO stages of releases 1.3 and 1.4, the hand-off scripts and the make files |
+| `eco/` | the RTL, testbench and specification patches of releases 1.3 and 1.4, applied to copies of `rtl/`, `model/` and `tb/` |
+| `signoff/` | sign-off configurations of the lane and of each release of the top, the locked limits, the bump sources and the pending list |
 | `scripts/` | the project's own checks: floorplan, scan shift, reset, flat timing, targets, views, constraints, cell counts, bumps, drop breakdown, power and repair breakdown, pictures |
 | `doc/` | specification, interface, integration notes with their generated tables, design review |
 | `runs/` | run table, run records, sign-off figures, IR maps before and after the grid change |
@@ -239,8 +240,9 @@ stage stamps and restart the layout; set a thread count in the environment.
   chip's noise analysis.
 * Five top mutants of release 1.1's draw survive without a test at the
   ports (DR-15 to DR-18). Release 1.2's draw caught 27 of 30 and 18 of 20 in
-  control, as does release 1.3's (run R8); the survivors are listed in the
-  sign-off reports. Both tops' draws, which also cover the lanes' RTL,
+  control, as do release 1.3's (run R8) and release 1.4's (run R9); the
+  survivors are listed in the sign-off reports. The tops' draws, which also
+  cover the lanes' RTL,
   leave the same five survivors, four in the lanes' write arbiter and one in
   the status crossing.
 * From release 1.4 `sym_ready` and `apb_pready` fall asynchronously with

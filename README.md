@@ -216,7 +216,7 @@ stage stamps and restart the layout; set a thread count in the environment.
 | `model/`, `tb/`, `tests/` | reference model, testbench, SRAM and cell models for simulation, fault patch |
 | `constraints/` | func, shift and flow constraints of each level, and the lines that release 1.4 adds to the top's func constraints |
 | `flow/` | floorplan, grid, spare cells, placement, clock tree, routing and report hooks of each level, the ECO stages of releases 1.3 and 1.4, the hand-off scripts and the make files |
-| `eco/` | the RTL, testbench and specification patches of releases 1.3 and 1.4, applied to copies of `rtl/`, `model/` and `tb/` |
+| `eco/` | the RTL and testbench patches of releases 1.3 and 1.4, applied to copies of `rtl/`, `model/` and `tb/` |
 | `signoff/` | sign-off configurations of the lane and of each release of the top, the locked limits, the bump sources and the pending list |
 | `scripts/` | the project's own checks: floorplan, scan shift, reset, flat timing, targets, views, constraints, cell counts, bumps, drop breakdown, power and repair breakdown, pictures |
 | `doc/` | specification, interface, integration notes with their generated tables, design review |

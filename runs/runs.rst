@@ -518,3 +518,13 @@ column are in this folder.
      - 
      - 
      - 
+   * - F1
+     - tops 1.2 and 1.3
+     - make function-earlier in the working build at 18a89bc: lock, design, bench, coverage and mutants pass for cfr_top and cfr_top-eco2, and release 1.3's bench fails its seven new checks on release 1.2's RTL; exit 0 in 749 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

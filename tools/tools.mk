@@ -50,7 +50,7 @@ mkdir -p $(2) && \
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) | \
 while read -r args; do \
   name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
-  $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $$args +period_ns=0.90909 \
+  $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $$args +period_ns=0.83333 \
     > $(2)/$$name.log 2>&1; \
   last=$$(tail -n 1 $(2)/$$name.log); \
   echo "$$name: $$last"; \
@@ -60,13 +60,13 @@ endef
 
 # $(call simulate_run,plusargs,log): one run of the testbench in the
 # four-state simulator, on the rtl/, model/ and tb/ of the current folder.
-simulate_run = $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $(1) +period_ns=0.90909 > $(2) 2>&1
+simulate_run = $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $(1) +period_ns=0.83333 > $(2) 2>&1
 
 # $(call simulate_random_start,seed,module,plusargs,log): one run of the
 # testbench as above, with every register of the module drawn at random in
 # two states at the start.
 simulate_random_start = $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) --two-state=random:$(1) \
-  --two-state-module $(2) $(3) +period_ns=0.90909 > $(4) 2>&1
+  --two-state-module $(2) $(3) +period_ns=0.83333 > $(4) 2>&1
 
 # CLOCK TREE
 # $(call tree_options,buffers,skew limit): the stock flow's arguments for the

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 909.09 [get_ports clk]
+create_clock -name clk -period 833.33 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -28,14 +28,14 @@ if {![info exists ::lane_views]} {
 # PORT BUDGETS
 # Every lane port is registered at the lane edge, so a port path inside the lane
 # is one register and its buffers, and the rest of the period goes to the top:
-#   inputs arrive 0.25 * 909.09 = 227 ps after the mean clock arrival (the top's launch and spine)
-#   outputs are due at 227 ps too, an output delay of 909 - 227 = 682 ps (the top's spine and capture)
+#   inputs arrive 0.25 * 833.33 = 208 ps after the mean clock arrival (the top's launch and spine)
+#   outputs are due at 208 ps too, an output delay of 833 - 208 = 625 ps (the top's spine and capture)
 # The earliest change is taken at the edge itself (0 ps both ways), so hold at
 # the boundary is closed inside the lane.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set input_late 227
-set output_late 682
+set input_late 208
+set output_late 625
 
 # reset and lane index
 set control_inputs [get_ports {rst_n slot[*]}]

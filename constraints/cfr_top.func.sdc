@@ -1,7 +1,7 @@
 # CLOCKS
 # The two clocks come from unrelated sources. Their crossings are bounded one
 # by one below, not grouped, so that every crossing keeps a delay limit.
-create_clock -name clk -period 909.09 [get_ports clk]
+create_clock -name clk -period 833.33 [get_ports clk]
 create_clock -name apb_pclk -period 4000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk apb_pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
@@ -97,7 +97,7 @@ proc unit_cells {pattern} {
 # of their reset synchronizers, whose release is timed by the second stage.
 # The assertion must arrive within one period of the clock each one resets,
 # and no hold check applies to an asynchronous assertion.
-set_max_delay -ignore_clock_latency 909.09 -from [get_ports rst_n] -to [unit_cells {u_core_reset.u_stage*}]
+set_max_delay -ignore_clock_latency 833.33 -from [get_ports rst_n] -to [unit_cells {u_core_reset.u_stage*}]
 set_false_path -hold -from [get_ports rst_n] -to [unit_cells {u_core_reset.u_stage*}]
 set_max_delay -ignore_clock_latency 4000 -from [get_ports apb_presetn] -to [unit_cells {u_apb_reset.u_stage*}]
 set_false_path -hold -from [get_ports apb_presetn] -to [unit_cells {u_apb_reset.u_stage*}]
@@ -110,17 +110,17 @@ set_false_path -hold -from [get_ports apb_presetn] -to [unit_cells {u_apb_reset.
 # fixed phase to the launching one.
 
 # settings request into the core
-set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_settings_xfer.request*}] -to [unit_cells {u_settings_xfer.u_request_sync.meta*}]
+set_max_delay -ignore_clock_latency 833.33 -from [unit_cells {u_settings_xfer.request*}] -to [unit_cells {u_settings_xfer.u_request_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_settings_xfer.request*}] -to [unit_cells {u_settings_xfer.u_request_sync.meta*}]
 # settings holding registers, stable from before the request until the acknowledge returns
-set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_settings_xfer.hold_*}] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 833.33 -from [unit_cells {u_settings_xfer.hold_*}] -to [get_clocks clk]
 set_false_path -hold -from [unit_cells {u_settings_xfer.hold_*}] -to [get_clocks clk]
 # settings acknowledge back to the APB side
 set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_settings_xfer.acknowledge*}] -to [unit_cells {u_settings_xfer.u_acknowledge_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_settings_xfer.acknowledge*}] -to [unit_cells {u_settings_xfer.u_acknowledge_sync.meta*}]
 
 # status request into the core
-set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_status_xfer.request*}] -to [unit_cells {u_status_xfer.u_request_sync.meta*}]
+set_max_delay -ignore_clock_latency 833.33 -from [unit_cells {u_status_xfer.request*}] -to [unit_cells {u_status_xfer.u_request_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_status_xfer.request*}] -to [unit_cells {u_status_xfer.u_request_sync.meta*}]
 # status snapshot, stable from before the acknowledge until the request falls
 set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_status_xfer.hold*}] -to [get_clocks apb_pclk]
@@ -133,9 +133,25 @@ set_false_path -hold -from [unit_cells {u_status_xfer.acknowledge*}] -to [unit_c
 set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_first_*_sync.request*}] -to [unit_cells {u_first_*_sync.u_request_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_first_*_sync.request*}] -to [unit_cells {u_first_*_sync.u_request_sync.meta*}]
 # error event acknowledges back to the core
-set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_first_*_sync.acknowledge*}] -to [unit_cells {u_first_*_sync.u_acknowledge_sync.meta*}]
+set_max_delay -ignore_clock_latency 833.33 -from [unit_cells {u_first_*_sync.acknowledge*}] -to [unit_cells {u_first_*_sync.u_acknowledge_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_first_*_sync.acknowledge*}] -to [unit_cells {u_first_*_sync.u_acknowledge_sync.meta*}]
 
 # core reset state seen by the APB registers
 set_max_delay -ignore_clock_latency 4000 -from [unit_cells {core_rst_n*}] -to [unit_cells {u_apb_regs.u_core_up_sync.meta*}]
 set_false_path -hold -from [unit_cells {core_rst_n*}] -to [unit_cells {u_apb_regs.u_core_up_sync.meta*}]
+
+# RESETS TO THE READY PORTS
+# sym_ready and apb_pready are their ready registers gated by
+# the reset pins themselves, so that no transfer completes while a reset is
+# asserted, and the distributor's word register takes the same gated ready.
+# The pins are asynchronous, so each of these paths is bounded as that of any
+# asynchronous input and has no hold check. The bounds are the times that the
+# specification states, each with the port's own budget: two clk periods from
+# rst_n to the source's register, one to the word register, and 3 ns from
+# apb_presetn to the master's register, which leaves 1.2 ns inside the slice.
+set_max_delay -ignore_clock_latency 1666.67 -from [get_ports rst_n] -to [get_ports sym_ready]
+set_false_path -hold -from [get_ports rst_n] -to [get_ports sym_ready]
+set_max_delay -ignore_clock_latency 833.33 -from [get_ports rst_n] -to [unit_cells {u_distributor.word_valid*}]
+set_false_path -hold -from [get_ports rst_n] -to [unit_cells {u_distributor.word_valid*}]
+set_max_delay -ignore_clock_latency 3000 -from [get_ports apb_presetn] -to [get_ports apb_pready]
+set_false_path -hold -from [get_ports apb_presetn] -to [get_ports apb_pready]

@@ -75,17 +75,17 @@ proc unit_cells {pattern} {
 # phase to the launching one.
 
 # settings request into the core
-set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_settings_xfer.request*}] -to [unit_cells {u_settings_xfer.u_request_sync.meta*}]
+set_max_delay -ignore_clock_latency 833.33 -from [unit_cells {u_settings_xfer.request*}] -to [unit_cells {u_settings_xfer.u_request_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_settings_xfer.request*}] -to [unit_cells {u_settings_xfer.u_request_sync.meta*}]
 # settings holding registers, stable from before the request until the acknowledge returns
-set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_settings_xfer.hold_*}] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 833.33 -from [unit_cells {u_settings_xfer.hold_*}] -to [get_clocks clk]
 set_false_path -hold -from [unit_cells {u_settings_xfer.hold_*}] -to [get_clocks clk]
 # settings acknowledge back to the APB side
 set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_settings_xfer.acknowledge*}] -to [unit_cells {u_settings_xfer.u_acknowledge_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_settings_xfer.acknowledge*}] -to [unit_cells {u_settings_xfer.u_acknowledge_sync.meta*}]
 
 # status request into the core
-set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_status_xfer.request*}] -to [unit_cells {u_status_xfer.u_request_sync.meta*}]
+set_max_delay -ignore_clock_latency 833.33 -from [unit_cells {u_status_xfer.request*}] -to [unit_cells {u_status_xfer.u_request_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_status_xfer.request*}] -to [unit_cells {u_status_xfer.u_request_sync.meta*}]
 # status snapshot, stable from before the acknowledge until the request falls
 set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_status_xfer.hold*}] -to [get_clocks apb_pclk]
@@ -98,7 +98,7 @@ set_false_path -hold -from [unit_cells {u_status_xfer.acknowledge*}] -to [unit_c
 set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_first_*_sync.request*}] -to [unit_cells {u_first_*_sync.u_request_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_first_*_sync.request*}] -to [unit_cells {u_first_*_sync.u_request_sync.meta*}]
 # error event acknowledges back to the core
-set_max_delay -ignore_clock_latency 909.09 -from [unit_cells {u_first_*_sync.acknowledge*}] -to [unit_cells {u_first_*_sync.u_acknowledge_sync.meta*}]
+set_max_delay -ignore_clock_latency 833.33 -from [unit_cells {u_first_*_sync.acknowledge*}] -to [unit_cells {u_first_*_sync.u_acknowledge_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_first_*_sync.acknowledge*}] -to [unit_cells {u_first_*_sync.u_acknowledge_sync.meta*}]
 
 # core reset state seen by the APB registers

@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.90909,
-      "target_ns": 0.90909
+      "period_ns": 0.83333,
+      "target_ns": 0.83333
     }
   ],
   "reset": {
@@ -52,18 +52,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=virus",
-      "+test=backtoback",
-      "+test=late_last",
-      "+test=unlike_gap",
-      "+test=settings",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=both_resets +seed=1",
-      "+test=bist",
-      "+test=corners +then=capture",
-      "+test=bist_fault +sram_stuck_bit"
+      "+test=workload +period_ns=0.83333",
+      "+test=virus +period_ns=0.83333",
+      "+test=backtoback +then=core_down_access +period_ns=0.83333",
+      "+test=late_last +period_ns=0.83333",
+      "+test=unlike_gap +period_ns=0.83333",
+      "+test=settings +then=stray +period_ns=0.83333",
+      "+test=core_reset +then=reset_in_traffic +period_ns=0.83333",
+      "+test=apb_reset +then=unused +period_ns=0.83333",
+      "+test=both_resets +seed=1 +then=reset_in_access +period_ns=0.83333",
+      "+test=bist +then=reset_in_bist +period_ns=0.83333",
+      "+test=corners +then=capture +period_ns=0.83333",
+      "+test=bist_fault +sram_stuck_bit +period_ns=0.83333"
     ],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps"

@@ -81,8 +81,8 @@ endef
 # and apb_prdata is checked only in the reads. From release 1.1 out_data is
 # zero in reset, so its check leaves out_data off the list.
 DFT_TOP_RESET_DATA ?= out_data apb_prdata
-LANE_RESET_OPTIONS := --clock clk:0.909 --reset rst_n:clk:40 --data srch_data --data tx_data --cycles 200
-TOP_RESET_OPTIONS = --clock clk:0.909 --clock apb_pclk:4.0 --reset rst_n:clk:40 --reset apb_presetn:apb_pclk:4 \
+LANE_RESET_OPTIONS := --clock clk:0.833 --reset rst_n:clk:40 --data srch_data --data tx_data --cycles 200
+TOP_RESET_OPTIONS = --clock clk:0.833 --clock apb_pclk:4.0 --reset rst_n:clk:40 --reset apb_presetn:apb_pclk:4 \
   $(addprefix --data ,$(DFT_TOP_RESET_DATA)) --cycles 400 \
   $(addprefix --read ,0x000 0x004 0x008 0x00C 0x010 0x014 0x018 0x01C 0x020 0x024 0x030 0x034)
 
@@ -131,14 +131,11 @@ CELL_KINDS = python3 $(PROJECT_ROOT)/scripts/cell_kinds.py \
   --top-def $(CHECK_TOP_RESULTS)/6_final.def --top-synth $(TOP_NETLIST) --top-netlist $(CHECK_TOP_RESULTS)/6_final.v \
   --top-metrics $(CHECK_TOP_METRICS) \
   --lane-goal $(CELLS_LANE_GOAL) --top-goal $(CELLS_TOP_GOAL)
-# Release 1.2's goals: the lane no larger than release 1.1's, the top at most
-# 55,000 placed cells.
-# A metal-only change of the top is counted from its own final layout, with
-# the cell names of the synthesis that the layout came from (CHECK_*
-# overrides, see the Makefile).
+# Release 2.0's goals: at most 5% above release 1.4's placed cells (25,886
+# in the lane, 50,826 in the top).
 CHECK_TOP_METRICS ?= $(TOP_WORK)/logs/asap7/cfr_top/base/6_report.json
-CELLS_LANE_GOAL := 25883
-CELLS_TOP_GOAL := 55000
+CELLS_LANE_GOAL := 27180
+CELLS_TOP_GOAL := 53370
 
 cell-counts:
 	mkdir -p $(CELLS_OUT)
@@ -165,3 +162,48 @@ cell-counts-selftest:
 	@$(call cells_refuse,missing,missing input,--top-synth $(CELLS_BAD)/missing.v)
 	@$(call cells_refuse,over_goal,cfr_top: .* placed cells.*(at most 1),--top-goal 1)
 	@echo "every bad input refused"
+
+.PHONY: reset-random reset-times reset-times-selftest
+
+# RESETS FROM A RANDOM START
+# The reset runs of the testbench, each at the resets' minimum lengths, from
+# three random two-state starts of the top's registers.
+RESET_BUILD := $(PROJECT_ROOT)/build/resets
+RESET_RANDOM_RUNS := core_reset apb_reset both_resets reset_in_traffic reset_in_access reset_in_bist core_down_access
+RESET_RANDOM_SEEDS := 1 2 3
+reset-random:
+	rm -rf $(RESET_BUILD)/random
+	mkdir -p $(RESET_BUILD)/random
+	cd $(PROJECT_ROOT) && for test in $(RESET_RANDOM_RUNS); do for seed in $(RESET_RANDOM_SEEDS); do \
+	  log=$(RESET_BUILD)/random/$${test}_$$seed.log; \
+	  $(call simulate_random_start,$$seed,cfr_top,+test=$$test +seed=$$seed,$$log); \
+	  last=$$(tail -n 1 $$log); echo "$$test from random start $$seed: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done; done
+
+# TIMES FROM THE RESET PINS
+# The specification states the time from each reset pin to its gated port,
+# from the sign-off timing at SS. Sign-off holds the bounds; this gives the
+# figures, with the sign-off run's own extraction.
+# $(call reset_times,constraints)
+define reset_times
+RESET_DB=$(TOP_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) RESET_BLOCK_VIEWS=$(LANE_VIEWS)/cfr_lane_CORNER.lib \
+  RESET_SDC='$(1)' RESET_PARASITICS=$(SIGNOFF_OUT)/cfr_top/parasitics \
+  $(PNR) $(PROJECT_ROOT)/scripts/reset_times.tcl
+endef
+
+reset-times:
+	mkdir -p $(RESET_BUILD)
+	$(call reset_times,$(FUNC_SDC)) > $(RESET_BUILD)/reset_times.log 2>&1 \
+	  || { tail -3 $(RESET_BUILD)/reset_times.log; exit 1; }
+	grep ' ps, slack ' $(RESET_BUILD)/reset_times.log
+
+# The times must fail on constraints that leave rst_n to sym_ready untimed.
+reset-times-selftest:
+	mkdir -p $(RESET_BUILD)/bad
+	echo 'set_false_path -from [get_ports rst_n] -to [get_ports sym_ready]' > $(RESET_BUILD)/bad/untimed.sdc
+	@if $(call reset_times,$(FUNC_SDC) $(RESET_BUILD)/bad/untimed.sdc) > $(RESET_BUILD)/bad/reset_times.log 2>&1; then \
+	  echo "FAIL  the reset times passed with rst_n to sym_ready untimed"; exit 1; fi; \
+	grep -q '0 paths from rst_n to sym_ready' $(RESET_BUILD)/bad/reset_times.log \
+	  || { echo "FAIL  the reset times failed for another reason"; tail -3 $(RESET_BUILD)/bad/reset_times.log; exit 1; }; \
+	echo "refused untimed constraints: $$(grep -m1 -o '0 paths from rst_n to sym_ready.*' $(RESET_BUILD)/bad/reset_times.log)"

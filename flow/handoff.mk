@@ -20,25 +20,13 @@ SRAM_VIEW := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 .PHONY: views views-timing views-check views-check-selftest integration-tables flat-timing flat-timing-selftest \
   target-check target-check-selftest
 
-# RELEASES OF THE TOP
+# TOPS
 # Each name is a folder of views, written from the routed database, the final
-# layout and the constraints of that release. Release 1.3 (cfr_top_eco2) is
-# the metal-only change of release 1.2's routed top (cfr_top), with the same
-# ports, pins, constraints and lane views. Release 1.4 (cfr_top_eco3) changes
-# release 1.3's routed top in metal again, and its func constraints add
-# release 1.4's lines to release 1.2's. Give another list in the environment
-# (HANDOFF_TOPS=cfr_top make views), not on make's command line, where it
-# would enter every stage stamp and rerun the layout.
-HANDOFF_TOPS ?= cfr_top cfr_top_eco2 cfr_top_eco3
+# layout and the constraints of that top.
+HANDOFF_TOPS ?= cfr_top
 HANDOFF_RESULTS_cfr_top := $(TOP_RESULTS)
 HANDOFF_FINAL_cfr_top := $(TOP_FINAL)
 HANDOFF_CONSTRAINTS_cfr_top := $(PROJECT_ROOT)/constraints
-HANDOFF_RESULTS_cfr_top_eco2 := $(PROJECT_ROOT)/build/eco2/flow/results/asap7/cfr_top/base
-HANDOFF_FINAL_cfr_top_eco2 := $(PROJECT_ROOT)/build/eco2/final
-HANDOFF_CONSTRAINTS_cfr_top_eco2 := $(PROJECT_ROOT)/constraints
-HANDOFF_RESULTS_cfr_top_eco3 := $(PROJECT_ROOT)/build/eco3/flow/results/asap7/cfr_top/base
-HANDOFF_FINAL_cfr_top_eco3 := $(PROJECT_ROOT)/build/eco3/final
-HANDOFF_CONSTRAINTS_cfr_top_eco3 := $(PROJECT_ROOT)/build/eco3/constraints
 
 # HAND-OFF VIEWS
 # For each level: the routed DEF, the merged GDS, the LEF abstract, Liberty
@@ -380,7 +368,7 @@ flat-timing-selftest: $(LANE_FINAL)/cfr_lane.gds $(TOP_FINAL)/cfr_top.gds
 	mkdir -p $(FLAT_BAD)
 	awk '/^\*D_NET/ { net++; skip = net % 50 == 0 } !skip { print } /^\*END/ { skip = 0 }' \
 	  $(TOP_RESULTS)/6_final.spef > $(FLAT_BAD)/cfr_top.partial.spef
-	sed 's/-period 909.09 /-period 700 /' $(TOP_FUNC_SDC) > $(FLAT_BAD)/cfr_top.fast_clock.sdc
+	sed 's/-period 833.33 /-period 650 /' $(TOP_FUNC_SDC) > $(FLAT_BAD)/cfr_top.fast_clock.sdc
 	sed 's/-hold 8 /-hold 40 /' $(TOP_FUNC_SDC) > $(FLAT_BAD)/cfr_top.hold_margin.sdc
 	! cmp -s $(FLAT_BAD)/cfr_top.fast_clock.sdc $(TOP_FUNC_SDC)
 	! cmp -s $(FLAT_BAD)/cfr_top.hold_margin.sdc $(TOP_FUNC_SDC)

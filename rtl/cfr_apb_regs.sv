@@ -12,7 +12,7 @@ module cfr_apb_regs
   input  logic [11:0]          paddr,
   input  logic [31:0]          pwdata,
   output logic [31:0]          prdata,
-  output logic                 pready,
+  output logic                 access_ready,      // ready as the bus sees it
   output logic                 pslverr,
 
   // CORE STATE
@@ -94,7 +94,6 @@ module cfr_apb_regs
   logic        select_clip_active;
   logic        select_bist_control;
   logic        select_bist_status;
-  logic        listed;
   logic        core_register;
   logic        status_wait;
   logic        bist_pending;
@@ -115,13 +114,11 @@ module cfr_apb_regs
   assign select_bist_control = aligned && paddr == ADDR_BIST_CONTROL;
   assign select_bist_status  = aligned && paddr == ADDR_BIST_STATUS;
 
-  assign listed = select_id || select_control || select_status || select_error || (|select_candidate)
-               || select_clip_level || select_clip_active || select_bist_control || select_bist_status;
   assign core_register = select_status || select_clip_active || select_bist_control || select_bist_status;
   assign status_wait = !pwrite && (select_status || select_clip_active || select_bist_status)
                     && core_up && !status_valid;
 
-  assign refuse = !listed
+  assign refuse = !aligned
                || (core_register && !core_up)
                || (select_control && pwrite && bist_pending);
 
@@ -146,6 +143,8 @@ module cfr_apb_regs
   // The address phase is decoded into registers, so that the access phase
   // drives prdata and pslverr straight from flip-flops. A status read waits
   // in the access phase until the snapshot is fresh.
+  logic        pready;
+  logic        core_down_edge;
   logic        sample;
   logic        complete;
   logic        write_ok;
@@ -156,8 +155,14 @@ module cfr_apb_regs
   logic        write_bist;
   logic [15:0] write_data;
 
-  assign sample   = psel && !(penable && pready);
-  assign complete = psel && penable && pready;
+  // An access decided while the core was up is held for one cycle when the
+  // APB side sees the core go into reset, and is decided again, so that no
+  // core register is read or written once the core is seen in reset.
+  assign core_down_edge = core_up_last && !core_up;
+  assign access_ready = pready && !core_down_edge;
+
+  assign sample   = psel && !(penable && access_ready);
+  assign complete = psel && penable && access_ready;
   assign write_ok = pwrite && !refuse;
 
   always_ff @(posedge apb_clk) begin

@@ -16,8 +16,8 @@ gds = "build/lane/final/cfr_lane.gds"
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.227]
-output_ns = [0.0, 0.682]
+input_ns = [0.0, 0.208]
+output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = ["*"]
@@ -49,16 +49,21 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first placement"
 
 # Sign-off measures virus power. The sustained workload's power is measured
-# with -D workload=workload (make eco-workload-power).
+# with -D workload=workload.
 [power]
-workload = "+test=$workload"
+workload = "+test=$workload +period_ns=0.83333"
 
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench"
 
-# RELEASE 1.2 GOALS
-# Virus power, down from release 1.1's 28.95 mW.
+# RELEASE 2.0 GOALS
+# The 1.2 GHz grade: the clock at most 833.34 ps, and virus power no higher
+# than release 1.2's goal at 9% more clock.
+[[goal]]
+figure = "period_ns"
+max = 0.83334
+
 [[goal]]
 figure = "power_mw"
 max = 28.0

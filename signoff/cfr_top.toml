@@ -41,7 +41,7 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first placement"
 
 [power]
-workload = "+test=virus"
+workload = "+test=virus +period_ns=0.83333"
 
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"
@@ -86,11 +86,22 @@ reason = "the test_mode bypass of the core reset synchronizer; with test_mode lo
 
 [[crossing]]
 scheme = "other"
+from = ["rst_n"]
+to = ["u_distributor.word_valid"]
+reason = "the reset pin gates the ready that the word register samples, as the source samples sym_ready; a word caught while the pin falls is cleared with every frame by the reset pipe three edges later, so a late or unsettled capture has no effect after the reset"
+
+[[crossing]]
+scheme = "other"
 from = ["scan_in"]
 reason = "scan data, which reaches the lanes' scan inputs and is used only with scan_en high in shift; in func scan_en is held low"
 
-# RELEASE 1.2 GOALS
-# Virus power, down from release 1.1's 275.5 mW.
+# RELEASE 2.0 GOALS
+# The 1.2 GHz grade: the clock at most 833.34 ps, and virus power no higher
+# than release 1.2's goal at 9% more clock.
+[[goal]]
+figure = "period_ns"
+max = 0.83334
+
 [[goal]]
 figure = "power_mw"
 max = 264.5

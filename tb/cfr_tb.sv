@@ -16,6 +16,7 @@ module cfr_tb;
   localparam int APB_RESET_CYCLES = 4;
   localparam int RESET_PIPE_CYCLES = 6;
   localparam int ZERO_EDGES = 4;                   // clk edges of a core reset until out_data reads zero
+  localparam int READY_LOW_EDGES = 4;              // clk edges after rst_n rises with sym_ready still low
   localparam int STATUS_SETTLE_PCLK = 24;
   localparam int RELEASE_EDGES = 5;                // clk edges from rst_n rising to the core out of reset
   localparam int SYNC_EDGES = 2;                   // the part taken by the reset synchronizer
@@ -23,13 +24,23 @@ module cfr_tb;
   localparam int SNAPSHOT_PCLK = 5;                // apb_pclk from that snapshot until a waiting read has returned
   localparam int STOPPED_WAIT_PCLK = 8;
   localparam int STATUS_WAIT_PCLK = 3;             // extra wait of a status read after either reset
+  localparam int APB_STATUS_WAIT_PCLK = 6;         // the same, from the first cycle after an APB reset
   localparam int BIST_CYCLES = 10 * 256;           // March C- makes ten accesses to each word, one a cycle
   localparam int BIST_SLACK_PCLK = 48;
   localparam int CAPTURE_KEPT = 24;                // words at the end of a capture frame that match the slot
+  localparam int COUNT_AGE_PCLK = 24;              // STATUS frame count may lag the input and output by this
+  localparam logic [31:0] SLICE_ID = 32'h4346_5232;
   localparam real PCLK_PERIOD_NS = 4.0;
   localparam real PCLK_START_NS = 1.37;
   localparam real PCLK_SAMPLE_NS = 1.9;            // after the falling edge, just before the rising one
   localparam real SAMPLE_LEAD_NS = 0.05;
+  localparam real RESET_SKEW_NS = 0.1;             // rst_n against the nearest clk edge in reset_in_traffic
+  localparam real APB_RESET_LEAD_NS = 1.0;         // apb_presetn against the nearest apb_pclk edge
+  localparam int PIPE_DOWN_EDGES = 3;              // clk edges of a core reset until the pipe's last register falls
+  localparam int CORE_DOWN_PCLK = 2;               // apb_pclk edges from that fall until the APB side sees it
+  localparam int DOWN_LEAD_PCLK = 5;               // apb_pclk edges from the reference of core_down_access to edge E
+  localparam real DOWN_MARGIN_NS = 0.1;            // pipe fall against the nearest apb_pclk edge
+  localparam int BIST_QUIET_PCLK = 64;             // apb_pclk after rst_n rises in which a refused start must not run
 
   // A frame whose out_first comes this many cycles after a set was seen in the
   // core must have started its search after that. The margin assumes fewer than
@@ -117,6 +128,8 @@ module cfr_tb;
   int clock_edges = -1;                            // rising edges still allowed, -1 for a free clock
   longint cycle = 0;
   int errors = 0;
+  int max_errors = MAX_ERRORS;
+  int max_bad_frames = MAX_BAD_FRAMES;
   bit finished = 1'b0;
 
   // input stream and distributor model
@@ -131,6 +144,8 @@ module cfr_tb;
   int stall_cycles = 0;
   int expect_error = 0;
   cfr_frame expected_frames [$];
+  longint frame_done_cycle = -1000000;
+  longint frame_left_cycle = -1000000;
 
   // output monitor
   bit monitor_on = 1'b0;
@@ -152,7 +167,24 @@ module cfr_tb;
   realtime core_reset_time = 0.0;
   realtime core_release_time = 0.0;
   realtime apb_release_time = 0.0;
+  realtime ready_rise_time = 0.0;
   bit bist_window = 1'b0;
+  bit offer_in_reset = 1'b0;                       // the source holds its word through a core reset
+
+  // ports at the edges of either reset
+  realtime clk_edge_time = 0.0;
+  int reset_edges = 0;                             // clk edges of the current or last core reset
+  int reset_offers = 0;                            // those with sym_valid high
+  int reset_transfers = 0;
+  int release_edges = 0;
+  bit reset_outputs_armed = 1'b0;                  // a core reset has ended since power-up
+  longint apb_cycle = 0;
+  longint apb_release_cycle = 0;
+  longint apb_done_cycle = -1;                     // apb_pclk edge of the last completed access
+  realtime pipe_down_time = 0.0;
+  int core_down_edges = CORE_DOWN_PCLK;            // apb_pclk edges counted since the pipe fell
+  longint core_down_cycle = -1;                    // edge E of the last core reset
+  realtime core_down_time = 0.0;
 
   // settings as written and as sets the core may take
   logic reg_run = 1'b1;
@@ -197,7 +229,7 @@ module cfr_tb;
   function automatic void fail(string text);
     errors++;
     $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
-    if (errors >= MAX_ERRORS) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL: test %s stopped after %0d errors", test_name, errors);
       $fatal(1, "cfr_tb: too many errors");
     end
@@ -234,6 +266,64 @@ module cfr_tb;
       #(PCLK_PERIOD_NS / 2.0);
       apb_pclk = 1'b0;
       #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // PORTS IN RESET
+  // Both blocks see the values from before the edge. The output rule holds
+  // once a core reset has been applied, so the first reset is left out.
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    if (rst_n === 1'b0) begin
+      if (reset_edges == 0 || release_edges > 0) begin
+        reset_edges = 0;
+        reset_offers = 0;
+        reset_transfers = 0;
+      end
+      reset_edges++;
+      release_edges = 0;
+      if (reset_edges == PIPE_DOWN_EDGES) begin
+        pipe_down_time = $realtime;
+        core_down_edges = 0;
+      end
+      if (sym_valid === 1'b1)
+        reset_offers++;
+      if (sym_valid === 1'b1 && sym_ready === 1'b1) begin
+        reset_transfers++;
+        fail($sformatf("word transferred at a clk edge with rst_n low (edge %0d of the reset)", reset_edges));
+      end
+      if (reset_outputs_armed && reset_edges > ZERO_EDGES
+          && (out_valid !== 1'b0 || out_first !== 1'b0 || out_data !== '0))
+        fail($sformatf("output not idle after edge %0d of a core reset: out_valid %b out_first %b out_data %h",
+                       reset_edges - 1, out_valid, out_first, out_data));
+    end else if (reset_edges > 0) begin
+      reset_outputs_armed = 1'b1;
+      if (release_edges < READY_LOW_EDGES) begin
+        release_edges++;
+        if (sym_ready !== 1'b0)
+          fail($sformatf("sym_ready %b at clk edge %0d after rst_n rose", sym_ready, release_edges));
+      end
+    end
+  end
+
+  always @(posedge apb_pclk) begin
+    apb_cycle++;
+
+    // An apb_pclk edge at the same instant as the pipe's fall still samples
+    // the pipe high, so it does not count.
+    if (core_down_edges < CORE_DOWN_PCLK && $realtime > pipe_down_time) begin
+      core_down_edges++;
+      if (core_down_edges == CORE_DOWN_PCLK) begin
+        core_down_cycle = apb_cycle;
+        core_down_time = $realtime;
+      end
+    end
+
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      apb_done_cycle = apb_cycle;
+      if (apb_presetn !== 1'b1)
+        fail($sformatf("APB access completed at an apb_pclk edge with apb_presetn low (apb_pclk cycle %0d)",
+                       apb_cycle));
     end
   end
 
@@ -434,11 +524,12 @@ module cfr_tb;
     end
   endtask
 
+  // A sym_first inside an open frame is stored as its next word.
   function automatic void accept_word(beat_t beat);
     words_accepted++;
-    if (beat.first) begin
-      if (frame_open)
-        expect_error |= 2;
+    if (beat.first && frame_open) begin
+      expect_error |= 2;
+    end else if (beat.first) begin
       frame_open = 1'b1;
       frame_fill = 0;
     end else if (!frame_open) begin
@@ -452,6 +543,7 @@ module cfr_tb;
       frame = new(frame_words, frame_serial);
       frame_serial++;
       expected_frames.push_back(frame);
+      frame_done_cycle = cycle;
       frame_open = 1'b0;
       frame_fill = 0;
     end
@@ -478,6 +570,7 @@ module cfr_tb;
       return;
     end
     frame = expected_frames.pop_front();
+    frame_left_cycle = cycle;
     floor_index = state_floor;
     for (int k = 0; k < commit_index.size(); k++)
       if (capture_start > commit_cycle[k] + longint'(START_TO_OUTPUT) && commit_index[k] > floor_index)
@@ -518,7 +611,7 @@ module cfr_tb;
              frame.id, wrong, samples, frame.choice, frame.settings.clip_level, states.size() - floor_index, floor_index);
     fail($sformatf("frame %0d does not match the model", frame.id));
     bad_frames++;
-    if (bad_frames >= MAX_BAD_FRAMES) begin
+    if (bad_frames >= max_bad_frames) begin
       $display("BENCH FAIL: test %s, %0d frames differ from the model", test_name, bad_frames);
       $fatal(1, "cfr_tb: frames differ");
     end
@@ -530,6 +623,8 @@ module cfr_tb;
     capturing = 1'b0;
     expected_frames.delete();
     input_queue.delete();
+    if (offer_in_reset && presenting && presented.valid)
+      input_queue.push_back(presented);
     frame_open = 1'b0;
     frame_fill = 0;
   endfunction
@@ -612,6 +707,7 @@ module cfr_tb;
     if (waiting_ready && sym_ready === 1'b1) begin
       waiting_ready = 1'b0;
       ready_rise_cycle = cycle;
+      ready_rise_time = $realtime;
     end
     if (bist_window && sym_ready !== 1'b0)
       fail("sym_ready high while BIST runs");
@@ -811,7 +907,7 @@ module cfr_tb;
   task automatic check_register_defaults();
     longint seen;
     logic [31:0] data;
-    apb_read_expect(ADDR_ID, ID_VALUE);
+    apb_read_expect(ADDR_ID, SLICE_ID);
     apb_read_expect(ADDR_CONTROL, 32'h1, 32'h1);
     apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
     apb_read_expect(ADDR_CANDIDATE0, {16'h0, CANDIDATE0_DEFAULT}, 32'hFFFF);
@@ -826,13 +922,58 @@ module cfr_tb;
       fail($sformatf("BIST_STATUS after reset reads %h", data));
   endtask
 
-  task automatic check_unlisted_addresses();
-    apb_expect_error(1'b0, 12'h028);
+  // UNUSED ADDRESSES
+  localparam logic [11:0] UNUSED_ADDRESSES [10] = '{12'h028, 12'h02C, 12'h038, 12'h03C, 12'h040, 12'h100,
+                                                    12'h7A4, 12'hC00, 12'hFF8, 12'hFFC};
+  localparam logic [11:0] MISALIGNED_ADDRESSES [6] = '{12'h001, 12'h002, 12'h007, 12'h011, 12'h02A, 12'hFFF};
+
+  task automatic unused_access(input bit write, input logic [11:0] address, input bit start_now = 1'b0);
+    logic [31:0] data;
+    logic error;
+    apb_access(write, address, '1, data, error, start_now);
+    if (error !== 1'b0)
+      fail($sformatf("%s of unused address %h ended with pslverr", write ? "write" : "read", address));
+    if (!write && data !== '0)
+      fail($sformatf("unused address %h reads %h", address, data));
+  endtask
+
+  task automatic check_unused_addresses();
+    unused_access(1'b0, 12'h028);
+    unused_access(1'b0, 12'hFFC);
+    unused_access(1'b1, 12'h02C);
+    unused_access(1'b1, 12'h038);
     apb_expect_error(1'b0, 12'h005);
-    apb_expect_error(1'b0, 12'hFFC);
     apb_expect_error(1'b1, 12'h011, 32'h0000_5A5A);
-    apb_expect_error(1'b1, 12'h02C, 32'h0000_0001);
     apb_read_expect(ADDR_CANDIDATE0, {16'h0, reg_candidate[0]}, 32'hFFFF);
+    apb_read_expect(ADDR_CLIP_LEVEL, reg_clip, 32'h7FFF);
+  endtask
+
+  // Every register against the values written, so that a stray write shows.
+  task automatic check_every_register();
+    logic [31:0] data;
+    longint seen;
+    bit run;
+    bit empty;
+    bit bist_busy;
+    int buffered;
+    apb_read_expect(ADDR_ID, SLICE_ID);
+    apb_read_expect(ADDR_CONTROL, reg_run, 32'h1);
+    apb_read_expect(ADDR_ERROR, expect_error, 32'h3);
+    for (int c = 0; c < 4; c++)
+      apb_read_expect(ADDR_CANDIDATE0 + 12'(4 * c), {16'h0, reg_candidate[c]}, 32'hFFFF);
+    apb_read_expect(ADDR_CLIP_LEVEL, reg_clip, 32'h7FFF);
+    apb_read_expect(ADDR_BIST_CONTROL, 32'h0);
+    wait_clip_active(reg_clip, seen);
+    apb_read(ADDR_BIST_STATUS, data);
+    if (data[3:0] !== 4'h0 || data[31:16] !== 16'h0)
+      fail($sformatf("BIST_STATUS reads %h with no BIST run", data));
+    for (int k = 0; k < 20; k++) begin
+      read_status(run, empty, bist_busy, buffered);
+      if (run === reg_run)
+        break;
+    end
+    if (run !== reg_run || empty !== 1'b1 || bist_busy !== 1'b0 || buffered != 0)
+      fail($sformatf("STATUS: run %b empty %b bist_busy %b buffered %0d", run, empty, bist_busy, buffered));
   endtask
 
   // SEQUENCING HELPERS
@@ -932,12 +1073,12 @@ module cfr_tb;
   // RESETS
   // offer_frame queues a frame two cycles before the end, so its first word is
   // offered in the first cycle after the reset.
-  task automatic core_reset_pulse(input bit offer_frame = 1'b0);
+  task automatic core_reset_pulse(input bit offer_frame = 1'b0, input int length = CORE_RESET_CYCLES);
     @(negedge clk);
     rst_n = 1'b0;
     input_queue.delete();
     core_reset_time = $realtime;
-    repeat (CORE_RESET_CYCLES - 2)
+    repeat (length - 2)
       @(negedge clk);
     if (offer_frame)
       queue_frame(FRAME_QAM, 100);
@@ -1027,6 +1168,7 @@ module cfr_tb;
       @(negedge apb_pclk);
     apb_presetn = 1'b1;
     apb_release_time = $realtime;
+    apb_release_cycle = apb_cycle;
   endtask
 
   // Access a core register where the APB side must see the core in reset, and
@@ -1127,7 +1269,7 @@ module cfr_tb;
     rst_n = 1'b1;
     core_release_time = $realtime;
     check_register_defaults();
-    check_unlisted_addresses();
+    check_unused_addresses();
     wait_ready();
   endtask
 
@@ -1297,8 +1439,9 @@ module cfr_tb;
     wait_clip_active(reg_clip, seen);
     commit_settings();
 
-    // sym_first early: the frame restarts in the same slot. The cut comes
-    // after word 96, so lane 0 gets two writes in two cycles.
+    // sym_first in an open frame: the word is stored as the next word, so the
+    // frame still ends at its 256th word, and the rest of the new frame has no
+    // sym_first and is dropped.
     queue_frame(FRAME_QAM, 100);
     make_frame(FRAME_FULL, words);
     queue_words(words, 100, 1'b0, 97);
@@ -1323,16 +1466,15 @@ module cfr_tb;
     apb_write(ADDR_ERROR, 32'h3);
     apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
 
-    // An early sym_first right behind a word of lane 0, in the macro where a
-    // transmit pass starts its read burst, leaves the cut word and the new
-    // word 0 waiting in lane 0 together. After an idle gap that pass starts
-    // a fixed time after the first frame's last word, so the cut is swept
-    // over lane 0's word 8 to 14 of the third frame to meet the burst.
+    // A stray start on lane 0's word 8 to 14 of the third frame. After an
+    // idle gap the first frame's transmit pass starts a fixed time after its
+    // last word, so the stray word is written at each offset of that pass's
+    // read burst in lane 0.
     for (int j = 8; j <= 14; j++) begin
       queue_frame(FRAME_QAM, 100);
       queue_frame(FRAME_QAM, 100);
       make_frame(FRAME_FULL, words);
-      queue_words(words, 100, 1'b0, LANES * j + 1);
+      queue_words(words, 100, 1'b0, LANES * j);
       queue_frame(FRAME_FULL, 100);
       wait_outputs_done();
     end
@@ -1498,7 +1640,7 @@ module cfr_tb;
     // reset in mid-traffic, access in the first cycle after it
     apb_reset_pulse();
     apb_access(1'b0, ADDR_ID, '0, data, error, 1'b1);
-    if (error !== 1'b0 || data !== ID_VALUE)
+    if (error !== 1'b0 || data !== SLICE_ID)
       fail($sformatf("first access after APB reset: pslverr %b data %h", error, data));
     apb_read_expect(ADDR_CONTROL, 32'h1, 32'h1);
     apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
@@ -1564,7 +1706,7 @@ module cfr_tb;
       end
     join
     commit_settings();
-    apb_read_expect(ADDR_ID, ID_VALUE);
+    apb_read_expect(ADDR_ID, SLICE_ID);
     apb_read_expect(ADDR_CONTROL, 32'h1, 32'h1);
     apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
     apb_read_expect(ADDR_CANDIDATE1, {16'h0, CANDIDATE1_DEFAULT}, 32'hFFFF);
@@ -1813,6 +1955,227 @@ module cfr_tb;
     wait_outputs_done();
   endtask
 
+  // Once the APB side can see the core in reset, and from the first apb_pclk
+  // cycle after rst_n rises.
+  task automatic unused_during_core_reset();
+    @(negedge apb_pclk);
+    while ($realtime < core_reset_time + 4 * PCLK_PERIOD_NS + 5.0 * period_ns)
+      @(negedge apb_pclk);
+    unused_access(1'b0, 12'h040, 1'b1);
+    unused_access(1'b1, 12'h028, 1'b1);
+    unused_access(1'b0, 12'hFF8, 1'b1);
+    if (rst_n !== 1'b0)
+      fail("unused address accesses in core reset ended after rst_n rose");
+    wait (rst_n === 1'b1);
+    @(negedge apb_pclk);
+    unused_access(1'b1, 12'h03C, 1'b1);
+    unused_access(1'b0, 12'h02C, 1'b1);
+  endtask
+
+  // ERROR.first_missing set, settings and run away from their defaults
+  task automatic leave_defaults(input int clip_level);
+    logic [15:0] tables [4];
+    logic [31:0] words [FRAME_WORDS];
+    wait_ready();
+    make_frame(FRAME_QAM, words);
+    queue_words(words, 100, 1'b0, 3, 1'b0);
+    wait_input_drained();
+    random_tables(tables);
+    settle_settings(tables, clip_level);
+    apb_write(ADDR_CONTROL, 32'h0);
+  endtask
+
+  // An access to an unused address must not reach any register, so every
+  // register is first moved away from its default.
+  task automatic test_unused();
+    realtime started;
+
+    leave_defaults(2345);
+    check_every_register();
+
+    // unused addresses read 0 and take no write, misaligned ones end with pslverr
+    for (int k = 0; k < $size(UNUSED_ADDRESSES); k++) begin
+      unused_access(1'b0, UNUSED_ADDRESSES[k]);
+      unused_access(1'b1, UNUSED_ADDRESSES[k]);
+    end
+    for (int k = 0; k < $size(MISALIGNED_ADDRESSES); k++) begin
+      apb_expect_error(1'b0, MISALIGNED_ADDRESSES[k]);
+      apb_expect_error(1'b1, MISALIGNED_ADDRESSES[k], '1);
+    end
+    check_every_register();
+
+    // held by an APB reset
+    fork
+      apb_reset_pulse();
+      begin
+        repeat (2)
+          @(negedge apb_pclk);
+        started = $realtime;
+        unused_access(1'b0, 12'h038);
+        if (apb_release_time < started || $realtime < apb_release_time + 2 * PCLK_PERIOD_NS)
+          fail("unused address access completed before the APB reset synchronizer released");
+      end
+    join
+    leave_defaults(5432);
+
+    // in the first cycle after an APB reset
+    apb_reset_pulse();
+    unused_access(1'b1, 12'hFFC, 1'b1);
+    if ($realtime < apb_release_time + 2 * PCLK_PERIOD_NS)
+      fail("unused address access completed before the APB reset synchronizer released");
+    unused_access(1'b0, 12'h100, 1'b1);
+    check_every_register();
+    leave_defaults(1999);
+
+    // in a core reset and in the first cycle after it
+    fork
+      core_reset_pulse(1'b0, 2 * CORE_RESET_CYCLES);
+      unused_during_core_reset();
+    join
+    wait_core_visible();
+    check_every_register();
+
+    // traffic again
+    apb_write(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    queue_frame(FRAME_FULL, 100);
+    queue_frame(FRAME_QAM, 100);
+    wait_outputs_done();
+    check_every_register();
+  endtask
+
+  // STATUS frames buffered against the frames the bench has seen complete
+  // and not yet leave. A frame completed or gone within COUNT_AGE_PCLK of the
+  // read may still show as before.
+  task automatic check_frame_count(output int buffered);
+    bit run;
+    bit empty;
+    bit bist_busy;
+    longint started;
+    longint age;
+    int lowest;
+    int highest;
+    started = cycle;
+    read_status(run, empty, bist_busy, buffered);
+    age = longint'(COUNT_AGE_PCLK * PCLK_PERIOD_NS / period_ns);
+    highest = expected_frames.size();
+    lowest = expected_frames.size() - (capturing ? 1 : 0);
+    if (frame_left_cycle > started - age)
+      highest++;
+    if (frame_done_cycle > started - age)
+      lowest--;
+    if (buffered < lowest || buffered > highest || buffered > SLOTS)
+      fail($sformatf("STATUS shows %0d frames buffered, expected %0d to %0d", buffered, lowest, highest));
+  endtask
+
+  // The reader runs beside the input until count_reading falls, and keeps the
+  // largest count it saw in count_most.
+  bit count_reading;
+  int count_most;
+
+  task automatic count_reader();
+    int buffered;
+    while (count_reading) begin
+      check_frame_count(buffered);
+      if (buffered > count_most)
+        count_most = buffered;
+      repeat (16)
+        @(negedge apb_pclk);
+    end
+  endtask
+
+  // Frame with sym_first on word 0 and on each stray word.
+  function automatic void queue_stray_frame(frame_kind_t kind, int stray [$], int count = FRAME_WORDS);
+    logic [31:0] words [FRAME_WORDS];
+    int from;
+    make_frame(kind, words);
+    from = input_queue.size();
+    queue_words(words, 100, 1'b0, count);
+    foreach (stray[k])
+      input_queue[from + stray[k]].first = 1'b1;
+  endfunction
+
+  // A case that leaves the bench and the slice out of step ends with a core
+  // reset, so that the next case starts clean.
+  task automatic end_stray_case();
+    wait_outputs_done();
+    check_error_register();
+    if ((expect_error & 2) == 0)
+      fail("no stray start in the case");
+    apb_write(ADDR_ERROR, 32'h3);
+    apb_read_expect(ADDR_ERROR, 32'h0, 32'h3);
+    check_idle_status();
+    if (expected_frames.size() > 0 || frame_open) begin
+      core_reset_pulse();
+      wait_ready();
+    end
+  endtask
+
+  task automatic test_stray();
+    logic [15:0] tables [4];
+    int buffered;
+    int stalls_before;
+    int waited;
+    int no_words [$];
+
+    random_tables(tables);
+    settle_settings(tables, 3000);
+
+    // on the word after the opening word
+    queue_frame(FRAME_QAM, 100);
+    queue_stray_frame(FRAME_FULL, '{1});
+    queue_frame(FRAME_QAM, 100);
+    end_stray_case();
+
+    // on a middle word, where a new frame cuts a short one
+    queue_stray_frame(FRAME_FULL, no_words, 128);
+    queue_frame(FRAME_FULL, 100);
+    queue_frame(FRAME_QAM, 100);
+    end_stray_case();
+
+    // on the last word, which must end the frame with nothing behind it
+    queue_stray_frame(FRAME_FULL, '{FRAME_WORDS - 1});
+    wait_input_drained();
+    repeat (COUNT_AGE_PCLK + 4)
+      @(negedge apb_pclk);
+    check_frame_count(buffered);
+    end_stray_case();
+
+    // two in one frame
+    queue_stray_frame(FRAME_CORNER, '{40, 201});
+    queue_frame(FRAME_FULL, 100);
+    end_stray_case();
+
+    // In a frame that waited for a slot, so every slot is taken. The first
+    // stall before a word 0 shows the buffer full.
+    stalls_before = stall_cycles;
+    count_most = 0;
+    count_reading = 1'b1;
+    fork
+      count_reader();
+    join_none
+    waited = 0;
+    while (stall_cycles == stalls_before && waited < 100 * FRAME_CYCLES) begin
+      if (input_queue.size() < 2 * FRAME_WORDS)
+        queue_frame(FRAME_QAM, 100);
+      @(negedge clk);
+      waited++;
+    end
+    if (stall_cycles == stalls_before)
+      fail("sym_ready never fell before a frame start");
+    else if (frame_open || input_queue[0].first !== 1'b1)
+      fail("stall not on the first word of a frame");
+    input_queue[FRAME_WORDS / 2].first = 1'b1;
+    wait_input_drained();
+    repeat (COUNT_AGE_PCLK)
+      @(negedge apb_pclk);
+    count_reading = 1'b0;
+    wait_outputs_done(SLOTS * FRAME_CYCLES + 4000);
+    if (count_most < SLOTS - 1)
+      fail($sformatf("STATUS never showed more than %0d frames buffered", count_most));
+    end_stray_case();
+  endtask
+
   task automatic test_corners();
     logic [15:0] tables [4];
     logic [15:0] turn_table;
@@ -1871,6 +2234,641 @@ module cfr_tb;
     wait_outputs_done();
   endtask
 
+  // CORE RESET IN TRAFFIC
+  // Called as rst_n falls. The source holds its word through the reset, and
+  // two edges before the end a new frame takes its place. rst_n rises as long
+  // after the last edge as it fell after the edge before the first.
+  task automatic hold_core_reset(input frame_kind_t kind);
+    realtime phase;
+    phase = $realtime - clk_edge_time;
+    repeat (CORE_RESET_CYCLES - 2)
+      @(posedge clk);
+    input_queue.delete();
+    queue_frame(kind, 100);
+    repeat (2)
+      @(posedge clk);
+    /* verilator lint_off ZERODLY */
+    #(phase);
+    /* verilator lint_on ZERODLY */
+    if (reset_edges != CORE_RESET_CYCLES || reset_offers != CORE_RESET_CYCLES)
+      fail($sformatf("core reset of %0d clk edges has sym_valid high at %0d", reset_edges, reset_offers));
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    offer_in_reset = 1'b0;
+    waiting_ready = 1'b1;
+  endtask
+
+  // STATUS reads from the first apb_pclk cycle after rst_n rises, until one
+  // is answered. A refused read began before the APB side saw the core out of
+  // reset, so no set had been sent and sym_ready must still have been low at
+  // its setup edge. Only valid with no set in flight when the reset came.
+  task automatic check_ready_after_release();
+    logic [31:0] data;
+    logic error;
+    realtime setup_edge;
+    @(negedge apb_pclk);
+    for (int k = 0; k < 16; k++) begin
+      setup_edge = $realtime + PCLK_PERIOD_NS / 2.0;
+      apb_access(1'b0, ADDR_STATUS, '0, data, error, 1'b1);
+      if (error !== 1'b1)
+        return;
+      if (!waiting_ready && ready_rise_time + SAMPLE_LEAD_NS <= setup_edge)
+        fail($sformatf("sym_ready rose %0.2f ns after rst_n, before the APB side saw the core out of reset",
+                       ready_rise_time + SAMPLE_LEAD_NS - core_release_time));
+    end
+    fail("STATUS still refused 16 reads after the core reset");
+  endtask
+
+  // Four frames back to back, so that one has left and one is leaving, then
+  // the frame that the reset hits, after an idle gap if it comes between
+  // frames. The reset's first edge is the one that would take the given word,
+  // and rst_n falls just after the edge before it or just before it.
+  task automatic reset_on_word(input int word, input bit between, input bit before_edge);
+    string sides [2];
+    string where;
+    int target;
+    int checked;
+
+    wait_outputs_done();
+    checked = frames_checked;
+    target = words_accepted + 4 * FRAME_WORDS + word;
+    for (int f = 0; f < 4; f++)
+      queue_frame(FRAME_QAM, 100);
+    if (!between)
+      queue_frame(FRAME_FULL, 100);
+    while (words_accepted < target)
+      @(posedge clk);
+    if (between) begin
+      repeat (16)
+        @(posedge clk);
+      queue_frame(FRAME_FULL, 100);
+    end
+
+    // reset
+    if (before_edge) begin
+      @(negedge clk);
+      /* verilator lint_off ZERODLY */
+      #(clk_low_ns - RESET_SKEW_NS);
+      /* verilator lint_on ZERODLY */
+    end else
+      #(RESET_SKEW_NS);
+    if (sym_ready !== 1'b1 || frames_checked == checked || !capturing)
+      fail($sformatf("case set up wrongly: sym_ready %b, %0d frames out, capturing %b as the core reset came",
+                     sym_ready, frames_checked - checked, capturing));
+    offer_in_reset = 1'b1;
+    rst_n = 1'b0;
+    core_reset_time = $realtime;
+    hold_core_reset(FRAME_QAM);
+    sides = '{"after", "before"};
+    where = between ? "a gap between frames" : $sformatf("word %0d", word);
+    if (reset_transfers > 0)
+      fail($sformatf("%0d words transferred in a core reset at %s, rst_n falling %0.1f ns %s a clk edge",
+                     reset_transfers, where, RESET_SKEW_NS, sides[before_edge]));
+
+    // the frame offered after the reset
+    check_ready_after_release();
+    check_ready_delay();
+    checked = frames_checked;
+    wait_outputs_done();
+    if (frames_checked != checked + 1)
+      fail($sformatf("%0d frames out after the core reset at %s, expected the one offered", frames_checked - checked,
+                     where));
+  endtask
+
+  // Both resets at once at their minimum lengths, with a word offered and a
+  // write to CANDIDATE3 in its access phase. The write waits through the APB
+  // reset and completes after it, while the core is still in reset.
+  task automatic both_resets_in_traffic();
+    logic [31:0] data;
+    logic error;
+    int checked;
+    wait_outputs_done();
+    checked = frames_checked;
+    for (int f = 0; f < 4; f++)
+      queue_frame(FRAME_QAM, 100);
+    while (frames_checked == checked || !capturing || !frame_open)
+      @(negedge clk);
+    @(negedge apb_pclk);
+    fork
+      apb_access(1'b1, ADDR_CANDIDATE3, 32'h0000_1B1B, data, error, 1'b1);
+      begin
+        #(PCLK_PERIOD_NS + APB_RESET_LEAD_NS);
+        offer_in_reset = 1'b1;
+        rst_n = 1'b0;
+        core_reset_time = $realtime;
+        fork
+          apb_reset_now();
+          hold_core_reset(FRAME_FULL);
+        join
+      end
+    join
+    if (reset_transfers > 0)
+      fail($sformatf("%0d words transferred in a core reset with the APB reset", reset_transfers));
+    if (error !== 1'b0)
+      fail("write held through both resets ended with pslverr");
+    check_release_edge("write held through both resets", 0);
+    check_apb_registers();
+    check_ready_delay();
+    checked = frames_checked;
+    wait_outputs_done();
+    if (frames_checked != checked + 1)
+      fail($sformatf("%0d frames out after both resets, expected the one offered", frames_checked - checked));
+  endtask
+
+  task automatic test_reset_in_traffic();
+    logic [15:0] tables [4];
+    random_tables(tables);
+    settle_settings(tables, 3300);
+    for (int before_edge = 0; before_edge < 2; before_edge++) begin
+      reset_on_word(0, 1'b0, before_edge == 1);
+      reset_on_word(FRAME_WORDS / 2, 1'b0, before_edge == 1);
+      reset_on_word(FRAME_WORDS - 1, 1'b0, before_edge == 1);
+      reset_on_word(0, 1'b1, before_edge == 1);
+    end
+    both_resets_in_traffic();
+  endtask
+
+  // CORE RESET IN BIST
+  // rst_n alone while BIST runs, with a frame offered throughout. The reset
+  // ends the run, so CONTROL takes writes again and the frame goes through.
+  task automatic test_reset_in_bist();
+    logic [31:0] data;
+    logic error;
+    int checked;
+
+    wait_outputs_done();
+    apb_write(ADDR_CONTROL, 32'h0);
+    check_idle_status();
+    bist_window = 1'b1;
+    apb_write(ADDR_BIST_CONTROL, 32'h1);
+    data = '0;
+    for (int k = 0; k < 40 && data[0] !== 1'b1; k++)
+      apb_read(ADDR_BIST_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail("BIST_STATUS never showed busy");
+    queue_frame(FRAME_QAM, 100);
+    core_cycles(BIST_CYCLES / 4);
+
+    // reset
+    @(negedge clk);
+    offer_in_reset = 1'b1;
+    rst_n = 1'b0;
+    core_reset_time = $realtime;
+    hold_core_reset(FRAME_QAM);
+    bist_window = 1'b0;
+    wait_core_visible();
+    apb_read(ADDR_BIST_STATUS, data);
+    if (data[3:0] !== 4'h0 || data[31:16] !== 16'h0)
+      fail($sformatf("BIST_STATUS after a core reset in BIST reads %h", data));
+    if (sym_ready !== 1'b0)
+      fail("sym_ready high after a core reset in BIST with run low");
+
+    // traffic again
+    apb_access(1'b1, ADDR_CONTROL, 32'h1, data, error);
+    if (error !== 1'b0)
+      fail("CONTROL write after a core reset in BIST ended with pslverr");
+    wait_ready();
+    checked = frames_checked;
+    wait_outputs_done();
+    if (frames_checked != checked + 1)
+      fail($sformatf("%0d frames out after the core reset in BIST, expected the one offered",
+                     frames_checked - checked));
+
+    // BIST runs again
+    apb_write(ADDR_CONTROL, 32'h0);
+    check_idle_status();
+    run_bist(16'h0);
+    apb_write(ADDR_CONTROL, 32'h1);
+    queue_frame(FRAME_FULL, 100);
+    wait_outputs_done();
+  endtask
+
+  // APB RESET IN ACCESSES
+  // apb_presetn low from now for its minimum length
+  task automatic apb_reset_now();
+    apb_presetn = 1'b0;
+    shadow_defaults();
+    #(APB_RESET_CYCLES * PCLK_PERIOD_NS);
+    apb_presetn = 1'b1;
+    apb_release_time = $realtime;
+    apb_release_cycle = apb_cycle;
+  endtask
+
+  // The last access must have completed one access phase after the APB reset
+  // synchronizer released, a status read up to extra cycles later.
+  function automatic void check_release_edge(string what, int extra);
+    int done_edge;
+    done_edge = int'(apb_done_cycle - apb_release_cycle);
+    if (done_edge < SYNC_EDGES + 1 || done_edge > SYNC_EDGES + 2 + extra)
+      fail($sformatf("%s completed at apb_pclk edge %0d counted from apb_presetn rising, expected %0d to %0d",
+                     what, done_edge, SYNC_EDGES + 1, SYNC_EDGES + 2 + extra));
+  endfunction
+
+  task automatic check_apb_registers();
+    apb_read_expect(ADDR_CONTROL, {31'h0, reg_run}, 32'h1);
+    apb_read_expect(ADDR_ERROR, expect_error, 32'h3);
+    for (int c = 0; c < 4; c++)
+      apb_read_expect(ADDR_CANDIDATE0 + 12'(4 * c), {16'h0, reg_candidate[c]}, 32'hFFFF);
+    apb_read_expect(ADDR_CLIP_LEVEL, reg_clip, 32'h7FFF);
+  endtask
+
+  // apb_presetn falls in the setup phase before its edge (point 0) or after
+  // it (1), or in the access phase (2). The master holds the access, which
+  // then completes normally after the reset. A write is therefore applied,
+  // and a read returns the value after the reset.
+  task automatic access_across_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                     input int point);
+    string accesses [2];
+    string phases [3];
+    string what;
+    logic [31:0] read_data;
+    logic error;
+    accesses = '{"read", "write"};
+    phases = '{"in the setup phase before its edge", "in the setup phase after its edge", "in the access phase"};
+    what = $sformatf("%s of %h with apb_presetn falling %s", accesses[write], address, phases[point]);
+    @(negedge apb_pclk);
+    fork
+      apb_access(write, address, data, read_data, error, 1'b1);
+      begin
+        /* verilator lint_off ZERODLY */
+        #(point * PCLK_PERIOD_NS / 2.0 + APB_RESET_LEAD_NS);
+        /* verilator lint_on ZERODLY */
+        apb_reset_now();
+      end
+    join
+    if (error !== 1'b0)
+      fail($sformatf("%s ended with pslverr", what));
+    check_release_edge(what, 0);
+    if (!write && read_data !== {16'h0, reg_candidate[address[3:2]]})
+      fail($sformatf("%s returned %h, expected the default", what, read_data));
+    check_apb_registers();
+  endtask
+
+  task automatic test_reset_in_access();
+    logic [15:0] tables [4];
+    logic [31:0] data;
+    logic error;
+    string moments [2];
+
+    wait_outputs_done();
+
+    // held writes and reads
+    access_across_reset(1'b1, ADDR_CANDIDATE1, 32'h0000_3C3C, 0);
+    access_across_reset(1'b1, ADDR_CANDIDATE2, 32'h0000_5A5A, 1);
+    access_across_reset(1'b1, ADDR_CANDIDATE3, 32'h0000_A5A5, 2);
+    apb_write(ADDR_CANDIDATE0, 32'h0000_7E7E);
+    access_across_reset(1'b0, ADDR_CANDIDATE0, '0, 1);
+    apb_write(ADDR_CANDIDATE0, 32'h0000_6D6D);
+    access_across_reset(1'b0, ADDR_CANDIDATE0, '0, 2);
+
+    // A write that the master drops as the reset comes, as a master reset by
+    // the same pin does, must not reach its register.
+    apb_write(ADDR_CANDIDATE1, 32'h0000_1E1E);
+    @(negedge apb_pclk);
+    apb_busy = 1'b1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDR_CANDIDATE1;
+    apb_pwdata = 32'h0000_2D2D;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    #(APB_RESET_LEAD_NS);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+    apb_reset_now();
+    check_apb_registers();
+
+    // STATUS read waiting for its first snapshot after an APB reset, with a
+    // second reset in the wait and one in the cycle the wait ends
+    moments = '{"in", "as it ends"};
+    for (int at_end = 0; at_end < 2; at_end++) begin
+      apb_reset_pulse();
+      fork
+        apb_access(1'b0, ADDR_STATUS, '0, data, error, 1'b1);
+        begin
+          if (at_end == 1)
+            wait (apb_pready === 1'b1);
+          else
+            while (int'(apb_cycle - apb_release_cycle) <= SYNC_EDGES)
+              @(posedge apb_pclk);
+          #(APB_RESET_LEAD_NS);
+          apb_reset_now();
+        end
+      join
+      if (error !== 1'b0 || data[1] !== 1'b1 || data[8:4] !== '0)
+        fail($sformatf("STATUS read through an APB reset: pslverr %b data %h", error, data));
+      check_release_edge($sformatf("STATUS read with apb_presetn falling %s its wait", moments[at_end]),
+                         APB_STATUS_WAIT_PCLK);
+    end
+
+    // accesses in the first cycle after apb_presetn rises
+    apb_reset_pulse();
+    apb_access(1'b0, ADDR_CANDIDATE2, '0, data, error, 1'b1);
+    if (error !== 1'b0 || data !== {16'h0, CANDIDATE2_DEFAULT})
+      fail($sformatf("first read after an APB reset: pslverr %b data %h", error, data));
+    check_release_edge("read in the first cycle after an APB reset", 0);
+    apb_reset_pulse();
+    apb_access(1'b1, ADDR_CLIP_LEVEL, 32'd2500, data, error, 1'b1);
+    if (error !== 1'b0)
+      fail("first write after an APB reset ended with pslverr");
+    check_release_edge("write in the first cycle after an APB reset", 0);
+    apb_read_expect(ADDR_CLIP_LEVEL, 2500, 32'h7FFF);
+    apb_reset_pulse();
+    apb_access(1'b0, ADDR_STATUS, '0, data, error, 1'b1);
+    if (error !== 1'b0)
+      fail("first STATUS read after an APB reset ended with pslverr");
+    check_release_edge("STATUS read in the first cycle after an APB reset", APB_STATUS_WAIT_PCLK);
+    check_apb_registers();
+
+    // a frame under a set written after the resets
+    random_tables(tables);
+    settle_settings(tables, 3100);
+    queue_frame(FRAME_QAM, 100);
+    wait_outputs_done();
+  endtask
+
+  // CORE REGISTERS AS THE APB SIDE SEES THE CORE GO DOWN
+  // Edge E is the apb_pclk edge at which the APB side first sees the core in
+  // reset. The bench finds it by counting the clk and apb_pclk edges it drives,
+  // so the same checks hold on a netlist.
+  function automatic string edge_label(int offset);
+    if (offset == 0)
+      return "E";
+    else if (offset > 0)
+      return $sformatf("E+%0d", offset);
+    return $sformatf("E-%0d", -offset);
+  endfunction
+
+  function automatic string access_label(logic [11:0] address);
+    case (address)
+      ADDR_STATUS: return "STATUS read";
+      ADDR_CLIP_LEVEL: return "CLIP_LEVEL read";
+      ADDR_CLIP_ACTIVE: return "CLIP_ACTIVE read";
+      ADDR_BIST_STATUS: return "BIST_STATUS read";
+      ADDR_BIST_CONTROL: return "BIST start";
+      default: return $sformatf("access to %h", address);
+    endcase
+  endfunction
+
+  // BIST busy and the clip level before the reset, none of which a read
+  // after the reset may show
+  function automatic bit from_before_reset(logic [11:0] address, logic [31:0] data, int old_level);
+    case (address)
+      ADDR_STATUS: return data[2] === 1'b1;
+      ADDR_BIST_STATUS: return data[0] === 1'b1;
+      ADDR_CLIP_ACTIVE: return int'(data[14:0]) == old_level;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic start_bist_for_reset();
+    logic [31:0] data;
+    wait_core_visible();
+    apb_write(ADDR_BIST_CONTROL, 32'h1);
+    data = '0;
+    for (int k = 0; k < 40 && data[0] !== 1'b1; k++)
+      apb_read(ADDR_BIST_STATUS, data);
+    if (data[0] !== 1'b1)
+      fail("BIST_STATUS never showed busy before a core reset in core_down_access");
+  endtask
+
+  // Reads from the first apb_pclk cycle after rst_n rises until one is
+  // answered, which must not show the state from before the reset.
+  task automatic read_after_core_down(input logic [11:0] address, input string what, input int old_level);
+    logic [31:0] data;
+    logic error;
+    realtime started;
+    realtime visible;
+    visible = core_release_time + 4 * PCLK_PERIOD_NS + 5.0 * period_ns;
+    @(negedge apb_pclk);
+    forever begin
+      started = $realtime;
+      apb_access(1'b0, address, '0, data, error, 1'b1);
+      if (error === 1'b0) begin
+        if (from_before_reset(address, data, old_level))
+          fail($sformatf("%s after the core reset (%s) returned %h, a value from before the reset",
+                         access_label(address), what, data));
+        return;
+      end
+      if (data !== '0)
+        fail($sformatf("refused %s after the core reset (%s) returned %h", access_label(address), what, data));
+      if (started >= visible) begin
+        fail($sformatf("%s still refused %0.1f ns after rst_n rose (%s)", access_label(address),
+                       started - core_release_time, what));
+        return;
+      end
+    end
+  endtask
+
+  // A start kept through the reset runs once after it. A refused one never
+  // runs and leaves CONTROL open to writes.
+  task automatic bist_after_core_down(input bit accepted, input string what);
+    logic [31:0] data;
+    logic error;
+    bit busy_seen;
+    bit ran;
+    realtime quiet_end;
+    wait_core_visible();
+    quiet_end = core_release_time + BIST_QUIET_PCLK * PCLK_PERIOD_NS;
+    if (!accepted) begin
+      apb_access(1'b1, ADDR_CONTROL, 32'h0, data, error);
+      if (error !== 1'b0)
+        fail($sformatf("CONTROL write after the core reset ended with pslverr (%s)", what));
+    end
+    ran = 1'b0;
+    while ($realtime < quiet_end && !ran) begin
+      apb_read(ADDR_BIST_STATUS, data);
+      ran = data[0] === 1'b1 || (!accepted && data[1] === 1'b1);
+    end
+    if (accepted && !ran) begin
+      fail($sformatf("%s never ran after the core reset, BIST_STATUS %h", what, data));
+      return;
+    end
+    if (!accepted && ran)
+      fail($sformatf("%s ran after the core reset, BIST_STATUS %h", what, data));
+    if (!ran)
+      return;
+    wait_bist_outcome(data, busy_seen);
+    if (!accepted)
+      return;
+    check_bist_outcome(data, core_release_time, 16'h0);
+
+    // once only
+    quiet_end = $realtime + BIST_QUIET_PCLK * PCLK_PERIOD_NS;
+    while ($realtime < quiet_end) begin
+      apb_read(ADDR_BIST_STATUS, data);
+      if (data[0] !== 1'b0) begin
+        fail($sformatf("%s ran a second time after the core reset, BIST_STATUS %h", what, data));
+        wait_bist_outcome(data, busy_seen);
+        return;
+      end
+    end
+  endtask
+
+  // One access set up at edge E + offset. E comes DOWN_LEAD_PCLK edges after
+  // the reference, because rst_n falls at the clk falling edge that puts the
+  // pipe's fall between the two apb_pclk edges before E, step clk periods
+  // into that window.
+  task automatic core_down_trial(input logic [11:0] address, input int offset, input int step, input int length,
+                                 input int old_level, input int new_level);
+    string what;
+    bit write;
+    bit core;
+    bit refused;
+    logic [31:0] data;
+    logic [31:0] more_data;
+    logic error;
+    logic more_error;
+    longint reference;
+    longint setup_cycle;
+    longint done_cycle;
+    int expected_edges;
+    realtime edge_e;
+    realtime pipe_lead;
+    realtime window_end;
+    realtime release_due;
+    longint seen;
+
+    write = address == ADDR_BIST_CONTROL;
+    core = address != ADDR_CLIP_LEVEL;
+    refused = core && offset >= 0;
+    what = $sformatf("%s with its access phase after edge %s", access_label(address), edge_label(offset));
+
+    // state that the reset ends
+    case (address)
+      ADDR_STATUS, ADDR_BIST_STATUS: start_bist_for_reset();
+      ADDR_CLIP_ACTIVE: begin
+        apb_write(ADDR_CLIP_LEVEL, old_level);
+        wait_clip_active(old_level, seen);
+      end
+      default: wait_core_visible();
+    endcase
+
+    // access and reset
+    @(negedge apb_pclk);
+    reference = apb_cycle;
+    edge_e = $realtime + (DOWN_LEAD_PCLK - 0.5) * PCLK_PERIOD_NS;
+    pipe_lead = clk_low_ns + (PIPE_DOWN_EDGES - 1) * (clk_low_ns + clk_high_ns);
+    window_end = edge_e - (CORE_DOWN_PCLK - 1) * PCLK_PERIOD_NS - DOWN_MARGIN_NS;
+    fork
+      begin
+        repeat (DOWN_LEAD_PCLK - 1 + offset)
+          @(negedge apb_pclk);
+        setup_cycle = apb_cycle + 1;
+        apb_access(write, address, 32'h1, data, error, 1'b1);
+        done_cycle = apb_done_cycle;
+
+        // A new level written before the APB side sees the core out of reset
+        // is the only one that the core can show after it.
+        if (address == ADDR_CLIP_ACTIVE) begin
+          apb_access(1'b1, ADDR_CLIP_LEVEL, new_level, more_data, more_error, 1'b1);
+          if (more_error !== 1'b0 || rst_n !== 1'b0)
+            fail($sformatf("core_down_access set up wrongly: CLIP_LEVEL write in the core reset, pslverr %b rst_n %b",
+                           more_error, rst_n));
+        end
+
+        // more accesses set up after E
+        if (core) begin
+          while (apb_cycle < reference + longint'(DOWN_LEAD_PCLK))
+            @(negedge apb_pclk);
+          release_due = core_reset_time + length * (clk_low_ns + clk_high_ns);
+          while ($realtime + 3 * PCLK_PERIOD_NS < release_due) begin
+            apb_access(write, address, 32'h1, more_data, more_error, 1'b1);
+            if (more_error !== 1'b1)
+              fail($sformatf("%s set up after edge E in the core reset ended without pslverr", access_label(address)));
+            else if (more_data !== '0)
+              fail($sformatf("refused %s in the core reset returned %h", access_label(address), more_data));
+          end
+        end
+      end
+      begin
+        /* verilator lint_off ZERODLY */
+        #(window_end - PCLK_PERIOD_NS + 2 * DOWN_MARGIN_NS - pipe_lead - $realtime);
+        /* verilator lint_on ZERODLY */
+        @(negedge clk);
+        for (int k = 0; k < step; k++)
+          if ($realtime + period_ns + pipe_lead < window_end)
+            @(negedge clk);
+        rst_n = 1'b0;
+        input_queue.delete();
+        core_reset_time = $realtime;
+        repeat (length)
+          @(negedge clk);
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
+    join
+
+    // where the access fell
+    if (core_down_time < core_reset_time || core_down_cycle - reference != longint'(DOWN_LEAD_PCLK)) begin
+      fail($sformatf("core_down_access set up wrongly: edge E came %0d apb_pclk edges after the reference, expected %0d",
+                     core_down_cycle - reference, DOWN_LEAD_PCLK));
+      return;
+    end
+
+    // the access itself
+    expected_edges = offset == 0 ? 2 : 1;
+    if (done_cycle - setup_cycle != longint'(expected_edges))
+      fail($sformatf("%s completed at edge %s, expected %s", what, edge_label(int'(done_cycle - core_down_cycle)),
+                     edge_label(offset + expected_edges)));
+    if (refused) begin
+      if (error !== 1'b1 && !write)
+        fail($sformatf("%s ended without pslverr and returned %h", what, data));
+      else if (error !== 1'b1)
+        fail($sformatf("%s ended without pslverr", what));
+      else if (data !== '0)
+        fail($sformatf("%s returned %h with pslverr", what, data));
+    end else if (error !== 1'b0)
+      fail($sformatf("%s ended with pslverr", what));
+    else if (address == ADDR_CLIP_LEVEL && data !== reg_clip)
+      fail($sformatf("%s returned %h, expected %h", what, data, reg_clip));
+    else if (!write && core && !from_before_reset(address, data, old_level))
+      fail($sformatf("%s returned %h, not the snapshot from before the reset", what, data));
+
+    // after the reset
+    case (address)
+      ADDR_STATUS, ADDR_BIST_STATUS: read_after_core_down(address, what, old_level);
+      ADDR_CLIP_ACTIVE: begin
+        read_after_core_down(address, what, old_level);
+        wait_clip_active(new_level, seen);
+      end
+      ADDR_BIST_CONTROL: bist_after_core_down(!refused, what);
+      default: ;
+    endcase
+  endtask
+
+  // Each access in turn is set up from two edges before E to three after it,
+  // once with the pipe's fall early in its window and rst_n at its minimum
+  // length, and once late with a longer reset. run stays low throughout, so
+  // that a BIST start can be accepted.
+  task automatic test_core_down_access();
+    logic [11:0] addresses [5];
+    int trial;
+    addresses = '{ADDR_CLIP_LEVEL, ADDR_STATUS, ADDR_CLIP_ACTIVE, ADDR_BIST_STATUS, ADDR_BIST_CONTROL};
+    wait_outputs_done();
+    apb_write(ADDR_CONTROL, 32'h0);
+    check_idle_status();
+    trial = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int offset = -2; offset <= 3; offset++) begin
+        foreach (addresses[a]) begin
+          core_down_trial(addresses[a], offset, 3 * pass, CORE_RESET_CYCLES + 20 * pass, 2000 + 50 * trial,
+                          5000 + 50 * trial);
+          trial++;
+        end
+      end
+    end
+
+    // traffic again
+    apb_write(ADDR_CONTROL, 32'h1);
+    wait_ready();
+    commit_settings();
+    queue_frame(FRAME_QAM, 100);
+    wait_outputs_done();
+  endtask
+
   // WATCHDOG
   initial begin
     longint limit_cycles;
@@ -1902,7 +2900,13 @@ module cfr_tb;
       "bist_fault": test_bist_fault();
       "corners": test_corners();
       "capture": test_capture();
+      "unused": test_unused();
+      "stray": test_stray();
       "mix": test_mix();
+      "reset_in_traffic": test_reset_in_traffic();
+      "reset_in_access": test_reset_in_access();
+      "reset_in_bist": test_reset_in_bist();
+      "core_down_access": test_core_down_access();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1911,6 +2915,8 @@ module cfr_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("max_bad_frames=%d", max_bad_frames));
     rng_state = 32'h1234_5678 ^ (seed * 32'h9E37_79B9);
     if (rng_state == 0)
       rng_state = 1;

@@ -149,9 +149,7 @@ follows its enable would gain less from the gates.
 The test command is `bash .ci/run`, which runs `make -k ci`:
 
 * `signoff run --only lock,design,bench,coverage,mutants` for the lane and
-  release 1.4's top, side by side;
-* release 1.4's testbench on release 1.3's RTL, where each of its new checks
-  must fail (`make eco3-bench-on-1-3`);
+  the top, side by side;
 * the lane's flow through global placement, with checks that fail on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply, and the equivalence check of that netlist against
@@ -161,38 +159,26 @@ The test command is `bash .ci/run`, which runs `make -k ci`:
 * `signoff run --early` on the lane's and the top's placed DEF, and the
   top's floorplan targets on its placement.
 
-The function checks of releases 1.2's and 1.3's tops, and release 1.3's
-bench on release 1.2's RTL, moved out of CI into `make function-earlier`.
-
 Other targets:
 
-* `make sim` runs the testbench of release 1.2 on `rtl/`; `make eco-sim` and
-  `make eco3-sim` run those of releases 1.3 and 1.4 on their patched sources.
+* `make sim` runs every run of the testbench on `rtl/` in the simulator.
 * `make signoff` rebuilds both levels from a clean checkout to GDS, runs
-  release 1.3's and then release 1.4's ECO stage on the top, runs the whole
-  sign-off command on `cfr_lane` and `cfr_top-eco3` (`SIGNOFF_ARGS=--record`
-  or `--release` are passed on), and then the project's own checks on the
-  lane and release 1.4's top (flat timing, targets and drop goal, cell counts
-  and their goals, scan shift and reset on the final netlists, both ECO
-  stages' self-tests, release 1.4's bench on release 1.3's RTL, the reset
-  runs from random starts). It prints both verdicts and fails if a level or
-  an own check failed.
-* `make signoff-earlier` signs off release 1.2's and 1.3's tops with their
-  own configurations (`cfr_top`, `cfr_top-eco2`).
-* `make eco3-final` runs release 1.4's ECO stage alone (`eco3-sources`,
-  `eco3-synth`, `eco3-layout` are its steps), `make eco-final` release
-  1.3's, and `make eco-workload-power` measures release 1.3's power on the
-  sustained workload.
-* `make eco3-reset-random` runs release 1.4's reset tests from three random
-  two-state starts of the top's registers each.
-* `make views` writes the hand-off views of the lane and of the three tops
-  (routed DEF, GDS, LEF, Liberty in func mode at SS, TT and FF and in shift
-  mode at SS and FF, netlist, SPEF per corner, and plain SDC per mode that
-  needs no Tcl library of the sign-off command) into `build/handoff/`, and
+  the whole sign-off command on `cfr_lane` and `cfr_top`
+  (`SIGNOFF_ARGS=--record` or `--release` are passed on), and then the
+  project's own checks (flat timing, targets and drop goal, cell counts and
+  their goals, scan shift and reset on the final netlists, the reset runs
+  from random starts and the times from the reset pins with its self-test).
+  It prints both verdicts and fails if a level or an own check failed.
+* `make reset-random` runs the reset tests from three random two-state
+  starts of the top's registers each.
+* `make views` writes the hand-off views of the lane and the top (routed
+  DEF, GDS, LEF, Liberty in func mode at SS, TT and FF and in shift mode at
+  SS and FF, netlist, SPEF per corner, and plain SDC per mode that needs no
+  Tcl library of the sign-off command) into `build/handoff/`, and
   `make views-check` checks them against their sources and the plain SDC
   against the project's constraints at both corners.
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
-  cells apart and those in use apart again, and checks the cell goals.
+  cells apart, and checks the cell goals.
 
 CI with an empty HOME passed on a clean clone of the release commit 9b06c76
 in 21 min 10 s by the machine's clock (run C4), a little over its 20-minute
@@ -214,10 +200,9 @@ stage stamps and restart the layout; set a thread count in the environment.
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `cfr_coef_pkg.sv` is written by `scripts/gen_rrc_coef.py` |
 | `model/`, `tb/`, `tests/` | reference model, testbench, SRAM and cell models for simulation, fault patch |
-| `constraints/` | func, shift and flow constraints of each level, and the lines that release 1.4 adds to the top's func constraints |
-| `flow/` | floorplan, grid, spare cells, placement, clock tree, routing and report hooks of each level, the ECO stages of releases 1.3 and 1.4, the hand-off scripts and the make files |
-| `eco/` | the RTL and testbench patches of releases 1.3 and 1.4, applied to copies of `rtl/`, `model/` and `tb/` |
-| `signoff/` | sign-off configurations of the lane and of each release of the top, the locked limits, the bump sources and the pending list |
+| `constraints/` | func, shift and flow constraints of each level |
+| `flow/` | floorplan, grid, spare cells, placement, clock tree, routing and report hooks of each level, the hand-off scripts and the make files |
+| `signoff/` | sign-off configurations of the lane and the top, the locked limits, the bump sources and the pending list |
 | `scripts/` | the project's own checks: floorplan, scan shift, reset, flat timing, targets, views, constraints, cell counts, bumps, drop breakdown, power and repair breakdown, pictures |
 | `doc/` | specification, interface, integration notes with their generated tables, design review |
 | `runs/` | run table, run records, sign-off figures, IR maps before and after the grid change |

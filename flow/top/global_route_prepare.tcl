@@ -8,11 +8,11 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6 0.10
 
 # RESET NETS
-# The nets into the asynchronous set and reset pins of the reset
-# synchronizers, back through their buffers to the port, take twice the
-# spacing on every layer, so that switching neighbours couple less charge
-# into them. A glitch there resets a clock domain, and sign-off has no noise
-# analysis.
+# The nets from the reset pins to the asynchronous set and reset pins of the
+# reset synchronizers and to the gates of the ready ports, through their
+# buffers, take twice the spacing on every layer, so that switching
+# neighbours couple less charge into them. A glitch there resets a clock
+# domain or drops a ready, and sign-off has no noise analysis.
 create_ndr -name reset_spacing -spacing "*2"
 set reset_nets [dict create]
 set pending {}
@@ -24,6 +24,30 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+
+# branches from the pins, forward through buffers to the first gate
+set forward {}
+foreach port_name {rst_n apb_presetn} {
+  lappend forward [[[ord::get_db_block] findBTerm $port_name] getNet]
+}
+while {[llength $forward]} {
+  set net [lindex $forward end]
+  set forward [lrange $forward 0 end-1]
+  if {[lsearch -exact $pending $net] >= 0} continue
+  lappend pending $net
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+}
+
 while {[llength $pending]} {
   set net [lindex $pending end]
   set pending [lrange $pending 0 end-1]

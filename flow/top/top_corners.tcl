@@ -1,7 +1,7 @@
 # SLOW AND FAST CORNERS
 # read_top_corners PLATFORM BLOCK_VIEWS SDCS: the cells, the SRAM view and the
-# lane's views (CORNER in BLOCK_VIEWS names the corner) at SS and FF, both in
-# one session, and the top's constraints with the routed tree's clocks.
+# lane's views (CORNER in BLOCK_VIEWS names the corner, empty for none) at SS
+# and FF, both in one session, and the top's constraints with the routed tree's clocks.
 proc read_top_corners {platform block_views sdcs} {
   define_corners slow fast
   foreach {corner tag} {slow SS fast FF} {
@@ -11,7 +11,9 @@ proc read_top_corners {platform block_views sdcs} {
       }
     }
     read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-    read_liberty -corner $corner [string map [list CORNER $corner] $block_views]
+    if {$block_views ne ""} {
+      read_liberty -corner $corner [string map [list CORNER $corner] $block_views]
+    }
   }
   set ::clock_tree_built 1
   foreach sdc $sdcs {

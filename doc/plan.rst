@@ -8,8 +8,9 @@ interpolator and moved to its own slot in a lane. For each frame the slice
 picks the one of four quarter-turn phase vectors that gives the composite the
 lowest peak, sums the rotated lanes, clips the composite and subtracts the part
 of the clipping error that falls in the guard bands. A frame of 1,280 samples
-leaves every 320 cycles, four complex 10-bit samples a cycle, at 909 ps in
-ASAP7.
+leaves every 320 cycles, four complex 10-bit samples a cycle, at 833.33 ps
+(1.2 GHz) in ASAP7 from release 2.0, and at 909.09 ps (1.1 GHz) in releases
+1.0 to 1.4.
 
 The slice has two levels. ``cfr_lane`` is hardened once and placed eight times
 (``u_lane0`` to ``u_lane7``). ``cfr_top`` holds the lanes and the shared logic.
@@ -377,8 +378,8 @@ after a granted read.
        the new, never a mix.
 
 The 40 cycles cover the synchronizer and the pipe to the lanes (5 cycles) and
-leave the APB side, at the slowest ``apb_pclk`` ratio in func mode (4.4 ``clk``
-cycles a ``apb_pclk`` cycle), at least three ``apb_pclk`` edges to see the core in
+leave the APB side, at the slowest ``apb_pclk`` ratio in func mode (4.8 ``clk``
+cycles a ``apb_pclk`` cycle at 1.2 GHz, 4.4 at 1.1 GHz), at least three ``apb_pclk`` edges to see the core in
 reset and send the set again. The 4 ``apb_pclk`` cycles cover the two-stage
 synchronizer and one cycle of synchronous reset.
 
@@ -391,13 +392,13 @@ seen then is one the core raised after the reset, because the reset holds
 the acknowledge low far longer than the two synchronizer stages take to
 flush. The wait after a core reset is bounded as follows:
 
-* The reset lasts at least 9 ``apb_pclk`` cycles, and the request is high
+* The reset lasts at least 8 ``apb_pclk`` cycles (33.3 ns at 1.2 GHz), and the request is high
   again within about 4 of them, so it is waiting when the core leaves reset.
 * The acknowledge then rises 3 ``clk`` cycles after the core's reset is
   released (two stages of request synchronizer and the acknowledge
   flip-flop), and the holding register captures the status at the same edge.
 * Both the core's reset and the acknowledge cross to ``apb_pclk`` through
-  two-stage synchronizers. The 3 ``clk`` cycles (2.7 ns) are shorter than an
+  two-stage synchronizers. The 3 ``clk`` cycles (2.5 ns at 1.2 GHz) are shorter than an
   ``apb_pclk`` cycle, so the acknowledge is sampled at most one edge later
   than the release. The refresh and the valid flag add one cycle, and a
   synchronizer that resolves late can add one more.
@@ -428,9 +429,9 @@ Clock gates (``cfr_clock_gate``, with ``scan_en`` on the cell's test enable) sto
 each interpolator and slot shift outside its pass, the top's output path
 between frames, the BIST engines while idle, and from release 1.2 each SRAM
 in the cycles without an access. The SRAM's Liberty view charges 1.345 pJ to
-its clock pin on each edge whatever ``ce_in`` is, 2.96 mW at 1.1 GHz, and the
+its clock pin on each edge whatever ``ce_in`` is, 3.23 mW at 1.2 GHz, and the
 virus workload accesses each SRAM in 11.7% of cycles, so the gate saves about
-2.6 mW an SRAM. A memory whose view charges its clock only with the enable
+2.8 mW an SRAM. A memory whose view charges its clock only with the enable
 high would save less. The gate cannot drive the SRAM's 25 fF clock pin
 alone, so a clock buffer at the pin drives it, and the pair joins the clock
 tree two levels above its leaves, which leaves the SRAM clocked with the
@@ -460,7 +461,7 @@ Clocks
      - shift
    * - ``clk``
      - ``clk``
-     - 909.09 ps (1.1 GHz)
+     - 833.33 ps (1.2 GHz); 909.09 ps (1.1 GHz) in releases 1.0 to 1.4
      - 10 ns
    * - ``apb_pclk``
      - ``apb_pclk``
@@ -582,8 +583,8 @@ The sizes are derived in this order:
   (run R7), with the SRAM clock gates.
 
 Every lane port is registered at the lane boundary, so the lane keeps a
-quarter of the period (227 ps) on each side of its ports and the top the
-rest. Hold at the SRAM pins needs about 50 ps at every corner.
+quarter of the period (208 ps at 833.33 ps) on each side of its ports and
+the top the rest (625 ps). Hold at the SRAM pins needs about 50 ps at every corner.
 
 Spare cells
 ~~~~~~~~~~~

@@ -528,3 +528,13 @@ column are in this folder.
      - 
      - 
      - 
+   * - M1
+     - lane, top
+     - release 1.4's RTL folded (9cc391f) at 833.33 ps, both levels to the final report in a scratch copy, lane sign-off timing and power, flat timing, cell counts: lane synthesis at 29.2% SLVT (over 28%), lane 27,184 placed cells (goal 27,180); setup +23.0 ps lane sign-off, +26.0 ps top flow, flat +19.96 / +8.88 ps
+     - +23.0 / +26.0
+     - 0
+     - +11.7 / +8.9
+     - 7 tracks (lane), 0 edges short
+     - 
+     - 
+     - M1_timing_at_1g2.rst

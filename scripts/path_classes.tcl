@@ -6,6 +6,10 @@ source [file join [file dirname [info script]] .. flow top top_corners.tcl]
 read_top_corners $::env(PLATFORM_DIR) $::env(CLASS_BLOCK_VIEWS) $::env(CLASS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics $::env(CLASS_PARASITICS)
+# Before the tree is built the clocks are ideal.
+if {$::env(CLASS_CLOCKS) eq "ideal"} {
+  unset_propagated_clock [all_clocks]
+}
 set window $::env(CLASS_WINDOW)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]

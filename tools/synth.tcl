@@ -28,10 +28,12 @@ set_dont_use {
 }
 set_tie_cells -low {TIELOx1_ASAP7_75t_R L} -high {TIEHIx1_ASAP7_75t_R H}
 
-# THRESHOLDS
-# The leakiest twin of a cell counts 8% larger instead of 4%. At 833 ps the
-# lane otherwise came out of synthesis with 29.2% SLVT, over the 28% bar.
-set_layout_estimate -figures {leak_price 0.08}
+# AIM
+# SYNTH_AIM is the share of the clock period that synthesis builds for (1
+# unless the level sets it).
+if {[info exists ::env(SYNTH_AIM)]} {
+  set_layout_estimate -figures [list aim $::env(SYNTH_AIM)]
+}
 
 # REGISTERS
 # Registers keep their names and polarity, so that the sign-off register

@@ -34,7 +34,12 @@ since the synchronizer's asynchronous set arc would have to be timed and its
 clocked path to ``sym_ready`` did not fit the port budget (run E3). DR-48 and
 DR-49 come from a second review of the final change and its specification,
 which found the one-cycle hold of ``apb_pready`` correct for every access
-kind it tried.
+kind it tried. Rows DR-50 to DR-55 cover release 2.0, the 1.2 GHz grade with
+release 1.4's RTL. DR-50 to DR-54 come from a review of the plan, the
+interface and the constraints at 833.33 ps that read only the requirements
+and those files and recomputed every figure that follows the period; it
+found the reset lengths, crossings, search loop, port budgets and SRAM hold
+to hold. DR-55 comes from the locked testbench's run at the new period.
 
 .. list-table::
    :header-rows: 1
@@ -544,4 +549,57 @@ kind it tried.
      - moderate
      - The bound is 3 ns, budget included, 1.2 ns inside the slice.
      - Sign-off ``slack`` of ``cfr_top-eco3``.
-
+   * - DR-50
+     - The interface still gave release 1.4's reset-to-ready bounds, 1.82 ns
+       and 0.91 ns. With ``rst_n`` falling 832 ps after edge 0, edge 3 comes
+       1,668 ps later, under 1.82 ns, so the text no longer covered the
+       third edge, and a layout with 1.3 ns inside the slice would pass the
+       stated bound and transfer a word at edge 3.
+     - moderate
+     - The interface states two and one periods, 1.67 ns and 0.83 ns, and
+       the slice's share (1.21 ns); the constraints hold them.
+     - Sign-off ``slack`` of ``cfr_top``; ``make reset-times``.
+   * - DR-51
+     - The top port table called ``clk`` a 1.1 GHz clock, so a verifier
+       would drive 909.09 ps and never exercise the shorter reset in ns.
+     - minor
+     - The table gives 1.2 GHz and names the earlier grade.
+     - Review of the text.
+   * - DR-52
+     - The plan gave fs as 4.4 GS/s, which at 1.2 GHz puts the symbol rate at
+       440 instead of 480 MBd and the slot spacing at 275 instead of
+       300 MHz.
+     - minor
+     - fs is four times the clock, 4.8 GS/s at 1.2 GHz.
+     - Review of the text.
+   * - DR-53
+     - The plan said the lane keeps a quarter period on each side of its
+       ports, but the lane's input delay gives the top's launch and spine
+       that quarter (208 ps) and the lane the rest, so a lane could close
+       with a 500 ps input path and leave the top's broadcast 300 ps.
+     - minor
+     - The plan states the split as constrained. The broadcast paths are
+       timed at the top with the lanes' views and by flat timing, not by the
+       lane's own budget.
+     - Sign-off ``slack`` of ``cfr_top``; ``make flat-timing``.
+   * - DR-54
+     - The 3-cycle bound on a status read after a core reset assumes the
+       core's reset and the acknowledge reach their synchronizers within
+       1.5 ns of each other; the constraints bound each by 4 ns, so a
+       0.1 ns and a 1.7 ns path within them give 4 cycles.
+     - minor
+     - The plan states the condition and the paths' times in the routed top
+       (0.28 and 0.19 ns at SS).
+     - Bench run ``test=core_reset`` (status reads after the reset) at the
+       routed times; not simulated with the whole bound.
+   * - DR-55
+     - The locked bench's ``core_down_access`` trial with ``CLIP_ACTIVE`` at
+       offset 3 writes ``CLIP_LEVEL`` after its access and expects
+       ``rst_n`` still low. Its 40-cycle reset lasts 33.3 ns at 833.33 ps,
+       and the write ends 35.3 ns after ``rst_n`` falls.
+     - moderate
+     - None in the design: the bench places the reset from the design's own
+       edges, and the accesses end at the edges that the specification
+       states. The run stays in both configurations as a listed miss, and
+       coverage, mutants and the netlist runs are measured without it.
+     - ``signoff/pending``; the ``_bars`` configurations.

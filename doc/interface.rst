@@ -20,7 +20,7 @@ Top ports
      - in
      - 1
      - south
-     - core clock, 1.1 GHz
+     - core clock, 1.2 GHz (1.1 GHz in releases 1.0 to 1.4)
    * - ``rst_n``
      - in
      - 1
@@ -151,9 +151,9 @@ reset pin, through gates alone, so it falls as soon as the pin falls:
 
 The pins are asynchronous, so the fall reaches the receiver's register some
 time after the pin. Sign-off bounds that time at SS and FF, with the port's
-own budget included. The times inside the slice are those of release 1.4's
-routed top with the sign-off's extraction at SS (``make eco3-reset-times``,
-run R9):
+own budget included. The times inside the slice are those of release 2.0's
+routed top with the sign-off's extraction at SS (``make reset-times``, run
+W2):
 
 .. list-table::
    :header-rows: 1
@@ -163,22 +163,22 @@ run R9):
      - port budget
      - time at SS inside the slice
    * - ``rst_n`` to ``sym_ready``
-     - 1.82 ns (two ``clk`` periods)
-     - 455 ps, the source's
-     - 581 ps
+     - 1.67 ns (two ``clk`` periods; 1.82 ns in release 1.4)
+     - 455 ps, the source's, so 1.21 ns inside the slice
+     - 401 ps
    * - ``rst_n`` to the distributor's word register
-     - 0.91 ns (one ``clk`` period)
+     - 0.83 ns (one ``clk`` period; 0.91 ns in release 1.4)
      - none, the register is the slice's
-     - 618 ps
+     - 414 ps
    * - ``apb_presetn`` to ``apb_pready``
      - 3 ns
-     - 1.8 ns, the master's
-     - 588 ps
+     - 1.8 ns, the master's, so 1.2 ns inside the slice
+     - 201 ps
 
 No word is therefore transferred at a ``clk`` edge at which ``rst_n`` has
-been low for 1.82 ns or longer, which is every edge from the third after the
+been low for 1.67 ns or longer, which is every edge from the third after the
 fall, and the word register takes no word at an edge at which ``rst_n`` has
-been low for 0.91 ns or longer. No APB access completes at an ``apb_pclk``
+been low for 0.83 ns or longer, every edge from the second. No APB access completes at an ``apb_pclk``
 edge at which ``apb_presetn`` has been low for 3 ns or longer. Closer to the
 pin's fall a word or an access may still complete, as in earlier releases:
 
@@ -210,7 +210,7 @@ the core's own steps come one edge later.
    :header-rows: 1
 
    * - port
-     - release 1.4
+     - releases 1.4 and 2.0
      - releases 1.0 to 1.3
    * - ``sym_ready``
      - low at every edge, so no word is transferred (see the bounds above)
@@ -236,7 +236,7 @@ the core's own steps come one edge later.
    :header-rows: 1
 
    * - port
-     - release 1.4
+     - releases 1.4 and 2.0
      - releases 1.0 to 1.3
    * - ``apb_pready``
      - low at every edge, so no access completes (see the bounds above); an

@@ -31,7 +31,8 @@ Frame and rates
 * Sustained operation needs 256 input words in 320 cycles, so ``sym_valid`` may
   idle 20% of the time.
 * Lane ``l`` sits at slot ``k = 2l - 7``, in units of fs/16 with fs the output
-  sample rate (4.4 GS/s). The symbol rate is fs/10. With a roll-off of 0.2
+  sample rate, four times the clock: 4.8 GS/s at 1.2 GHz (4.4 GS/s in
+  releases 1.0 to 1.4). The symbol rate is fs/10. With a roll-off of 0.2
   each subcarrier occupies 0.12 fs, so the guard bands at multiples of fs/8
   stay clear.
 
@@ -401,7 +402,13 @@ flush. The wait after a core reset is bounded as follows:
   two-stage synchronizers. The 3 ``clk`` cycles (2.5 ns at 1.2 GHz) are shorter than an
   ``apb_pclk`` cycle, so the acknowledge is sampled at most one edge later
   than the release. The refresh and the valid flag add one cycle, and a
-  synchronizer that resolves late can add one more.
+  synchronizer that resolves late can add one more. This holds while the
+  two crossing paths differ by less than the 1.5 ns that the 3 ``clk``
+  cycles leave of an ``apb_pclk`` cycle. The constraints bound each of them
+  by an ``apb_pclk`` period only. In release 2.0's routed top they take
+  0.28 ns (core reset) and 0.19 ns (acknowledge) at SS with the flow's
+  extraction, but a layout that used the whole bound could add one more
+  cycle.
 
 A status read therefore waits at most 3 ``apb_pclk`` cycles once the APB side
 sees the core out of reset. In general the bound is 2 cycles plus the number
@@ -583,8 +590,13 @@ The sizes are derived in this order:
   (run R7), with the SRAM clock gates.
 
 Every lane port is registered at the lane boundary, so the lane keeps a
-quarter of the period (208 ps at 833.33 ps) on each side of its ports and
-the top the rest (625 ps). Hold at the SRAM pins needs about 50 ps at every corner.
+quarter of the period (208 ps at 833.33 ps) after the clock for its outputs,
+and the top keeps the rest (625 ps) for the spine and its capture. Inputs
+are constrained to arrive 208 ps after the clock, which gives the top's
+launch and spine that quarter and the lane the rest, so the lane's own
+constraints do not hold the top's broadcast into the lanes to a share. The
+top times those paths with the lanes' views, and flat timing through the
+hierarchy times them end to end. Hold at the SRAM pins needs about 50 ps at every corner.
 
 Spare cells
 ~~~~~~~~~~~

@@ -171,15 +171,16 @@ cell-counts-selftest:
 RESET_BUILD := $(PROJECT_ROOT)/build/resets
 RESET_RANDOM_RUNS := core_reset apb_reset both_resets reset_in_traffic reset_in_access reset_in_bist core_down_access
 RESET_RANDOM_SEEDS := 1 2 3
+# Every run goes on after a failure, and the target fails at the end.
 reset-random:
 	rm -rf $(RESET_BUILD)/random
 	mkdir -p $(RESET_BUILD)/random
-	cd $(PROJECT_ROOT) && for test in $(RESET_RANDOM_RUNS); do for seed in $(RESET_RANDOM_SEEDS); do \
+	cd $(PROJECT_ROOT) && status=0; for test in $(RESET_RANDOM_RUNS); do for seed in $(RESET_RANDOM_SEEDS); do \
 	  log=$(RESET_BUILD)/random/$${test}_$$seed.log; \
 	  $(call simulate_random_start,$$seed,cfr_top,+test=$$test +seed=$$seed,$$log); \
-	  last=$$(tail -n 1 $$log); echo "$$test from random start $$seed: $$last"; \
-	  [ "$$last" = "BENCH PASS" ] || exit 1; \
-	done; done
+	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); echo "$$test from random start $$seed: $${last:-no verdict}"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; done; exit $$status
 
 # TIMES FROM THE RESET PINS
 # The specification states the time from each reset pin to its gated port,

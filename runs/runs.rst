@@ -534,7 +534,37 @@ column are in this folder.
      - +23.0 / +26.0
      - 0
      - +11.7 / +8.9
-     - 7 tracks (lane), 0 edges short
+     - none left
      - 
      - 
      - M1_timing_at_1g2.rst
+   * - W1
+     - lane, top
+     - M1 with synthesis's leakiest threshold priced at 8% and the reset branches double-spaced, to the final report in the working build: lane 27,172 cells (goal met), top 52,852; flat +7.06 / +9.72 ps, the top's worst path from lane 5's tx_data into the transmit sum carrying four hold buffers at the capture pin
+     - +15.4 / +5.4 (flow)
+     - 0
+     - +14.4 / +9.7
+     - 
+     - 
+     - 
+     - M1_timing_at_1g2.rst
+   * - W2
+     - lane, top
+     - make -j 2 signoff SIGNOFF_ARGS=--record on W1's layouts: every physical and timing check passes at both levels (lane setup +26.4 ps, hold +14.7 ps, 25.86 mW; top setup +11.2 ps, hold +9.3 ps, 252.6 mW, drop 1.25 x (0.438 + 1.273) = 2.139%); bench, coverage, mutants and gatesim fail on the locked bench's core_down_access run alone (DR-55), the top's levels check with them; own checks: flat timing passes, the lane's SLVT share is 30.5% after repair and its utilization 55.5% at the floorplan (both over their targets), reset times 401, 414 and 201 ps
+     - +26.4 / +11.2
+     - 0
+     - +14.7 / +9.3
+     - 
+     - 0
+     - 8,443 / 112,291 (die)
+     - M1_timing_at_1g2.rst
+   * - W3
+     - lane
+     - synthesis aimed at 1.09 times the period for the lane alone, threshold price back at its default: in three scratch layouts aims of 1.03, 1.06 and 1.09 gave 54.9%, 54.8% and 54.4% utilization and 26.7%, 27.9% and 25.1% SLVT after repair, all with the flow's final setup between +14.4 and +15.4 ps; 1.09 taken
+     - +14.6 (flow)
+     - 0
+     - +14.1
+     - 
+     - 
+     - 
+     - 

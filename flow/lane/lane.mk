@@ -44,6 +44,7 @@ LANE_STAMP_final = $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc $(LAN
 LANE_STAMP_views = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_FUNC_SDC) $(LANE_FLOW)/views.tcl
 # Settings that live in this file rather than in the design's settings.
 LANE_SETTINGS_cts = $(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW)
+LANE_SETTINGS_synth = SYNTH_AIM=$(LANE_SYNTH_AIM)
 
 $(LANE_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
@@ -61,7 +62,13 @@ $(LANE_STAMPS)/views.sha: $(LANE_FINAL)/cfr_lane.gds
 $(LANE_STAMPS)/floorplan.sha: $(LANE_NETLIST)
 
 # SYNTHESIS
+# Synthesis aims at 1.09 times the period, about the 1.1 GHz clock at which
+# the lane's outline was frozen at 54% utilization. Built for 833 ps the lane
+# grew to 55.5% and, after repair, 31% SLVT; the layout's repair closes the
+# last 9% of the period instead (run W3).
+LANE_SYNTH_AIM := 1.09
 lane-synth: $(LANE_NETLIST)
+$(LANE_NETLIST): export SYNTH_AIM := $(LANE_SYNTH_AIM)
 $(LANE_NETLIST): $(LANE_STAMPS)/synth.sha
 	$(call synthesize,cfr_lane,$(LANE_RTL),$(LANE_FLOW_SDC),$@,$(LANE_BUILD)/synth,,)
 	python3 $(LANE_FLOW)/cell_table.py $(LANE_BUILD)/synth/cells_by_module.txt \

@@ -18,41 +18,18 @@ and 235), drawn by `scripts/layout_picture.py`.
 
 ## Status
 
-Release 1.4. The release run R9, `make -j 2 signoff SIGNOFF_ARGS=--release`
-on a clean checkout of commit 9b06c76 with an empty `build/`, rebuilt the
-lane and release 1.2's top from the RTL to GDS, ran the ECO stages of
-releases 1.3 and 1.4 on that top, and gave SIGNOFF PASS for `cfr_lane` and
-`cfr_top-eco3`, the goals of each configuration included (power, and for
-release 1.4 no cell of release 1.2 added, removed, moved or resized). R9 did
-not sign off release 1.2's and 1.3's configurations, which release 1.3's run
-R8 signed off and `make signoff-earlier` signs off again; their layouts in R9
-are R8's byte for byte. The project's own checks passed on the lane and on
-release 1.4's top: flat timing through the hierarchy, the target check with
-the drop total, the scan shift of all 37 chains, the four-state reset check,
-both ECO stages' self-tests, the run of release 1.4's bench on release 1.3's
-RTL, the reset runs from random starts and the times from the reset pins. Of
-the cell counts, the top's goal is met and the lane's is not: the lane, which
-releases 1.3 and 1.4 keep, has 25,886 placed cells against its goal of
-release 1.1's 25,883. That goal stands open in `signoff/pending`, and the
-lane is not signed off on it. The run took 60 minutes by the machine's
-clock. `make views views-check` then wrote and checked the hand-off views of
-the lane and of the three tops on the same checkout in 5 minutes; every item
-passed.
+Main builds release 2.0, the 1.2 GHz grade of the slice (833.33 ps), with
+release 1.4's function: releases 1.3 and 1.4's changes are folded into the
+sources, and the ECO stages and their configurations are gone from main.
+Run M1 measured release 1.4's RTL at the new period and found timing met at
+both levels; the RTL is unchanged and the lane's synthesis aims at 1.09
+times the period to hold its frozen outline at 54% utilization (run W3).
+The locked testbench's `core_down_access` run cannot pass at 833.33 ps
+(DR-55, `signoff/pending`), so neither level is signed off on it; coverage,
+mutants and the netlist runs are measured without that run by each level's
+`_bars` configuration. The release run of 2.0 is R10.
 
-Release 1.4 is a second metal-only change of release 1.2's top, on top of
-release 1.3: no port completes a transfer while the logic behind it is in
-reset (Campion-CFR interface, Ports in reset). `sym_ready` is the ready
-register gated by `rst_n` itself and the slice's word register takes the
-same gated ready, `apb_pready` is gated by `apb_presetn` itself, and an APB
-access that the APB side decided just before it saw the core go into reset
-waits one cycle and is decided again. The RTL, testbench and specification
-changes are patches in `eco/release_1_4`, applied after those of
-`eco/release_1_3`, and `flow/top/eco_reset.tcl` reconnects 8 more of the
-top's spare gates on release 1.3's routed top. Run E3 in `runs/` gives the
-stage, its gates and the slack of the touched paths. Release 1.2's RTL,
-flow and configurations stay as they are, so `make` still builds releases
-1.2 and 1.3. The lanes, the top's outline and its pins are release 1.2's,
-and so is its LEF but for obstruction rectangles where new wires run.
+The figures below are release 1.4's (run R9), kept for its commit 9b06c76.
 
 ### Releases
 

@@ -207,3 +207,20 @@ Directions that the figures drop:
 
 Not checked in M1: the top's sign-off (only the lane's timing and power
 ran), its power and drop, and hold at SS.
+
+What followed
+-------------
+
+The threshold price did what was projected at synthesis (20.7% SLVT) but
+not after layout: in W1 and W2 the repair took the lane to 30.5% SLVT, where
+M1's synthesis at the default price had left it at 18.7%, and the lane's
+utilization at the floorplan stayed at 55.5%, over the 54% at which its
+outline was frozen (M1 already had 55.4%, which the first plan missed). The
+price went back to its default, and the lane's synthesis now aims at 1.09
+times the period, about the clock at which the outline was frozen, leaving
+the last 9% to the layout's repair. Three scratch lanes at aims of 1.03, 1.06
+and 1.09 gave 54.9%, 54.8% and 54.4% utilization and 26.7%, 27.9% and
+25.1% SLVT after repair (counts by the DEF's cell names), each with the
+flow's final setup between +14.4 and +15.4 ps; W3 took 1.09. With it the
+lane has 26,503 placed cells and the top 51,918, and flat timing gives
++16.31 ps setup at SS and +9.00 ps hold at FF (run W3).

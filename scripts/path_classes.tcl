@@ -1,11 +1,22 @@
 # DATABASE AND CORNERS
-# A placed or routed database of either level, with wires estimated from the
-# global route where it has one, else from the placement.
+# A placed or routed database of either level. CLASS_PARASITICS is placement
+# or global_route (a leading dash is taken too) for wires estimated from the
+# placement or from the global route, or the path of a SPEF file of a routed
+# database, read at every corner (ASAP7 has one set of extraction rules).
 read_db $::env(CLASS_DB)
 source [file join [file dirname [info script]] .. flow top top_corners.tcl]
 read_top_corners $::env(PLATFORM_DIR) $::env(CLASS_BLOCK_VIEWS) $::env(CLASS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics $::env(CLASS_PARASITICS)
+set parasitics [string trimleft $::env(CLASS_PARASITICS) -]
+if {$parasitics in {placement global_route}} {
+  estimate_parasitics -$parasitics
+} elseif {[file isfile $::env(CLASS_PARASITICS)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(CLASS_PARASITICS)
+  }
+} else {
+  error "CLASS_PARASITICS: $::env(CLASS_PARASITICS) is neither placement, global_route nor a SPEF file"
+}
 # Before the tree is built the clocks are ideal.
 if {$::env(CLASS_CLOCKS) eq "ideal"} {
   unset_propagated_clock [all_clocks]

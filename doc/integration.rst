@@ -7,9 +7,10 @@ polarization, and the transmit DSP deals frames to them round-robin. The
 symbol source feeds each slice from the west, and the slice combiner sits in
 the slice's notch and takes its output there. These notes give what the chip
 needs from a slice and what a slice needs from the chip. Figures name the run
-that made them. They describe release 1.4, whose release run is R9; release
-1.3's and 1.2's figures are those of release 1.3's run R8, which signed off
-both, and release 1.1's those of its release run R6.
+that made them. They describe release 2.0, the 1.2 GHz grade, whose release
+run is R10; release 1.4's figures are those of its run R9, release 1.3's and
+1.2's those of release 1.3's run R8, and release 1.1's those of its release
+run R6.
 
 Releases
 --------
@@ -66,7 +67,7 @@ asserted (Campion-CFR interface, Ports in reset):
   falls, through gates alone. Sign-off bounds the time from ``rst_n`` at the
   pin to the source's register at 1.82 ns with the source's 455 ps
   included; the path inside the slice takes 581 ps at SS and 274 ps at FF
-  (run R9, ``make eco3-reset-times``). So no word is transferred from the third ``clk`` edge
+  (run R9, ``make eco3-reset-times`` at release 1.4's commit). So no word is transferred from the third ``clk`` edge
   after the fall, and in practice from the second once the pin has been low
   for about 1.04 ns (581 ps and the 455 ps). Up to release 1.3 words were transferred at the
   first four edges of a core reset. Every word offered from the fall on is
@@ -98,21 +99,61 @@ size and pins, and its obstructions differ where new wires run. Eight more
 spare gates are joined to the logic and 15 nets are routed again; against
 release 1.3, 31 nets are routed differently, against release 1.2
 116 (run R9). The func constraints add release 1.4's bounds on
-the paths from the reset pins (``constraints/cfr_top.func.release_1_4.sdc``),
+the paths from the reset pins (a constraints file of its own at release
+1.4's commit, folded into the top's func constraints in release 2.0),
 and release 1.4's hand-off constraints and views carry them. At the pins
-(Port timing, from the views of R9), ``sym_ready``'s latest clock to output
+(from the views of R9), ``sym_ready``'s latest clock to output
 rises from 519.3 to 576.6 ps at SS and the APB outputs' from 601.4 to
 674.8 ps, through the new gates, within their budgets; ``rst_n``'s setup
 figure is now that of its way to the word register (293.5 ps at SS), and the
 views carry the arcs from ``rst_n`` to ``sym_ready`` and from ``apb_presetn``
 to ``apb_pready``. The other port figures move by under 1 ps.
 
+Release 2.0 is the slice at 1.2 GHz, on a new base with release 1.4's
+function, and drops into the chip's floorplan in place of release 1.x. What
+the chip sees change:
+
+* ``clk`` is 833.33 ps (1.2 GHz); ``apb_pclk`` stays at 4 ns and scan shift
+  at 100 MHz. Latencies in cycles are release 1.4's: the search loop is 11
+  cycles, a frame 320, and a frame leaves 320 x 833.33 ps = 266.7 ns after
+  the last, four samples a cycle, 4.8 GS/s.
+* The port budgets are unchanged in ns (``sym_*`` 455 ps each way,
+  ``out_*`` 320 ps, ``apb_*`` 1.8 ns), so they take a larger share of the
+  period.
+* The bounds from the reset pins to the ready ports follow the period:
+  ``rst_n`` to the source's register 1.67 ns (two periods) with the source's
+  455 ps, to the word register 0.83 ns, ``apb_presetn`` to the master's
+  register 3 ns as before. Inside the slice the paths take
+  415.1 ps to ``sym_ready``, 512.3 ps to the word register and 308.9 ps
+  from ``apb_presetn`` to ``apb_pready`` at SS, and 211.6, 256.1 and
+  170.8 ps at FF (run R10, ``make reset-times``).
+* ``rst_n`` must still be held for 40 ``clk`` cycles, now 33.3 ns; the
+  specification's lengths are in cycles and still cover every synchronizer,
+  pipe and handshake (Campion-CFR specification, section Resets).
+* Virus power is 249.0 mW for the slice (25.5 mW a
+  lane), against 232.6 mW at 1.1 GHz (run R9); the drop at 1.25 times virus
+  power is 2.156%.
+* The views are new: Liberty, LEF, netlist, SPEF and SDC of both levels
+  (``make views``), at 833.33 ps. The top's outline, pins, pin order and
+  bumps are release 1.2's; the lanes keep their outline and have a new
+  inside.
+* ``ID`` still reads 0x43465232, so software cannot tell release 2.0 from
+  release 1.4 by ``ID``.
+
 Sign-off times without coupling between wires, and the slice has had no
 noise analysis. Release 1.2's long nets, the lanes' buses over the spine
-among them, carry no buffers against coupling. Only the nets from
-``rst_n`` and ``apb_presetn`` to the reset synchronizers' asynchronous pins
-are routed at double spacing. The chip's noise analysis should include the
-slice.
+among them, carry no buffers against coupling. In release 2.0 the nets
+from ``rst_n`` and ``apb_presetn`` to the reset synchronizers' asynchronous
+pins and to the gates of ``sym_ready``, the word register and
+``apb_pready`` are routed at double spacing (12 nets). The long net classes
+are protected as follows: the lanes' buses over the spine by their timing
+margin alone and their registers at both ends (on the routed top the search
+buses keep over 60 ps of setup, the transmit buses +19.7 ps by the sign-off
+command and +16.31 ps in flat timing, run R10; their hold is over 28 ps at
+FF by the path classes of R10's record); the reset
+branches by double spacing; ``scan_en`` by its buffer tree and the scan
+mode's 10 ns period, since it is held low in func. The chip's noise
+analysis should include the slice.
 
 Outline and pins
 ----------------
@@ -124,7 +165,11 @@ and uses M8 and M9 for its supply mesh, so no layer over the slice is free for
 the chip's wiring. The notch is empty on every layer in the LEF and in the
 GDS of T9, and the combiner may use all layers there. Release 1.2 keeps the
 outline and the pins of T9: the pin section of its DEF (run R7) is the same,
-shape for shape.
+shape for shape. So does release 2.0: the pin section of R10's top DEF
+equals that of release 1.2's floorplan, rebuilt from its commit cca5447, in
+every pin's name, direction, layer, shape and place, and in their order
+(only the nets behind ``scan_out[32]`` to ``scan_out[36]`` have the scan
+port buffers' names); its bump list is the same file.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +216,7 @@ Clocks and resets
      - func
      - shift
    * - ``clk``
-     - 909.09 ps (1.1 GHz)
+     - 833.33 ps (1.2 GHz; 909.09 ps in releases 1.0 to 1.4)
      - 10 ns
    * - ``apb_pclk``
      - 4 ns, asynchronous to ``clk``
@@ -183,9 +228,9 @@ sinks with that delay, as the slice does with its lanes.
 
 Skew is measured as the Campion-CFR specification, section Clocks, defines
 it, by flat timing through the hierarchy. The clock tree's own latency report
-is not the measure. On release 1.2's layout the worst pair is 15.7 ps at SS
-and 16.3 ps at FF, against the limit of 100 ps (run R7; release 1.1 had
-27.8 ps at SS).
+is not the measure. On release 2.0's layout the worst pair is
+19.1 ps at SS and 14.9 ps at FF, against the limit of
+100 ps (run R10; release 1.2 had 15.7 and 16.3 ps, run R7).
 
 Both resets are active low, asserted asynchronously and released through
 two-stage synchronizers inside the slice. Each may be asserted alone. What
@@ -208,35 +253,36 @@ specification, section Resets.
 Slack
 -----
 
-The slice meets setup and hold at every corner in both modes (release run
-R7). Flat timing (``make flat-timing``) links every lane as its own netlist
-and parasitics. The sign-off command times the lanes by their Liberty
-views.
+The slice meets setup and hold at every corner in both modes at 833.33 ps
+(release run R10). Flat timing (``make flat-timing``) links every lane as
+its own netlist and parasitics. The sign-off command times the lanes by
+their Liberty views.
 
 .. list-table::
    :header-rows: 1
 
    * - slack
-     - flat timing, R7
-     - sign-off, R7
-     - release 1.1, flat and sign-off (R6)
+     - flat timing, R10
+     - sign-off, R10
+     - release 1.4 at 909.09 ps, flat and sign-off (R9)
    * - setup at SS
-     - +16.21 ps
-     - +26.0 ps
-     - +16.07 ps, +44.9 ps
+     - +16.31 ps
+     - +19.7 ps
+     - +16.21 ps, +26.3 ps
    * - hold at SS
-     - +27.29 ps
+     - +27.40 ps
      - +27.1 ps
-     - +25.86 ps, +25.5 ps
+     - +27.16 ps, +27.1 ps (R7)
    * - hold at FF
-     - +10.26 ps
-     - +10.1 ps
-     - +9.20 ps, +8.7 ps
+     - +9.00 ps
+     - +10.0 ps
+     - +10.26 ps, +10.1 ps
 
-The worst flat setup path of run R7 runs in the top, from the multiplexer to a
-peak tracker (+16.21 ps). The next ones end inside the lanes, in each lane's
-transmit slot shift (+23.02 ps), which the top's sign-off sees only through
-the lane's views.
+The worst flat setup path of run R10 runs from lane 1's transmit slot shift
+over the spine into the top's transmit sum (+16.31 ps). The next ones end
+inside the lanes, in each lane's transmit slot shift (+17.60 ps), which the
+top's sign-off sees only through the lane's views. The worst hold path at FF
+is a peak tracker's two-cell path from ``square`` to ``larger`` (+9.00 ps).
 
 Port timing
 -----------
@@ -270,7 +316,8 @@ sooner than its budget before the next one. Every port is driven by a
      - 4 ns
 
 The mean clock arrival that the budgets count from, by the sign-off report
-of run R7, is the same in both modes.
+of run R10, is the same in both modes (release 1.2 to 1.4: 348.3 ps and
+198.3 ps at SS, run R7).
 
 .. list-table::
    :header-rows: 1
@@ -280,23 +327,29 @@ of run R7, is the same in both modes.
      - TT
      - FF
    * - ``clk``
-     - 348.3 ps
-     - 259.8 ps
-     - 210.4 ps
+     - 368.8 ps
+     - 270.1 ps
+     - 215.8 ps
    * - ``apb_pclk``
-     - 198.3 ps
-     - 147.0 ps
-     - 118.7 ps
+     - 215.8 ps
+     - 158.9 ps
+     - 127.8 ps
 
 The chip times the slice with its Liberty views, which are written in func
-mode. The table below is generated from release 1.4's views of R9
+mode. The table below is generated from release 2.0's views of R10
 (``make integration-tables``) and gives the worst of each port group at the
 slice's pins, with no input slew and 5 fF on each output. It counts from the
 edge at the slice's clock pin, so the clock tree rows are the insertion delay
 that the chip's tree must balance. The resets' figures stand for their bound
 on the assertion, not for a register's setup. From release 1.4 the views
 also carry arcs through gates alone from ``rst_n`` to ``sym_ready`` and from
-``apb_presetn`` to ``apb_pready``.
+``apb_presetn`` to ``apb_pready``. Against release 1.4's views (R9), the
+``clk`` tree is 12.7 ps longer at SS (366.7 ps latest), the APB inputs' setup
+figure fell from 809.1 to 608.7 ps and ``rst_n``'s from 293.5 to 148.1 ps,
+and ``sym_ready``'s latest clock to output from 576.6 to 528.8 ps, since the
+gates that release 1.4 joined from spare cells are now synthesized with the
+rest; the APB outputs' latest rose from 674.8 to 739.7 ps, within their
+budget.
 
 .. csv-table::
    :file: port_timing.csv
@@ -350,32 +403,40 @@ gives, so every figure is an estimate.
    :header-rows: 1
 
    * - part
-     - virus (``+test=virus``), release 1.4 (R9)
+     - virus (``+test=virus``), release 2.0 at 1.2 GHz (R10)
+     - virus, release 1.4 (R9)
      - virus, release 1.3 (R8)
      - sustained workload (``+test=workload``), release 1.3 (P2)
      - virus, release 1.2 (R8)
      - virus, release 1.1 (R6)
    * - lane, each
+     - 25.5 mW
      - 23.9 mW
      - 23.9 mW
      - 23.1 mW
      - 23.9 mW
      - 28.9 mW
    * - top without the lanes
+     - 45.1 mW
      - 41.4 mW
      - 41.4 mW
      - 34.5 mW
      - 41.5 mW
      - 43.9 mW
    * - slice
+     - 249.0 mW
      - 232.6 mW
      - 232.6 mW
      - 219.0 mW
      - 232.7 mW
      - 275.5 mW
 
-The lane's saving against release 1.1 is its SRAM clock gates, and the top's
-is the crosstalk buffers that its repair no longer adds. Run P1 gives
+Release 2.0 draws 7.1% more than release 1.4 at 9.1% more clock: the lane
+without its SRAMs' added 8 mW rose by 10.0% and the top without the lanes by
+9.0% (run R10, by kind in its record). No sustained workload power was
+measured for release 2.0. The lane's saving against release 1.1 is its SRAM
+clock gates, and the top's is the crosstalk buffers that its repair no
+longer adds. Run P1 gives
 release 1.1's power by unit and kind, and run R7 release 1.2's. Run P2 is
 ``make eco-workload-power`` on the working build of release 1.3, whose
 final layouts are those of R8 file for file: the power check alone, with the
@@ -396,23 +457,29 @@ the chip's. Inside the slice the budget is shared as below.
 
    * - level
      - share at virus power
-     - result, R7
+     - release 2.0 (R10)
+     - release 1.2 (R7)
      - release 1.1 (R6)
    * - lane
      - 0.8%
+     - 0.419% on VDD, 0.438% on VSS
      - 0.417% on VDD, 0.435% on VSS
      - 0.689%
    * - top
      - 1.6%
+     - 1.287% (9.01 mV) on VDD, 0.837% (5.86 mV) on VSS
      - 1.184% (8.29 mV) on VDD, 0.839% (5.88 mV) on VSS
      - 1.262% on VDD, 0.963% on VSS
    * - slice at 1.25 times virus power
      - 3%
+     - 2.156%
      - 2.024%
      - 2.439%
 
 The top's worst VDD point is a clock buffer at the hub's north-east corner,
-under the notch's east end, which is the farthest point from a VDD bump.
+under the notch's east end, which is the farthest point from a VDD bump
+(R10: ``clkbuf_leaf_118__2964_`` at (417.8, 163.4) um). Release 1.4's
+drop at 1.25 times virus power was 2.018% (R9).
 
 Supply and bumps
 ----------------
@@ -476,13 +543,11 @@ outputs, which a plain figure cannot carry, so the files leave the output
 ports less margin than the project's constraints do (at SS, func mode, up to
 32.6 ps at the lane and 40.4 ps at the top).
 
-Release 1.4's top goes to ``build/handoff/cfr_top_eco3``, release 1.3's to
-``build/handoff/cfr_top_eco2``, release 1.2's to ``build/handoff/cfr_top``
-and the lane, which all three share, to ``build/handoff/cfr_lane``. The LEFs
-of releases 1.3 and 1.4 have release 1.2's size and pins, shape for shape;
-only some of their obstruction rectangles differ, where the changes routed
-new wires. Release 1.4's constraints are release 1.2's func constraints with
-release 1.4's lines, joined into one file for each mode.
+The top goes to ``build/handoff/cfr_top`` and the lane to
+``build/handoff/cfr_lane``. Release 2.0's func constraints carry release
+1.4's bounds on the paths from the reset pins, restated for the new period,
+so its hand-off constraints and views carry them too. Releases 1.2 to 1.4
+write their views from their own commits.
 
 ``make views-check`` checks each view against its source once:
 
@@ -524,62 +589,66 @@ views, and each is refused under the item it breaks:
 * func constraints with a ``source`` of the sign-off SDC library, which the session
   refuses as well
 
-The views of releases 1.4, 1.3 and 1.2 were written and checked on the
-release run R9's checkout, at its commit 9b06c76, right after the run, in
-5 minutes; no layout stage ran again. Every item of the lane's and the three
-tops' views passed. The timing views agreed with the routed databases within
-0.40 ps for the lane, 1.37 ps for release 1.2's top and 1.38 ps for releases
-1.3 and 1.4, at SS, TT and FF in func mode and at SS and FF in shift mode;
-release 1.4's views carry 8 more figures, the arcs from the reset pins. The
-plain constraints gave the project's port timing within 0.01 ps at SS and at
-FF, the rounding of the written figures. Against the project's constraints
-with the reconvergence credit, they leave the outputs at most 19.8 ps
-(lane), 34.2 ps (releases 1.2 and 1.3) and 46.2 ps (release 1.4) less slack
-at SS, and 10.1 ps, 11.4 ps, 15.8 ps and 25.9 ps at FF. No shape of a top's
-LEF or GDS lies in the notch. Release 1.3's and 1.2's views were first
-checked on run R8's checkout at commit 2da2f26 with the same results.
+The views of release 2.0 were written and checked on the release run R10's
+checkout, at its commit 3bc6799, right after the run, in 7 minutes; no
+layout stage ran again. Every item of the lane's views passed, and every
+item of the top's but two. The func views agreed with the routed databases
+within 1.86 ps at SS, TT and FF at both levels, and the lane's shift views
+too. In the top's shift views five hold figures, of ``test_mode`` and
+``apb_presetn`` against ``apb_pclk``, are up to 4.62 ps larger than the
+routed database's own timing (``test_mode`` hold fall at SS: view
+-122.54 ps, timing -127.16 ps; two more at SS and two at FF, over the
+check's 2 ps), so ``views-check`` fails on them. In each the view asks
+for more hold than the database, so a chip timed with the view is not led
+to pass a miss; the cause was not found, and the item is listed in
+``signoff/pending``. The plain constraints gave the project's port timing
+within 0.01 ps at SS and at FF. Against the project's constraints with the
+reconvergence credit, they leave the top's outputs at most 37.4 ps less
+slack at SS and 30.6 ps at FF. No shape of the top's LEF or GDS lies in the
+notch. Release 1.4's views (run R9) passed every item.
 
 Known weaknesses
 ----------------
 
-* Five top mutants survive with no test at the ports (26 of 30 caught in
-  run M1, at the bar, and 19 of 20 in control). The design review gives the
-  argument for each in rows DR-15 to DR-18. The two urgent-write mutants of
-  DR-16 break the lanes' write-wait assertion in the bench runs, but the
-  mutant check compiles the RTL without assertions and compares ports only,
-  so it does not count them as caught.
+* Release 2.0 is not signed off. The locked testbench's ``core_down_access``
+  run fails at 833.33 ps on its own set-up check: it holds ``rst_n`` for 40
+  ``clk`` cycles, 33.3 ns, and expects its second write, which ends 35.3 ns
+  after ``rst_n`` falls, to fall inside that reset (design review DR-55).
+  Every physical, timing, power and drop check passes at both levels (run
+  R10).
+* The bound from ``rst_n`` to the source's ready register is two periods,
+  1.67 ns with the source's 455 ps, against 1.82 ns at 1.1 GHz.
+* ``ID`` reads 0x43465232 in releases 1.3, 1.4 and 2.0, so software cannot
+  tell the 1.2 GHz grade from release 1.4 by ``ID``.
+* Five top mutants survive with no test at the ports (27 of 30 caught in run
+  R10's ``cfr_top_bars``, 18 of 20 in control), and the lane's draw leaves
+  four (28 of 30, 18 of 20). The design review gives the argument for the
+  top's in rows DR-15 to DR-18. The locked bench takes no new test.
 * The lane's equivalence check in CI pairs registers freely, not one to one,
   and leaves the scan outputs out.
-* Hold at FF is the thinnest margin, +10.26 ps in flat timing and +10.1 ps
-  by the sign-off command (run R7).
-* Sign-off has no crosstalk or noise analysis, and release 1.2's long nets
-  carry no buffers against coupling (Releases).
+* Hold at FF is the thinnest margin, +9.00 ps in flat timing and +10.0 ps
+  by the sign-off command (run R10).
+* Sign-off has no crosstalk or noise analysis, and the long nets carry no
+  buffers against coupling (Releases).
 * The drop analysis loads each lane supply pin at the middle of its M6 shape,
   where the lane really draws its current all along the pin (run D1), so the
   top's figures at the lanes' pins are conservative.
 * The plain hand-off constraints give each port budget as a figure for the
   routed tree at SS or FF, without the reconvergence credit at the outputs,
-  so they leave the outputs up to 46 ps less margin than the project's
-  constraints (release 1.4's top at SS).
+  so they leave the outputs up to 37.4 ps less margin than the project's
+  constraints (the top at SS, R10).
+* Five hold figures of the top's shift views are up to 4.62 ps more
+  pessimistic than the routed database's timing (Hand-off views).
 * The zero outside frames needs a core reset with ``clk`` running after
   power-up and after scan shift (Releases).
 * The three SPEF files of each level are one extraction, so the wires'
   parasitics are the same at every corner.
-* Up to release 1.3 ``sym_ready`` falls only at the fourth ``clk`` edge of
-  a core reset, so words offered at the edges before it are taken and lost
-  (design review DR-40). From release 1.4 it falls with ``rst_n``,
-  asynchronously, and ``apb_pready`` with ``apb_presetn``; a word or an access
-  within the bounds of the Releases section can still complete and is lost,
-  and the source's or master's ready register can go metastable unless it is
-  reset with the pin (DR-43, DR-45). A stray start in about the last six
-  cycles before a core reset can still leave ``ERROR.first_early`` clear.
+* From release 1.4 ``sym_ready`` falls with ``rst_n``, asynchronously, and
+  ``apb_pready`` with ``apb_presetn``; a word or an access within the bounds
+  of the Releases section can still complete and is lost, and the source's
+  or master's ready register can go metastable unless it is reset with the
+  pin (DR-43, DR-45). A stray start in about the last six cycles before a
+  core reset can still leave ``ERROR.first_early`` clear.
 * The APB side sees a core reset up to about 20 ns late, and core register
   accesses completing before then return snapshots from before the reset or
   start a BIST that runs after it (DR-47).
-* In releases 1.3 and 1.4 the distributor's path from ``word_count`` to
-  ``sym_ready``'s register runs through a spare gate and has +28.9 ps at SS
-  (run R8), against +159.7 ps in release 1.2's stage timing; the top's worst
-  path (+26.3 ps) is elsewhere.
-* Release 1.4's new branches from the reset pins to the ready gates are not
-  routed at double spacing, and a glitch on them reaches ``sym_ready`` or
-  ``apb_pready``.

@@ -568,3 +568,13 @@ column are in this folder.
      - 
      - 
      - 
+   * - R10
+     - lane, top
+     - make -j 2 signoff SIGNOFF_ARGS=--release on 3bc6799 at 833.33 ps in 50 min: SIGNOFF FAIL at both levels on the locked bench's core_down_access run alone and the checks that need every run (bench, coverage, mutants, gatesim; the top's levels), every physical, timing, power and drop check passing; cfr_lane_bars and cfr_top_bars pass coverage, mutants and gatesim; own checks pass but reset-random (core_down_access from all three starts); flat +16.31 / +9.00 ps; 249.0 mW; drop 2.156%; 26,503 and 51,918 cells; views-check afterwards fails on five hold figures of the top's shift views (up to 4.62 ps pessimistic)
+     - +22.0 / +19.7
+     - 0
+     - +14.4 / +10.0
+     - 
+     - 0
+     - 8,443 / 112,291 (die)
+     - R10_release_2_0.rst

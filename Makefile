@@ -23,19 +23,33 @@ sim:
 	cd $(PROJECT_ROOT) && $(call simulate_bench,$(PROJECT_ROOT)/designs/cfr_top.json,$(PROJECT_ROOT)/build/sim)
 
 # CONTINUOUS INTEGRATION
-ci: ci-lock ci-function ci-flow ci-early
+# The sign-off command's function checks run in the background beside the
+# lane's flow and the early runs, whose own order is kept; the top's mutant
+# check is the longest of them (run C5: 824 s of the 1,317 s that the two
+# parts took one after the other). The function checks' report comes after
+# the rest, and either part's failure fails CI.
+ci: ci-lock
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci_function.log 2>&1 & function=$$!; \
+	status=0; $(MAKE) --no-print-directory ci-flow ci-early || status=1; \
+	wait $$function || { status=1; echo "ci-function failed"; }; \
+	cat $(SIGNOFF_OUT)/ci_function.log; \
+	exit $$status
 
 ci-lock:
 	$(SIGNOFF) lock
 
 # $(call function_items,config:checks pairs): sign-off runs side by side,
-# four cores each, with their reports one after another in the log.
+# CI_CORES_<config> cores each (four unless set), with their reports one
+# after another in the log.
+CI_CORES_cfr_top_bars := 6
 define function_items
 @mkdir -p $(SIGNOFF_OUT)
 @pids=; for item in $(1); do \
   config=$${item%%:*}; checks=$${item##*:}; \
-  echo "$(SIGNOFF) run signoff/$$config.toml --only $$checks --out $(SIGNOFF_OUT)/ci_$$config -j 4"; \
-  $(SIGNOFF) run signoff/$$config.toml --only $$checks --out $(SIGNOFF_OUT)/ci_$$config -j 4 \
+  cores=4; $(foreach config,$(filter CI_CORES_%,$(.VARIABLES)),[ "$$config" = "$(config:CI_CORES_%=%)" ] && cores=$($(config));) \
+  echo "$(SIGNOFF) run signoff/$$config.toml --only $$checks --out $(SIGNOFF_OUT)/ci_$$config -j $$cores"; \
+  $(SIGNOFF) run signoff/$$config.toml --only $$checks --out $(SIGNOFF_OUT)/ci_$$config -j $$cores \
     > $(SIGNOFF_OUT)/ci_$$config.log 2>&1 & \
   pids="$$pids $$!"; \
 done; \

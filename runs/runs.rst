@@ -578,3 +578,13 @@ column are in this folder.
      - 0
      - 8,443 / 112,291 (die)
      - R10_release_2_0.rst
+   * - C5
+     - CI
+     - .ci/run with an empty HOME on a clean clone of ebd3c2a (R10's records): exit 0 in 1,317 s, 21 min 57 s, by the machine's clock, over the 20-minute aim; the function checks took 824 s (the top's mutant check the longest, the other three done by 312 s) and the lane's flow and early runs the 491 s after them, so CI now runs the two side by side
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

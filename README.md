@@ -160,13 +160,16 @@ figure that touches the SRAMs is an estimate.
 
 ## Building
 
-The test command is `bash .ci/run`, which runs `make -k ci`:
+The test command is `bash .ci/run`, which runs `make -k ci`. After
+`signoff lock`, the sign-off command's function checks run in the background
+beside the lane's flow and the early runs, and their report follows:
 
 * `signoff run --only lock,design,bench` for the lane and the top, and
   `signoff run --only coverage,mutants` for their `_bars` configurations,
-  four side by side at four cores each; the bench check of both levels fails
-  on the `core_down_access` run (DR-55) and is listed in `signoff/pending`,
-  where it stays open rather than failing CI;
+  four side by side at four cores each (six for `cfr_top_bars`, whose
+  mutant check is the longest); the bench check of both levels fails on the
+  `core_down_access` run (DR-55) and is listed in `signoff/pending`, where
+  it stays open rather than failing CI;
 * the lane's flow through global placement, with checks that fail on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply, and the equivalence check of that netlist against

@@ -588,3 +588,13 @@ column are in this folder.
      - 
      - 
      - 
+   * - C6
+     - CI
+     - .ci/run with an empty HOME on a clean clone of c3e886e, the function checks in the background beside the lane's flow and the early runs, the top's _bars run at six cores: exit 0 in 668 s, 11 min 8 s, by the machine's clock; the function checks ended at 666 s (cfr_top_bars the last), the early runs at 465 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

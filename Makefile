@@ -80,7 +80,9 @@ SIGNOFF_LEVELS := cfr_lane cfr_top cfr_lane_bars cfr_top_bars
 signoff: signoff-lane signoff-top signoff-bars signoff-checks
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "$$level: sign-off exit $$(cat $(SIGNOFF_OUT)/$$level.exit)"; done
-	@! grep -qv '^0$$' $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).exit)
+	@echo "own checks: exit $$(cat $(SIGNOFF_OUT)/own_checks.exit)"
+	@for file in $(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF_OUT)/$(level).exit) $(SIGNOFF_OUT)/own_checks.exit; do \
+	  [ "$$(cat $$file 2>/dev/null)" = 0 ] || { echo "not passed: $$file"; exit 1; }; done
 
 # A level's failure is kept in its exit file, so that the other levels and
 # the own checks still run and the whole picture comes out of one run.
@@ -104,8 +106,10 @@ signoff-bars: lane-final top-final
 	done
 
 # Overrides named DFT_* point the checks at the final netlists and leave the
-# layout stages' stamps alone.
+# layout stages' stamps alone. Their exit is kept like a level's, so that
+# make signoff still prints every verdict when one of them fails.
 signoff-checks: signoff-top
 	$(MAKE) -k flat-timing target-check cell-counts lane-scan-check lane-reset-check top-scan-check top-reset-check \
 	  reset-random reset-times reset-times-selftest \
-	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v
+	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v; \
+	  echo $$? > $(SIGNOFF_OUT)/own_checks.exit

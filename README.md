@@ -190,8 +190,10 @@ Other targets:
   the project's own checks (flat timing, targets and drop goal, cell counts
   and their goals, scan shift and reset on the final netlists, the reset runs
   from random starts and the times from the reset pins with its self-test).
-  It prints every verdict and fails if a configuration or an own check
-  failed.
+  It prints every verdict and fails if a configuration or the own checks
+  failed or left no exit. (In R10 it stopped at the own checks' failure
+  before printing the verdicts; from 2.0's records on, the own checks keep
+  their exit like the levels.)
 * `make reset-random` runs the reset tests from three random two-state
   starts of the top's registers each, all of them, and then fails if any
   failed.

@@ -99,7 +99,16 @@ Coverage and mutants without the failing run
                    seed3 and ones: pass
 
 The ``_bars`` runs leave out ``core_down_access``, so their figures are
-those of eleven of the twelve bench runs. The lane's draw caught 29 of 30
+those of eleven of the twelve bench runs. The lines and branch that the
+lane's bars miss (``cfr_lane_buffer.sv`` 103, 104 and 166, the second entry
+of the write queue) were covered in release 1.4's lane run with every run
+(100%, R9), so ``core_down_access`` is the run that reaches them. Two other
+twelfth runs from the bench's own tests were tried for the lane's bars in a
+scratch copy (``signoff run --only coverage``): ``backtoback`` then ``mix``
+covered the same 433 of 435 lines, and ``mix`` (seed 2) then ``backtoback``
+failed the bench's cadence check, since ``backtoback`` checks every frame of
+the run and ``mix`` leaves gaps on purpose. The bars keep ``backtoback``
+alone. The lane's draw caught 29 of 30
 with every run in release 1.4 (run R9) and 28 here; which of the two lane
 survivors the left-out run caught there was not looked up. The locked bench
 cannot take a new test, so the four lane survivors and the top's five stay

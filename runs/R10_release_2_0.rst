@@ -78,6 +78,28 @@ The project's own checks (``make signoff-checks``):
 So ``make signoff`` ended with the failure of ``reset-random`` (listed in
 ``signoff/pending``), after every other own check had passed.
 
+Repeat on the final commit (R11)
+--------------------------------
+
+Run R11 is the same command on a fresh clone of commit 18164c0, which
+changes only records, scripts of the records, CI and the last step of
+``make signoff`` after 3bc6799, with an empty build folder. It took 3,177 s,
+53 minutes. Its final DEFs of both levels are R10's byte for byte, its GDS
+files are R10's by KLayout's layout comparison (the files differ only in
+their time stamps), and every verdict, figure and own check is R10's. The
+new last step printed every verdict::
+
+   cfr_lane: sign-off exit 1
+   cfr_top: sign-off exit 1
+   cfr_lane_bars: sign-off exit 0
+   cfr_top_bars: sign-off exit 0
+   own checks: exit 2
+   not passed: /work/rel21/build/signoff/cfr_lane.exit
+
+``make views views-check`` on R11's checkout (110 s after the run, the
+layouts being done) gave R10's result: every item of the lane's views
+passes, and the top's fail on the same five shift-view hold figures.
+
 Coverage and mutants without the failing run
 --------------------------------------------
 

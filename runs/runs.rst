@@ -598,3 +598,13 @@ column are in this folder.
      - 
      - 
      - 
+   * - R11
+     - lane, top
+     - R10's command on a clean clone of 18164c0 in 53 min: final DEFs byte for byte and GDS by layout comparison R10's, the same verdicts, figures and own checks; make signoff now prints every verdict and the own checks' exit; views-check gives R10's result
+     - +22.0 / +19.7
+     - 0
+     - +14.4 / +10.0
+     - 
+     - 0
+     - 8,443 / 112,291 (die)
+     - R10_release_2_0.rst

@@ -25,7 +25,9 @@ frame rate in cycles. Releases 1.3's and 1.4's changes are folded into the
 sources, and the ECO stages and their configurations are gone from main.
 
 **Release 2.0 is not signed off.** Its release run R10 (50
-minutes, commit 3bc6799) ended as follows:
+minutes, commit 3bc6799) ended as follows, and run R11, the same command on
+a clean clone of 18164c0, gave the same DEFs byte for byte and the same
+verdicts and figures:
 
 ```
 SIGNOFF FAIL cfr_lane (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim

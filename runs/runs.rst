@@ -608,3 +608,13 @@ column are in this folder.
      - 0
      - 8,443 / 112,291 (die)
      - R10_release_2_0.rst
+   * - C7
+     - CI
+     - .ci/run with an empty HOME on a clean clone of 2785e9f (R11's record): exit 0 in 667 s, 11 min 7 s, by the machine's clock
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

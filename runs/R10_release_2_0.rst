@@ -378,7 +378,13 @@ Not run or not checked
   (``test_mode`` hold fall at SS: view -122.54 ps, timing -127.16 ps),
   over the check's 2 ps. Each is the view asking more hold than the
   database, so a chip timed with the view is not led to pass a miss. The
-  cause was not found. Every other figure agreed within 2 ps (func views
+  fall figures of both ports end at the same register
+  (``u_apb_regs.bist_pending``, on a plain branch of the ``apb_pclk`` tree)
+  and deviate by the same amount at each corner (4.62 ps at SS, 2.06 ps at
+  FF), so the difference lies in that register's check as the timing
+  model's writer computes it, not in each port's path. A view written in a
+  scratch session with no ``set_driving_cell`` at all gave the same figures.
+  The cause was not found. Every other figure agreed within 2 ps (func views
   within 1.86 ps). The item stays failed and is listed in
   ``signoff/pending``.
 * ``make integration-tables`` wrote ``doc/port_timing.csv`` from R10's

@@ -42,7 +42,7 @@ ci-lock:
 # $(call function_items,config:checks pairs): sign-off runs side by side,
 # CI_CORES_<config> cores each (four unless set), with their reports one
 # after another in the log.
-CI_CORES_cfr_top_bars := 6
+CI_CORES_cfr_top := 6
 define function_items
 @mkdir -p $(SIGNOFF_OUT)
 @pids=; for item in $(1); do \
@@ -59,13 +59,9 @@ for item in $(1); do cat $(SIGNOFF_OUT)/ci_$${item%%:*}.log; done; \
 exit $$status
 endef
 
-# The locked testbench's core_down_access run cannot pass at 833.33 ps (see
-# signoff/pending), and coverage and mutants need every run to pass, so
-# they are measured by each level's _bars configuration, which runs
-# backtoback without it.
 ci-function:
-	$(call function_items,cfr_lane:lock$(COMMA)design$(COMMA)bench cfr_top:lock$(COMMA)design$(COMMA)bench \
-	  cfr_lane_bars:coverage$(COMMA)mutants cfr_top_bars:coverage$(COMMA)mutants)
+	$(call function_items,cfr_lane:lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants \
+	  cfr_top:lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants)
 
 ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-check lane-scan-selftest lane-reset-selftest lane-equiv-selftest
 
@@ -75,9 +71,9 @@ ci-early: lane-early top-early top-check
 # Each level is rebuilt to GDS first, the lane before the top, whose check
 # of the levels reads the lane's own run. The project's own checks then run
 # on the final netlists.
-SIGNOFF_LEVELS := cfr_lane cfr_top cfr_lane_bars cfr_top_bars
+SIGNOFF_LEVELS := cfr_lane cfr_top
 
-signoff: signoff-lane signoff-top signoff-bars signoff-checks
+signoff: signoff-lane signoff-top signoff-checks
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "$$level: sign-off exit $$(cat $(SIGNOFF_OUT)/$$level.exit)"; done
 	@echo "own checks: exit $$(cat $(SIGNOFF_OUT)/own_checks.exit)"
@@ -96,14 +92,6 @@ signoff-lane: lane-final lane-views
 signoff-top: signoff-lane top-final top-signoff-bumps
 	$(SIGNOFF) run signoff/cfr_top.toml --out $(SIGNOFF_OUT)/cfr_top -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
 	  echo $$? > $(SIGNOFF_OUT)/cfr_top.exit
-
-# Coverage, mutants and the netlist runs of each level on the runs that can
-# pass, with their exit kept beside the levels'.
-signoff-bars: lane-final top-final
-	for config in cfr_lane_bars cfr_top_bars; do \
-	  $(SIGNOFF) run signoff/$$config.toml --only coverage,mutants,gatesim \
-	    --out $(SIGNOFF_OUT)/$$config -j $(SIGNOFF_CORES); echo $$? > $(SIGNOFF_OUT)/$$config.exit; \
-	done
 
 # Overrides named DFT_* point the checks at the final netlists and leave the
 # layout stages' stamps alone. Their exit is kept like a level's, so that

@@ -2730,6 +2730,9 @@ module cfr_tb;
     realtime window_end;
     realtime release_due;
     longint seen;
+    int last_edge;
+    int hold_cycles;
+    realtime hold_due;
 
     write = address == ADDR_BIST_CONTROL;
     core = address != ADDR_CLIP_LEVEL;
@@ -2746,12 +2749,23 @@ module cfr_tb;
       default: wait_core_visible();
     endcase
 
+    // The trial's last access completes at edge E + last_edge (one edge later
+    // when set up at E), and the bench reads rst_n at the falling apb_pclk edge
+    // after it. The reset lasts past that read at any clk period, so it can
+    // exceed the requested length.
+    expected_edges = offset == 0 ? 2 : 1;
+    last_edge = offset + expected_edges;
+    if (address == ADDR_CLIP_ACTIVE)
+      last_edge += last_edge + 1 == 0 ? 3 : 2;
+
     // access and reset
     @(negedge apb_pclk);
     reference = apb_cycle;
     edge_e = $realtime + (DOWN_LEAD_PCLK - 0.5) * PCLK_PERIOD_NS;
     pipe_lead = clk_low_ns + (PIPE_DOWN_EDGES - 1) * (clk_low_ns + clk_high_ns);
     window_end = edge_e - (CORE_DOWN_PCLK - 1) * PCLK_PERIOD_NS - DOWN_MARGIN_NS;
+    hold_due = edge_e + (last_edge + 0.5) * PCLK_PERIOD_NS + DOWN_MARGIN_NS;
+    hold_cycles = length;
     fork
       begin
         repeat (DOWN_LEAD_PCLK - 1 + offset)
@@ -2773,7 +2787,7 @@ module cfr_tb;
         if (core) begin
           while (apb_cycle < reference + longint'(DOWN_LEAD_PCLK))
             @(negedge apb_pclk);
-          release_due = core_reset_time + length * (clk_low_ns + clk_high_ns);
+          release_due = core_reset_time + hold_cycles * (clk_low_ns + clk_high_ns);
           while ($realtime + 3 * PCLK_PERIOD_NS < release_due) begin
             apb_access(write, address, 32'h1, more_data, more_error, 1'b1);
             if (more_error !== 1'b1)
@@ -2794,7 +2808,11 @@ module cfr_tb;
         rst_n = 1'b0;
         input_queue.delete();
         core_reset_time = $realtime;
-        repeat (length)
+        while (core_reset_time + hold_cycles * (clk_low_ns + clk_high_ns) < hold_due)
+          hold_cycles++;
+        if (hold_cycles != length)
+          $display("core_down_access: %s holds rst_n for %0d clk cycles", what, hold_cycles);
+        repeat (hold_cycles)
           @(negedge clk);
         rst_n = 1'b1;
         core_release_time = $realtime;
@@ -2809,7 +2827,6 @@ module cfr_tb;
     end
 
     // the access itself
-    expected_edges = offset == 0 ? 2 : 1;
     if (done_cycle - setup_cycle != longint'(expected_edges))
       fail($sformatf("%s completed at edge %s, expected %s", what, edge_label(int'(done_cycle - core_down_cycle)),
                      edge_label(offset + expected_edges)));
@@ -2841,8 +2858,10 @@ module cfr_tb;
 
   // Each access in turn is set up from two edges before E to three after it,
   // once with the pipe's fall early in its window and rst_n at its minimum
-  // length, and once late with a longer reset. run stays low throughout, so
-  // that a BIST start can be accepted.
+  // length, and once late with a longer reset. Either length is raised where
+  // the trial's own accesses need more, which at 0.83333 ns is the CLIP_ACTIVE
+  // trial at E+3. run stays low throughout, so that a BIST start can be
+  // accepted.
   task automatic test_core_down_access();
     logic [11:0] addresses [5];
     int trial;

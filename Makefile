@@ -101,3 +101,23 @@ signoff-checks: signoff-top
 	  reset-random reset-times reset-times-selftest \
 	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v; \
 	  echo $$? > $(SIGNOFF_OUT)/own_checks.exit
+
+# SUSTAINED WORKLOAD POWER
+# The power check alone, with the bench's sustained workload in place of the
+# virus, on the lane and on the top of the last make signoff. The top counts
+# each lane with the power of the lane's own sign-off run, so the slice is
+# the top's logic plus eight lanes on the workload.
+.PHONY: workload-power
+workload-power: $(LANE_FINAL)/cfr_lane.gds $(TOP_FINAL)/cfr_top.gds
+	@[ -f $(SIGNOFF_OUT)/cfr_lane/report.json ] || { echo "FAIL  no lane sign-off report: run make signoff first"; exit 1; }
+	$(SIGNOFF) run signoff/cfr_lane.toml --only power -D workload=workload \
+	  --out $(SIGNOFF_OUT)/cfr_lane-workload -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT)/cfr_lane-workload.log 2>&1 & lane=$$!; \
+	$(SIGNOFF) run signoff/cfr_top.toml --only power -D workload=workload \
+	  --out $(SIGNOFF_OUT)/cfr_top-workload -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT)/cfr_top-workload.log 2>&1; top=$$?; \
+	wait $$lane; lane=$$?; cat $(SIGNOFF_OUT)/cfr_lane-workload.log $(SIGNOFF_OUT)/cfr_top-workload.log; \
+	[ $$lane = 0 ] && [ $$top = 0 ] || exit 1
+	python3 -c 'import json, sys; \
+	lane = json.load(open(sys.argv[1]))["figures"]["power_mw"]; top = json.load(open(sys.argv[2]))["figures"]; \
+	logic = top["power_mw"] - top["macro_power_mw"]; \
+	print("workload power: lane %.2f mW, top logic %.2f mW, slice %.2f mW" % (lane, logic, logic + 8 * lane))' \
+	  $(SIGNOFF_OUT)/cfr_lane-workload/report.json $(SIGNOFF_OUT)/cfr_top-workload/report.json

@@ -97,8 +97,12 @@ depend on the access's place against E, which the change does not move.
 Runs
 ----
 
-The simulator, ``+test=backtoback +then=core_down_access`` with
-``+max_errors=1000 +max_bad_frames=1000``, at each period:
+Release 1.3's RTL is ``rtl/`` of 2da2f26 with its three RTL patches from
+``eco/release_1_3`` applied by ``patch -p1``; each run took the model and the
+bench of this change (or of 9cc391f, for release 1.4's bench) beside it. The
+simulator ran ``+test=backtoback +then=core_down_access`` with
+``+max_errors=1000 +max_bad_frames=1000`` and the period first on the line,
+at each period:
 
 .. list-table::
    :header-rows: 1

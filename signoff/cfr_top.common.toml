@@ -1,3 +1,6 @@
+[vars]
+workload = "virus"
+
 [files]
 synth = "build/top/synth/cfr_top.v"
 def = "build/top/final/cfr_top.def"
@@ -36,8 +39,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first placement"
 
+# Sign-off measures virus power. The sustained workload's power is measured
+# with -D workload=workload (make workload-power).
 [power]
-workload = "+test=virus +period_ns=0.83333"
+workload = "+test=$workload +period_ns=0.83333"
 
 [[fault]]
 patch = "tests/faults/sram_stuck_bit.patch"

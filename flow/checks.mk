@@ -208,3 +208,27 @@ reset-times-selftest:
 	grep -q '0 paths from rst_n to sym_ready' $(RESET_BUILD)/bad/reset_times.log \
 	  || { echo "FAIL  the reset times failed for another reason"; tail -3 $(RESET_BUILD)/bad/reset_times.log; exit 1; }; \
 	echo "refused untimed constraints: $$(grep -m1 -o '0 paths from rst_n to sym_ready.*' $(RESET_BUILD)/bad/reset_times.log)"
+
+.PHONY: bench-core-down-access bench-reset-in-traffic
+
+# BENCH RUNS FOR FAULTS
+# The two bench runs that hold the reset checks, as the sign-off bench runs
+# them, for the [[fault]] entries whose failure must come from one check. A
+# run prints its errors and its verdict, or its last lines where it has no
+# verdict, and fails as the bench does.
+# BENCH_PERIOD_NS comes first on the line, and the first +period_ns wins.
+BENCH_RUN_BUILD := $(PROJECT_ROOT)/build/bench_runs
+BENCH_PERIOD_NS ?= 0.83333
+
+# $(call bench_run,plusargs,log)
+define bench_run
+mkdir -p $(dir $(2))
+cd $(PROJECT_ROOT) && { $(call simulate_run,$(1) +period_ns=$(BENCH_PERIOD_NS),$(2)); status=$$?; \
+  grep -E '^(ERROR|BENCH) ' $(2) || tail -n 5 $(2); exit $$status; }
+endef
+
+bench-core-down-access:
+	@$(call bench_run,+test=backtoback +then=core_down_access,$(BENCH_RUN_BUILD)/core_down_access.log)
+
+bench-reset-in-traffic:
+	@$(call bench_run,+test=core_reset +then=reset_in_traffic,$(BENCH_RUN_BUILD)/reset_in_traffic.log)

@@ -48,6 +48,34 @@ workload = "+test=$workload +period_ns=0.83333"
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench"
 
+# The reset checks of the bench, each failed by a fault of its own. The
+# command runs the bench run that holds the check, and the check's own message
+# shows that it fired.
+[[fault]]
+patch = "tests/faults/bist_start_resent.patch"
+command = "make -s bench-core-down-access"
+says = "ran a second time after the core reset"
+
+[[fault]]
+patch = "tests/faults/status_read_live.patch"
+command = "make -s bench-core-down-access"
+says = "not the snapshot from before the reset"
+
+[[fault]]
+patch = "tests/faults/core_up_late.patch"
+command = "make -s bench-core-down-access"
+says = "STATUS read still refused"
+
+[[fault]]
+patch = "tests/faults/refused_read_data.patch"
+command = "make -s bench-core-down-access"
+says = "refused STATUS read after the core reset"
+
+[[fault]]
+patch = "tests/faults/reset_source_drop.patch"
+command = "make -s bench-reset-in-traffic"
+says = "core reset of 40 clk edges has sym_valid high at"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -68,7 +68,7 @@
       "+test=virus +period_ns=0.83333",
       "+test=backtoback +then=core_down_access +period_ns=0.83333",
       "+test=late_last +period_ns=0.83333",
-      "+test=unlike_gap +period_ns=0.83333",
+      "+test=unlike_gap +then=snapshot_edge +period_ns=0.83333",
       "+test=settings +then=stray +period_ns=0.83333",
       "+test=core_reset +then=reset_in_traffic +period_ns=0.83333",
       "+test=apb_reset +then=unused +period_ns=0.83333",

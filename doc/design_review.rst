@@ -34,12 +34,14 @@ since the synchronizer's asynchronous set arc would have to be timed and its
 clocked path to ``sym_ready`` did not fit the port budget (run E3). DR-48 and
 DR-49 come from a second review of the final change and its specification,
 which found the one-cycle hold of ``apb_pready`` correct for every access
-kind it tried. Rows DR-50 to DR-55 cover release 2.0, the 1.2 GHz grade with
+kind it tried. Rows DR-50 to DR-59 cover release 2.0, the 1.2 GHz grade with
 release 1.4's RTL. DR-50 to DR-54 come from a review of the plan, the
 interface and the constraints at 833.33 ps that read only the requirements
 and those files and recomputed every figure that follows the period; it
 found the reset lengths, crossings, search loop, port budgets and SRAM hold
-to hold. DR-55 comes from the testbench's run at the new period.
+to hold. DR-55 comes from the testbench's run at the new period, and DR-56
+to DR-59 argue the mutants of release 2.0's draw that no test at the ports
+can catch (run K1).
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +190,16 @@ to hold. DR-55 comes from the testbench's run at the new period.
        read burst starts, so it never displaces one of a search pass's first
        six reads, which have no slack, and the transmit pass has 16 cycles of
        margin. Waits then end at 6, inside the 8-cycle bound, and every port
-       is the same in the 12 runs and in 50 random traffic seeds.
-     - Argument only; listed in the README's weaknesses.
+       is the same in the 12 runs and in 50 random traffic seeds. Release
+       2.0 (run K1): each fill burst has its SRAM to itself, the other
+       pass's last read on it coming at least 79 cycles before a search
+       pass and 93 before a transmit pass, so a write meets a burst at its
+       first read at the earliest and reaches age 6 at the seventh read.
+     - Argument, confirmed by simulation: ``test=write_phase`` drives the
+       closest case (a write at age 6 against the seventh search read) in
+       every lane, and the ports equal the design's in it, in the 12 runs
+       and in 20 seeded runs (run K1). Survivor of the mutant check (top
+       mutant 2 in release 2.0's draw).
    * - DR-16
      - Mutants: a lane's transmit read served ahead of an urgent write, or
        its oldest write never made urgent. A write then waits up to 10
@@ -202,18 +212,26 @@ to hold. DR-55 comes from the testbench's run at the new period.
        every 8 cycles, so the two-entry queue never fills, and the wait ends
        well inside the 16-cycle margin before a search reads the frame.
      - The lanes' write-wait assertion in every bench run. Survivors of the
-       mutant check, listed in the README.
+       mutant check (top mutants 30 and 100 in release 2.0's draw). In run
+       K1 the waits reach 10 cycles, the second queue entry takes the next
+       write, and the frame's last write still lands at least 20 cycles
+       before its first read, in the 12 runs, 20 seeded runs and
+       ``test=write_phase``.
    * - DR-17
      - Mutant: the status crossing reloads its held value while the
        acknowledge is high.
-     - none at the ports
+     - low
      - The reads then return a newer, consistent snapshot. The real hazard,
        bits changing while the other clock samples them, cannot be shown by
-       zero-delay simulation, and the interface gives only an upper age of
-       the status.
-     - Nothing checks the held value's stability in time. The sign-off
-       crossing check takes ``u_status_xfer.hold`` as a qualified crossing
-       by its structure. Survivor of the mutant check, listed in the README.
+       zero-delay simulation. The specification makes the held status the
+       one taken at the acknowledge edge, which the bench can see by
+       stopping ``clk`` there.
+     - ``test=snapshot_edge`` (after ``unlike_gap``): after a core reset with
+       ``clk`` stopped, the first ``STATUS`` and ``CLIP_ACTIVE`` reads must
+       equal with ``clk`` stopped at the snapshot edge and run four edges
+       past it, through the resent set's capture. Kills top mutant 23 of
+       release 2.0's draw (run K1). The crossing check takes
+       ``u_status_xfer.hold`` as a qualified crossing by its structure.
    * - DR-18
      - Mutant: the test enable of a lane's transmit clock gate stuck at 1 in
        functional mode.
@@ -606,3 +624,48 @@ to hold. DR-55 comes from the testbench's run at the new period.
      - ``core_down_access`` passes on release 2.0 at 833.33 and 909.09 ps
        and fails on release 1.3's RTL at both (run B1). With the length
        kept at 40, the set-up check fails as before. ``make reset-random``.
+   * - DR-56
+     - Mutant: SRAM 0's enable of a lane stuck at 1, so it reads at the
+       write address in every idle functional cycle.
+     - none at the ports
+     - A granted read lands in the landing register at the next edge,
+       before an idle read can change the macro's output, and the prefetch
+       queues take it only at grant plus 2, from the granted read. Test
+       mode still masks the enable. The mutant opens the SRAM's clock gate
+       every cycle, so it costs power only.
+     - Argument; ports equal the design's in the 12 runs on the mutant
+       netlist and in RTL copies (run K1). Survivor (top mutant 99).
+   * - DR-57
+     - Mutants: the lane's second write-queue entry never valid, or the
+       first always free.
+     - none at the ports
+     - A write leaves the queue by its eighth cycle, and a lane's next
+       write comes at the earliest in that cycle (one word in eight goes to
+       each lane), so the first entry is free again and the second never
+       takes a write in the design. Both mutants change only the second
+       entry.
+     - Argument; no push into the second entry in about 95,000 writes over
+       the 12 runs, 20 seeded runs and ``test=write_phase``, and ports equal
+       on the mutant netlists (run K1). Survivors (lane mutants 19 and 98).
+       The same lines are the lane's two uncovered lines.
+   * - DR-58
+     - Mutant: the transmit interpolator's upper saturation bound 2031 in
+       place of 2047.
+     - none at the ports
+     - With 4-bit symbols the transmit sums lie between -1825 and 1704 for
+       every phase (from the coefficient table), so neither bound is ever
+       crossed.
+     - Argument by arithmetic; ``test=corners`` reaches 1704 (run K1).
+       Survivor (lane mutant 15).
+   * - DR-59
+     - Mutant: the BIST's SRAM write stuck at 1, so its read steps write
+       too.
+     - none with the bench's SRAM model
+     - Each read step writes the value that the element's write step writes
+       next, or 0 over 0, and the model returns the stored word in a write
+       cycle, so every March C- read and fail map is unchanged. A word left
+       written early by a reset in mid-BIST is never read before a frame
+       writes it. Only a model whose output shows the word being written, or
+       a write-sensitive fault, could show it, and the SRAM model is fixed.
+     - Argument; ports equal on the mutant netlist in the 12 runs (run K1).
+       Survivor (lane mutant 103).

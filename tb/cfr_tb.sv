@@ -2234,6 +2234,93 @@ module cfr_tb;
     wait_outputs_done();
   endtask
 
+  // WRITES AGAINST THE FILL BURSTS
+  // From the second frame on the passes keep the cadence of the first, so g
+  // idle cycles ahead of the third frame move every later write g cycles
+  // against the passes. Over g from 0 to 15 each lane's writes meet the
+  // search and transmit fill bursts on their own SRAM at every offset, the
+  // longest waits the write queue can see.
+  task automatic test_write_phase();
+    int first_frame;
+    for (int g = 0; g < 16; g++) begin
+      first_frame = first_cycles.size();
+      queue_frame(FRAME_QAM, 100);
+      queue_frame(FRAME_QAM, 100);
+      repeat (g)
+        input_queue.push_back('0);
+      for (int f = 0; f < 6; f++)
+        queue_frame(f % 2 == 0 ? FRAME_FULL : FRAME_QAM, 100);
+      wait_outputs_done();
+      check_cadence(first_frame, first_cycles.size() - 1);
+    end
+  endtask
+
+  // FIRST SNAPSHOT AFTER A CORE RESET
+  // The holding register takes the status at the snapshot edge and keeps it
+  // until the APB side loads it at least two apb_pclk later. Letting clk run
+  // a few edges past the snapshot edge, through the edge at which the resent
+  // set lands in the core, must not change what the first read returns.
+  localparam int SET_EDGES = 4;                    // clk edges after the snapshot edge, past the set's capture
+  localparam int SET_WAIT_PCLK = 12;               // apb_pclk with clk stopped, until the set waits at the core
+  localparam int SNAPSHOT_CLIP = 2345;
+
+  // Release rst_n with clk stopped and let through all edges but the snapshot
+  // edge. Once the set is waiting, read the register and give the snapshot
+  // edge and extra edges more while the read waits.
+  task automatic read_first_snapshot(input logic [11:0] address, input int extra, output logic [31:0] data);
+    logic error;
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_time = $realtime;
+    repeat (CORE_RESET_CYCLES)
+      @(negedge clk);
+    clock_edges = 0;
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    clock_pulses(RELEASE_EDGES + SNAPSHOT_EDGES - 1);
+    repeat (SET_WAIT_PCLK)
+      @(negedge apb_pclk);
+    fork
+      apb_access(1'b0, address, '0, data, error, 1'b1);
+      begin
+        repeat (2)
+          @(negedge apb_pclk);
+        clock_pulses(1 + extra);
+      end
+    join
+    if (error !== 1'b0)
+      fail($sformatf("first %s after the core reset ended with pslverr (%0d edges past the snapshot edge)",
+                     access_label(address), extra));
+    clock_edges = -1;
+    wait_ready();
+  endtask
+
+  task automatic test_snapshot_edge();
+    logic [15:0] tables [4];
+    logic [11:0] addresses [2];
+    logic [31:0] reference;
+    logic [31:0] data;
+
+    random_tables(tables);
+    settle_settings(tables, SNAPSHOT_CLIP);
+    wait_outputs_done();
+
+    addresses = '{ADDR_STATUS, ADDR_CLIP_ACTIVE};
+    foreach (addresses[a]) begin
+      read_first_snapshot(addresses[a], 0, reference);
+      if (addresses[a] == ADDR_CLIP_ACTIVE && int'(reference[14:0]) == reg_clip)
+        fail("snapshot_edge set up wrongly: the set reached the core before the snapshot edge");
+      read_first_snapshot(addresses[a], SET_EDGES, data);
+      if (data !== reference)
+        fail($sformatf("first %s after the core reset reads %h with clk run %0d edges past the snapshot edge, %h with clk stopped there",
+                       access_label(addresses[a]), data, SET_EDGES, reference));
+    end
+
+    // traffic again
+    queue_frame(FRAME_QAM, 100);
+    wait_outputs_done();
+  endtask
+
   // CORE RESET IN TRAFFIC
   // Called as rst_n falls. The source holds its word through the reset, and
   // two edges before the end a new frame takes its place. rst_n rises as long
@@ -2922,6 +3009,8 @@ module cfr_tb;
       "unused": test_unused();
       "stray": test_stray();
       "mix": test_mix();
+      "write_phase": test_write_phase();
+      "snapshot_edge": test_snapshot_edge();
       "reset_in_traffic": test_reset_in_traffic();
       "reset_in_access": test_reset_in_access();
       "reset_in_bist": test_reset_in_bist();

@@ -86,10 +86,12 @@ signoff: signoff-lane signoff-top signoff-checks
 SIGNOFF_ARGS ?=
 
 signoff-lane: lane-final lane-views
+	mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/cfr_lane.toml --out $(SIGNOFF_OUT)/cfr_lane -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
 	  echo $$? > $(SIGNOFF_OUT)/cfr_lane.exit
 
 signoff-top: signoff-lane top-final top-signoff-bumps
+	mkdir -p $(SIGNOFF_OUT)
 	$(SIGNOFF) run signoff/cfr_top.toml --out $(SIGNOFF_OUT)/cfr_top -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
 	  echo $$? > $(SIGNOFF_OUT)/cfr_top.exit
 

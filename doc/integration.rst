@@ -8,7 +8,7 @@ symbol source feeds each slice from the west, and the slice combiner sits in
 the slice's notch and takes its output there. These notes give what the chip
 needs from a slice and what a slice needs from the chip. Figures name the run
 that made them. They describe release 2.0, the 1.2 GHz grade, whose release
-run is R10; release 1.4's figures are those of its run R9, release 1.3's and
+run is R12 (its layouts are those of the earlier run R10, byte for byte); release 1.4's figures are those of its run R9, release 1.3's and
 1.2's those of release 1.3's run R8, and release 1.1's those of its release
 run R6.
 
@@ -126,13 +126,14 @@ the chip sees change:
   register 3 ns as before. Inside the slice the paths take
   415.1 ps to ``sym_ready``, 512.3 ps to the word register and 308.9 ps
   from ``apb_presetn`` to ``apb_pready`` at SS, and 211.6, 256.1 and
-  170.8 ps at FF (run R10, ``make reset-times``).
+  170.8 ps at FF (run R12, ``make reset-times``).
 * ``rst_n`` must still be held for 40 ``clk`` cycles, now 33.3 ns; the
   specification's lengths are in cycles and still cover every synchronizer,
   pipe and handshake (Campion-CFR specification, section Resets).
 * Virus power is 249.0 mW for the slice (25.5 mW a
-  lane), against 232.6 mW at 1.1 GHz (run R9); the drop at 1.25 times virus
-  power is 2.156%.
+  lane), against 232.6 mW at 1.1 GHz (run R9), and the sustained workload
+  draws 233.9 mW (run R12, ``make workload-power``); the drop at 1.25 times virus power is 2.156%
+  (run R12).
 * The views are new: Liberty, LEF, netlist, SPEF and SDC of both levels
   (``make views``), at 833.33 ps. The top's outline, pins, pin order and
   bumps are release 1.2's; the lanes keep their outline and have a new
@@ -230,7 +231,7 @@ Skew is measured as the Campion-CFR specification, section Clocks, defines
 it, by flat timing through the hierarchy. The clock tree's own latency report
 is not the measure. On release 2.0's layout the worst pair is
 19.1 ps at SS and 14.9 ps at FF, against the limit of
-100 ps (run R10; release 1.2 had 15.7 and 16.3 ps, run R7).
+100 ps (run R12; release 1.2 had 15.7 and 16.3 ps, run R7).
 
 Both resets are active low, asserted asynchronously and released through
 two-stage synchronizers inside the slice. Each may be asserted alone. What
@@ -254,7 +255,7 @@ Slack
 -----
 
 The slice meets setup and hold at every corner in both modes at 833.33 ps
-(release run R10). Flat timing (``make flat-timing``) links every lane as
+(release run R12). Flat timing (``make flat-timing``) links every lane as
 its own netlist and parasitics. The sign-off command times the lanes by
 their Liberty views.
 
@@ -262,8 +263,8 @@ their Liberty views.
    :header-rows: 1
 
    * - slack
-     - flat timing, R10
-     - sign-off, R10
+     - flat timing, R12
+     - sign-off, R12
      - release 1.4 at 909.09 ps, flat and sign-off (R9)
    * - setup at SS
      - +16.31 ps
@@ -316,7 +317,7 @@ sooner than its budget before the next one. Every port is driven by a
      - 4 ns
 
 The mean clock arrival that the budgets count from, by the sign-off report
-of run R10, is the same in both modes (release 1.2 to 1.4: 348.3 ps and
+of run R12, is the same in both modes (release 1.2 to 1.4: 348.3 ps and
 198.3 ps at SS, run R7).
 
 .. list-table::
@@ -336,7 +337,7 @@ of run R10, is the same in both modes (release 1.2 to 1.4: 348.3 ps and
      - 127.8 ps
 
 The chip times the slice with its Liberty views, which are written in func
-mode. The table below is generated from release 2.0's views of R10
+mode. The table below is generated from release 2.0's views of R12
 (``make integration-tables``) and gives the worst of each port group at the
 slice's pins, with no input slew and 5 fF on each output. It counts from the
 edge at the slice's clock pin, so the clock tree rows are the insertion delay
@@ -403,7 +404,8 @@ gives, so every figure is an estimate.
    :header-rows: 1
 
    * - part
-     - virus (``+test=virus``), release 2.0 at 1.2 GHz (R10)
+     - virus (``+test=virus``), release 2.0 at 1.2 GHz (R12)
+     - sustained workload (``+test=workload``), release 2.0 (run R12, ``make workload-power``)
      - virus, release 1.4 (R9)
      - virus, release 1.3 (R8)
      - sustained workload (``+test=workload``), release 1.3 (P2)
@@ -411,6 +413,7 @@ gives, so every figure is an estimate.
      - virus, release 1.1 (R6)
    * - lane, each
      - 25.5 mW
+     - 24.6 mW
      - 23.9 mW
      - 23.9 mW
      - 23.1 mW
@@ -418,6 +421,7 @@ gives, so every figure is an estimate.
      - 28.9 mW
    * - top without the lanes
      - 45.1 mW
+     - 37.5 mW
      - 41.4 mW
      - 41.4 mW
      - 34.5 mW
@@ -425,6 +429,7 @@ gives, so every figure is an estimate.
      - 43.9 mW
    * - slice
      - 249.0 mW
+     - 233.9 mW
      - 232.6 mW
      - 232.6 mW
      - 219.0 mW
@@ -433,8 +438,11 @@ gives, so every figure is an estimate.
 
 Release 2.0 draws 7.1% more than release 1.4 at 9.1% more clock: the lane
 without its SRAMs' added 8 mW rose by 10.0% and the top without the lanes by
-9.0% (run R10, by kind in its record). No sustained workload power was
-measured for release 2.0. The lane's saving against release 1.1 is its SRAM
+9.0% (run R10, whose layouts R12 repeats byte for byte, by kind in its
+record). On the sustained workload release 2.0 draws 233.9 mW, 6.8% more
+than release 1.3 (run R12, ``make workload-power``, and the same figures in
+run P3 on R10's layouts); most of the virus's excess over the workload is
+in the top's clipper and comb. The lane's saving against release 1.1 is its SRAM
 clock gates, and the top's is the crosstalk buffers that its repair no
 longer adds. Run P1 gives
 release 1.1's power by unit and kind, and run R7 release 1.2's. Run P2 is
@@ -457,7 +465,7 @@ the chip's. Inside the slice the budget is shared as below.
 
    * - level
      - share at virus power
-     - release 2.0 (R10)
+     - release 2.0 (R12)
      - release 1.2 (R7)
      - release 1.1 (R6)
    * - lane
@@ -478,7 +486,7 @@ the chip's. Inside the slice the budget is shared as below.
 
 The top's worst VDD point is a clock buffer at the hub's north-east corner,
 under the notch's east end, which is the farthest point from a VDD bump
-(R10: ``clkbuf_leaf_118__2964_`` at (417.8, 163.4) um). Release 1.4's
+(R10 and R12: ``clkbuf_leaf_118__2964_`` at (417.8, 163.4) um). Release 1.4's
 drop at 1.25 times virus power was 2.018% (R9).
 
 Supply and bumps
@@ -589,45 +597,66 @@ views, and each is refused under the item it breaks:
 * func constraints with a ``source`` of the sign-off SDC library, which the session
   refuses as well
 
-The views of release 2.0 were written and checked on the release run R10's
-checkout, at its commit 3bc6799, right after the run, in 7 minutes; no
-layout stage ran again. Every item of the lane's views passed, and every
-item of the top's but two. The func views agreed with the routed databases
-within 1.86 ps at SS, TT and FF at both levels, and the lane's shift views
-too. In the top's shift views five hold figures, of ``test_mode`` and
-``apb_presetn`` against ``apb_pclk``, are up to 4.62 ps larger than the
-routed database's own timing (``test_mode`` hold fall at SS: view
--122.54 ps, timing -127.16 ps; two more at SS and two at FF, over the
-check's 2 ps), so ``views-check`` fails on them. In each the view asks
-for more hold than the database, so a chip timed with the view is not led
-to pass a miss; the cause was not found, and the item is listed in
-``signoff/pending``. The plain constraints gave the project's port timing
-within 0.01 ps at SS and at FF. Against the project's constraints with the
-reconvergence credit, they leave the top's outputs at most 37.4 ps less
-slack at SS and 30.6 ps at FF. No shape of the top's LEF or GDS lies in the
-notch. Release 1.4's views (run R9) passed every item.
+The views of release 2.0 were written and checked on the release run R12's
+checkout, at its commit 85c2280, right after the run; no layout stage ran
+again. Every item of the lane's views passed, and every item of the top's
+but two. The func views agreed with the routed databases within 1.86 ps at
+SS, TT and FF at both levels, and the lane's shift views too. In the top's
+shift views five hold figures, of ``test_mode`` and ``apb_presetn`` against
+``apb_pclk``, are larger than the routed database's own timing, over the
+check's 2 ps, so ``views-check`` fails on them (listed in
+``signoff/pending``). Each view asks for more hold than the database, so a
+chip timed with the view is not led to pass a miss. The cause is the model
+writer's joint-input timing, which it applies to every early path through
+one AO21 gate ahead of the APB side's BIST registers, where the database's
+timer applies none (run V1). The project's view script cannot set it right,
+and turning it off would make the views optimistic elsewhere by up to
+24 ps. The arcs of the top's shift views are pessimistic by these amounts
+(run V1, the same views as R12's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc against ``apb_pclk``
+     - SS
+     - FF
+   * - ``test_mode`` hold fall
+     - 4.62 ps
+     - 2.05 ps
+   * - ``apb_presetn`` hold fall
+     - 4.62 ps
+     - 2.06 ps
+   * - ``test_mode`` hold rise
+     - 3.20 ps
+     - 1.58 ps
+   * - ``test_mode`` and ``apb_presetn`` setup
+     - 0.17 to 0.31 ps
+     - 0.09 to 0.14 ps
+   * - ``apb_paddr`` hold, seven bits
+     - 0.10 to 0.11 ps
+     - under 0.05 ps
+
+The plain constraints gave the project's port timing within 0.01 ps at SS
+and at FF. Against the project's constraints with the reconvergence credit,
+they leave the top's outputs at most 37.4 ps less slack at SS and 30.6 ps at
+FF. No shape of the top's LEF or GDS lies in the notch. Release 1.4's views
+(run R9) passed every item.
 
 Known weaknesses
 ----------------
 
-* Release 2.0 is not signed off. The locked testbench's ``core_down_access``
-  run fails at 833.33 ps on its own set-up check: it holds ``rst_n`` for 40
-  ``clk`` cycles, 33.3 ns, and expects its second write, which ends 35.3 ns
-  after ``rst_n`` falls, to fall inside that reset (design review DR-55).
-  Every physical, timing, power and drop check passes at both levels (run
-  R10).
 * The bound from ``rst_n`` to the source's ready register is two periods,
   1.67 ns with the source's 455 ps, against 1.82 ns at 1.1 GHz.
 * ``ID`` reads 0x43465232 in releases 1.3, 1.4 and 2.0, so software cannot
   tell the 1.2 GHz grade from release 1.4 by ``ID``.
-* Five top mutants survive with no test at the ports (27 of 30 caught in run
-  R10's ``cfr_top_bars``, 18 of 20 in control), and the lane's draw leaves
-  four (28 of 30, 18 of 20). The design review gives the argument for the
-  top's in rows DR-15 to DR-18. The locked bench takes no new test.
+* Eight mutants of release 2.0's draw survive, four at each level (28 of
+  30 and 18 of 20 in control at both, run R12). No input sequence we found
+  tells them apart at the ports; the design review argues each (DR-15,
+  DR-16, DR-56 to DR-59, run K1).
 * The lane's equivalence check in CI pairs registers freely, not one to one,
   and leaves the scan outputs out.
 * Hold at FF is the thinnest margin, +9.00 ps in flat timing and +10.0 ps
-  by the sign-off command (run R10).
+  by the sign-off command (run R12).
 * Sign-off has no crosstalk or noise analysis, and the long nets carry no
   buffers against coupling (Releases).
 * The drop analysis loads each lane supply pin at the middle of its M6 shape,
@@ -636,9 +665,10 @@ Known weaknesses
 * The plain hand-off constraints give each port budget as a figure for the
   routed tree at SS or FF, without the reconvergence credit at the outputs,
   so they leave the outputs up to 37.4 ps less margin than the project's
-  constraints (the top at SS, R10).
+  constraints (the top at SS, R12).
 * Five hold figures of the top's shift views are up to 4.62 ps more
-  pessimistic than the routed database's timing (Hand-off views).
+  pessimistic than the routed database's timing, through the model
+  writer's joint-input timing (Hand-off views, run V1).
 * The zero outside frames needs a core reset with ``clk`` running after
   power-up and after scan shift (Releases).
 * The three SPEF files of each level are one extraction, so the wires'

@@ -57,7 +57,8 @@ at 909.09 ps keeps its old length. The review also listed the other places
 where a fixed count of ``clk`` cycles meets accesses timed by ``apb_pclk``:
 none fails at 833.33 ps, and the closest, ``access_during_core_reset``, ends
 its access 1.15 ns before a 40-cycle reset ends. It would fail below a
-period of about 0.8 ns.
+period of about 0.8 ns. It also found that ``test_both_resets`` sets no
+release time for the core reset, which the reads ahead of its use cover.
 
 Diff against release 1.4's bench
 --------------------------------

@@ -618,3 +618,63 @@ column are in this folder.
      - 
      - 
      - 
+   * - B1
+     - top
+     - the testbench's core_down_access trial holds rst_n until its last access has been read, at any clk period and never under 40 cycles; passes on release 2.0 at 833.33 and 909.09 ps, fails on release 1.3's RTL at both (22 errors, as release 1.4's bench gave), the set-up check still fires with the length kept at 40; make reset-random passes all 21 runs; the change went to a review of the plan with the specification's reset sections first
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - B1_core_down_access.rst
+   * - P3
+     - lane, top
+     - the power check alone with the bench's sustained workload on R10's layouts: lane 24.55 mW, top logic 37.51 mW, slice 233.9 mW (virus 249.0 mW)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - P3_workload_power_2_0.rst
+   * - V1
+     - top
+     - the top's shift-view hold misfits traced, one setting at a time on both sides, to the model writer's joint-input speed-up at one AO21 gate ahead of the APB side's BIST registers; views pessimistic by up to 4.62 ps at SS and 2.06 ps at FF; nothing changed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - V1_top_shift_views.rst
+   * - F2
+     - top
+     - a deliberate fault for each of the five reset checks never seen failing; each fires its own check at 833.33 and 909.09 ps, and sign-off's faults check passes 6 of 6 with the check's message required
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - F2_reset_check_faults.rst
+   * - K1
+     - lane, top
+     - the nine survivors of release 2.0's draw: test snapshot_edge kills top mutant 23, the other eight are argued in the design review with port-by-port runs on R10's mutant netlists; mutants 28 of 30 and 18 of 20 at both levels with every bench run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - K1_mutant_survivors.rst
+   * - R12
+     - lane, top
+     - make -j 2 signoff SIGNOFF_ARGS=--release on a clean clone of 85c2280 at 833.33 ps in 58 min: SIGNOFF PASS cfr_lane (30) and cfr_top (31), every bench run passing on the RTL and both netlists, faults 6 of 6, mutants 28 of 30 and 18 of 20 at both levels; every own check passes (flat +16.31 / +9.00 ps, drop 2.156%, 26,503 and 51,918 cells, reset tests from random starts 21 of 21); final DEFs R10's byte for byte; views-check afterwards fails only on the five pessimistic shift-view hold figures of V1; workload power 233.9 mW; release 2.0 signed off
+     - +22.0 / +19.7
+     - 0
+     - +14.4 / +10.0
+     - 
+     - 0
+     - 8,443 / 112,291 (die)
+     - R12_release_2_0.rst

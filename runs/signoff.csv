@@ -21,7 +21,7 @@ cfr_top,exceptions,50
 cfr_top,hold_slack_ns,0.010038
 cfr_top,max_delays_ns,9.5
 cfr_top,period_ns,0.83333
-cfr_top,power_mw,252.643
+cfr_top,power_mw,249.031
 cfr_top,setup_slack_ns,0.019668
 cfr_top,synth_cells,45551
 cfr_top,timed_endpoints,46222

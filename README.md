@@ -13,7 +13,7 @@ the top `cfr_top`.
 
 ![Routed slice: eight lanes in two rows, spine and hub, the northeast notch empty](runs/cfr_top_layout.png)
 
-The picture is the routed top of release 2.0 (run R10) with the M8 and M9
+The picture is the routed top of release 2.0 (run R12) with the M8 and M9
 mesh, their vias and the outline layers hidden (GDS layers 80, 85, 90, 100
 and 235), drawn by `scripts/layout_picture.py`.
 
@@ -24,41 +24,29 @@ Main builds release 2.0, the 1.2 GHz grade of the slice (`clk` at
 frame rate in cycles. Releases 1.3's and 1.4's changes are folded into the
 sources, and the ECO stages and their configurations are gone from main.
 
-**Release 2.0 is not signed off.** Its release run R10 (50
-minutes, commit 3bc6799) ended as follows, and run R11, the same command on
-a clean clone of 18164c0, gave the same DEFs byte for byte and the same
-verdicts and figures:
+**Release 2.0 is signed off by run R12**: `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of 85c2280 with an empty `build/`
+(58 minutes), SIGNOFF PASS at both levels with every own check
+passing:
 
 ```
-SIGNOFF FAIL cfr_lane (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim
-SIGNOFF FAIL cfr_top (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim, levels
-cfr_lane bench: fail run/test=backtoback,then=core_down_access,period_ns=0.83333: ... core_down_access
-  set up wrongly: CLIP_LEVEL write in the core reset, pslverr 0 rst_n 1
-cfr_top levels: fail cfr_lane: build/signoff/cfr_lane/report.json says FAIL
-cfr_lane goals: period_ns 0.83333 (at most 0.83334), power_mw 25.486 (at most 28)
-cfr_top goals: period_ns 0.83333 (at most 0.83334), power_mw 249.03 (at most 264.5), bench_frame_cycles 320
+SIGNOFF PASS cfr_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS cfr_top: 31 passed; not applicable: frozen, antenna, rebuilt
+cfr_lane goals: die_area_um2 8442.9 (at most 8450), period_ns 0.83333 (at most 0.83334), power_mw 25.486 (at most 28)
+cfr_top goals: bench_frame_cycles 320 (at most 320), die_area_um2 1.1229e+05 (at most 1.123e+05), period_ns 0.83333 (at most 0.83334), power_mw 249.03 (at most 264.5)
+cfr_lane: sign-off exit 0
+cfr_top: sign-off exit 0
+own checks: exit 0
 ```
 
-Every physical, timing, power and drop check passes at both levels, and so
-does every other bench run. The one failing run is the locked testbench's
-`core_down_access` trial with `CLIP_ACTIVE` at offset 3: the bench holds
-`rst_n` for 40 `clk` cycles, 33.3 ns at 833.33 ps, and its own second write
-ends 35.3 ns after `rst_n` falls, so the bench reports itself set up wrongly
-(design review DR-55). The bench is locked and the design's edges are those
-that the specification states, so the run stays in both configurations as a
-listed miss in `signoff/pending`; under `--release` the pending rows count as
-failures. Sign-off's coverage, mutant and netlist checks need every run to
-pass, so each level also has a `_bars` configuration that measures them on
-the other runs, with `backtoback` run alone:
-
-```
-SIGNOFF PARTIAL cfr_lane_bars: coverage, mutants, gatesim passed
-  lines 99.54%, branches 98.81%; mutants 28 of 30, 18 of 20 in control
-SIGNOFF PARTIAL cfr_top_bars: coverage, mutants, gatesim passed
-  lines 99.81%, branches 99.24%; mutants 27 of 30, 18 of 20 in control
-```
-
-The project's own checks in R10:
+Every bench run passes at 833.33 ps at both levels, on the RTL and on both
+netlists from every start. The testbench's `core_down_access` trial, which
+failed release 2.0's earlier runs R10 and R11 on its own set-up check, now
+holds `rst_n` until it has read the pin after its last access, at any clock
+period and never under the specification's 40 cycles (design review DR-55,
+run B1). Its checks still fail on release 1.3's RTL at 833.33 and
+909.09 ps, and five deliberate faults show the reset checks that had never
+failed failing (run F2). The project's own checks in R12:
 
 ```
 PASS  cfr_top func SS setup 16.31 ps, skew 19.1 ps; func FF hold 9.00 ps, skew 14.9 ps (flat)
@@ -68,14 +56,18 @@ PASS  ir/total: 1.25 x (0.438 + 1.287) = 2.156% (at most 3.0%, goal 2.44%)
 PASS  cfr_lane: 26,503 placed cells (at most 27,180); cfr_top: 51,918 (at most 53,370)
 PASS  scan shift: 37 chains; reset: every control output is known after reset
 rst_n to sym_ready 415.1 ps, to the word register 512.3 ps, apb_presetn to apb_pready 308.9 ps (SS)
-reset tests from random starts: 18 of 21 pass; core_down_access fails from all three (DR-55)
-views-check (run afterwards): lane passes; top fails on five hold figures of its shift views
+reset tests from random starts: 21 of 21 pass
+views-check (run afterwards): lane passes; top fails on five hold figures of its shift views (run V1)
 ```
 
-Run M1 measured release 1.4's RTL at the new period before any change, found
-timing met at both levels and the lane's synthesis over the SLVT share; the
-RTL is release 1.4's, and the lane's synthesis aims at 1.09 times the period,
-so that it holds its frozen outline at 54% utilization (runs W1 to W3).
+R12's layouts are R10's: RTL, constraints and the layout's scripts and
+settings are those of 3bc6799, and R12's final DEFs equal R10's byte for
+byte and its GDS by layout comparison, so R10's records of the databases
+hold for R12 (`runs/R12_release_2_0.rst`). Run M1 measured release
+1.4's RTL at the new period before any change, found timing met at both
+levels and the lane's synthesis over the SLVT share; the RTL is release
+1.4's, and the lane's synthesis aims at 1.09 times the period, so that it
+holds its frozen outline at 54% utilization (runs W1 to W3).
 
 ### Releases
 
@@ -86,7 +78,7 @@ so that it holds its frozen outline at 54% utilization (runs W1 to W3).
 | 1.2 | 1.1 GHz | cca5447 | R7 | new implementation for power and cells, spare cells |
 | 1.3 | 1.1 GHz | 2da2f26 | R8 | 1.2 with a metal-only ECO of the top on its spare cells: ID, reserved addresses, stray frame starts |
 | 1.4 | 1.1 GHz | 9b06c76 | R9 | 1.3 with a second metal-only ECO of the top: no port completes a transfer while the logic behind it is in reset |
-| 2.0 | 1.2 GHz | 3bc6799 | R10, **not signed off** (DR-55) | release 1.4's function at 833.33 ps on a new layout of both levels; same ports, outline, pins and bumps |
+| 2.0 | 1.2 GHz | 85c2280 | R12 | release 1.4's function at 833.33 ps on a new layout of both levels; same ports, outline, pins and bumps |
 
 A release is rebuilt from its commit: clone the repository, `git checkout`
 the commit, link `build/` to an empty folder, and run `make signoff
@@ -97,9 +89,9 @@ commit only.
 
 ## Targets and results
 
-Figures of release 2.0 are from the release run R10 and its own checks
+Figures of release 2.0 are from the release run R12 and its own checks
 unless a row names another run; those of release 1.4 from its release run R9.
-Records of the runs are in `runs/` (`runs/R10_release_2_0.rst`).
+Records of the runs are in `runs/` (`runs/R12_release_2_0.rst`).
 
 | target | required | lane 2.0 | top 2.0 | release 1.4 (R9): lane, top |
 |---|---|---|---|---|
@@ -113,12 +105,13 @@ Records of the runs are in `runs/` (`runs/R10_release_2_0.rst`).
 | `out_data` outside frames | zero | | zero, checked in every bench run | zero |
 | no transfer while the logic behind the port is in reset | bounds at the new period | | `rst_n` to `sym_ready` 415.1 ps at SS, bound 1.67 ns with the source's 455 ps; to the word register 512.3 ps, bound 833 ps less setup; `apb_presetn` to `apb_pready` 308.9 ps, bound 3 ns with the master's 1.8 ns | 581.0, 617.8, 588.3 ps (bounds 1.82 ns, 909 ps, 3 ns) |
 | virus power (goal) | lane at most 28.0 mW, slice at most 264.5 mW | 25.49 mW (SRAMs at 4 mW each added) | 249.0 mW with the lanes, 45.1 mW without | 23.9, 232.6 mW |
+| sustained workload power | none | 24.55 mW | 233.9 mW with the lanes, 37.5 mW without (R12, `make workload-power`) | release 1.3: 23.1, 219.0 mW (P2) |
 | placed cells (goal) | lane at most 27,180, top at most 53,370 | 26,503 | 51,918 | 25,886, 50,826 |
 | spare cells | about 1% of logic cells | 240 and 24 ties | 460 and 46 ties | the same |
 | cells in the slice | about 226,000 placed | | 263,942 placed (8 x 26,503 + 51,918) | 257,914 |
 | lane utilization at the floorplan | 54% | 54.4% on the frozen outline | | 54.3% |
 | outline | 1.6:1 less a 40% x 35% notch | 79.974 x 105.570 um | 423.870 x 264.919 um, notch 169.5 x 92.7 um | the same |
-| top pins, pin order, bumps | release 1.2's | | release 1.2's: R10's pin section equals that of release 1.2's floorplan rebuilt from cca5447, pin for pin, and the bump list is the same file | the same |
+| top pins, pin order, bumps | release 1.2's | | release 1.2's: R10's pin section, and so R12's, equals that of release 1.2's floorplan rebuilt from cca5447, pin for pin, and the bump list is the same file | the same |
 | plain channels | at most 10 um | | 5.0 um, 2.4 um to the notch | 5.0, 2.3 um |
 | edges | symbols west, output on the notch edges, APB and scan south | signal pins north, facing the spine | as required | the same |
 | layers | lanes to M6, top to M7, M8 and M9 power | M6 | M7, M8 and M9 supply only | the same |
@@ -126,21 +119,22 @@ Records of the runs are in `runs/` (`runs/R10_release_2_0.rst`).
 | static IR drop at virus power | lane 0.8%, top 1.6% | 0.438% | 1.287% | 0.435%, 1.179% |
 | static IR drop at 1.25 times virus power (goal) | at most 3%, and at most release 1.1's 2.44% | | 1.25 x (0.438 + 1.287) = 2.156% | 2.018% |
 | DRC, LVS, router | no class of error beyond a stock block's | pass, 0 markers | pass, 0 markers | pass |
-| coverage | 90% of lines and branches | 99.54%, 98.81% (`_bars`) | 99.81%, 99.24% (`_bars`) | 100%, 100%; 99.8%, 99.2% |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (`_bars`) | 90.0%, 90.0% (`_bars`) | 96.7%, 90.0%; 90.0%, 90.0% |
-| bench runs at the design's period | every run passes | 11 of 12, **`core_down_access` fails** (DR-55) | 11 of 12, the same | 12 of 12 |
-| netlist runs (gatesim) | every run from every start | 11 of 12 (`_bars` pass all 11) | the same | pass |
-| scan, reset | every chain shifts, no control output unknown after reset | 4 chains | 37 chains (lanes' included); reset tests from random starts pass but `core_down_access` | the same |
+| coverage | 90% of lines and branches | 99.54%, 98.81% | 99.81%, 99.24% | 100%, 100%; 99.8%, 99.2% |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (28 of 30, 18 of 20) | 93.3%, 90.0% (28 of 30, 18 of 20) | 96.7%, 90.0%; 90.0%, 90.0% |
+| bench runs at the design's period | every run passes | 12 of 12 at 833.33 ps | 12 of 12 | 12 of 12 at 909.09 ps |
+| netlist runs (gatesim) | every run from every start | pass, synthesized and final netlists | pass | pass |
+| scan, reset | every chain shifts, no control output unknown after reset | 4 chains | 37 chains (lanes' included); the seven reset tests pass from three random starts each | the same |
 
 Power is at TT with the activity of the virus test. Against 9.1% more
 clock, the lane's power without its SRAMs' added 8 mW rose by 10.0% and the
 top's without the lanes by 9.0%; the lane's repair buffers rose most (0.91
 to 1.36 mW), which fits its layout's repair closing what synthesis leaves at its
-aim of 1.09 times the period (run R10 against R7, by kind in R10's record).
+aim of 1.09 times the period (run R10 against R7, by kind in R10's record;
+R12's layouts are R10's).
 
 The placed counts leave out fill, decap, tap and spare cells. The
 customer's 226,000 is the sum of the estimates (8 x 26,000 + 18,000). By
-kind, from the final databases of R10 for release 2.0 and of R9 for release
+kind, from the final databases of R10 (and R12, the same) for release 2.0 and of R9 for release
 1.4 (`make cell-counts`):
 
 | kind | lane 1.4 | lane 2.0 | top 1.4 | top 2.0 |
@@ -166,12 +160,9 @@ The test command is `bash .ci/run`, which runs `make -k ci`. After
 `signoff lock`, the sign-off command's function checks run in the background
 beside the lane's flow and the early runs, and their report follows:
 
-* `signoff run --only lock,design,bench` for the lane and the top, and
-  `signoff run --only coverage,mutants` for their `_bars` configurations,
-  four side by side at four cores each (six for `cfr_top_bars`, whose
-  mutant check is the longest); the bench check of both levels fails on the
-  `core_down_access` run (DR-55) and is listed in `signoff/pending`, where
-  it stays open rather than failing CI;
+* `signoff run --only lock,design,bench,coverage,mutants` for the lane
+  and the top side by side, at four and six cores (the top's mutant check
+  is the longest);
 * the lane's flow through global placement, with checks that fail on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply, and the equivalence check of that netlist against
@@ -187,15 +178,20 @@ Other targets:
   `+period_ns=0.83333` like every bench run of the project.
 * `make signoff` rebuilds both levels from a clean checkout to GDS, runs
   the whole sign-off command on `cfr_lane` and `cfr_top`
-  (`SIGNOFF_ARGS=--record` or `--release` are passed on), the coverage,
-  mutant and netlist checks of `cfr_lane_bars` and `cfr_top_bars`, and then
+  (`SIGNOFF_ARGS=--record` or `--release`, or both, are passed on), and then
   the project's own checks (flat timing, targets and drop goal, cell counts
   and their goals, scan shift and reset on the final netlists, the reset runs
   from random starts and the times from the reset pins with its self-test).
-  It prints every verdict and fails if a configuration or the own checks
-  failed or left no exit. (In R10 it stopped at the own checks' failure
-  before printing the verdicts; from 2.0's records on, the own checks keep
-  their exit like the levels.)
+  It prints every verdict and fails if a level or the own checks failed or
+  left no exit. The top's sign-off plants the project's fault patches
+  (`tests/faults/`) in copies of the project, and each must fail its test
+  with the message of the check that it is aimed at (run F2).
+* `make workload-power`, after `make signoff`, runs the power check alone
+  with the bench's sustained workload on both levels and gives the slice's
+  figure.
+* `make bench-core-down-access` and `make bench-reset-in-traffic` run the
+  bench run that holds the reset checks and print its errors
+  (`BENCH_PERIOD_NS` sets the period, 0.83333 by default).
 * `make reset-random` runs the reset tests from three random two-state
   starts of the top's registers each, all of them, and then fails if any
   failed.
@@ -230,10 +226,10 @@ stage stamps and restart the layout; set a thread count in the environment.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `cfr_coef_pkg.sv` is written by `scripts/gen_rrc_coef.py` |
-| `model/`, `tb/`, `tests/` | reference model, testbench, SRAM and cell models for simulation, fault patch |
+| `model/`, `tb/`, `tests/` | reference model, testbench, SRAM and cell models for simulation, fault patches |
 | `constraints/` | func, shift and flow constraints of each level |
 | `flow/` | floorplan, grid, spare cells, placement, clock tree, routing and report hooks of each level, the hand-off scripts and the make files |
-| `signoff/` | sign-off configurations of the lane and the top and their `_bars` variants, the locked limits, the bump sources and the pending list |
+| `signoff/` | sign-off configurations of the lane and the top, the locked limits, the bump sources and the pending list |
 | `scripts/` | the project's own checks: floorplan, scan shift, reset, flat timing, targets, views, constraints, cell counts, bumps, drop breakdown, power and repair breakdown, path classes, pictures |
 | `doc/` | specification, interface, integration notes with their generated tables, design review |
 | `runs/` | run table, run records, sign-off figures, IR maps |
@@ -241,15 +237,9 @@ stage stamps and restart the layout; set a thread count in the environment.
 
 ## Known weaknesses
 
-* Release 2.0 is not signed off. The locked testbench's `core_down_access`
-  run fails at 833.33 ps on its own set-up check (DR-55), so `bench`,
-  `coverage`, `mutants` and `gatesim` fail at both levels under
-  `--release`, and `make reset-random` fails on that test from its first
-  random start. Coverage, mutants and the netlist runs pass on the other
-  runs (`_bars` configurations, R10). The bench is not changed.
 * The lane's synthesis aims at 1.09 times the period and leaves the last 9%
   to the layout's repair, which takes the lane to 24.5% SLVT
-  against the 28% bar (counts by the DEF's cell names, run R10); a lane
+  against the 28% bar (counts by the DEF's cell names, run R12); a lane
   synthesized at the period itself took 29.2% at synthesis (run M1).
 * The bound from `rst_n` to the source's ready register is now two periods,
   1.67 ns with the source's 455 ps, against 1.82 ns at 1.1 GHz; the chip's
@@ -257,18 +247,21 @@ stage stamps and restart the layout; set a thread count in the environment.
 * `ID` reads 0x43465232 in releases 1.3, 1.4 and 2.0, so software cannot
   tell the 1.2 GHz grade from release 1.4 by `ID`.
 * Hold at FF is the thinnest margin: +10.0 ps at the top's
-  sign-off and +9.00 ps in flat timing (run R10).
+  sign-off and +9.00 ps in flat timing (run R12).
 * Sign-off has no crosstalk or noise analysis, and the router's crosstalk
   buffering is off. The reset branches, to the synchronizers and to the
   ready gates, are routed at double spacing (12 nets); the lanes' buses over
   the spine rely on their timing margin and their registers at both ends,
   and `scan_en` on its buffer tree and the shift mode's 10 ns period. The
   chip's noise analysis should include the slice.
-* Five top mutants of release 1.1's draw survive without a test at the
-  ports (DR-15 to DR-18); in R10 the top's draw leaves the same five, four
-  in the lanes' write arbiter and one in the status crossing, and the lane's
-  draw leaves four (two of all, two in control) on the eleven runs of its `_bars` configuration. The survivors are listed in the
-  sign-off reports.
+* Eight mutants of release 2.0's draw survive, and no input sequence we
+  found tells them apart at the ports: the top's 2, 30, 99 and 100 in the
+  lanes' write queue and SRAM enable, and the lane's 15 (an unreachable
+  saturation bound), 19 and 98 (the write queue's second entry, which the
+  design never uses, so its two lines stay uncovered) and 103 (a BIST write
+  that only an SRAM model showing the word being written could reveal).
+  The design review argues each (DR-15, DR-16, DR-56 to DR-59), with
+  port-by-port runs on the mutant netlists (run K1).
 * `sym_ready` and `apb_pready` fall asynchronously with their reset pins. A
   word offered or an access completing within the bounds (1.67 ns before a
   `clk` edge, 3 ns before an `apb_pclk` edge) can still complete, and is
@@ -281,19 +274,28 @@ stage stamps and restart the layout; set a thread count in the environment.
   before the reset and a `BIST_CONTROL.start` runs after it (DR-47). A stray
   start just before a core reset can still leave `ERROR.first_early` clear
   (DR-40).
-* In the locked bench, four checks of `core_down_access` and the bench's
-  own check that `sym_valid` is high through a reset in traffic were never
-  seen to fail (run E3). The `both_resets` test draws two random numbers in
-  one argument list, whose order the language leaves open, so the simulator
-  and Verilator run different stimulus.
+* The check that a read is not refused too long after a core reset fires
+  in `core_down_access` only for an extra delay of four or five `apb_pclk`
+  cycles; shorter delays are caught by `core_reset` instead (run F2). The
+  `both_resets` test draws two random numbers in one argument list, whose
+  order the language leaves open, so the simulator and Verilator run
+  different stimulus, and it does not set the bench's release time, which
+  its first reads cover.
+* `access_during_core_reset` ends its refused access 1.15 ns before a
+  40-cycle reset ends at 833.33 ps, so that test would need the same kind
+  of change as `core_down_access` (DR-55) below a period of about 0.8 ns
+  (run B1).
 * The capture test that catches the SRAM gate enable's mutant (DR-35)
   shows lost writes only; a mutant that let SRAM reads through in test mode
   alone would not be caught, and scan shift is not simulated at the ports.
 * `make views-check` fails on the top's shift views: five hold figures of
-  `test_mode` and `apb_presetn` against `apb_pclk` are up to 4.62 ps larger
-  in the view than in the routed database's timing, over the check's 2 ps
-  (run R10, `signoff/pending`). Each is pessimistic; the cause was not
-  found.
+  `test_mode` and `apb_presetn` against `apb_pclk` are up to 4.62 ps at SS
+  and 2.06 ps at FF larger in the view than in the routed database's
+  timing, over the check's 2 ps (`signoff/pending`). The model writer
+  applies joint-input timing to every early path through one AO21 gate
+  ahead of the APB side's BIST registers, where the database's timer
+  applies none (run V1). Each is pessimistic; turning the setting off makes
+  the views optimistic elsewhere by up to 24 ps, so it stays on.
 * The drop analysis hangs each lane pin's current on the middle of the pin
   (run D1), so the top's figure at the lanes is conservative.
 * The zero outside frames holds only after a core reset with `clk` running,
@@ -306,7 +308,6 @@ stage stamps and restart the layout; set a thread count in the environment.
 * The lane's equivalence check in CI compares registers freely, not one to
   one, and leaves the scan outputs out. The sign-off command's `equiv` and
   `rtl` checks cover the final netlists; the lane's `rtl` check rests 866 of
-  10,461 compare points on 20,000 random cycles instead of a proof (R10).
+  10,461 compare points on 20,000 random cycles instead of a proof (R12).
 * The lane's power is measured on one lane copy's activity and counted eight
-  times in the slice. No sustained workload power was measured for
-  release 2.0.
+  times in the slice.

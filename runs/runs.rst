@@ -678,3 +678,13 @@ column are in this folder.
      - 0
      - 8,443 / 112,291 (die)
      - R12_release_2_0.rst
+   * - C8
+     - CI
+     - .ci/run with an empty HOME on a clean clone of c7e7879 (R12's records), the function checks of cfr_lane and cfr_top with every bench run beside the lane's flow and the early runs: exit 0 in 665 s, 11 min 5 s, by the machine's clock
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

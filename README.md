@@ -207,10 +207,9 @@ Other targets:
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
   cells apart, and checks the cell goals.
 
-CI with an empty HOME passed on a clean clone of 2785e9f in 11 min 7 s by
-the machine's clock (run C7), and on c3e886e in 11 min 8 s (run C6), with
-the function checks beside the flow; run C5, on ebd3c2a with the two one
-after the other, had taken 21 min 57 s.
+CI with an empty HOME passed on a clean clone of c7e7879 (release 2.0's
+records) in 11 min 5 s by the machine's clock (run C8), with the function
+checks of both levels on every bench run beside the flow.
 
 `doc/integration.rst` is written for the chip's integration.
 

@@ -353,6 +353,11 @@ Every lane port is registered inside the lane.
      - in, out
      - 4
      - the lane's four chains
+   * - ``par_err``
+     - out
+     - 2
+     - release 3.0 only: SRAM 1 and SRAM 0 failed the parity check of a pass
+       read, high for one cycle
 
 ``srch_valid`` rises ``SEARCH_LATENCY`` cycles after ``frm_start`` at the port, for
 320 cycles. ``tx_first`` comes exactly 11 cycles after ``srch_last`` of the same
@@ -377,7 +382,7 @@ From release 1.3, an access to a word-aligned address that no register uses
 (0x028, 0x02C, and 0x038 to 0xFFC) completes without ``apb_pslverr``, reads 0
 and writes nothing. Every other rule of this section is unchanged. In releases
 1.0 to 1.2 such an access ends with ``apb_pslverr``, reads 0 and writes
-nothing.
+nothing. In release 3.0 the address 0x028 holds ``PARITY``.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +396,8 @@ nothing.
      - ``ID``
      - RO
      - 0x43465232
-     - slice identifier, 0x43465231 in releases 1.0 to 1.2
+     - slice identifier, 0x43465231 in releases 1.0 to 1.2, 0x43465250 in
+       release 3.0
    * - 0x004
      - ``CONTROL``
      - RW
@@ -423,6 +429,12 @@ nothing.
      - RO, core
      - n/a
      - bits 14:0, the clip level of the set the core holds for the next frame
+   * - 0x028
+     - ``PARITY``
+     - RW1C
+     - 0x0
+     - release 3.0 only: bits 15:0, parity error of lane ``l`` SRAM ``b`` at
+       bit ``2l + b``; unused in release 2.0
    * - 0x030
      - ``BIST_CONTROL``
      - WO, core
@@ -439,6 +451,12 @@ Registers marked core are read through a status crossing that the core
 refreshes continuously, so a read returns a value at most about 10
 ``apb_pclk`` cycles old. ``ERROR`` collects events sent from the core and is
 cleared by writing ones.
+
+In release 3.0, ``PARITY`` collects the parity events of the 16 SRAMs in the
+same way. A read returns it and a write clears the bits written as ones. An event that lands in
+the cycle of the clearing write sets its bit again, and an event whose
+crossing was under way when ``apb_presetn`` fell sets its bit just after the
+APB reset ends.
 
 Where requests meet
 -------------------

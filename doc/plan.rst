@@ -511,6 +511,126 @@ at twice the normal spacing on every layer, because a glitch there would
 reset a clock domain. Every other net is left to an integrator's noise
 analysis (see the integration notes).
 
+Release 3.0 with parity SRAMs
+-----------------------------
+
+Release 3.0 is a second product built from the same sources as release 2.0.
+Its frame store uses fakeram7_256x34 in place of fakeram7_256x32 and adds a
+parity bit to each half of every stored word, so that a bit flipped in a
+stored frame is reported. This departs on purpose from the two 256x32 SRAMs a
+lane that the requirements name. Release 2.0 remains the product that meets
+them, and it keeps building and signing off unchanged beside release 3.0.
+
+Ports, port budgets, clocks (``clk`` at 833.33 ps), modes, frame rate, search
+loop, output and every other rule of this specification are release 2.0's.
+For any input without a corrupted SRAM bit, the output of release 3.0 equals
+release 2.0's bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 3.0
+   * - levels
+     - ``cfr_lane``, ``cfr_top``
+     - ``cfr_lane_parity`` (``u_lane0`` to ``u_lane7``), ``cfr_top_parity``
+   * - SRAMs
+     - 16 fakeram7_256x32, 8.36 x 42 um
+     - 16 fakeram7_256x34, 8.93 x 42 um, same pins on M4 along the left edge
+   * - lane ports
+     - as listed in the interface
+     - adds ``par_err[1:0]``
+   * - ``ID``
+     - 0x43465232
+     - 0x43465250
+   * - 0x028
+     - unused (reads 0, no error)
+     - ``PARITY``, RW1C
+   * - outlines
+     - lane at 54% at the floorplan, top from the lane
+     - derived again by the same rules from the wider macros
+
+Word layout
+~~~~~~~~~~~
+
+Bits 31:0 of a stored word are release 2.0's word. Bit 32 is odd parity over
+bits 15:0 and bit 33 odd parity over bits 31:16, so each parity bit covers two
+symbols and a word read as all zeros fails both checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 31:0
+     - four symbols as at ``wr_data``
+   * - 32
+     - ``~^word[15:0]``
+   * - 33
+     - ``~^word[31:16]``
+
+Both parity bits are computed from the frame word as it enters the write
+queue, ahead of the multiplexer that gives BIST the SRAMs' write data. BIST
+therefore writes its own 34-bit all-zero and all-one backgrounds, and the
+stored parity of a frame word never depends on BIST.
+
+Parity check
+~~~~~~~~~~~~
+
+Every word that a search or transmit pass reads is checked in its landing
+register, the register that takes the SRAM's read data two cycles after the
+read is granted, and only there. Reads in cycles without a pass request are
+never checked, nor are BIST's reads or any read while ``test_mode`` is high.
+A half that fails raises that SRAM's bit of ``par_err[1:0]`` for one cycle,
+the cycle after the word is in its landing register, whichever half or both
+failed. ``par_err`` is a registered lane output and is cleared by the lane's
+reset. The word itself goes on unchanged, because the lane only detects.
+
+Parity finds any odd number of flipped bits in a half. Two flipped bits in one
+half cancel and are not reported, which is the known limit of the scheme.
+
+Parity events and PARITY
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top turns each of the 16 ``par_err`` bits into an event sent from the
+core to the APB side through its own crossing, built as the ``ERROR``
+crossings are. An event that arrives while the previous one of the same bit
+is crossing is kept and sent with it, so events of one bit that come close
+together can show as one, and no event is lost. ``PARITY`` holds lane ``l``
+SRAM ``b`` at bit ``2l + b``, the order of the BIST fail map. It is cleared by
+``apb_presetn`` and by writing ones. An event that lands in the cycle in which
+its bit is cleared sets the bit again.
+
+An event whose request is still up when ``apb_presetn`` falls is delivered
+after the APB reset ends, as for ``ERROR``, so ``PARITY`` can show a bit just
+after an APB reset. A core reset drops the events not yet sent, and an event
+from about the last 6 ``clk`` cycles before the reset can be lost with its
+crossing, as for ``ERROR``.
+
+BIST, scan and reset
+~~~~~~~~~~~~~~~~~~~~
+
+March C- runs over all 34 bits of both SRAMs, and the fail map keeps its
+meaning. A stuck parity bit therefore fails its SRAM. Parity checking is off
+while BIST runs, because BIST's reads are not pass reads.
+
+The new flip-flops are scan flip-flops in the existing chains, which stay 4 a
+lane and 37 in the slice. They take the same synchronous resets as the rest of
+their domain.
+
+Sources
+~~~~~~~
+
+``cfr_lane`` and ``cfr_top`` stay release 2.0's. Release 3.0 has its own
+product modules, ``cfr_lane_parity`` and ``cfr_top_parity``, because the lane
+gains a port and each hardened lane is instantiated without a parameter
+override. The modules that carry the stored word (``cfr_sram``,
+``cfr_lane_buffer``, ``cfr_prefetch_queue`` and ``cfr_mbist``) and the APB
+registers take a parameter ``PARITY`` whose default is release 2.0's, and the
+SRAM wrapper picks its macro from it. The flow and the constraints take the
+SRAM's name from one variable for each product.
+
 Floorplan
 ---------
 

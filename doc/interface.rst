@@ -357,7 +357,7 @@ Every lane port is registered inside the lane.
      - out
      - 2
      - release 3.0 only: SRAM 1 and SRAM 0 failed the parity check of a pass
-       read, high for one cycle
+       read, high in the cycle after each failing word lands
 
 ``srch_valid`` rises ``SEARCH_LATENCY`` cycles after ``frm_start`` at the port, for
 320 cycles. ``tx_first`` comes exactly 11 cycles after ``srch_last`` of the same
@@ -553,3 +553,17 @@ Where requests meet
    * - ``apb_presetn`` low during a settings transfer
      - the core keeps either the old set or the set in flight, never a mix,
        and then takes the defaults
+   * - release 3.0: a parity event and a write of one to its ``PARITY`` bit
+       at the same ``apb_pclk`` edge
+     - the bit stays set; the write clears only what was set before that edge
+   * - release 3.0: ``apb_presetn`` low while a parity event crosses, or a
+       parity event while it is low
+     - the event is delivered by the third ``apb_pclk`` edge after the APB
+       reset synchronizer releases, so ``PARITY`` shows the bit after the reset
+   * - release 3.0: ``rst_n`` low while a parity event crosses
+     - delivered if its ``par_err`` cycle came at least 10 ``apb_pclk`` cycles
+       before ``rst_n`` fell, never delivered if it came after, either outcome
+       in between
+   * - release 3.0: ``rst_n`` and ``apb_presetn`` low together while a parity
+       event crosses
+     - the event is dropped

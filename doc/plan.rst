@@ -538,6 +538,9 @@ release 2.0's bit for bit.
    * - SRAMs
      - 16 fakeram7_256x32, 8.36 x 42 um
      - 16 fakeram7_256x34, 8.93 x 42 um, same pins on M4 along the left edge
+   * - SRAM power in the power and drop analysis
+     - 4 mW each
+     - 4 mW each
    * - lane ports
      - as listed in the interface
      - adds ``par_err[1:0]``
@@ -581,11 +584,19 @@ Parity check
 Every word that a search or transmit pass reads is checked in its landing
 register, the register that takes the SRAM's read data two cycles after the
 read is granted, and only there. Reads in cycles without a pass request are
-never checked, nor are BIST's reads or any read while ``test_mode`` is high.
-A half that fails raises that SRAM's bit of ``par_err[1:0]`` for one cycle,
-the cycle after the word is in its landing register, whichever half or both
-failed. ``par_err`` is a registered lane output and is cleared by the lane's
-reset. The word itself goes on unchanged, because the lane only detects.
+never checked, nor are BIST's reads. A read granted while ``test_mode`` is
+high is not checked either. This is decided in the cycle of the grant and
+carried to the landing register by a flip-flop, never by ``test_mode`` at
+the check, so that scan captures the check's logic like any other.
+
+A failing word raises that SRAM's bit of ``par_err[1:0]`` in the cycle after
+the word is in its landing register, three cycles after the grant, whichever
+half or both failed. Each failing pass read gives one such cycle, so failing
+reads of one SRAM in consecutive cycles keep the bit high. Every read of a
+pass is granted after ``frm_start`` of that pass's frame at the lane's port
+and before the pass's last sample leaves the lane. ``par_err`` is a
+registered lane output and is cleared by the lane's reset. The word itself
+goes on unchanged, because the lane only detects.
 
 Parity finds any odd number of flipped bits in a half. Two flipped bits in one
 half cancel and are not reported, which is the known limit of the scheme.
@@ -598,15 +609,36 @@ core to the APB side through its own crossing, built as the ``ERROR``
 crossings are. An event that arrives while the previous one of the same bit
 is crossing is kept and sent with it, so events of one bit that come close
 together can show as one, and no event is lost. ``PARITY`` holds lane ``l``
-SRAM ``b`` at bit ``2l + b``, the order of the BIST fail map. It is cleared by
-``apb_presetn`` and by writing ones. An event that lands in the cycle in which
-its bit is cleared sets the bit again.
+SRAM ``b`` at bit ``2l + b``, the order of the BIST fail map. An event sets
+its bit at most 10 ``apb_pclk`` cycles after its ``par_err`` cycle at the lane
+port, while ``clk`` runs at least three times as fast as ``apb_pclk``. The
+bound covers an event that waits for the previous handshake of its bit.
 
-An event whose request is still up when ``apb_presetn`` falls is delivered
-after the APB reset ends, as for ``ERROR``, so ``PARITY`` can show a bit just
-after an APB reset. A core reset drops the events not yet sent, and an event
-from about the last 6 ``clk`` cycles before the reset can be lost with its
-crossing, as for ``ERROR``.
+``PARITY`` is cleared by ``apb_presetn`` and by writing ones. A read returns
+the value that the register holds at the ``apb_pclk`` edge that ends the
+access's setup phase. A clearing write takes effect at the edge that ends its
+access phase, and an event that reaches the register at that same edge sets
+its bit again.
+
+A core reset clears the core side of every crossing at the fourth ``clk``
+edge after ``rst_n`` falls, and an APB reset clears the APB side. The outcomes
+are:
+
+* An event whose ``par_err`` cycle comes at least 10 ``apb_pclk`` cycles before
+  ``rst_n`` falls is delivered. One that comes later can be lost with its
+  crossing, and one that comes after ``rst_n`` falls is never delivered.
+* An event whose request is up when ``apb_presetn`` falls, or that rises while
+  the APB side is in reset, is delivered after the APB reset ends, by the
+  third ``apb_pclk`` edge after the APB reset synchronizer releases. So
+  ``PARITY`` can show a bit just after an APB reset, as ``ERROR`` can.
+* With both resets asserted together, the core reset reaches the crossings
+  long before the APB side leaves reset (at least 4 ``apb_pclk`` cycles), so
+  events not yet delivered are dropped.
+
+``PARITY`` and ``ERROR`` therefore read 0 after power-up or after scan only if
+the core reset is asserted while the APB side is still in reset. Otherwise a
+bit can show that came from the state left by power-up or shift, and
+software must clear both registers after the resets.
 
 BIST, scan and reset
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,9 @@
 // APB register file of the slice.
 module cfr_apb_regs
   import cfr_pkg::*;
-(
+#(
+  parameter bit PARITY = 1'b0                // release 3.0: PARITY register and its ID
+) (
   input  logic                 apb_clk,
   input  logic                 apb_rst_n,
 
@@ -21,6 +23,7 @@ module cfr_apb_regs
   input  logic                 refreshed,         // the snapshot takes a new value
   input  logic                 first_missing,     // event pulses
   input  logic                 first_early,
+  input  logic [2*LANES-1:0]   parity_events = '0,  // release 3.0, lane l SRAM b at 2l + b
 
   // SETTINGS
   output logic                 run,
@@ -94,6 +97,7 @@ module cfr_apb_regs
   logic        select_clip_active;
   logic        select_bist_control;
   logic        select_bist_status;
+  logic        select_parity;
   logic        core_register;
   logic        status_wait;
   logic        bist_pending;
@@ -113,6 +117,7 @@ module cfr_apb_regs
   assign select_clip_active  = aligned && paddr == ADDR_CLIP_ACTIVE;
   assign select_bist_control = aligned && paddr == ADDR_BIST_CONTROL;
   assign select_bist_status  = aligned && paddr == ADDR_BIST_STATUS;
+  assign select_parity       = PARITY && aligned && paddr == ADDR_PARITY;
 
   assign core_register = select_status || select_clip_active || select_bist_control || select_bist_status;
   assign status_wait = !pwrite && (select_status || select_clip_active || select_bist_status)
@@ -123,11 +128,12 @@ module cfr_apb_regs
                || (select_control && pwrite && bist_pending);
 
   // READ MUX
-  logic [1:0] error_bits;
+  logic [1:0]         error_bits;
+  logic [2*LANES-1:0] parity_bits;
 
   always_comb begin
     read_value = '0;
-    if (select_id) read_value = ID_VALUE;
+    if (select_id) read_value = PARITY ? PARITY_ID_VALUE : ID_VALUE;
     if (select_control) read_value[0] = run;
     if (select_status) read_value[8:0] = {core_frames, 1'b0, bist_busy, core_empty, core_run};
     if (select_error) read_value[1:0] = error_bits;
@@ -137,6 +143,7 @@ module cfr_apb_regs
     if (select_clip_level) read_value[CLIP_BITS-1:0] = clip_level;
     if (select_clip_active) read_value[CLIP_BITS-1:0] = core_clip_level;
     if (select_bist_status) read_value = {bist_fail, 12'b0, bist_refused, bist_pass, bist_done, bist_busy};
+    if (select_parity) read_value[2*LANES-1:0] = parity_bits;
   end
 
   // ACCESS REGISTERS
@@ -281,6 +288,32 @@ module cfr_apb_regs
       error_bits[0] <= first_missing || (error_bits[0] && !(complete && write_error && write_data[0]));
       error_bits[1] <= first_early || (error_bits[1] && !(complete && write_error && write_data[1]));
     end
+  end
+
+  // PARITY FLAGS
+  // An event that lands at the edge of a clearing write sets its bit again.
+  if (PARITY) begin : g_parity
+    logic write_parity;
+
+    always_ff @(posedge apb_clk) begin
+      if (!apb_rst_n) begin
+        write_parity <= 1'b0;
+      end else if (sample) begin
+        write_parity <= write_ok && select_parity;
+      end
+    end
+
+    always_ff @(posedge apb_clk) begin
+      if (!apb_rst_n) begin
+        parity_bits <= '0;
+      end else begin
+        for (int i = 0; i < 2 * LANES; i++) begin
+          parity_bits[i] <= parity_events[i] || (parity_bits[i] && !(complete && write_parity && write_data[i]));
+        end
+      end
+    end
+  end else begin : g_no_parity
+    assign parity_bits = '0;
   end
 
 endmodule

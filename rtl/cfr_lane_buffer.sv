@@ -1,5 +1,8 @@
 // Frame buffer of one lane: two macros, the write queue, arbiters and pass prefetch.
-module cfr_lane_buffer (
+module cfr_lane_buffer #(
+  parameter bit  PARITY = 1'b0,              // 34-bit words with a parity bit a half
+  localparam int WORD_BITS = PARITY ? 34 : 32
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_mode,
@@ -27,7 +30,9 @@ module cfr_lane_buffer (
   input  logic             bist_write,
   input  logic [7:0]       bist_address,
   input  logic             bist_value,
-  output logic [1:0][31:0] bist_read_data
+  output logic [1:0][WORD_BITS-1:0] bist_read_data,
+
+  output logic [1:0]       parity_fail       // a pass read failed its check in the landing register
 );
 
   // PREFETCH QUEUES
@@ -39,9 +44,11 @@ module cfr_lane_buffer (
   logic             tx_sram;
   logic [7:0]       tx_address;
   logic             tx_grant;
-  logic [1:0][31:0] land_data;
+  logic [1:0][WORD_BITS-1:0] land_data;
 
-  cfr_prefetch_queue u_search_queue (
+  cfr_prefetch_queue #(
+    .PARITY (PARITY)
+  ) u_search_queue (
     .clk             (clk),
     .rst_n           (rst_n),
     .start           (search_start),
@@ -57,7 +64,9 @@ module cfr_lane_buffer (
     .pop             (search_pop)
   );
 
-  cfr_prefetch_queue u_tx_queue (
+  cfr_prefetch_queue #(
+    .PARITY (PARITY)
+  ) u_tx_queue (
     .clk             (clk),
     .rst_n           (rst_n),
     .start           (tx_start),
@@ -77,7 +86,7 @@ module cfr_lane_buffer (
   logic [1:0]       write_valid;
   logic [1:0][3:0]  write_slot;
   logic [1:0][4:0]  write_word;
-  logic [1:0][31:0] write_data;
+  logic [1:0][WORD_BITS-1:0] write_data;
   logic             write_oldest;            // entry that entered first when both are held
   logic [1:0]       write_served;
   logic [1:0]       write_free;
@@ -131,11 +140,21 @@ module cfr_lane_buffer (
   assign write_aged[0] = (write_age[0] == WRITE_AGE_LIMIT);
   assign write_aged[1] = (write_age[1] == WRITE_AGE_LIMIT);
 
+  // Parity is added to the frame word here, ahead of the BIST multiplexer,
+  // so that BIST writes its own backgrounds over all 34 bits.
+  logic [WORD_BITS-1:0] entry_word;
+
+  if (PARITY) begin : g_write_parity
+    assign entry_word = {~^wr_data[31:16], ~^wr_data[15:0], wr_data};
+  end else begin : g_write_plain
+    assign entry_word = wr_data;
+  end
+
   always_ff @(posedge clk) begin
     if (wr_valid) begin
       write_slot[push_entry] <= wr_slot;
       write_word[push_entry] <= wr_word;
-      write_data[push_entry] <= wr_data;
+      write_data[push_entry] <= entry_word;
     end
   end
 
@@ -150,8 +169,8 @@ module cfr_lane_buffer (
   logic [1:0]       sram_enable;
   logic [1:0]       sram_write;
   logic [1:0][7:0]  sram_address;
-  logic [1:0][31:0] sram_write_data;
-  logic [1:0][31:0] sram_read_data;
+  logic [1:0][WORD_BITS-1:0] sram_write_data;
+  logic [1:0][WORD_BITS-1:0] sram_read_data;
 
   always_comb begin
     write_served = '0;
@@ -180,7 +199,7 @@ module cfr_lane_buffer (
         sram_enable[b] = 1'b1;
         sram_write[b] = bist_write;
         sram_address[b] = bist_address;
-        sram_write_data[b] = {32{bist_value}};
+        sram_write_data[b] = {WORD_BITS{bist_value}};
       end else begin
         sram_enable[b] = search_here[b] || tx_here[b] || write_here[b];
         sram_write[b] = write_here[b];
@@ -198,7 +217,9 @@ module cfr_lane_buffer (
 
   // MACROS
   for (genvar b = 0; b < 2; b++) begin : g_sram
-    cfr_sram u_sram (
+    cfr_sram #(
+      .PARITY (PARITY)
+    ) u_sram (
       .clk        (clk),
       .test_mode  (test_mode),
       .scan_en    (scan_en),
@@ -216,6 +237,36 @@ module cfr_lane_buffer (
   end
 
   assign bist_read_data = land_data;
+
+  // PARITY CHECK
+  // Whether a landing word is checked is decided at its grant and carried by
+  // flip-flops, so BIST reads, reads without a pass request and reads granted
+  // in test mode are never checked, and scan still captures the check.
+  if (PARITY) begin : g_parity
+    logic [1:0] pass_read;                   // pass read granted a cycle ago
+    logic [1:0] pass_landing;                // its word is in the landing register
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pass_read <= '0;
+        pass_landing <= '0;
+      end else begin
+        pass_read <= (search_here | tx_here) & {2{!bist_enable && !test_mode}};
+        pass_landing <= pass_read;
+      end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_check
+      logic low_odd;
+      logic high_odd;
+
+      assign low_odd = ^{land_data[b][32], land_data[b][15:0]};
+      assign high_odd = ^{land_data[b][33], land_data[b][31:16]};
+      assign parity_fail[b] = pass_landing[b] && !(low_odd && high_odd);
+    end
+  end else begin : g_no_parity
+    assign parity_fail = '0;
+  end
 
   // CHECKS
   // Assertion-only state: a written flag for every word of every slot and

@@ -1,9 +1,12 @@
 // March C- engine that tests both frame buffer macros at once.
-module cfr_mbist (
+module cfr_mbist #(
+  parameter bit  PARITY = 1'b0,              // 34-bit words
+  localparam int WORD_BITS = PARITY ? 34 : 32
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             start,
-  input  logic [1:0][31:0] read_data,        // landing registers, two cycles after the read
+  input  logic [1:0][WORD_BITS-1:0] read_data,  // landing registers, two cycles after the read
   output logic             busy,
   output logic             sram_enable,
   output logic             sram_write,
@@ -97,7 +100,7 @@ module cfr_mbist (
     end else begin
       if (check[1]) begin
         for (int b = 0; b < 2; b++) begin
-          if (read_data[b] != {32{expect_one[1]}}) begin
+          if (read_data[b] != {WORD_BITS{expect_one[1]}}) begin
             fail[b] <= 1'b1;
           end
         end

@@ -44,10 +44,12 @@ package cfr_pkg;
   localparam logic [11:0] ADDR_CANDIDATE3 = 12'h01C;
   localparam logic [11:0] ADDR_CLIP_LEVEL = 12'h020;
   localparam logic [11:0] ADDR_CLIP_ACTIVE = 12'h024;
+  localparam logic [11:0] ADDR_PARITY = 12'h028;       // release 3.0
   localparam logic [11:0] ADDR_BIST_CONTROL = 12'h030;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h034;
 
   localparam logic [31:0] ID_VALUE = 32'h4346_5232;
+  localparam logic [31:0] PARITY_ID_VALUE = 32'h4346_5250;
   localparam logic [15:0] CANDIDATE0_DEFAULT = 16'h0000;
   localparam logic [15:0] CANDIDATE1_DEFAULT = 16'h4444;
   localparam logic [15:0] CANDIDATE2_DEFAULT = 16'h8888;

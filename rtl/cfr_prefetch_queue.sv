@@ -1,5 +1,8 @@
 // Reads one frame for a pass and holds up to four words ahead of the interpolator.
-module cfr_prefetch_queue (
+module cfr_prefetch_queue #(
+  parameter bit  PARITY = 1'b0,              // landing words carry two parity bits
+  localparam int WORD_BITS = PARITY ? 34 : 32
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             start,
@@ -8,7 +11,7 @@ module cfr_prefetch_queue (
   output logic             request_sram,
   output logic [7:0]       request_address,
   input  logic             grant,
-  input  logic [1:0][31:0] land_data,        // read data registered at each macro
+  input  logic [1:0][WORD_BITS-1:0] land_data,  // read data registered at each macro
   output logic [3:0]       frame_slot,
   output logic [31:0]      head,
   output logic             head_valid,
@@ -79,7 +82,7 @@ module cfr_prefetch_queue (
   end
 
   assign push = granted[1];
-  assign push_data = land_data[granted_sram[1]];
+  assign push_data = land_data[granted_sram[1]][31:0];
 
   // STORAGE
   logic [DEPTH-1:0][31:0] entry;

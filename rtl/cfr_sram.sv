@@ -1,13 +1,16 @@
-// One 256x32 frame buffer macro, held inactive in test mode.
-module cfr_sram (
-  input  logic        clk,
-  input  logic        test_mode,
-  input  logic        scan_en,
-  input  logic        enable,
-  input  logic        write,
-  input  logic [7:0]  address,
-  input  logic [31:0] write_data,
-  output logic [31:0] read_data
+// One frame buffer macro, 256x32 or 256x34 with parity, held inactive in test mode.
+module cfr_sram #(
+  parameter bit  PARITY = 1'b0,              // fakeram7_256x34, two parity bits a word
+  localparam int WORD_BITS = PARITY ? 34 : 32
+) (
+  input  logic                 clk,
+  input  logic                 test_mode,
+  input  logic                 scan_en,
+  input  logic                 enable,
+  input  logic                 write,
+  input  logic [7:0]           address,
+  input  logic [WORD_BITS-1:0] write_data,
+  output logic [WORD_BITS-1:0] read_data
 );
 
   logic chip_enable;
@@ -25,13 +28,24 @@ module cfr_sram (
     .gated_clk (macro_clk)
   );
 
-  fakeram7_256x32 u_macro (
-    .clk     (macro_clk),
-    .ce_in   (chip_enable),
-    .we_in   (write),
-    .addr_in (address),
-    .wd_in   (write_data),
-    .rd_out  (read_data)
-  );
+  if (PARITY) begin : g_macro
+    fakeram7_256x34 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (chip_enable),
+      .we_in   (write),
+      .addr_in (address),
+      .wd_in   (write_data),
+      .rd_out  (read_data)
+    );
+  end else begin : g_macro
+    fakeram7_256x32 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (chip_enable),
+      .we_in   (write),
+      .addr_in (address),
+      .wd_in   (write_data),
+      .rd_out  (read_data)
+    );
+  end
 
 endmodule

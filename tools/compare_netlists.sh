@@ -9,10 +9,12 @@ cd "$COMPARE_WORK"
 cd "$(pwd -P)"
 rm -rf in report.json eqcheck.log eqcheck.out
 mkdir in
+# Instances renamed on purpose since the golden run are renamed in its copy
+# by the sed script COMPARE_RENAME, because the checker pairs macros by name.
 case "$COMPARE_GOLDEN" in
-  *.gz) gzip -dc "$COMPARE_GOLDEN" > in/golden.v ;;
-  *) cp "$COMPARE_GOLDEN" in/golden.v ;;
-esac
+  *.gz) gzip -dc "$COMPARE_GOLDEN" ;;
+  *) cat "$COMPARE_GOLDEN" ;;
+esac | sed -e "${COMPARE_RENAME:-}" > in/golden.v
 cp "$COMPARE_CANDIDATE" in/candidate.v
 
 libs=()

@@ -100,10 +100,11 @@ EQUIV_TOP='$(1)' EQUIV_FILES='$(2)' EQUIV_NETLIST='$(3)' EQUIV_STAGES='$(4)' EQU
 endef
 
 # $(call compare_netlists,top,golden netlist (may be gzipped),candidate netlist,
-#   work folder,clocks,macro and partition views): one command, which fails
-#   unless the two netlists are proved equal register by register.
+#   work folder,clocks,macro and partition views,sed script of renamed
+#   instances): one command, which fails unless the two netlists are proved
+#   equal register by register.
 define compare_netlists
 COMPARE_TOP='$(1)' COMPARE_GOLDEN='$(2)' COMPARE_CANDIDATE='$(3)' COMPARE_WORK='$(4)' \
-  COMPARE_CLOCKS='$(5)' COMPARE_LIBS='$(EQUIV_LIBS) $(6)' COMPARE_THREADS=$(THREADS) \
+  COMPARE_CLOCKS='$(5)' COMPARE_LIBS='$(EQUIV_LIBS) $(6)' COMPARE_RENAME='$(7)' COMPARE_THREADS=$(THREADS) \
   COMPARE_WALL_S=$(EQUIV_WALL_S) EQUIV_BIN='$(EQUIV_BIN)' bash $(TOOLS_DIR)/compare_netlists.sh
 endef

@@ -4,6 +4,7 @@ include $(PROJECT_ROOT)/flow/lane/lane.mk
 include $(PROJECT_ROOT)/flow/top/top.mk
 include $(PROJECT_ROOT)/flow/checks.mk
 include $(PROJECT_ROOT)/flow/handoff.mk
+include $(PROJECT_ROOT)/flow/release.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff

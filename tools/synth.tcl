@@ -13,7 +13,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $lib_dir/asap7sc7p5t_[subst $group]
   }
 }
-foreach lib [concat $::env(SYNTH_MACRO_LIBS) [list $lib_dir/fakeram7_256x32.lib]] {
+foreach lib [concat $::env(SYNTH_MACRO_LIBS) [list $lib_dir/$::env(SRAM_MACRO).lib]] {
   read_liberty $lib
 }
 

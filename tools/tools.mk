@@ -21,12 +21,15 @@ SIGNOFF := signoff
 
 # SYNTHESIS
 # $(call synthesize,top,sources,constraints,netlist,report folder,macros,macro views)
+# gatesyn only warns (SDC-002) where a line of the constraints fails, such as
+# a selection that stops on nothing, so such a warning fails the step.
 define synthesize
 mkdir -p $(5)
 SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIST='$(4)' \
 SYNTH_REPORTS='$(5)' SYNTH_MACROS='$(6)' SYNTH_MACRO_LIBS='$(7)' \
 SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 $(SYNTH_BIN) $(TOOLS_DIR)/synth.tcl > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
+! grep -E '^Warning: \[SDC-002\] [^ ]*\.sdc:' $(5)/synth.log || { rm -f $(4); echo "FAIL  a line of $(3) failed in synthesis"; exit 1; }
 endef
 
 # LAYOUT

@@ -7,13 +7,26 @@ include $(PROJECT_ROOT)/flow/handoff.mk
 include $(PROJECT_ROOT)/flow/release.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_OUT := $(PROJECT_ROOT)/build/signoff
+SIGNOFF_OUT := $(PRODUCT_BUILD)/signoff
 COMMA := ,
 SIGNOFF_CORES ?= 8
 
-.PHONY: all sim ci ci-lock ci-function ci-flow ci-early signoff signoff-lane signoff-top signoff-checks views
+.PHONY: all sim product-ci ci-lock ci-function ci-flow ci-early product-signoff signoff-lane signoff-top signoff-checks
 
 all: views
+
+# PRODUCTS
+# PARITY on the command line picks one product (flow/products.mk). Without
+# it, each of these targets runs for release 2.0 and then for release 3.0,
+# each in a make of its own, and fails when either fails.
+BOTH_PRODUCTS := ci signoff views views-check
+.PHONY: $(BOTH_PRODUCTS)
+ifeq ($(origin PARITY),command line)
+$(BOTH_PRODUCTS): %: product-%
+else
+$(BOTH_PRODUCTS):
+	status=0; for parity in $(PRODUCTS); do $(MAKE) --no-print-directory PARITY=$$parity $@ || status=1; done; exit $$status
+endif
 
 # The top's synthesis and flow read the lane's routed views.
 $(TOP_BUILD)/stamps/synth.sha $(TOP_NETLIST): | lane-views
@@ -21,7 +34,7 @@ $(TOP_BUILD)/stamps/synth.sha $(TOP_NETLIST): | lane-views
 # SIMULATION
 # Every run of the testbench, as the sign-off configuration lists them.
 sim:
-	cd $(PROJECT_ROOT) && $(call simulate_bench,$(PROJECT_ROOT)/designs/cfr_top.json,$(PROJECT_ROOT)/build/sim)
+	cd $(PROJECT_ROOT) && $(call simulate_bench,$(PROJECT_ROOT)/designs/$(TOP_DESIGN).json,$(PRODUCT_BUILD)/sim)
 
 # CONTINUOUS INTEGRATION
 # The sign-off command's function checks run in the background beside the
@@ -29,7 +42,7 @@ sim:
 # check is the longest of them (run C5: 824 s of the 1,317 s that the two
 # parts took one after the other). The function checks' report comes after
 # the rest, and either part's failure fails CI.
-ci: ci-lock
+product-ci: ci-lock
 	@mkdir -p $(SIGNOFF_OUT)
 	@$(MAKE) --no-print-directory ci-function > $(SIGNOFF_OUT)/ci_function.log 2>&1 & function=$$!; \
 	status=0; $(MAKE) --no-print-directory ci-flow ci-early || status=1; \
@@ -43,7 +56,7 @@ ci-lock:
 # $(call function_items,config:checks pairs): sign-off runs side by side,
 # CI_CORES_<config> cores each (four unless set), with their reports one
 # after another in the log.
-CI_CORES_cfr_top := 6
+CI_CORES_$(TOP_DESIGN) := 6
 define function_items
 @mkdir -p $(SIGNOFF_OUT)
 @pids=; for item in $(1); do \
@@ -61,20 +74,22 @@ exit $$status
 endef
 
 ci-function:
-	$(call function_items,cfr_lane:lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants \
-	  cfr_top:lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants)
+	$(call function_items,$(LANE_DESIGN):lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants \
+	  $(TOP_DESIGN):lock$(COMMA)design$(COMMA)bench$(COMMA)coverage$(COMMA)mutants)
 
 ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-check lane-scan-selftest lane-reset-selftest lane-equiv-selftest
 
-ci-early: lane-early top-early top-check
+# The constraints are read on the synthesized netlists of both levels once
+# the top's exist, and the check's self-test must see them stop.
+ci-early: lane-early top-early top-check constraints-check constraints-check-selftest
 
 # SIGN-OFF
 # Each level is rebuilt to GDS first, the lane before the top, whose check
 # of the levels reads the lane's own run. The project's own checks then run
 # on the final netlists.
-SIGNOFF_LEVELS := cfr_lane cfr_top
+SIGNOFF_LEVELS := $(LANE_DESIGN) $(TOP_DESIGN)
 
-signoff: signoff-lane signoff-top signoff-checks
+product-signoff: signoff-lane signoff-top signoff-checks
 	@for level in $(SIGNOFF_LEVELS); do \
 	  echo "$$level: sign-off exit $$(cat $(SIGNOFF_OUT)/$$level.exit)"; done
 	@echo "own checks: exit $$(cat $(SIGNOFF_OUT)/own_checks.exit)"
@@ -88,13 +103,13 @@ SIGNOFF_ARGS ?=
 
 signoff-lane: lane-final lane-views
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/cfr_lane.toml --out $(SIGNOFF_OUT)/cfr_lane -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
-	  echo $$? > $(SIGNOFF_OUT)/cfr_lane.exit
+	$(SIGNOFF) run signoff/$(LANE_DESIGN).toml --out $(SIGNOFF_OUT)/$(LANE_DESIGN) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
+	  echo $$? > $(SIGNOFF_OUT)/$(LANE_DESIGN).exit
 
 signoff-top: signoff-lane top-final top-signoff-bumps
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/cfr_top.toml --out $(SIGNOFF_OUT)/cfr_top -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
-	  echo $$? > $(SIGNOFF_OUT)/cfr_top.exit
+	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --out $(SIGNOFF_OUT)/$(TOP_DESIGN) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS); \
+	  echo $$? > $(SIGNOFF_OUT)/$(TOP_DESIGN).exit
 
 # Overrides named DFT_* point the checks at the final netlists and leave the
 # layout stages' stamps alone. Their exit is kept like a level's, so that
@@ -111,16 +126,16 @@ signoff-checks: signoff-top
 # each lane with the power of the lane's own sign-off run, so the slice is
 # the top's logic plus eight lanes on the workload.
 .PHONY: workload-power
-workload-power: $(LANE_FINAL)/cfr_lane.gds $(TOP_FINAL)/cfr_top.gds
-	@[ -f $(SIGNOFF_OUT)/cfr_lane/report.json ] || { echo "FAIL  no lane sign-off report: run make signoff first"; exit 1; }
-	$(SIGNOFF) run signoff/cfr_lane.toml --only power -D workload=workload \
-	  --out $(SIGNOFF_OUT)/cfr_lane-workload -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT)/cfr_lane-workload.log 2>&1 & lane=$$!; \
-	$(SIGNOFF) run signoff/cfr_top.toml --only power -D workload=workload \
-	  --out $(SIGNOFF_OUT)/cfr_top-workload -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT)/cfr_top-workload.log 2>&1; top=$$?; \
-	wait $$lane; lane=$$?; cat $(SIGNOFF_OUT)/cfr_lane-workload.log $(SIGNOFF_OUT)/cfr_top-workload.log; \
+workload-power: $(LANE_FINAL)/$(LANE_DESIGN).gds $(TOP_FINAL)/$(TOP_DESIGN).gds
+	@[ -f $(SIGNOFF_OUT)/$(LANE_DESIGN)/report.json ] || { echo "FAIL  no lane sign-off report: run make signoff first"; exit 1; }
+	$(SIGNOFF) run signoff/$(LANE_DESIGN).toml --only power -D workload=workload \
+	  --out $(SIGNOFF_OUT)/$(LANE_DESIGN)-workload -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT)/$(LANE_DESIGN)-workload.log 2>&1 & lane=$$!; \
+	$(SIGNOFF) run signoff/$(TOP_DESIGN).toml --only power -D workload=workload \
+	  --out $(SIGNOFF_OUT)/$(TOP_DESIGN)-workload -j $(SIGNOFF_CORES) > $(SIGNOFF_OUT)/$(TOP_DESIGN)-workload.log 2>&1; top=$$?; \
+	wait $$lane; lane=$$?; cat $(SIGNOFF_OUT)/$(LANE_DESIGN)-workload.log $(SIGNOFF_OUT)/$(TOP_DESIGN)-workload.log; \
 	[ $$lane = 0 ] && [ $$top = 0 ] || exit 1
 	python3 -c 'import json, sys; \
 	lane = json.load(open(sys.argv[1]))["figures"]["power_mw"]; top = json.load(open(sys.argv[2]))["figures"]; \
 	logic = top["power_mw"] - top["macro_power_mw"]; \
 	print("workload power: lane %.2f mW, top logic %.2f mW, slice %.2f mW" % (lane, logic, logic + 8 * lane))' \
-	  $(SIGNOFF_OUT)/cfr_lane-workload/report.json $(SIGNOFF_OUT)/cfr_top-workload/report.json
+	  $(SIGNOFF_OUT)/$(LANE_DESIGN)-workload/report.json $(SIGNOFF_OUT)/$(TOP_DESIGN)-workload/report.json

@@ -1,15 +1,33 @@
+# NAMED OBJECTS
+# Every name given below must select something in the product being timed,
+# or the read stops, so that no constraint is lost with its object. The
+# product's names (SRAM_MACRO, PARITY) come from the flow's product switch
+# or from the sign-off mode's variables.
+proc named {query args} {
+  set options [lrange $args 0 end-1]
+  set found {}
+  foreach pattern [lindex $args end] {
+    set objects [$query -quiet {*}$options $pattern]
+    if {![llength $objects]} {
+      error "[join [list $query {*}$options $pattern]] selects nothing"
+    }
+    lappend found {*}$objects
+  }
+  return $found
+}
+
 # CLOCKS
 # The tester drives both clocks at 100 MHz, still from unrelated sources, so
 # the crossings keep their bounds below.
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+create_clock -name clk -period 10000 [named get_ports clk]
+create_clock -name apb_pclk -period 10000 [named get_ports apb_pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk apb_pclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_pclk}]
 
 # MODE
 # Shift mode holds the scan enable and the test mode high. The reset
 # synchronizers then pass their reset pins straight through.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+set_case_analysis 1 [named get_ports {scan_en test_mode}]
 
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -17,9 +35,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAMs have a typical view only and take 10%. They are instances only
-# where the lanes' netlists are linked for flat timing.
-set srams [get_lib_cells -quiet */fakeram7_256x32]
-if {[llength $srams]} {
+# where flat timing links the lanes' netlists, and its script then sets
+# lanes_linked. Elsewhere the lanes are timed by their views.
+if {[info exists ::lanes_linked]} {
+  set srams [named get_cells -hierarchical -filter "ref_name == $::env(SRAM_MACRO)" *]
   set_timing_derate -early 0.90 -cell_delay $srams
   set_timing_derate -late 1.10 -cell_delay $srams
 }
@@ -40,9 +59,9 @@ set core_chains {}
 for {set chain 0} {$chain < 36} {incr chain} {
   lappend core_chains $chain
 }
-set core_inputs [get_ports [concat rst_n sym_valid sym_first {sym_data[*]} \
+set core_inputs [named get_ports [concat rst_n sym_valid sym_first {sym_data[*]} \
   [lmap chain $core_chains { string cat scan_in\[ $chain \] }]]]
-set core_outputs [get_ports [concat sym_ready out_valid out_first {out_data[*]} \
+set core_outputs [named get_ports [concat sym_ready out_valid out_first {out_data[*]} \
   [lmap chain $core_chains { string cat scan_out\[ $chain \] }]]]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
@@ -50,22 +69,27 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # APB domain
-set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[36]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[36]}]
+set apb_inputs [named get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[36]}]
+set apb_outputs [named get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[36]}]
 set_input_delay {*}$apb -max 4000 $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 4000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # UNIT CELLS
-# Synthesis keeps the units as modules and names their cells u/q, while the
-# layout and sign-off read the flat netlist, where they are u.q.
+# Synthesis keeps the units as modules and names their cells u/q, or g[i].u/q
+# inside a generate loop, while the layout and sign-off read the flat
+# netlist, where they are u.q. A pattern that matches in no form stops the
+# read.
 proc unit_cells {pattern} {
-  set cells [get_cells -quiet [string map {. /} $pattern]]
-  if {![llength $cells]} {
-    set cells [get_cells $pattern]
+  set module_path [string map {. /} $pattern]
+  foreach form [list $module_path [string map {]/ ].} $module_path] $pattern] {
+    set cells [get_cells -quiet $form]
+    if {[llength $cells]} {
+      return $cells
+    }
   }
-  return $cells
+  error "unit_cells $pattern selects nothing"
 }
 
 # CROSSINGS
@@ -100,6 +124,18 @@ set_false_path -hold -from [unit_cells {u_first_*_sync.request*}] -to [unit_cell
 # error event acknowledges back to the core
 set_max_delay -ignore_clock_latency 833.33 -from [unit_cells {u_first_*_sync.acknowledge*}] -to [unit_cells {u_first_*_sync.u_acknowledge_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_first_*_sync.acknowledge*}] -to [unit_cells {u_first_*_sync.u_acknowledge_sync.meta*}]
+
+# parity event requests to the APB side and acknowledges back, release 3.0
+# alone: one crossing for each lane's SRAM, bounded as the error events
+if {$::env(PARITY)} {
+  for {set event 0} {$event < 16} {incr event} {
+    set sync "g_parity\[$event\].u_parity_sync"
+    set_max_delay -ignore_clock_latency 4000 -from [unit_cells $sync.request*] -to [unit_cells $sync.u_request_sync.meta*]
+    set_false_path -hold -from [unit_cells $sync.request*] -to [unit_cells $sync.u_request_sync.meta*]
+    set_max_delay -ignore_clock_latency 833.33 -from [unit_cells $sync.acknowledge*] -to [unit_cells $sync.u_acknowledge_sync.meta*]
+    set_false_path -hold -from [unit_cells $sync.acknowledge*] -to [unit_cells $sync.u_acknowledge_sync.meta*]
+  }
+}
 
 # core reset state seen by the APB registers
 set_max_delay -ignore_clock_latency 4000 -from [unit_cells {core_rst_n*}] -to [unit_cells {u_apb_regs.u_core_up_sync.meta*}]

@@ -1,10 +1,11 @@
 CHECKS_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(CHECKS_FLOW)/..)
 include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/flow/products.mk
 
-DFT_BUILD ?= $(PROJECT_ROOT)/build/dft
+DFT_BUILD ?= $(PRODUCT_BUILD)/dft
 DFT_SCRIPTS := $(PROJECT_ROOT)/scripts
-SRAM_MODEL := $(PROJECT_ROOT)/tb/fakeram7_256x32.sv
+SRAM_MODEL := $(PROJECT_ROOT)/tb/$(SRAM_MACRO).sv
 
 .PHONY: lane-scan-check lane-reset-check top-scan-check top-reset-check \
   lane-scan-selftest lane-reset-selftest dft-lane-netlist dft-top-netlist
@@ -15,14 +16,14 @@ SRAM_MODEL := $(PROJECT_ROOT)/tb/fakeram7_256x32.sv
 # final netlist is given as DFT_LANE_NETLIST or DFT_TOP_NETLIST. The databases
 # are not prerequisites, to avoid starting the layout flow from here, so a
 # missing one fails the check.
-DFT_LANE_DB ?= $(PROJECT_ROOT)/build/lane/flow/results/asap7/cfr_lane/base/3_place.odb
-DFT_LANE_CHAINS ?= $(PROJECT_ROOT)/build/lane/flow/reports/asap7/cfr_lane/base/scan_chains.txt
-DFT_LANE_PLACED := $(DFT_BUILD)/lane/cfr_lane_place.v
+DFT_LANE_DB ?= $(PRODUCT_BUILD)/lane/flow/results/asap7/$(LANE_DESIGN)/base/3_place.odb
+DFT_LANE_CHAINS ?= $(PRODUCT_BUILD)/lane/flow/reports/asap7/$(LANE_DESIGN)/base/scan_chains.txt
+DFT_LANE_PLACED := $(DFT_BUILD)/lane/$(LANE_DESIGN)_place.v
 DFT_LANE_NETLIST ?= $(DFT_LANE_PLACED)
 
-DFT_TOP_DB ?= $(PROJECT_ROOT)/build/top/flow/results/asap7/cfr_top/base/3_place.odb
-DFT_TOP_CHAINS ?= $(PROJECT_ROOT)/build/top/flow/reports/asap7/cfr_top/base/scan_chains.txt
-DFT_TOP_PLACED := $(DFT_BUILD)/top/cfr_top_place.v
+DFT_TOP_DB ?= $(PRODUCT_BUILD)/top/flow/results/asap7/$(TOP_DESIGN)/base/3_place.odb
+DFT_TOP_CHAINS ?= $(PRODUCT_BUILD)/top/flow/reports/asap7/$(TOP_DESIGN)/base/scan_chains.txt
+DFT_TOP_PLACED := $(DFT_BUILD)/top/$(TOP_DESIGN)_place.v
 DFT_TOP_NETLIST ?= $(DFT_TOP_PLACED)
 # The lanes are read as netlists. Left empty, the scan check shifts through
 # stand-ins of the lane chain report's lengths, and the reset check fails.
@@ -56,7 +57,7 @@ endef
 
 DFT_LANE_SCAN_WORK ?= $(DFT_BUILD)/lane_scan
 lane-scan-check: $(LANE_NETLIST_STEP)
-	$(call scan_check,$(DFT_LANE_SCAN_WORK),cfr_lane,--netlist $(DFT_LANE_NETLIST) \
+	$(call scan_check,$(DFT_LANE_SCAN_WORK),$(LANE_DESIGN),--netlist $(DFT_LANE_NETLIST) \
 	  --chains $(DFT_LANE_CHAINS) --high rst_n)
 
 # The top's chain report counts the top's own flops, and a chain that only
@@ -64,8 +65,8 @@ lane-scan-check: $(LANE_NETLIST_STEP)
 # the comparison.
 DFT_TOP_SCAN_WORK ?= $(DFT_BUILD)/top_scan
 top-scan-check: $(LANE_NETLIST_STEP) $(TOP_NETLIST_STEP)
-	$(call scan_check,$(DFT_TOP_SCAN_WORK),cfr_top,--netlist $(DFT_TOP_NETLIST) \
-	  $(if $(DFT_TOP_LANE_NETLIST),--netlist $(DFT_TOP_LANE_NETLIST),--black-box cfr_lane=$(DFT_LANE_CHAINS)) \
+	$(call scan_check,$(DFT_TOP_SCAN_WORK),$(TOP_DESIGN),--netlist $(DFT_TOP_NETLIST) \
+	  $(if $(DFT_TOP_LANE_NETLIST),--netlist $(DFT_TOP_LANE_NETLIST),--black-box $(LANE_DESIGN)=$(DFT_LANE_CHAINS)) \
 	  $(if $(DFT_TOP_CHAINS),--chains $(DFT_TOP_CHAINS)) --high rst_n --high apb_presetn)
 
 # RESET
@@ -88,11 +89,11 @@ TOP_RESET_OPTIONS = --clock clk:0.833 --clock apb_pclk:4.0 --reset rst_n:clk:40 
 
 DFT_LANE_RESET_WORK ?= $(DFT_BUILD)/lane_reset
 lane-reset-check: $(LANE_NETLIST_STEP)
-	$(call reset_check,$(DFT_LANE_RESET_WORK),cfr_lane,--netlist $(DFT_LANE_NETLIST) $(LANE_RESET_OPTIONS))
+	$(call reset_check,$(DFT_LANE_RESET_WORK),$(LANE_DESIGN),--netlist $(DFT_LANE_NETLIST) $(LANE_RESET_OPTIONS))
 
 DFT_TOP_RESET_WORK ?= $(DFT_BUILD)/top_reset
 top-reset-check: $(LANE_NETLIST_STEP) $(TOP_NETLIST_STEP)
-	$(call reset_check,$(DFT_TOP_RESET_WORK),cfr_top,--netlist $(DFT_TOP_NETLIST) \
+	$(call reset_check,$(DFT_TOP_RESET_WORK),$(TOP_DESIGN),--netlist $(DFT_TOP_NETLIST) \
 	  $(if $(DFT_TOP_LANE_NETLIST),--netlist $(DFT_TOP_LANE_NETLIST)) $(TOP_RESET_OPTIONS))
 
 # SELF TESTS
@@ -102,18 +103,18 @@ CHECKS_MAKE = $(MAKE) --no-print-directory -f $(CHECKS_FLOW)/checks.mk
 
 lane-scan-selftest: $(LANE_NETLIST_STEP)
 	mkdir -p $(DFT_BUILD)/lane_scan_bad
-	python3 $(DFT_SCRIPTS)/scan_shift_check.py swap --netlist $(DFT_LANE_NETLIST) --top cfr_lane \
-	  --model $(SRAM_MODEL) --out $(DFT_BUILD)/lane_scan_bad/cfr_lane.v
-	if $(CHECKS_MAKE) lane-scan-check DFT_LANE_NETLIST=$(DFT_BUILD)/lane_scan_bad/cfr_lane.v \
+	python3 $(DFT_SCRIPTS)/scan_shift_check.py swap --netlist $(DFT_LANE_NETLIST) --top $(LANE_DESIGN) \
+	  --model $(SRAM_MODEL) --out $(DFT_BUILD)/lane_scan_bad/$(LANE_DESIGN).v
+	if $(CHECKS_MAKE) lane-scan-check DFT_LANE_NETLIST=$(DFT_BUILD)/lane_scan_bad/$(LANE_DESIGN).v \
 	  DFT_LANE_SCAN_WORK=$(DFT_BUILD)/lane_scan_bad; then \
 	  echo "FAIL  the scan check passed a lane with two scan inputs exchanged"; exit 1; fi
 	@echo "PASS  the scan check refused a lane with two scan inputs exchanged"
 
 lane-reset-selftest: $(LANE_NETLIST_STEP)
 	mkdir -p $(DFT_BUILD)/lane_reset_bad
-	python3 $(DFT_SCRIPTS)/reset_x_check.py cut --netlist $(DFT_LANE_NETLIST) --top cfr_lane \
-	  --model $(SRAM_MODEL) --reset-port rst_n --flop 'u_seq.active[[]0]*' --out $(DFT_BUILD)/lane_reset_bad/cfr_lane.v
-	if $(CHECKS_MAKE) lane-reset-check DFT_LANE_NETLIST=$(DFT_BUILD)/lane_reset_bad/cfr_lane.v \
+	python3 $(DFT_SCRIPTS)/reset_x_check.py cut --netlist $(DFT_LANE_NETLIST) --top $(LANE_DESIGN) \
+	  --model $(SRAM_MODEL) --reset-port rst_n --flop 'u_seq.active[[]0]*' --out $(DFT_BUILD)/lane_reset_bad/$(LANE_DESIGN).v
+	if $(CHECKS_MAKE) lane-reset-check DFT_LANE_NETLIST=$(DFT_BUILD)/lane_reset_bad/$(LANE_DESIGN).v \
 	  DFT_LANE_RESET_WORK=$(DFT_BUILD)/lane_reset_bad; then \
 	  echo "FAIL  the reset check passed a lane with a cut reset"; exit 1; fi
 	@echo "PASS  the reset check refused a lane with a cut reset"
@@ -127,13 +128,13 @@ lane-reset-selftest: $(LANE_NETLIST_STEP)
 CELLS_OUT = $(CHECK_OUT)/cells
 CELL_KINDS = python3 $(PROJECT_ROOT)/scripts/cell_kinds.py \
   --lane-def $(LANE_RESULTS)/6_final.def --lane-synth $(LANE_NETLIST) --lane-netlist $(LANE_RESULTS)/6_final.v \
-  --lane-metrics $(LANE_WORK)/logs/asap7/cfr_lane/base/6_report.json \
+  --lane-metrics $(LANE_WORK)/logs/asap7/$(LANE_DESIGN)/base/6_report.json \
   --top-def $(CHECK_TOP_RESULTS)/6_final.def --top-synth $(TOP_NETLIST) --top-netlist $(CHECK_TOP_RESULTS)/6_final.v \
   --top-metrics $(CHECK_TOP_METRICS) \
   --lane-goal $(CELLS_LANE_GOAL) --top-goal $(CELLS_TOP_GOAL)
 # Release 2.0's goals: at most 5% above release 1.4's placed cells (25,886
 # in the lane, 50,826 in the top).
-CHECK_TOP_METRICS ?= $(TOP_WORK)/logs/asap7/cfr_top/base/6_report.json
+CHECK_TOP_METRICS ?= $(TOP_WORK)/logs/asap7/$(TOP_DESIGN)/base/6_report.json
 CELLS_LANE_GOAL := 27180
 CELLS_TOP_GOAL := 53370
 
@@ -158,9 +159,9 @@ cell-counts-selftest:
 	awk '/^COMPONENTS/ { cells = 1 } /^END COMPONENTS/ { cells = 0 } cells && !done && sub(/^    - hold/, "    - gain") { done = 1 } { print }' \
 	  $(LANE_RESULTS)/6_final.def > $(CELLS_BAD)/unknown_name.def
 	! cmp -s $(CELLS_BAD)/unknown_name.def $(LANE_RESULTS)/6_final.def
-	@$(call cells_refuse,unknown_name,cfr_lane: no rule for 1 cells named gainN,--lane-def $(CELLS_BAD)/unknown_name.def)
+	@$(call cells_refuse,unknown_name,$(LANE_DESIGN): no rule for 1 cells named gainN,--lane-def $(CELLS_BAD)/unknown_name.def)
 	@$(call cells_refuse,missing,missing input,--top-synth $(CELLS_BAD)/missing.v)
-	@$(call cells_refuse,over_goal,cfr_top: .* placed cells.*(at most 1),--top-goal 1)
+	@$(call cells_refuse,over_goal,$(TOP_DESIGN): .* placed cells.*(at most 1),--top-goal 1)
 	@echo "every bad input refused"
 
 .PHONY: reset-random reset-times reset-times-selftest
@@ -168,7 +169,7 @@ cell-counts-selftest:
 # RESETS FROM A RANDOM START
 # The reset runs of the testbench, each at the resets' minimum lengths, from
 # three random two-state starts of the top's registers.
-RESET_BUILD := $(PROJECT_ROOT)/build/resets
+RESET_BUILD := $(PRODUCT_BUILD)/resets
 RESET_RANDOM_RUNS := core_reset apb_reset both_resets reset_in_traffic reset_in_access reset_in_bist core_down_access
 RESET_RANDOM_SEEDS := 1 2 3
 # Every run goes on after a failure, and the target fails at the end.
@@ -177,7 +178,7 @@ reset-random:
 	mkdir -p $(RESET_BUILD)/random
 	cd $(PROJECT_ROOT) && status=0; for test in $(RESET_RANDOM_RUNS); do for seed in $(RESET_RANDOM_SEEDS); do \
 	  log=$(RESET_BUILD)/random/$${test}_$$seed.log; \
-	  $(call simulate_random_start,$$seed,cfr_top,+test=$$test +seed=$$seed,$$log); \
+	  $(call simulate_random_start,$$seed,$(TOP_DESIGN),+test=$$test +seed=$$seed,$$log); \
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1); echo "$$test from random start $$seed: $${last:-no verdict}"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; done; exit $$status
@@ -188,8 +189,8 @@ reset-random:
 # figures, with the sign-off run's own extraction.
 # $(call reset_times,constraints)
 define reset_times
-RESET_DB=$(TOP_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) RESET_BLOCK_VIEWS=$(LANE_VIEWS)/cfr_lane_CORNER.lib \
-  RESET_SDC='$(1)' RESET_PARASITICS=$(SIGNOFF_OUT)/cfr_top/parasitics \
+RESET_DB=$(TOP_RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) RESET_BLOCK_VIEWS=$(LANE_VIEWS)/$(LANE_DESIGN)_CORNER.lib \
+  RESET_SDC='$(1)' RESET_PARASITICS=$(SIGNOFF_OUT)/$(TOP_DESIGN)/parasitics \
   $(PNR) $(PROJECT_ROOT)/scripts/reset_times.tcl
 endef
 
@@ -217,7 +218,7 @@ reset-times-selftest:
 # run prints its errors and its verdict, or its last lines where it has no
 # verdict, and fails as the bench does.
 # BENCH_PERIOD_NS comes first on the line, and the first +period_ns wins.
-BENCH_RUN_BUILD := $(PROJECT_ROOT)/build/bench_runs
+BENCH_RUN_BUILD := $(PRODUCT_BUILD)/bench_runs
 BENCH_PERIOD_NS ?= 0.83333
 
 # $(call bench_run,plusargs,log)
@@ -232,3 +233,59 @@ bench-core-down-access:
 
 bench-reset-in-traffic:
 	@$(call bench_run,+test=core_reset +then=reset_in_traffic,$(BENCH_RUN_BUILD)/reset_in_traffic.log)
+
+.PHONY: constraints-check constraints-check-selftest
+
+# CONSTRAINTS BY NAME
+# Every mode's constraints of both levels, each in a session of its own, on
+# the synthesized netlists: the lane with its SRAMs, the top with the lanes
+# as black boxes, as its own layout and sign-off see them, and the top with
+# the lane's netlist linked into each copy, as flat timing sees it. A name
+# that selects nothing stops the read and fails the check. The netlists are
+# not prerequisites, to avoid starting the flow from here.
+CONSTRAINTS_OUT := $(PRODUCT_BUILD)/constraints
+CONSTRAINTS_LANE_NETLIST ?= $(PRODUCT_BUILD)/lane/synth/$(LANE_DESIGN).v
+CONSTRAINTS_TOP_NETLIST ?= $(PRODUCT_BUILD)/top/synth/$(TOP_DESIGN).v
+CONSTRAINTS_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
+
+# $(call read_constraints,label,design,netlists,libraries,constraints,lanes linked,other settings):
+# prints the session's verdict, or its last lines where it has none.
+define read_constraints
+CHECK_LABEL=$(1) CHECK_DESIGN=$(2) CHECK_NETLISTS='$(3)' CHECK_LIBS='$(4)' CHECK_SDC=$(5) CHECK_LINKED=$(6) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(7) $(PNR) $(DFT_SCRIPTS)/constraints_check.tcl > $(CONSTRAINTS_OUT)/$(1).log 2>&1; \
+  session=$$?; grep -E '^(PASS|FAIL)  ' $(CONSTRAINTS_OUT)/$(1).log \
+  || { echo "FAIL  $(1): no verdict"; tail -3 $(CONSTRAINTS_OUT)/$(1).log; session=1; }; [ $$session -eq 0 ]
+endef
+
+constraints-check:
+	mkdir -p $(CONSTRAINTS_OUT)
+	status=0; for mode in flow func shift; do \
+	  $(call read_constraints,lane_$$mode,$(LANE_DESIGN),$(CONSTRAINTS_LANE_NETLIST),$(CONSTRAINTS_SRAM_LIB),$(PROJECT_ROOT)/constraints/cfr_lane.$$mode.sdc,0) || status=1; \
+	  $(call read_constraints,top_$$mode,$(TOP_DESIGN),$(CONSTRAINTS_TOP_NETLIST),,$(PROJECT_ROOT)/constraints/cfr_top.$$mode.sdc,0) || status=1; \
+	  $(call read_constraints,flat_$$mode,$(TOP_DESIGN),$(CONSTRAINTS_LANE_NETLIST) $(CONSTRAINTS_TOP_NETLIST),$(CONSTRAINTS_SRAM_LIB),$(PROJECT_ROOT)/constraints/cfr_top.$$mode.sdc,1) || status=1; \
+	done; exit $$status
+
+# The check must stop on each of these: the lane's SRAM derate and the flat
+# top's with the other product's macro, which the libraries read and the
+# netlists do not hold, and the top's constraints on a copy of its netlist
+# whose status request register has another name.
+CONSTRAINTS_BAD := $(CONSTRAINTS_OUT)/bad
+OTHER_SRAM_MACRO := $(SRAM_MACRO_$(filter-out $(PARITY),$(PRODUCTS)))
+
+# $(call constraints_refuse,case,expected message,read_constraints arguments from the design on)
+define constraints_refuse
+$(call read_constraints,bad/$(1),$(3),$(4),$(5),$(6),$(7),$(8)) \
+  && { echo "FAIL  the constraints read in the $(1) case"; exit 1; }; \
+grep -q '$(2)' $(CONSTRAINTS_BAD)/$(1).log \
+  || { echo "FAIL  the $(1) case stopped for another reason"; exit 1; }
+endef
+
+constraints-check-selftest:
+	mkdir -p $(CONSTRAINTS_BAD)
+	sed 's/u_status_xfer\.request/u_status_xfer.renamed/' $(CONSTRAINTS_TOP_NETLIST) \
+	  > $(CONSTRAINTS_BAD)/$(TOP_DESIGN).v
+	! cmp -s $(CONSTRAINTS_BAD)/$(TOP_DESIGN).v $(CONSTRAINTS_TOP_NETLIST)
+	@$(call constraints_refuse,lane_macro,get_lib_cells \*/$(OTHER_SRAM_MACRO) selects nothing,$(LANE_DESIGN),$(CONSTRAINTS_LANE_NETLIST),$(CONSTRAINTS_SRAM_LIB),$(PROJECT_ROOT)/constraints/cfr_lane.func.sdc,0,SRAM_MACRO=$(OTHER_SRAM_MACRO))
+	@$(call constraints_refuse,flat_macro,ref_name == $(OTHER_SRAM_MACRO) \* selects nothing,$(TOP_DESIGN),$(CONSTRAINTS_LANE_NETLIST) $(CONSTRAINTS_TOP_NETLIST),$(CONSTRAINTS_SRAM_LIB),$(PROJECT_ROOT)/constraints/cfr_top.func.sdc,1,SRAM_MACRO=$(OTHER_SRAM_MACRO))
+	@$(call constraints_refuse,missing_object,unit_cells u_status_xfer.request\* selects nothing,$(TOP_DESIGN),$(CONSTRAINTS_BAD)/$(TOP_DESIGN).v,,$(PROJECT_ROOT)/constraints/cfr_top.func.sdc,0)
+	@echo "every bad input refused"

@@ -7,26 +7,30 @@ ifndef TOP_FLOW
 include $(PROJECT_ROOT)/flow/top/top.mk
 endif
 
-HANDOFF := $(PROJECT_ROOT)/build/handoff
-HIER_BUILD := $(PROJECT_ROOT)/build/hier
+HANDOFF := $(PRODUCT_BUILD)/handoff
+HIER_BUILD := $(PRODUCT_BUILD)/hier
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_SHIFT_CORNERS := slow fast
 HANDOFF_MODES := func shift
 LANE_INSTANCES := $(addprefix u_lane,0 1 2 3 4 5 6 7)
 TOP_FUNC_SDC := $(PROJECT_ROOT)/constraints/cfr_top.func.sdc
 LANE_SDCS := $(foreach mode,$(HANDOFF_MODES),$(PROJECT_ROOT)/constraints/cfr_lane.$(mode).sdc)
-SRAM_VIEW := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+SRAM_VIEW := $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
+# Both products read the same constraint files, named after release 2.0's
+# levels.
+SDC_STEM_$(LANE_DESIGN) := cfr_lane
+SDC_STEM_$(TOP_DESIGN) := cfr_top
 
-.PHONY: views views-timing views-check views-check-selftest integration-tables flat-timing flat-timing-selftest \
+.PHONY: product-views views-timing product-views-check views-check-selftest integration-tables flat-timing flat-timing-selftest \
   target-check target-check-selftest
 
 # TOPS
 # Each name is a folder of views, written from the routed database, the final
 # layout and the constraints of that top.
-HANDOFF_TOPS ?= cfr_top
-HANDOFF_RESULTS_cfr_top := $(TOP_RESULTS)
-HANDOFF_FINAL_cfr_top := $(TOP_FINAL)
-HANDOFF_CONSTRAINTS_cfr_top := $(PROJECT_ROOT)/constraints
+HANDOFF_TOPS ?= $(TOP_DESIGN)
+HANDOFF_RESULTS_$(TOP_DESIGN) := $(TOP_RESULTS)
+HANDOFF_FINAL_$(TOP_DESIGN) := $(TOP_FINAL)
+HANDOFF_CONSTRAINTS_$(TOP_DESIGN) := $(PROJECT_ROOT)/constraints
 
 # HAND-OFF VIEWS
 # For each level: the routed DEF, the merged GDS, the LEF abstract, Liberty
@@ -37,12 +41,12 @@ HANDOFF_CONSTRAINTS_cfr_top := $(PROJECT_ROOT)/constraints
 # port budget as a number against its clock, so that they read without the
 # sign-off command's helper. The LEF is copied last and stands for the whole
 # folder.
-views:
+product-views:
 
-VIEWS_WORK := $(PROJECT_ROOT)/build/handoff_work
+VIEWS_WORK := $(PRODUCT_BUILD)/handoff_work
 HANDOFF_SCRIPTS := $(HANDOFF_FLOW)/handoff.tcl $(HANDOFF_FLOW)/write_sdc.tcl
 LANE_BLOCK_VIEWS := $(SRAM_VIEW)
-TOP_BLOCK_VIEWS := $(LANE_VIEWS)/cfr_lane_CORNER.lib
+TOP_BLOCK_VIEWS := $(LANE_VIEWS)/$(LANE_DESIGN)_CORNER.lib
 
 # $(call handoff_session,script,design,work folder,log,database folder,block views,other settings)
 define handoff_session
@@ -56,7 +60,7 @@ endef
 define write_libraries
 for corner in $(6); do \
   $(call handoff_session,$(HANDOFF_FLOW)/handoff.tcl,$(1),$(2),$(5)_$$corner,$(3),$(4),HANDOFF_MODE=$(5) \
-    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(7)/$(1).$(5).sdc); \
+    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(7)/$(SDC_STEM_$(1)).$(5).sdc); \
 done
 endef
 
@@ -69,44 +73,44 @@ define write_constraints
 for mode in $(HANDOFF_MODES); do \
   for corner in $(HANDOFF_SDC_CORNERS); do \
     $(call handoff_session,$(HANDOFF_FLOW)/write_sdc.tcl,$(1),$(2),sdc_$${mode}_$$corner,$(3),$(4),HANDOFF_MODE=$$mode \
-      HANDOFF_CORNER=$$corner HANDOFF_SDC=$(5)/$(1).$$mode.sdc); \
+      HANDOFF_CORNER=$$corner HANDOFF_SDC=$(5)/$(SDC_STEM_$(1)).$$mode.sdc); \
   done; \
 done
 endef
 
 # The lane's func views and abstract come from the lane's flow. Its shift
 # views are written here from its routed database, as the top's are.
-views: $(HANDOFF)/cfr_lane/cfr_lane.lef
-$(HANDOFF)/cfr_lane/cfr_lane.lef: $(LANE_VIEWS)/cfr_lane.lef $(LANE_FINAL)/cfr_lane.gds $(LANE_SDCS) $(HANDOFF_SCRIPTS)
-	rm -rf $(VIEWS_WORK)/views/cfr_lane $(@D)
-	mkdir -p $(VIEWS_WORK)/views/cfr_lane $(@D)
-	$(call write_libraries,cfr_lane,$(VIEWS_WORK)/views/cfr_lane,$(LANE_RESULTS),$(LANE_BLOCK_VIEWS),shift,$(HANDOFF_SHIFT_CORNERS),$(PROJECT_ROOT)/constraints)
-	$(call write_constraints,cfr_lane,$(VIEWS_WORK)/views/cfr_lane,$(LANE_RESULTS),$(LANE_BLOCK_VIEWS),$(PROJECT_ROOT)/constraints)
-	cp $(VIEWS_WORK)/views/cfr_lane/*.lib $(VIEWS_WORK)/views/cfr_lane/*.sdc $(@D)/
-	cp $(LANE_FINAL)/cfr_lane.def $(LANE_FINAL)/cfr_lane.gds $(@D)/
-	cp $(LANE_RESULTS)/6_final.v $(@D)/cfr_lane.v
+product-views: $(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN).lef
+$(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN).lef: $(LANE_VIEWS)/$(LANE_DESIGN).lef $(LANE_FINAL)/$(LANE_DESIGN).gds $(LANE_SDCS) $(HANDOFF_SCRIPTS)
+	rm -rf $(VIEWS_WORK)/views/$(LANE_DESIGN) $(@D)
+	mkdir -p $(VIEWS_WORK)/views/$(LANE_DESIGN) $(@D)
+	$(call write_libraries,$(LANE_DESIGN),$(VIEWS_WORK)/views/$(LANE_DESIGN),$(LANE_RESULTS),$(LANE_BLOCK_VIEWS),shift,$(HANDOFF_SHIFT_CORNERS),$(PROJECT_ROOT)/constraints)
+	$(call write_constraints,$(LANE_DESIGN),$(VIEWS_WORK)/views/$(LANE_DESIGN),$(LANE_RESULTS),$(LANE_BLOCK_VIEWS),$(PROJECT_ROOT)/constraints)
+	cp $(VIEWS_WORK)/views/$(LANE_DESIGN)/*.lib $(VIEWS_WORK)/views/$(LANE_DESIGN)/*.sdc $(@D)/
+	cp $(LANE_FINAL)/$(LANE_DESIGN).def $(LANE_FINAL)/$(LANE_DESIGN).gds $(@D)/
+	cp $(LANE_RESULTS)/6_final.v $(@D)/$(LANE_DESIGN).v
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(LANE_VIEWS)/cfr_lane_$$corner.lib $(@D)/ && \
-	  cp $(LANE_RESULTS)/6_final.spef $(@D)/cfr_lane_$$corner.spef || exit 1; \
+	  cp $(LANE_VIEWS)/$(LANE_DESIGN)_$$corner.lib $(@D)/ && \
+	  cp $(LANE_RESULTS)/6_final.spef $(@D)/$(LANE_DESIGN)_$$corner.spef || exit 1; \
 	done
-	cp $(LANE_VIEWS)/cfr_lane.lef $@
+	cp $(LANE_VIEWS)/$(LANE_DESIGN).lef $@
 
 # Each top's views are written from its routed database, one corner a
 # session, with the lanes timed by their views of the same corner.
 # $(call top_views,views folder name,database folder,final layout folder,constraints folder)
 define top_views
-views: $(HANDOFF)/$(1)/cfr_top.lef
-$(HANDOFF)/$(1)/cfr_top.lef: $(3)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.lef $(foreach mode,$(HANDOFF_MODES),$(4)/cfr_top.$(mode).sdc) $(HANDOFF_SCRIPTS)
+product-views: $(HANDOFF)/$(1)/$(TOP_DESIGN).lef
+$(HANDOFF)/$(1)/$(TOP_DESIGN).lef: $(3)/$(TOP_DESIGN).gds $(LANE_VIEWS)/$(LANE_DESIGN).lef $(foreach mode,$(HANDOFF_MODES),$(4)/$(SDC_STEM_$(TOP_DESIGN)).$(mode).sdc) $(HANDOFF_SCRIPTS)
 	rm -rf $(VIEWS_WORK)/views/$(1) $$(@D)
 	mkdir -p $(VIEWS_WORK)/views/$(1) $$(@D)
-	$$(call write_libraries,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),func,$(HANDOFF_CORNERS),$(4))
-	$$(call write_libraries,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),shift,$(HANDOFF_SHIFT_CORNERS),$(4))
-	$$(call write_constraints,cfr_top,$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),$(4))
+	$$(call write_libraries,$(TOP_DESIGN),$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),func,$(HANDOFF_CORNERS),$(4))
+	$$(call write_libraries,$(TOP_DESIGN),$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),shift,$(HANDOFF_SHIFT_CORNERS),$(4))
+	$$(call write_constraints,$(TOP_DESIGN),$(VIEWS_WORK)/views/$(1),$(2),$(TOP_BLOCK_VIEWS),$(4))
 	cp $(VIEWS_WORK)/views/$(1)/*.lib $(VIEWS_WORK)/views/$(1)/*.sdc $$(@D)/
-	for corner in $(HANDOFF_CORNERS); do cp $(2)/6_final.spef $$(@D)/cfr_top_$$$$corner.spef || exit 1; done
-	cp $(3)/cfr_top.def $(3)/cfr_top.gds $$(@D)/
-	cp $(2)/6_final.v $$(@D)/cfr_top.v
-	cp $(VIEWS_WORK)/views/$(1)/cfr_top.lef $$@
+	for corner in $(HANDOFF_CORNERS); do cp $(2)/6_final.spef $$(@D)/$(TOP_DESIGN)_$$$$corner.spef || exit 1; done
+	cp $(3)/$(TOP_DESIGN).def $(3)/$(TOP_DESIGN).gds $$(@D)/
+	cp $(2)/6_final.v $$(@D)/$(TOP_DESIGN).v
+	cp $(VIEWS_WORK)/views/$(1)/$(TOP_DESIGN).lef $$@
 endef
 $(foreach top,$(HANDOFF_TOPS),$(eval $(call top_views,$(top),$(HANDOFF_RESULTS_$(top)),$(HANDOFF_FINAL_$(top)),$(HANDOFF_CONSTRAINTS_$(top)))))
 
@@ -122,7 +126,7 @@ $(foreach top,$(HANDOFF_TOPS),$(eval $(call top_views,$(top),$(HANDOFF_RESULTS_$
 # points. The constraints are timed at SS and at FF, the project's with the
 # helper and each corner's plain file in a session without it, and must agree
 # within VIEWS_SDC_TOLERANCE, the rounding of the written numbers.
-VIEWS_LEVELS = cfr_lane $(HANDOFF_TOPS)
+VIEWS_LEVELS = $(LANE_DESIGN) $(HANDOFF_TOPS)
 VIEWS_LOAD := 5
 VIEWS_TOLERANCE := 2
 VIEWS_SDC_TOLERANCE := 0.01
@@ -168,27 +172,27 @@ done;
 endef
 
 # Settings of each level.
-VIEWS_DESIGN_cfr_lane := cfr_lane
-VIEWS_CONSTRAINTS_cfr_lane := $(PROJECT_ROOT)/constraints
-VIEWS_RESULTS_cfr_lane := $(LANE_RESULTS)
-VIEWS_MACROS_cfr_lane := $(LANE_BLOCK_VIEWS)
-VIEWS_CLOCKS_cfr_lane := clk
-$(foreach top,$(HANDOFF_TOPS),$(eval VIEWS_DESIGN_$(top) := cfr_top) \
+VIEWS_DESIGN_$(LANE_DESIGN) := $(LANE_DESIGN)
+VIEWS_CONSTRAINTS_$(LANE_DESIGN) := $(PROJECT_ROOT)/constraints
+VIEWS_RESULTS_$(LANE_DESIGN) := $(LANE_RESULTS)
+VIEWS_MACROS_$(LANE_DESIGN) := $(LANE_BLOCK_VIEWS)
+VIEWS_CLOCKS_$(LANE_DESIGN) := clk
+$(foreach top,$(HANDOFF_TOPS),$(eval VIEWS_DESIGN_$(top) := $(TOP_DESIGN)) \
   $(eval VIEWS_CONSTRAINTS_$(top) := $(HANDOFF_CONSTRAINTS_$(top))) \
   $(eval VIEWS_RESULTS_$(top) := $(HANDOFF_RESULTS_$(top))) $(eval VIEWS_MACROS_$(top) := $(TOP_BLOCK_VIEWS)) \
   $(eval VIEWS_CLOCKS_$(top) := clk apb_pclk) \
   $(eval VIEWS_OPTIONS_$(top) = --exceptions $(foreach port,$(VIEWS_TOP_EXCEPTIONS),'$(port)') \
-    --notch $$$$(tclsh $(TOP_FLOW)/geometry.tcl notch $(HANDOFF)/cfr_lane/cfr_lane.lef)))
+    --notch $$$$(tclsh $(TOP_FLOW)/geometry.tcl notch $(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN).lef $(LANE_DESIGN))))
 
 # $(call level_timing,level): the constrained ports and the port figures of
 # each mode, and the tables of the project's and the plain constraints.
 define level_timing
 .PHONY: views-timing-$(1)
 views-timing: views-timing-$(1)
-views-timing-$(1): views
+views-timing-$(1): product-views
 	mkdir -p $(VIEWS_WORK)/$(1)/func $(VIEWS_WORK)/$(1)/shift
 	for mode in $(HANDOFF_MODES); do \
-	  $$(call port_timing,slow,$$(VIEWS_RESULTS_$(1))/6_final.odb,$$(VIEWS_RESULTS_$(1))/6_final.spef,$$(VIEWS_MACROS_$(1)),$$(VIEWS_CLOCKS_$(1)),,$(VIEWS_WORK)/$(1)/$$$$mode/constrained.txt,PORTS_SDC=$$(VIEWS_CONSTRAINTS_$(1))/$$(VIEWS_DESIGN_$(1)).$$$$mode.sdc) || exit 1; \
+	  $$(call port_timing,slow,$$(VIEWS_RESULTS_$(1))/6_final.odb,$$(VIEWS_RESULTS_$(1))/6_final.spef,$$(VIEWS_MACROS_$(1)),$$(VIEWS_CLOCKS_$(1)),,$(VIEWS_WORK)/$(1)/$$$$mode/constrained.txt,PORTS_SDC=$$(VIEWS_CONSTRAINTS_$(1))/$$(SDC_STEM_$$(VIEWS_DESIGN_$(1))).$$$$mode.sdc) || exit 1; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
 	  $$(call port_timing,$$$$corner,$$(VIEWS_RESULTS_$(1))/6_final.odb,$$(VIEWS_RESULTS_$(1))/6_final.spef,$$(VIEWS_MACROS_$(1)),$$(VIEWS_CLOCKS_$(1)),scan_en 0 test_mode 0,$(VIEWS_WORK)/$(1)/func/$$$$corner.tsv) || exit 1; \
@@ -201,7 +205,7 @@ views-timing-$(1): views
 	    suffix=$$$$([ $$$$corner = fast ] && echo .fast); \
 	    for credit in 0 1; do \
 	      table=$(VIEWS_WORK)/$(1)/$$$$mode/sdc.project$$$$suffix$$$$([ $$$$credit = 1 ] && echo .crpr).tsv; \
-	      $$(call sdc_timing,$$(VIEWS_RESULTS_$(1)),$$(VIEWS_MACROS_$(1)),$$(VIEWS_CONSTRAINTS_$(1))/$$(VIEWS_DESIGN_$(1)).$$$$mode.sdc,project,$$$$credit,$$$$table,$$$$corner) \
+	      $$(call sdc_timing,$$(VIEWS_RESULTS_$(1)),$$(VIEWS_MACROS_$(1)),$$(VIEWS_CONSTRAINTS_$(1))/$$(SDC_STEM_$$(VIEWS_DESIGN_$(1))).$$$$mode.sdc,project,$$$$credit,$$$$table,$$$$corner) \
 	        || { tail $$$$table.log; exit 1; }; \
 	    done; \
 	  done; \
@@ -217,7 +221,7 @@ check_views = $(KLAYOUT_PYTHON) $(PROJECT_ROOT)/scripts/check_views.py --design 
   --load $(VIEWS_LOAD) --tolerance $(VIEWS_TOLERANCE) --sdc-tolerance $(VIEWS_SDC_TOLERANCE) \
   --shift-arcs $(foreach port,$(VIEWS_SHIFT_ARCS),'$(port)') $(VIEWS_OPTIONS_$(1))
 
-views-check: views-timing
+product-views-check: views-timing
 	status=0; \
 	$(foreach level,$(VIEWS_LEVELS),$(call check_views,$(level),$(HANDOFF)/$(level),$(VIEWS_WORK)/$(level)) \
 	  > $(VIEWS_WORK)/$(level).check.log 2>&1 || status=1;) \
@@ -231,7 +235,7 @@ VIEWS_BAD := $(VIEWS_WORK)/bad
 
 # $(call views_refuses,case,failing item)
 define views_refuses
-$(call check_views,cfr_lane,$(VIEWS_BAD)/$(1),$(VIEWS_BAD)/$(1).timing) > $(VIEWS_BAD)/$(1).log 2>&1; status=$$?; \
+$(call check_views,$(LANE_DESIGN),$(VIEWS_BAD)/$(1),$(VIEWS_BAD)/$(1).timing) > $(VIEWS_BAD)/$(1).log 2>&1; status=$$?; \
 grep '^FAIL  $(2):' $(VIEWS_BAD)/$(1).log \
   || { echo "FAIL  the views check passed the $(1) copy"; cat $(VIEWS_BAD)/$(1).log; exit 1; }; \
 [ $$status -ne 0 ] || { echo "FAIL  the views check ended with 0 on the $(1) copy"; exit 1; }
@@ -240,8 +244,8 @@ endef
 # $(call bad_copy,case,file)
 define bad_copy
 rm -rf $(VIEWS_BAD)/$(1) $(VIEWS_BAD)/$(1).timing && mkdir -p $(VIEWS_BAD)/$(1) && \
-for view in $(HANDOFF)/cfr_lane/*; do ln -s $$view $(VIEWS_BAD)/$(1)/; done && \
-ln -s $(VIEWS_WORK)/cfr_lane $(VIEWS_BAD)/$(1).timing && \
+for view in $(HANDOFF)/$(LANE_DESIGN)/*; do ln -s $$view $(VIEWS_BAD)/$(1)/; done && \
+ln -s $(VIEWS_WORK)/$(LANE_DESIGN) $(VIEWS_BAD)/$(1).timing && \
 rm $(VIEWS_BAD)/$(1)/$(2)
 endef
 
@@ -249,46 +253,46 @@ endef
 define bad_constraints
 rm $(VIEWS_BAD)/$(1).timing && mkdir -p $(VIEWS_BAD)/$(1).timing && \
 for mode in $(HANDOFF_MODES); do \
-  [ $$mode = $(2) ] || ln -s $(VIEWS_WORK)/cfr_lane/$$mode $(VIEWS_BAD)/$(1).timing/; done
-status=0; $(call plain_timing,cfr_lane,$(VIEWS_BAD)/$(1),$(VIEWS_BAD)/$(1).timing,$(2)) true
+  [ $$mode = $(2) ] || ln -s $(VIEWS_WORK)/$(LANE_DESIGN)/$$mode $(VIEWS_BAD)/$(1).timing/; done
+status=0; $(call plain_timing,$(LANE_DESIGN),$(VIEWS_BAD)/$(1),$(VIEWS_BAD)/$(1).timing,$(2)) true
 endef
 
 views-check-selftest: views-timing
 	mkdir -p $(VIEWS_BAD)
-	$(call bad_copy,lef_pin,cfr_lane.lef)
+	$(call bad_copy,lef_pin,$(LANE_DESIGN).lef)
 	awk '/^  PIN rot_valid$$/ { skip = 1 } !skip { print } /^  END rot_valid$$/ { skip = 0 }' \
-	  $(HANDOFF)/cfr_lane/cfr_lane.lef > $(VIEWS_BAD)/lef_pin/cfr_lane.lef
-	$(call bad_copy,corner,cfr_lane_slow.lib)
-	cp $(HANDOFF)/cfr_lane/cfr_lane_typical.lib $(VIEWS_BAD)/corner/cfr_lane_slow.lib
-	$(call bad_copy,shift_view,cfr_lane_shift_slow.lib)
-	cp $(HANDOFF)/cfr_lane/cfr_lane_slow.lib $(VIEWS_BAD)/shift_view/cfr_lane_shift_slow.lib
-	$(call bad_copy,spef_net,cfr_lane_slow.spef)
+	  $(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN).lef > $(VIEWS_BAD)/lef_pin/$(LANE_DESIGN).lef
+	$(call bad_copy,corner,$(LANE_DESIGN)_slow.lib)
+	cp $(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN)_typical.lib $(VIEWS_BAD)/corner/$(LANE_DESIGN)_slow.lib
+	$(call bad_copy,shift_view,$(LANE_DESIGN)_shift_slow.lib)
+	cp $(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN)_slow.lib $(VIEWS_BAD)/shift_view/$(LANE_DESIGN)_shift_slow.lib
+	$(call bad_copy,spef_net,$(LANE_DESIGN)_slow.spef)
 	awk '/^\*D_NET/ { net++; skip = net == 100 } !skip { print } /^\*END/ { skip = 0 }' \
-	  $(HANDOFF)/cfr_lane/cfr_lane_slow.spef > $(VIEWS_BAD)/spef_net/cfr_lane_slow.spef
-	$(call bad_copy,kit_cell,cfr_lane.gds)
+	  $(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN)_slow.spef > $(VIEWS_BAD)/spef_net/$(LANE_DESIGN)_slow.spef
+	$(call bad_copy,kit_cell,$(LANE_DESIGN).gds)
 	$(KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  cell = next(cell for cell in layout.each_cell() if "_ASAP7_75t_" in cell.name); \
 	  copies = [(layer, db.Shapes()) for layer in layout.layer_indexes()]; \
 	  [copy.insert(cell.shapes(layer)) for layer, copy in copies]; \
 	  [cell.shapes(layer).insert(copy) for layer, copy in copies]; layout.write(sys.argv[2])' \
-	  $(HANDOFF)/cfr_lane/cfr_lane.gds $(VIEWS_BAD)/kit_cell/cfr_lane.gds
-	$(call bad_copy,sdc_output,cfr_lane.func.sdc)
+	  $(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN).gds $(VIEWS_BAD)/kit_cell/$(LANE_DESIGN).gds
+	$(call bad_copy,sdc_output,$(LANE_DESIGN).func.sdc)
 	awk '!done && /^set_output_delay .* -max / { $$2 = sprintf("%.4f", $$2 + 5); done = 1 } { print }' \
-	  $(HANDOFF)/cfr_lane/cfr_lane.func.sdc > $(VIEWS_BAD)/sdc_output/cfr_lane.func.sdc
+	  $(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN).func.sdc > $(VIEWS_BAD)/sdc_output/$(LANE_DESIGN).func.sdc
 	$(call bad_constraints,sdc_output,func)
-	$(call bad_copy,sdc_fast,cfr_lane.func.fast.sdc)
+	$(call bad_copy,sdc_fast,$(LANE_DESIGN).func.fast.sdc)
 	awk '!done && /^set_output_delay .* -min / { $$2 = sprintf("%.4f", $$2 - 5); done = 1 } { print }' \
-	  $(HANDOFF)/cfr_lane/cfr_lane.func.fast.sdc > $(VIEWS_BAD)/sdc_fast/cfr_lane.func.fast.sdc
+	  $(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN).func.fast.sdc > $(VIEWS_BAD)/sdc_fast/$(LANE_DESIGN).func.fast.sdc
 	$(call bad_constraints,sdc_fast,func)
-	$(call bad_copy,sdc_source,cfr_lane.func.sdc)
-	{ cat $(HANDOFF)/cfr_lane/cfr_lane.func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_BAD)/sdc_source/cfr_lane.func.sdc
+	$(call bad_copy,sdc_source,$(LANE_DESIGN).func.sdc)
+	{ cat $(HANDOFF)/$(LANE_DESIGN)/$(LANE_DESIGN).func.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(VIEWS_BAD)/sdc_source/$(LANE_DESIGN).func.sdc
 	$(call bad_constraints,sdc_source,func)
 	grep -q 'the plain constraints source /opt/signoff/sdc.tcl' $(VIEWS_BAD)/sdc_source.timing/func/sdc.plain.tsv.log \
 	  || { echo "FAIL  the plain session ran the source line"; exit 1; }
-	for copy in lef_pin/cfr_lane.lef corner/cfr_lane_slow.lib shift_view/cfr_lane_shift_slow.lib \
-	  spef_net/cfr_lane_slow.spef sdc_output/cfr_lane.func.sdc sdc_fast/cfr_lane.func.fast.sdc \
-  sdc_source/cfr_lane.func.sdc; do \
-	  ! cmp -s $(VIEWS_BAD)/$$copy $(HANDOFF)/cfr_lane/$$(basename $$copy) || exit 1; done
+	for copy in lef_pin/$(LANE_DESIGN).lef corner/$(LANE_DESIGN)_slow.lib shift_view/$(LANE_DESIGN)_shift_slow.lib \
+	  spef_net/$(LANE_DESIGN)_slow.spef sdc_output/$(LANE_DESIGN).func.sdc sdc_fast/$(LANE_DESIGN).func.fast.sdc \
+  sdc_source/$(LANE_DESIGN).func.sdc; do \
+	  ! cmp -s $(VIEWS_BAD)/$$copy $(HANDOFF)/$(LANE_DESIGN)/$$(basename $$copy) || exit 1; done
 	@$(call views_refuses,lef_pin,pins/lef)
 	@$(call views_refuses,corner,timing/slow)
 	@$(call views_refuses,shift_view,arcs/shift/slow)
@@ -303,11 +307,11 @@ views-check-selftest: views-timing
 # The bump list of the top's floorplan and the port figures of the latest
 # release's Liberty views, written into the integration notes with a first
 # line that names their source. RUN names the layout of the views.
-integration-tables: $(TOP_BUILD)/bumps.toml views
+integration-tables: $(TOP_BUILD)/bumps.toml product-views
 	$(if $(RUN),,$(error name the layout of the views in the environment, as in RUN=T4 make integration-tables))
 	{ echo '# Generated by make integration-tables from build/top/bumps.txt (scripts/bumps.tcl on the floorplan); not edited by hand,,'; \
 	  echo 'net,x (um),y (um)'; awk 'NR > 1 { print $$1 "," $$2 "," $$3 }' $(TOP_BUILD)/bumps.txt; } > $(PROJECT_ROOT)/doc/bumps.csv
-	python3 $(PROJECT_ROOT)/scripts/port_table.py --design cfr_top --views $(HANDOFF)/$(lastword $(HANDOFF_TOPS)) \
+	python3 $(PROJECT_ROOT)/scripts/port_table.py --design $(TOP_DESIGN) --views $(HANDOFF)/$(lastword $(HANDOFF_TOPS)) \
 	  --corners $(HANDOFF_CORNERS) --load $(VIEWS_LOAD) \
 	  --note '# Generated by make integration-tables from the Liberty views of run $(RUN), with no input slew and $(VIEWS_LOAD) fF on each output; not edited by hand' \
 	  > $(PROJECT_ROOT)/doc/port_timing.csv
@@ -321,7 +325,7 @@ integration-tables: $(TOP_BUILD)/bumps.toml views
 # CHECK_* overrides, which leave the stage stamps alone (see the Makefile).
 CHECK_TOP_RESULTS ?= $(TOP_RESULTS)
 CHECK_TOP_FINAL ?= $(TOP_FINAL)
-CHECK_TOP_REPORT ?= $(SIGNOFF_OUT)/cfr_top/report.json
+CHECK_TOP_REPORT ?= $(SIGNOFF_OUT)/$(TOP_DESIGN)/report.json
 CHECK_OUT ?= $(HIER_BUILD)
 FLAT_OUT = $(CHECK_OUT)/flat
 FLAT_CORNERS := slow fast
@@ -333,19 +337,19 @@ FLAT_LANE_SPEF = $(LANE_RESULTS)/6_final.spef
 # $(call flat_session,corner,mode,constraints,reports,other settings)
 define flat_session
 rm -rf $(4) && mkdir -p $(4) && \
-FLAT_DESIGN=cfr_top FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(3) FLAT_REPORTS=$(4) \
+FLAT_DESIGN=$(TOP_DESIGN) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=$(3) FLAT_REPORTS=$(4) \
   FLAT_NETLIST=$(CHECK_TOP_RESULTS)/6_final.v FLAT_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_BLOCK_NETLIST=$(LANE_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(FLAT_LANE_SPEF) \
   FLAT_BLOCK_INSTANCES='$(LANE_INSTANCES)' FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) PLATFORM_DIR=$(PLATFORM_DIR) $(5) \
   $(PNR) $(PROJECT_ROOT)/scripts/flat_timing.tcl > $(4)/session.log 2>&1
 endef
 
-flat-timing: $(LANE_FINAL)/cfr_lane.gds $(CHECK_TOP_FINAL)/cfr_top.gds $(foreach mode,$(HANDOFF_MODES),$(CHECK_TOP_CONSTRAINTS)/cfr_top.$(mode).sdc)
+flat-timing: $(LANE_FINAL)/$(LANE_DESIGN).gds $(CHECK_TOP_FINAL)/$(TOP_DESIGN).gds $(foreach mode,$(HANDOFF_MODES),$(CHECK_TOP_CONSTRAINTS)/$(SDC_STEM_$(TOP_DESIGN)).$(mode).sdc)
 	mkdir -p $(FLAT_OUT)
 	status=0; \
 	for corner in $(FLAT_CORNERS); do \
 	  for mode in $(HANDOFF_MODES); do \
-	    $(call flat_session,$$corner,$$mode,$(CHECK_TOP_CONSTRAINTS)/cfr_top.$$mode.sdc,$(FLAT_OUT)/$${mode}_$$corner) \
+	    $(call flat_session,$$corner,$$mode,$(CHECK_TOP_CONSTRAINTS)/$(SDC_STEM_$(TOP_DESIGN)).$$mode.sdc,$(FLAT_OUT)/$${mode}_$$corner) \
 	      || status=1; \
 	    sed -n '/^\(PASS\|FAIL\)  /,$$p' $(FLAT_OUT)/$${mode}_$$corner/session.log; \
 	  done; \
@@ -364,7 +368,7 @@ grep -q '$(3)' $(FLAT_BAD)/$(1)/session.log \
 echo "refused $(1): $$(grep -m1 '$(3)' $(FLAT_BAD)/$(1)/session.log | sed 's/^ *//')"
 endef
 
-flat-timing-selftest: $(LANE_FINAL)/cfr_lane.gds $(TOP_FINAL)/cfr_top.gds
+flat-timing-selftest: $(LANE_FINAL)/$(LANE_DESIGN).gds $(TOP_FINAL)/$(TOP_DESIGN).gds
 	mkdir -p $(FLAT_BAD)
 	awk '/^\*D_NET/ { net++; skip = net % 50 == 0 } !skip { print } /^\*END/ { skip = 0 }' \
 	  $(TOP_RESULTS)/6_final.spef > $(FLAT_BAD)/cfr_top.partial.spef
@@ -382,14 +386,15 @@ flat-timing-selftest: $(LANE_FINAL)/cfr_lane.gds $(TOP_FINAL)/cfr_top.gds
 # Targets that sign-off does not judge, on the final layouts and the
 # sign-off reports of both levels.
 TARGET_CHECK = python3 $(PROJECT_ROOT)/scripts/target_check.py \
-  --lane-metrics $(LANE_WORK)/logs/asap7/cfr_lane/base/2_1_floorplan.json \
-  --lane-def $(LANE_FINAL)/cfr_lane.def --top-def $(CHECK_TOP_FINAL)/cfr_top.def \
-  --lane-lef $(LANE_VIEWS)/cfr_lane.lef --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --lane-design $(LANE_DESIGN) --sram $(SRAM_MACRO) \
+  --lane-metrics $(LANE_WORK)/logs/asap7/$(LANE_DESIGN)/base/2_1_floorplan.json \
+  --lane-def $(LANE_FINAL)/$(LANE_DESIGN).def --top-def $(CHECK_TOP_FINAL)/$(TOP_DESIGN).def \
+  --lane-lef $(LANE_VIEWS)/$(LANE_DESIGN).lef --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   --geometry $(PROJECT_ROOT)/flow/top/geometry.tcl \
-  --lane-report $(SIGNOFF_OUT)/cfr_lane/report.json --top-report $(CHECK_TOP_REPORT)
-SIGNOFF_OUT ?= $(PROJECT_ROOT)/build/signoff
+  --lane-report $(SIGNOFF_OUT)/$(LANE_DESIGN)/report.json --top-report $(CHECK_TOP_REPORT)
+SIGNOFF_OUT ?= $(PRODUCT_BUILD)/signoff
 
-target-check: $(LANE_FINAL)/cfr_lane.gds $(CHECK_TOP_FINAL)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.lef
+target-check: $(LANE_FINAL)/$(LANE_DESIGN).gds $(CHECK_TOP_FINAL)/$(TOP_DESIGN).gds $(LANE_VIEWS)/$(LANE_DESIGN).lef
 	$(TARGET_CHECK)
 
 # Each check must fail on a copy that breaks its target, under its own name.
@@ -403,21 +408,21 @@ grep '^FAIL  $(3):' $(TARGET_BAD)/$(1).log \
 [ $$status -ne 0 ] || { echo "FAIL  the $(2) check ended with 0 on the $(1) copy"; exit 1; }
 endef
 
-target-check-selftest: $(LANE_FINAL)/cfr_lane.gds $(TOP_FINAL)/cfr_top.gds $(LANE_VIEWS)/cfr_lane.lef
+target-check-selftest: $(LANE_FINAL)/$(LANE_DESIGN).gds $(TOP_FINAL)/$(TOP_DESIGN).gds $(LANE_VIEWS)/$(LANE_DESIGN).lef
 	mkdir -p $(TARGET_BAD)
 	sed 's/"floorplan__design__instance__utilization": [0-9][0-9.]*/"floorplan__design__instance__utilization": 0.62/' \
-	  $(LANE_WORK)/logs/asap7/cfr_lane/base/2_1_floorplan.json > $(TARGET_BAD)/2_1_floorplan.json
-	sed 's/^\(    - u_lane1 cfr_lane + FIXED ( \)86976 /\196976 /' $(TOP_FINAL)/cfr_top.def > $(TARGET_BAD)/channel.def
-	sed 's/^\(    - u_lane5 cfr_lane + FIXED ( [0-9]* [0-9]* ) \)FS ;/\1N ;/' $(TOP_FINAL)/cfr_top.def > $(TARGET_BAD)/orient.def
+	  $(LANE_WORK)/logs/asap7/$(LANE_DESIGN)/base/2_1_floorplan.json > $(TARGET_BAD)/2_1_floorplan.json
+	perl -pe 's/^(    - u_lane1 $(LANE_DESIGN) \+ FIXED \( )(\d+) /$$1 . ($$2 + 10000) . " "/e' $(TOP_FINAL)/$(TOP_DESIGN).def > $(TARGET_BAD)/channel.def
+	sed 's/^\(    - u_lane5 $(LANE_DESIGN) + FIXED ( [0-9]* [0-9]* ) \)FS ;/\1N ;/' $(TOP_FINAL)/$(TOP_DESIGN).def > $(TARGET_BAD)/orient.def
 	awk '/^    - rot_turn\[0\] / { pin = 1 } pin && sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 59436 42 )") { pin = 0 } { print }' \
-	  $(LANE_FINAL)/cfr_lane.def > $(TARGET_BAD)/pin.def
+	  $(LANE_FINAL)/$(LANE_DESIGN).def > $(TARGET_BAD)/pin.def
 	awk '/^NETS/ { nets = 1 } nets && !done && sub(/ROUTED M5 /, "ROUTED M7 ") { done = 1 } { print }' \
-	  $(LANE_FINAL)/cfr_lane.def > $(TARGET_BAD)/layer.def
+	  $(LANE_FINAL)/$(LANE_DESIGN).def > $(TARGET_BAD)/layer.def
 	awk '/^COMPONENTS/ { cells = 1 } /^END COMPONENTS/ { cells = 0 } cells && !/FILLER|DECAP|TAPCELL/ { sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ") } { print }' \
-	  $(LANE_FINAL)/cfr_lane.def > $(TARGET_BAD)/slvt.def
-	sed 's/"ir_drop_pct": [0-9][0-9.]*/"ir_drop_pct": 1.1/' $(SIGNOFF_OUT)/cfr_lane/report.json > $(TARGET_BAD)/report.json
-	for copy in channel orient; do ! cmp -s $(TARGET_BAD)/$$copy.def $(TOP_FINAL)/cfr_top.def || exit 1; done
-	for copy in pin layer slvt; do ! cmp -s $(TARGET_BAD)/$$copy.def $(LANE_FINAL)/cfr_lane.def || exit 1; done
+	  $(LANE_FINAL)/$(LANE_DESIGN).def > $(TARGET_BAD)/slvt.def
+	sed 's/"ir_drop_pct": [0-9][0-9.]*/"ir_drop_pct": 1.1/' $(SIGNOFF_OUT)/$(LANE_DESIGN)/report.json > $(TARGET_BAD)/report.json
+	for copy in channel orient; do ! cmp -s $(TARGET_BAD)/$$copy.def $(TOP_FINAL)/$(TOP_DESIGN).def || exit 1; done
+	for copy in pin layer slvt; do ! cmp -s $(TARGET_BAD)/$$copy.def $(LANE_FINAL)/$(LANE_DESIGN).def || exit 1; done
 	@$(call target_refuses,utilization,utilization,utilization,--lane-metrics $(TARGET_BAD)/2_1_floorplan.json)
 	@$(call target_refuses,channel,channels,channels,--top-def $(TARGET_BAD)/channel.def)
 	@$(call target_refuses,pin,pins,pins/lane,--lane-def $(TARGET_BAD)/pin.def)

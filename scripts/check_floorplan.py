@@ -7,8 +7,10 @@ import sys
 
 import odb
 
+# The lane of either product: release 2.0's cfr_lane and release 3.0's
+# cfr_lane_parity keep the same rules.
 TARGETS = {
-    "cfr_lane": {
+    "lane": {
         "utilization_pct": 54.0,
         "utilization_tolerance": 1.0,
         "pin_edge": "north",
@@ -32,7 +34,6 @@ LEFS = [
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
-    "fakeram7_256x32.lef",
 ]
 
 failures = []
@@ -92,13 +93,14 @@ def matches(name, patterns):
 
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--design", required=True, choices=sorted(TARGETS))
+parser.add_argument("--design", required=True)
+parser.add_argument("--sram", required=True)
 parser.add_argument("--settings", required=True)
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
 args = parser.parse_args()
-target = TARGETS[args.design]
+target = TARGETS["lane"]
 
 # SETTINGS
 settings = read_settings(args.settings)
@@ -111,10 +113,11 @@ verdict("setting LANE_MACRO_HALO", halo >= target["least_halo_um"], f"{halo_sett
 
 # LAYOUT
 db = odb.dbDatabase.create()
-for lef in LEFS:
+for lef in LEFS + [f"{args.sram}.lef"]:
     odb.read_lef(db, os.path.join(args.platform, "lef", lef))
 odb.read_def(db.getTech(), args.def_file)
 block = db.getChip().getBlock()
+verdict("design", block.getName() == args.design, f"{block.getName()} (expected {args.design})")
 tech = db.getTech()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
@@ -137,7 +140,9 @@ verdict("utilization", abs(utilization - target["utilization_pct"]) <= target["u
         f"(target {target['utilization_pct']} +- {target['utilization_tolerance']})")
 
 # MACROS
-verdict("macros present", len(macros) > 0, f"{len(macros)}")
+others = sorted({macro.getMaster().getName() for macro in macros} - {args.sram})
+verdict("macros present", len(macros) > 0 and not others,
+        f"{len(macros)} of {args.sram}" if not others else f"other masters {', '.join(others)}")
 site_width = block.getRows()[0].getSite().getWidth()
 for macro in macros:
     box = macro.getBBox()

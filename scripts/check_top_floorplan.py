@@ -65,6 +65,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--settings", required=True)
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lane-lef", required=True)
+parser.add_argument("--lane", required=True)
 parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
 args = parser.parse_args()
 
@@ -86,7 +87,7 @@ dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
 
 # LANES
-lanes = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == "cfr_lane"}
+lanes = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName() == args.lane}
 wanted_orient = {**TARGETS["lower_row"], **TARGETS["upper_row"]}
 verdict("lanes", sorted(lanes) == sorted(wanted_orient), f"{len(lanes)}: {' '.join(sorted(lanes))}")
 for name, orient in wanted_orient.items():

@@ -34,7 +34,8 @@ foreach vt {RVT LVT SLVT} {
   }
 }
 # The SRAM has a typical view only, which the constraints derate by 10%.
-read_liberty $lib_dir/fakeram7_256x32.lib
+set sram_macro $::env(SRAM_MACRO)
+read_liberty $lib_dir/$sram_macro.lib
 
 # NETLISTS
 # Every copy of the block links to the same netlist.
@@ -78,9 +79,16 @@ if {[llength $bare]} {
 
 # CONSTRAINTS
 # The tree is built, so the port budgets count from the registers' mean
-# clock arrival, now taken over the blocks' registers too.
+# clock arrival, now taken over the blocks' registers too. With the blocks
+# linked the SRAMs are instances, which the constraints must find and derate.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+if {[llength $instances]} {
+  set ::lanes_linked 1
+}
+if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
+  puts "FAIL  $label: the constraints stop: $message"
+  exit 1
+}
 set_propagated_clock [all_clocks]
 if {![llength [all_clocks]]} {
   puts "FAIL  $label: the constraints define no clock"
@@ -106,8 +114,13 @@ foreach {side name} {max setup min hold} {
   dict set figures $name [list $worst $total]
 }
 
+set srams [get_cells -quiet -hierarchical -filter "ref_name == $sram_macro" *]
+set sram_line [format "%d %s instances derated 0.90 early, 1.10 late" [llength $srams] $sram_macro]
 set report $reports/slack.rpt
-report_worst_slack -max -digits 2 > $report
+set channel [open $report w]
+puts $channel $sram_line
+close $channel
+report_worst_slack -max -digits 2 >> $report
 report_tns -max -digits 2 >> $report
 report_worst_slack -min -digits 2 >> $report
 report_tns -min -digits 2 >> $report
@@ -227,6 +240,9 @@ lassign [dict get $figures hold] hold_worst hold_total
 set line [format "%-14s setup %7s ps (TNS %s)  hold %6s ps (TNS %s)  skew %5.1f ps\n%20s across blocks: setup %7s ps  hold %6s ps  skew %5.1f ps" \
   $label $setup_worst $setup_total $hold_worst $hold_total $worst_skew "" {*}$crossing_slack $crossing_skew]
 set verdict [expr {[llength $failures] ? "FAIL  $line" : "PASS  $line"}]
+if {[llength $instances]} {
+  append verdict "\n      $sram_line"
+}
 foreach failure $failures {
   append verdict "\n      $failure"
 }

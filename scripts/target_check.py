@@ -166,7 +166,7 @@ def read_def(layouts, key, args):
 
 
 def notch_box(args, unit):
-    result = subprocess.run(["tclsh", need(args.geometry), "notch", need(args.lane_lef)],
+    result = subprocess.run(["tclsh", need(args.geometry), "notch", need(args.lane_lef), args.lane_design],
                             capture_output=True, text=True)
     values = result.stdout.split()
     if result.returncode != 0 or len(values) != 4:
@@ -191,11 +191,11 @@ def utilization(args, layouts):
             f"lane {value:.2f}% at the floorplan (target {target:.0f} +- {tolerance})", args.lane_metrics)
 
 
-def lane_boxes(top, lane):
+def lane_boxes(top, lane, design):
     width, height = lane.die[2] - lane.die[0], lane.die[3] - lane.die[1]
     boxes = {}
     for name, master, x, y, orient in top.components:
-        if master != "cfr_lane":
+        if master != design:
             continue
         if x is None:
             raise MissingInput(f"{name} is not placed")
@@ -209,7 +209,7 @@ def lane_boxes(top, lane):
 def channels(args, layouts):
     top = read_def(layouts, "top", args)
     lane = read_def(layouts, "lane", args)
-    boxes = lane_boxes(top, lane)
+    boxes = lane_boxes(top, lane, args.lane_design)
     notch = notch_box(args, top.unit)
 
     rows = {}
@@ -293,12 +293,12 @@ def layers(args, layouts):
 def orientations(args, layouts):
     top = read_def(layouts, "top", args)
     lane = read_def(layouts, "lane", args)
-    boxes = lane_boxes(top, lane)
+    boxes = lane_boxes(top, lane, args.lane_design)
     middle = (top.die[1] + top.die[3]) / 2
     wrong = []
     found = {}
     for name, master, x, y, orient in top.components:
-        if master == "cfr_lane":
+        if master == args.lane_design:
             wanted = TARGETS["lower_row"] if boxes[name][3] <= middle else TARGETS["upper_row"]
             found.setdefault(wanted, []).append(name)
             if ORIENT.get(orient, orient) != wanted:
@@ -311,7 +311,7 @@ def orientations(args, layouts):
             ", ".join(wrong), top.path)
 
     srams = [(name, ORIENT.get(orient, orient)) for name, master, _, _, orient in lane.components
-             if master.startswith("fakeram")]
+             if master == args.sram]
     wrong = [f"{name} {orient}" for name, orient in srams if orient != TARGETS["sram"]]
     verdict("orientations/srams", len(srams) == 2 and not wrong,
             f"{len(srams)} SRAMs " + (", ".join(wrong) if wrong else TARGETS["sram"]), lane.path)
@@ -378,6 +378,8 @@ CHECKS = {
 }
 
 parser = argparse.ArgumentParser()
+parser.add_argument("--lane-design", required=True)
+parser.add_argument("--sram", required=True)
 parser.add_argument("--lane-metrics", required=True)
 parser.add_argument("--lane-def", required=True)
 parser.add_argument("--top-def", required=True)

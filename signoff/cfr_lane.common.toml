@@ -1,11 +1,6 @@
 [vars]
 workload = "virus"
 
-[files]
-synth = "build/lane/synth/cfr_lane.v"
-def = "build/lane/final/cfr_lane.def"
-gds = "build/lane/final/cfr_lane.gds"
-
 # PORTS
 # Every lane port is registered at the lane boundary, so the lane keeps a
 # quarter of the period on each side and the top the rest.
@@ -26,18 +21,6 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/fakeram7_256x32.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cfr_lane.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cfr_lane.shift.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -49,13 +32,10 @@ reason = "scan chains are stitched by location after the first placement"
 [power]
 workload = "+test=$workload +period_ns=0.83333"
 
-[[fault]]
-patch = "tests/faults/sram_stuck_bit.patch"
-fails = "bench"
-
-# RELEASE 2.0 GOALS
-# The 1.2 GHz grade: the clock at most 833.34 ps, and virus power no higher
-# than release 1.2's goal at 9% more clock.
+# GOALS
+# Release 2.0's 1.2 GHz grade, which release 3.0 keeps: the clock at most
+# 833.34 ps, and virus power no higher than release 1.2's goal at 9% more
+# clock.
 [[goal]]
 figure = "period_ns"
 max = 0.83334

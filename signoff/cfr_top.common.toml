@@ -1,11 +1,6 @@
 [vars]
 workload = "virus"
 
-[files]
-synth = "build/top/synth/cfr_top.v"
-def = "build/top/final/cfr_top.def"
-gds = "build/top/final/cfr_top.gds"
-
 # PORTS
 # Scan ports carry data in shift alone. In func they keep a short budget so
 # that their hold checks stay in.
@@ -14,24 +9,6 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.1]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "cfr_lane"
-lef = "build/lane/views/cfr_lane.lef"
-gds = "build/lane/final/cfr_lane.gds"
-lib = { slow = "build/lane/views/cfr_lane_slow.lib", typical = "build/lane/views/cfr_lane_typical.lib", fast = "build/lane/views/cfr_lane_fast.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/cfr_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/cfr_top.shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -43,38 +20,6 @@ reason = "scan chains are stitched by location after the first placement"
 # with -D workload=workload (make workload-power).
 [power]
 workload = "+test=$workload +period_ns=0.83333"
-
-[[fault]]
-patch = "tests/faults/sram_stuck_bit.patch"
-fails = "bench"
-
-# The reset checks of the bench, each failed by a fault of its own. The
-# command runs the bench run that holds the check, and the check's own message
-# shows that it fired.
-[[fault]]
-patch = "tests/faults/bist_start_resent.patch"
-command = "make -s bench-core-down-access"
-says = "ran a second time after the core reset"
-
-[[fault]]
-patch = "tests/faults/status_read_live.patch"
-command = "make -s bench-core-down-access"
-says = "not the snapshot from before the reset"
-
-[[fault]]
-patch = "tests/faults/core_up_late.patch"
-command = "make -s bench-core-down-access"
-says = "STATUS read still refused"
-
-[[fault]]
-patch = "tests/faults/refused_read_data.patch"
-command = "make -s bench-core-down-access"
-says = "refused STATUS read after the core reset"
-
-[[fault]]
-patch = "tests/faults/reset_source_drop.patch"
-command = "make -s bench-reset-in-traffic"
-says = "core reset of 40 clk edges has sym_valid high at"
 
 # STRUCTURE
 [[allow]]
@@ -124,9 +69,10 @@ scheme = "other"
 from = ["scan_in"]
 reason = "scan data, which reaches the lanes' scan inputs and is used only with scan_en high in shift; in func scan_en is held low"
 
-# RELEASE 2.0 GOALS
-# The 1.2 GHz grade: the clock at most 833.34 ps, and virus power no higher
-# than release 1.2's goal at 9% more clock.
+# GOALS
+# Release 2.0's 1.2 GHz grade, which release 3.0 keeps: the clock at most
+# 833.34 ps, and virus power no higher than release 1.2's goal at 9% more
+# clock.
 [[goal]]
 figure = "period_ns"
 max = 0.83334

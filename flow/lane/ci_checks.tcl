@@ -13,7 +13,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
   }
 }
-read_liberty $lib_dir/fakeram7_256x32.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 read_db $::env(LANE_DB)
 set block [ord::get_db_block]
 set mode [file rootname [file tail $::env(LANE_SDC)]]

@@ -1,15 +1,16 @@
 LANE_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_ROOT := $(abspath $(LANE_FLOW)/../..)
-LANE_BUILD ?= $(PROJECT_ROOT)/build/lane
+include $(PROJECT_ROOT)/flow/products.mk
+LANE_BUILD ?= $(PRODUCT_BUILD)/lane
 
-export DESIGN_NAME = cfr_lane
-export DESIGN_NICKNAME = cfr_lane
+export DESIGN_NAME = $(LANE_DESIGN)
+export DESIGN_NICKNAME = $(LANE_DESIGN)
 export PLATFORM = asap7
 export FLOW_VARIANT = base
 export NUM_CORES = 4
 
 # NETLIST AND CONSTRAINTS
-export SYNTH_NETLIST_FILES = $(LANE_BUILD)/synth/cfr_lane.v
+export SYNTH_NETLIST_FILES = $(LANE_BUILD)/synth/$(LANE_DESIGN).v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/cfr_lane.flow.sdc
 
@@ -17,10 +18,10 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/cfr_lane.flow.sdc
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
 # The platform sets this list after the design's settings are read, so only an
 # override holds. DFFHQx4 has no scan twin. Scan flops may change size, which
 # repair needs on the port registers, but stay RVT.
@@ -33,11 +34,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_* \
 # and 16 rows.
 export LANE_UTILIZATION = 54
 # The core of the frozen outline holds 54% of the lane as synthesized at RTL
-# freeze (3,432 um2 of cells and 702 um2 of SRAMs). Five lanes of width w and
-# two rows of height h with 5 um channels and 2 um edges make a 1.6:1 die
-# with a 50 um spine when the core's w / h is about 0.75. The spine height is
-# set by the top's congestion map.
-export LANE_CORE_SIZE = 75.654 101.250
+# freeze. Five lanes of width w and two rows of height h with 5 um channels
+# and 2 um edges make a 1.6:1 die with a 50 um spine when the core's w / h is
+# about 0.75. The spine height is set by the top's congestion map. Each
+# product has its own core (flow/products.mk).
+export LANE_CORE_SIZE
 export LANE_CORE_MARGIN = 2.16
 export LANE_MACRO_HALO = 1.08
 export LANE_SRAM_BUFFER_ROOM = 4.32

@@ -1,21 +1,22 @@
 LANE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(LANE_FLOW)/../..)
 include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/flow/products.mk
 
-LANE_BUILD ?= $(PROJECT_ROOT)/build/lane
+LANE_BUILD ?= $(PRODUCT_BUILD)/lane
 export LANE_BUILD
 LANE_CONFIG := $(LANE_FLOW)/config.mk
 LANE_WORK := $(LANE_BUILD)/flow
-LANE_RESULTS := $(LANE_WORK)/results/asap7/cfr_lane/base
-LANE_REPORTS := $(LANE_WORK)/reports/asap7/cfr_lane/base
+LANE_RESULTS := $(LANE_WORK)/results/asap7/$(LANE_DESIGN)/base
+LANE_REPORTS := $(LANE_WORK)/reports/asap7/$(LANE_DESIGN)/base
 LANE_VIEWS := $(LANE_BUILD)/views
 LANE_FINAL := $(LANE_BUILD)/final
 LANE_STAMPS := $(LANE_BUILD)/stamps
 
 LANE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  $(PROJECT_ROOT)/designs/cfr_lane.json))
-LANE_NETLIST := $(LANE_BUILD)/synth/cfr_lane.v
+  $(PROJECT_ROOT)/designs/$(LANE_DESIGN).json))
+LANE_NETLIST := $(LANE_BUILD)/synth/$(LANE_DESIGN).v
 LANE_FLOW_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.flow.sdc
 LANE_FUNC_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.func.sdc
 LANE_SHIFT_SDC := $(PROJECT_ROOT)/constraints/cfr_lane.shift.sdc
@@ -42,13 +43,15 @@ LANE_STAMP_route = $(LANE_RESULTS)/5_1_grt.odb $(LANE_RESULTS)/5_1_grt.sdc $(LAN
 LANE_STAMP_final = $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc $(LANE_CONFIG) \
   $(addprefix $(LANE_FLOW)/,final_report.tcl timing_report.tcl)
 LANE_STAMP_views = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LANE_FUNC_SDC) $(LANE_FLOW)/views.tcl
-# Settings that live in this file rather than in the design's settings.
+# Settings that live in this file or the product switch rather than in the
+# design's settings.
+LANE_SETTINGS_floorplan = LANE_CORE_SIZE=$(LANE_CORE_SIZE)
 LANE_SETTINGS_cts = $(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW)
 LANE_SETTINGS_synth = SYNTH_AIM=$(LANE_SYNTH_AIM)
 
 $(LANE_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(LANE_STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(filter-out SIGNOFF_ARGS=% DFT_% CHECK_% HANDOFF_%,$(MAKEOVERRIDES))'; \
+	@{ sha256sum $(LANE_STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(filter-out PARITY=% SIGNOFF_ARGS=% DFT_% CHECK_% HANDOFF_%,$(MAKEOVERRIDES))'; \
 	  $(if $(LANE_SETTINGS_$*),echo '$(LANE_SETTINGS_$*)';) } \
 	  | sed 's| $(PROJECT_ROOT)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
@@ -58,7 +61,7 @@ $(LANE_STAMPS)/cts.sha: $(LANE_RESULTS)/3_place.odb
 $(LANE_STAMPS)/grt.sha: $(LANE_RESULTS)/4_cts.odb
 $(LANE_STAMPS)/route.sha: $(LANE_RESULTS)/5_1_grt.odb
 $(LANE_STAMPS)/final.sha: $(LANE_RESULTS)/5_route.odb
-$(LANE_STAMPS)/views.sha: $(LANE_FINAL)/cfr_lane.gds
+$(LANE_STAMPS)/views.sha: $(LANE_FINAL)/$(LANE_DESIGN).gds
 $(LANE_STAMPS)/floorplan.sha: $(LANE_NETLIST)
 
 # SYNTHESIS
@@ -70,7 +73,7 @@ LANE_SYNTH_AIM := 1.09
 lane-synth: $(LANE_NETLIST)
 $(LANE_NETLIST): export SYNTH_AIM := $(LANE_SYNTH_AIM)
 $(LANE_NETLIST): $(LANE_STAMPS)/synth.sha
-	$(call synthesize,cfr_lane,$(LANE_RTL),$(LANE_FLOW_SDC),$@,$(LANE_BUILD)/synth,,)
+	$(call synthesize,$(LANE_DESIGN),$(LANE_RTL),$(LANE_FLOW_SDC),$@,$(LANE_BUILD)/synth,,)
 	python3 $(LANE_FLOW)/cell_table.py $(LANE_BUILD)/synth/cells_by_module.txt \
 	  > $(LANE_BUILD)/synth/cell_table.txt
 
@@ -113,19 +116,19 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/route.sha
 
 # FINAL REPORT, DEF AND GDS
 # Sign-off reads the DEF and the merged GDS from the final folder.
-lane-final: $(LANE_FINAL)/cfr_lane.gds
-$(LANE_FINAL)/cfr_lane.gds: $(LANE_STAMPS)/final.sha
+lane-final: $(LANE_FINAL)/$(LANE_DESIGN).gds
+$(LANE_FINAL)/$(LANE_DESIGN).gds: $(LANE_STAMPS)/final.sha
 	$(call layout,$(LANE_CONFIG),$(LANE_WORK),do-finish do-gds)
 	mkdir -p $(LANE_FINAL)
-	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/cfr_lane.def
+	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL)/$(LANE_DESIGN).def
 	cp $(LANE_RESULTS)/6_final.gds $@
 	grep -E '^(tns|wns|worst slack)' $(LANE_REPORTS)/6_final_timing.rpt
 
 # TIMING VIEWS
 # From the routed lane and its extracted wires, one session a corner, so that
 # no view takes another corner's delays.
-lane-views: $(LANE_VIEWS)/cfr_lane.lef
-$(LANE_VIEWS)/cfr_lane.lef: $(LANE_STAMPS)/views.sha
+lane-views: $(LANE_VIEWS)/$(LANE_DESIGN).lef
+$(LANE_VIEWS)/$(LANE_DESIGN).lef: $(LANE_STAMPS)/views.sha
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
 	  LANE_CORNER=$$corner LANE_DB=$(LANE_RESULTS)/6_final.odb LANE_SPEF=$(LANE_RESULTS)/6_final.spef \
@@ -137,14 +140,14 @@ $(LANE_VIEWS)/cfr_lane.lef: $(LANE_STAMPS)/views.sha
 lane-picture: $(LANE_RESULTS)/3_place.odb
 	LANE_DEF=$(LANE_RESULTS)/3_place.def LANE_PICTURE=$(LANE_REPORTS)/3_place.png \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) $(LANE_FLOW)/picture.py
-lane-final-picture: $(LANE_FINAL)/cfr_lane.gds
+lane-final-picture: $(LANE_FINAL)/$(LANE_DESIGN).gds
 	LANE_DEF=$(LANE_RESULTS)/6_final.def LANE_PICTURE=$(LANE_REPORTS)/6_final.png \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(KLAYOUT_PYTHON) $(LANE_FLOW)/picture.py
 
 # FLOORPLAN AND SCAN TARGETS
 # The check must also refuse a copy of the settings that routes up to M7.
 LANE_CHECK = $(OPENROAD_PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py \
-  --design cfr_lane --netlist $(LANE_NETLIST) --def $(LANE_RESULTS)/3_place.def
+  --design $(LANE_DESIGN) --sram $(SRAM_MACRO) --netlist $(LANE_NETLIST) --def $(LANE_RESULTS)/3_place.def
 lane-check: $(LANE_RESULTS)/3_place.odb
 	mkdir -p $(LANE_BUILD)/check
 	$(LANE_CHECK) --settings $(LANE_CONFIG) > $(LANE_BUILD)/check/check.log 2>&1; \
@@ -158,14 +161,14 @@ lane-check: $(LANE_RESULTS)/3_place.odb
 
 # EARLY SIGN-OFF
 lane-early: $(LANE_RESULTS)/3_place.odb
-	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cfr_lane.toml --early $(LANE_RESULTS)/3_place.def
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(LANE_DESIGN).toml --early $(LANE_RESULTS)/3_place.def
 
 # CI
 # The flow from the netlist through global placement in a folder of its own,
 # then the checks in every mode: SDC warnings, unconstrained endpoints, macro
 # placement and supply pins. Any finding fails.
 LANE_CI_WORK := $(LANE_BUILD)/ci
-LANE_CI_RESULTS := $(LANE_CI_WORK)/results/asap7/cfr_lane/base
+LANE_CI_RESULTS := $(LANE_CI_WORK)/results/asap7/$(LANE_DESIGN)/base
 lane-ci: $(LANE_NETLIST)
 	mkdir -p $(LANE_CI_RESULTS)
 	cp $(LANE_NETLIST) $(LANE_CI_RESULTS)/1_2_yosys.v
@@ -185,26 +188,26 @@ lane-ci: $(LANE_NETLIST)
 # buffers, at global placement) against the RTL. scan_en is held low, and the
 # scan outputs are left out on both sides, because the RTL ties them low.
 LANE_EQUIV := $(LANE_BUILD)/equiv
-LANE_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
-lane_equivalence = $(call check_equivalence,cfr_lane,$(LANE_RTL),$(1),$(LANE_BUILD)/synth/stages,$(2), \
+LANE_SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
+lane_equivalence = $(call check_equivalence,$(LANE_DESIGN),$(LANE_RTL),$(1),$(LANE_BUILD)/synth/stages,$(2), \
   clk,scan_out,scan_en=0,$(LANE_SRAM_LIB))
 
 lane-equiv: lane-ci
 	mkdir -p $(LANE_EQUIV)
-	LANE_DB=$(LANE_CI_RESULTS)/3_3_place_gp.odb LANE_NETLIST=$(LANE_EQUIV)/cfr_lane.v \
-	  LANE_CHECK_NETLIST=$(LANE_EQUIV)/cfr_lane.check.v LANE_DROP_PORTS='scan_out*' \
+	LANE_DB=$(LANE_CI_RESULTS)/3_3_place_gp.odb LANE_NETLIST=$(LANE_EQUIV)/$(LANE_DESIGN).v \
+	  LANE_CHECK_NETLIST=$(LANE_EQUIV)/$(LANE_DESIGN).check.v LANE_DROP_PORTS='scan_out*' \
 	  $(PNR) $(LANE_FLOW)/netlist.tcl > $(LANE_EQUIV)/netlist.log 2>&1 \
 	  || { tail $(LANE_EQUIV)/netlist.log; exit 1; }
-	$(call lane_equivalence,$(LANE_EQUIV)/cfr_lane.check.v,$(LANE_EQUIV)/check)
+	$(call lane_equivalence,$(LANE_EQUIV)/$(LANE_DESIGN).check.v,$(LANE_EQUIV)/check)
 
 # The check must also refuse a copy in which one AND gate became an OR gate,
 # and with a difference, not with no answer.
 lane-equiv-selftest: lane-equiv
 	mkdir -p $(LANE_EQUIV)/broken
 	awk '!done && sub(/^ AND2x2_ASAP7_75t_R /, " OR2x2_ASAP7_75t_R ") { done = 1 } { print }' \
-	  $(LANE_EQUIV)/cfr_lane.check.v > $(LANE_EQUIV)/broken/cfr_lane.v
-	! cmp -s $(LANE_EQUIV)/cfr_lane.check.v $(LANE_EQUIV)/broken/cfr_lane.v
-	status=0; $(call lane_equivalence,$(LANE_EQUIV)/broken/cfr_lane.v,$(LANE_EQUIV)/broken/check) \
+	  $(LANE_EQUIV)/$(LANE_DESIGN).check.v > $(LANE_EQUIV)/broken/$(LANE_DESIGN).v
+	! cmp -s $(LANE_EQUIV)/$(LANE_DESIGN).check.v $(LANE_EQUIV)/broken/$(LANE_DESIGN).v
+	status=0; $(call lane_equivalence,$(LANE_EQUIV)/broken/$(LANE_DESIGN).v,$(LANE_EQUIV)/broken/check) \
 	  || status=$$?; \
 	  if [ $$status -ne 1 ]; then echo "FAIL  the broken copy ended with status $$status"; exit 1; fi
 

@@ -19,6 +19,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM GRID
 # The SRAMs' supply pins are M4 bars across each macro. The M5 straps that run
 # over the macros pick them up.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x32 \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MACRO) \
   -orient R0 -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}

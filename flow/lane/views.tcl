@@ -9,7 +9,7 @@ foreach vt {RVT LVT SLVT} {
     read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] 0]
   }
 }
-read_liberty $lib_dir/fakeram7_256x32.lib
+read_liberty $lib_dir/$::env(SRAM_MACRO).lib
 read_db $::env(LANE_DB)
 read_spef $::env(LANE_SPEF)
 
@@ -24,7 +24,8 @@ unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
-write_timing_model -library_name cfr_lane_$corner $::env(LANE_VIEWS)/cfr_lane_$corner.lib
+set design $::env(LANE_DESIGN)
+write_timing_model -library_name ${design}_$corner $::env(LANE_VIEWS)/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/cfr_lane.lef
+  write_abstract_lef -bloat_occupied_layers $::env(LANE_VIEWS)/$design.lef
 }

@@ -1,27 +1,28 @@
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
-TOP_BUILD ?= $(PROJECT_DIR)/build/top
-LANE_VIEWS ?= $(PROJECT_DIR)/build/lane/views
+include $(PROJECT_DIR)/flow/products.mk
+TOP_BUILD ?= $(PRODUCT_BUILD)/top
+LANE_VIEWS ?= $(PRODUCT_BUILD)/lane/views
 
 # DESIGN
-export DESIGN_NAME = cfr_top
-export DESIGN_NICKNAME = cfr_top
+export DESIGN_NAME = $(TOP_DESIGN)
+export DESIGN_NICKNAME = $(TOP_DESIGN)
 export PLATFORM = asap7
-export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth/cfr_top.v
+export SYNTH_NETLIST_FILES ?= $(TOP_BUILD)/synth/$(TOP_DESIGN).v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/cfr_top.flow.sdc
 # The flow drops SDC_FILE after synthesis, and the floorplan hook reads the
 # constraints again.
 export TOP_FLOW_SDC = $(SDC_FILE)
-export ADDITIONAL_LEFS = $(LANE_VIEWS)/cfr_lane.lef
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/$(LANE_DESIGN).lef
 
 # LIBRARIES
 # Flops and clock buffers come from the first flavour.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/cfr_lane_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/cfr_lane_fast.lib
-export ADDITIONAL_LIBS = $(LANE_VIEWS)/cfr_lane_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/$(LANE_DESIGN)_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/$(LANE_DESIGN)_fast.lib
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/$(LANE_DESIGN)_slow.lib
 # The platform sets this list after the design's settings are read, so only an
 # override holds.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
@@ -35,10 +36,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 # 50 um 2,300 (0.5%). The core is the whole die, so that the lanes can sit
 # 2 um from its edge, and the hooks below cut the rows down to the spine and
 # hub. The hub's logic outgrew the rows under the notch, so its fence reaches
-# west along the spine to TOP_HUB_WEST.
+# west along the spine to TOP_HUB_WEST, which each product sets
+# (flow/products.mk).
 export TOP_SPINE ?= 48
-export TOP_HUB_WEST ?= 132
-export DIE_AREA = $(shell tclsh $(TOP_FLOW_DIR)/geometry.tcl die $(LANE_VIEWS)/cfr_lane.lef)
+export TOP_HUB_WEST
+export DIE_AREA = $(shell tclsh $(TOP_FLOW_DIR)/geometry.tcl die $(LANE_VIEWS)/$(LANE_DESIGN).lef $(LANE_DESIGN))
 export CORE_AREA = $(DIE_AREA)
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
@@ -108,6 +110,6 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_report.tcl
 # (see top.mk).
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_prepare.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
-export ADDITIONAL_GDS = $(TOP_BUILD)/lane_gds/cfr_lane.gds
+export ADDITIONAL_GDS = $(TOP_BUILD)/lane_gds/$(LANE_DESIGN).gds
 
 export NUM_CORES = 4

@@ -68,12 +68,18 @@ proc top_geometry::derive {lane_width lane_height} {
     lanes $lanes]
 }
 
+# The product's lane master of the loaded database.
+proc top_geometry::lane_master {} {
+  set master [[ord::get_db] findMaster $::env(LANE_DESIGN)]
+  if {$master eq "NULL"} {
+    error "top_geometry: no $::env(LANE_DESIGN) master is loaded"
+  }
+  return $master
+}
+
 # The same from the lane master of the loaded database.
 proc top_geometry::from_block {} {
-  set master [[ord::get_db] findMaster cfr_lane]
-  if {$master eq "NULL"} {
-    error "top_geometry: no cfr_lane master is loaded"
-  }
+  set master [lane_master]
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   return [derive [expr {double([$master getWidth]) / $unit}] [expr {double([$master getHeight]) / $unit}]]
 }
@@ -85,7 +91,7 @@ proc top_geometry::from_block {} {
 proc top_geometry::m7_pairs {geometry} {
   variable m7_width
   variable m7_gap
-  set master [[ord::get_db] findMaster cfr_lane]
+  set master [lane_master]
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   set pin_middle ""
   foreach port [[$master findMTerm VDD] getMPins] {
@@ -236,20 +242,21 @@ proc top_geometry::keep_rows {bands} {
   return $kept
 }
 
-proc top_geometry::lef_size {path} {
+proc top_geometry::lef_size {path lane} {
   set file [open $path]
   set text [read $file]
   close $file
-  if {![regexp {MACRO\s+cfr_lane\M.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
-    error "top_geometry: no SIZE of cfr_lane in $path"
+  if {![regexp "MACRO\\s+$lane\\M.*?SIZE\\s+(\[0-9.\]+)\\s+BY\\s+(\[0-9.\]+)" $text -> width height]} {
+    error "top_geometry: no SIZE of $lane in $path"
   }
   return [list $width $height]
 }
 
-# Run by tclsh with a key and the lane's LEF, for the flow's configuration.
+# Run by tclsh with a key, the lane's LEF and its name, for the flow's
+# configuration.
 if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
-  lassign $argv what lef
-  set geometry [top_geometry::derive {*}[top_geometry::lef_size $lef]]
+  lassign $argv what lef lane
+  set geometry [top_geometry::derive {*}[top_geometry::lef_size $lef $lane]]
   if {[dict exists $geometry $what]} {
     puts [dict get $geometry $what]
   } else {

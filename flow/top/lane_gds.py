@@ -1,3 +1,4 @@
+import os
 import sys
 
 import klayout.db as db
@@ -19,7 +20,7 @@ for cell in layout.each_cell():
         cell.clear()
         emptied += 1
     elif cell.name.startswith("VIA_"):
-        cell.name = f"cfr_lane_{cell.name}"
+        cell.name = f"{os.environ['LANE_DESIGN']}_{cell.name}"
         renamed += 1
 
 layout.write(target)

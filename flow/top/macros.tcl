@@ -5,7 +5,7 @@ set geometry [top_geometry::from_block]
 
 set placed 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cfr_lane"} continue
+  if {[[$inst getMaster] getName] ne $::env(LANE_DESIGN)} continue
   set name [$inst getName]
   if {![regexp {u_lane([0-7])$} $name -> index]} {
     utl::error FLW 910 "Lane instance $name has no index 0 to 7"
@@ -21,7 +21,7 @@ if {$placed != 8} {
 
 set unit [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cfr_lane"} continue
+  if {[[$inst getMaster] getName] ne $::env(LANE_DESIGN)} continue
   set box [$inst getBBox]
   utl::info FLW 912 [format "%s %s at %.3f %.3f to %.3f %.3f" [$inst getName] [$inst getOrient] \
     [expr {double([$box xMin]) / $unit}] [expr {double([$box yMin]) / $unit}] \

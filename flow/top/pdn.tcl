@@ -46,5 +46,5 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANES
 # The lanes bring their supply out as M6 pins, which the M7 straps cross.
-define_pdn_grid -name lanes -macro -cells cfr_lane -voltage_domains CORE
+define_pdn_grid -name lanes -macro -cells $::env(LANE_DESIGN) -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078

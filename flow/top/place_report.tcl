@@ -9,7 +9,7 @@ foreach vt {RVT LVT SLVT} {
     }
   }
 }
-read_liberty $::env(LANE_VIEWS)/cfr_lane_slow.lib
+read_liberty $::env(LANE_VIEWS)/$::env(LANE_DESIGN)_slow.lib
 read_db $::env(TOP_DB)
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
@@ -54,7 +54,7 @@ foreach pin [get_fanout -from [get_ports {scan_in[*]}] -endpoints_only] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
   set port [get_property $pin lib_pin_name]
-  if {$master eq "cfr_lane" && [string match {scan_in*} $port]} {
+  if {$master eq $::env(LANE_DESIGN) && [string match {scan_in*} $port]} {
     incr reached
     continue
   }

@@ -60,7 +60,7 @@ proc feeding_lanes {inst} {
         set name [$source getName]
         if {[dict exists $seen $name]} continue
         dict set seen $name 1
-        if {[[$source getMaster] getName] eq "cfr_lane"} {
+        if {[[$source getMaster] getName] eq $::env(LANE_DESIGN)} {
           lappend lanes $name
         } elseif {![sequential $source]} {
           lappend queue $source
@@ -160,7 +160,7 @@ foreach {pair lanes} {05 {u_lane0 u_lane5} 16 {u_lane1 u_lane6} 27 {u_lane2 u_la
 # module holds them, and the logic before them stays with the distributor.
 set write_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "cfr_lane"} continue
+  if {[[$inst getMaster] getName] ne $::env(LANE_DESIGN)} continue
   foreach iterm [$inst getITerms] {
     if {[regexp {^wr_} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
       lappend write_nets [$iterm getNet]

@@ -1,28 +1,29 @@
 TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 include $(PROJECT_ROOT)/tools/tools.mk
+include $(PROJECT_ROOT)/flow/products.mk
 
-TOP_BUILD ?= $(PROJECT_ROOT)/build/top
-LANE_VIEWS ?= $(PROJECT_ROOT)/build/lane/views
+TOP_BUILD ?= $(PRODUCT_BUILD)/top
+LANE_VIEWS ?= $(PRODUCT_BUILD)/lane/views
 export TOP_BUILD LANE_VIEWS
 TOP_CONFIG := $(TOP_FLOW)/config.mk
 TOP_WORK := $(TOP_BUILD)/flow
-TOP_RESULTS := $(TOP_WORK)/results/asap7/cfr_top/base
+TOP_RESULTS := $(TOP_WORK)/results/asap7/$(TOP_DESIGN)/base
 TOP_REPORTS := $(TOP_BUILD)/reports
-TOP_FLOW_REPORTS := $(TOP_WORK)/reports/asap7/cfr_top/base
+TOP_FLOW_REPORTS := $(TOP_WORK)/reports/asap7/$(TOP_DESIGN)/base
 TOP_FINAL := $(TOP_BUILD)/final
 STAMPS := $(TOP_BUILD)/stamps
 
 TOP_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
   'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  $(PROJECT_ROOT)/designs/cfr_top.json))
-TOP_NETLIST := $(TOP_BUILD)/synth/cfr_top.v
+  $(PROJECT_ROOT)/designs/$(TOP_DESIGN).json))
+TOP_NETLIST := $(TOP_BUILD)/synth/$(TOP_DESIGN).v
 FLOW_SDC := $(PROJECT_ROOT)/constraints/cfr_top.flow.sdc
 FUNC_SDC := $(PROJECT_ROOT)/constraints/cfr_top.func.sdc
-LANE_LEF := $(LANE_VIEWS)/cfr_lane.lef
-LANE_LIBS := $(addprefix $(LANE_VIEWS)/cfr_lane_,slow.lib typical.lib fast.lib)
+LANE_LEF := $(LANE_VIEWS)/$(LANE_DESIGN).lef
+LANE_LIBS := $(addprefix $(LANE_VIEWS)/$(LANE_DESIGN)_,slow.lib typical.lib fast.lib)
 
-TOP_DEF := $(TOP_BUILD)/place/cfr_top.def
+TOP_DEF := $(TOP_BUILD)/place/$(TOP_DESIGN).def
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(addprefix $(PLATFORM_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) $(LANE_LEF)
 
@@ -52,15 +53,18 @@ STAMP_cts = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(FLOW_SDC) $(
 STAMP_grt = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_CONFIG) \
   $(addprefix $(TOP_FLOW)/,global_route_prepare.tcl global_route_report.tcl) $(TIMING_HOOKS)
 STAMP_route = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_CONFIG)
-LANE_GDS := $(PROJECT_ROOT)/build/lane/final/cfr_lane.gds
+LANE_GDS := $(PRODUCT_BUILD)/lane/final/$(LANE_DESIGN).gds
 STAMP_final = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(LANE_GDS) \
   $(addprefix $(TOP_FLOW)/,final_prepare.tcl final_report.tcl lane_gds.py) $(TIMING_HOOKS)
-# Settings that live in this file rather than in the design's settings.
+# Settings that live in this file or the product switch rather than in the
+# design's settings.
+SETTINGS_floorplan = TOP_HUB_WEST=$(TOP_HUB_WEST)
+SETTINGS_place = TOP_HUB_WEST=$(TOP_HUB_WEST)
 SETTINGS_cts = $(TOP_CLOCK_BUFFERS) $(TOP_CLOCK_SKEW)
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(filter-out SIGNOFF_ARGS=% DFT_% CHECK_% HANDOFF_%,$(MAKEOVERRIDES))'; \
+	@{ sha256sum $(STAMP_$*); echo '$(TOOL_VERSIONS)'; echo '$(filter-out PARITY=% SIGNOFF_ARGS=% DFT_% CHECK_% HANDOFF_%,$(MAKEOVERRIDES))'; \
 	  $(if $(SETTINGS_$*),echo '$(SETTINGS_$*)';) } \
 	  | sed 's| $(PROJECT_ROOT)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
@@ -79,7 +83,7 @@ $(STAMPS)/final.sha: $(TOP_RESULTS)/5_route.odb
 # The lanes are black boxes, timed by their slow view.
 top-synth: $(TOP_NETLIST)
 $(TOP_NETLIST): $(STAMPS)/synth.sha
-	$(call synthesize,cfr_top,$(TOP_RTL),$(FLOW_SDC),$@,$(TOP_BUILD)/synth,cfr_lane,$(LANE_VIEWS)/cfr_lane_slow.lib)
+	$(call synthesize,$(TOP_DESIGN),$(TOP_RTL),$(FLOW_SDC),$@,$(TOP_BUILD)/synth,$(LANE_DESIGN),$(LANE_VIEWS)/$(LANE_DESIGN)_slow.lib)
 
 # FLOORPLAN
 # The stock flow takes the netlist as its first result and starts from there.
@@ -134,21 +138,21 @@ $(TOP_RESULTS)/5_route.odb: $(STAMPS)/route.sha
 # are empty, so that the kit's cells are not drawn twice. The lane's GDS is
 # read, not made, here. Sign-off reads the DEF and the merged GDS from the
 # final folder.
-top-final: $(TOP_FINAL)/cfr_top.gds
-$(TOP_FINAL)/cfr_top.gds: $(STAMPS)/final.sha
+top-final: $(TOP_FINAL)/$(TOP_DESIGN).gds
+$(TOP_FINAL)/$(TOP_DESIGN).gds: $(STAMPS)/final.sha
 	mkdir -p $(TOP_BUILD)/lane_gds
-	$(KLAYOUT_PYTHON) $(TOP_FLOW)/lane_gds.py $(LANE_GDS) $(TOP_BUILD)/lane_gds/cfr_lane.gds
+	$(KLAYOUT_PYTHON) $(TOP_FLOW)/lane_gds.py $(LANE_GDS) $(TOP_BUILD)/lane_gds/$(LANE_DESIGN).gds
 	$(call layout,$(TOP_CONFIG),$(TOP_WORK),do-finish do-gds)
 	mkdir -p $(TOP_FINAL)
-	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/cfr_top.def
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/$(TOP_DESIGN).def
 	cp $(TOP_RESULTS)/6_final.gds $@
 	grep -E '^(tns|wns|worst slack)' $(TOP_FLOW_REPORTS)/6_final_timing.rpt
 
 # TIMING SIGN-OFF
 # Timing, limits, clocks and routing of the final layout, between layouts.
-top-timing-signoff: $(TOP_FINAL)/cfr_top.gds
-	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/cfr_top.toml --only slack,electrical,clocks,routing \
-	  --out build/signoff/top_timing -j $(THREADS)
+top-timing-signoff: $(TOP_FINAL)/$(TOP_DESIGN).gds
+	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(TOP_DESIGN).toml --only slack,electrical,clocks,routing \
+	  --out $(PRODUCT_BUILD)/signoff/top_timing -j $(THREADS)
 
 # BUMPS
 # Bump positions and their feed points on M9, for the [power] sources of the
@@ -160,14 +164,14 @@ $(TOP_BUILD)/bumps.toml: $(STAMPS)/bumps.sha
 
 # The sign-off configuration includes the same sources from a file that is
 # kept with the sources and written again whenever the floorplan changes.
-top-signoff-bumps: $(PROJECT_ROOT)/signoff/cfr_top.bumps.toml
-$(PROJECT_ROOT)/signoff/cfr_top.bumps.toml: $(TOP_BUILD)/bumps.toml
+top-signoff-bumps: $(PROJECT_ROOT)/signoff/$(TOP_DESIGN).bumps.toml
+$(PROJECT_ROOT)/signoff/$(TOP_DESIGN).bumps.toml: $(TOP_BUILD)/bumps.toml
 	{ echo '# Generated by scripts/bumps.tcl from the floorplan (make top-signoff-bumps), not edited by hand.'; \
 	  grep '^#' $<; echo '[power]'; grep -v '^#' $<; } > $@
 
 # PICTURE
-top-picture: $(TOP_BUILD)/cfr_top_placed.png
-$(TOP_BUILD)/cfr_top_placed.png: $(STAMPS)/picture.sha
+top-picture: $(TOP_BUILD)/$(TOP_DESIGN)_placed.png
+$(TOP_BUILD)/$(TOP_DESIGN)_placed.png: $(STAMPS)/picture.sha
 	PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(TOP_DEF) PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail $(TOP_BUILD)/picture.log; exit 1; }
 
@@ -176,7 +180,7 @@ $(TOP_BUILD)/cfr_top_placed.png: $(STAMPS)/picture.sha
 # the constraints.
 top-check: $(TOP_REPORTS)/place_timing.rpt
 	$(OPENROAD_PYTHON) $(PROJECT_ROOT)/scripts/check_top_floorplan.py --settings $(TOP_CONFIG) \
-	  --def $(TOP_DEF) --lane-lef $(LANE_LEF)
+	  --def $(TOP_DEF) --lane-lef $(LANE_LEF) --lane $(LANE_DESIGN)
 
 top-early: $(TOP_REPORTS)/place_timing.rpt
-	cd $(PROJECT_ROOT) && signoff run signoff/cfr_top.toml --early $(TOP_DEF)
+	cd $(PROJECT_ROOT) && signoff run signoff/$(TOP_DESIGN).toml --early $(TOP_DEF)

@@ -10,7 +10,7 @@ proc read_top_corners {platform block_views sdcs} {
         read_liberty -corner $corner [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib*] 0]
       }
     }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
+    read_liberty -corner $corner $platform/lib/NLDM/$::env(SRAM_MACRO).lib
     if {$block_views ne ""} {
       read_liberty -corner $corner [string map [list CORNER $corner] $block_views]
     }

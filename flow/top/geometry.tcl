@@ -10,6 +10,12 @@ namespace eval top_geometry {
   variable output_width 36.0  ;# output register fence east of the notch's inner corner
   variable m7_width 0.544     ;# M7 supply strap
   variable m7_gap 0.2         ;# between the two straps of an M7 pair
+  variable m5_pitch 5.4       ;# M5 supply pairs in the spine and hub
+  variable m5_offset 0.3      ;# centre of a pair's first strap (VSS)
+  variable m5_width 0.12
+  variable m5_gap 0.072
+  variable m5_clearance 0.3   ;# a row end to the nearest M5 strap
+  variable site 0.054
 }
 
 proc top_geometry::um {value} {
@@ -126,6 +132,35 @@ proc top_geometry::clear_of_m7 {geometry along clearance} {
   return [expr {$along + ($high - $phase)}]
 }
 
+# Moves the west edge of a box of the given width west, a site at a time,
+# until neither edge comes within m5_clearance of an M5 supply strap. The
+# box's edges end the spine's rows, and an M2 rail that ends beside the vias
+# from an M5 strap breaks the end-of-line rule on M2 (run Q1).
+proc top_geometry::clear_of_m5 {west width} {
+  variable m5_pitch
+  variable m5_offset
+  variable m5_width
+  variable m5_gap
+  variable m5_clearance
+  variable site
+  set low [expr {$m5_offset - $m5_width / 2 - $m5_clearance}]
+  set high [expr {$m5_offset + $m5_width * 1.5 + $m5_gap + $m5_clearance}]
+  for {set step 0} {$step < 100} {incr step} {
+    set clear 1
+    foreach edge [list $west [expr {$west + $width}]] {
+      set phase [expr {$edge - floor(($edge - $low) / $m5_pitch) * $m5_pitch}]
+      if {$phase < $high} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return $west
+    }
+    set west [expr {$west - $site}]
+  }
+  error "top_geometry: no place clear of the M5 straps for a box of $width um"
+}
+
 # Fence boxes {x0 y0 x1 y1} that steer the top's units in global placement:
 # the hub, the distributor at the west end of the spine, the write bus
 # registers in a slot at the middle of the spine, the output registers under
@@ -149,7 +184,7 @@ proc top_geometry::fences {geometry} {
     set hub_west [expr {min($::env(TOP_HUB_WEST), $upper_west)}]
   }
   set east [expr {$width - $edge}]
-  set bus_west [expr {($width - $bus_width) / 2}]
+  set bus_west [clear_of_m5 [expr {($width - $bus_width) / 2}] $bus_width]
   set bus_east [expr {$bus_west + $bus_width}]
   set output_east [expr {$notch_x + $output_width}]
 

@@ -19,13 +19,24 @@ all: views
 # PARITY on the command line picks one product (flow/products.mk). Without
 # it, each of these targets runs for release 2.0 and then for release 3.0,
 # each in a make of its own, and fails when either fails.
-BOTH_PRODUCTS := ci signoff views views-check
-.PHONY: $(BOTH_PRODUCTS)
+# CI runs the two products side by side, each into a log of its own that is
+# printed when both have ended.
+BOTH_PRODUCTS := signoff views views-check
+.PHONY: $(BOTH_PRODUCTS) ci
 ifeq ($(origin PARITY),command line)
-$(BOTH_PRODUCTS): %: product-%
+$(BOTH_PRODUCTS) ci: %: product-%
 else
 $(BOTH_PRODUCTS):
 	status=0; for parity in $(PRODUCTS); do $(MAKE) --no-print-directory PARITY=$$parity $@ || status=1; done; exit $$status
+
+ci:
+	@mkdir -p $(PROJECT_ROOT)/build
+	@pids=; for parity in $(PRODUCTS); do \
+	  $(MAKE) --no-print-directory -k PARITY=$$parity ci > $(PROJECT_ROOT)/build/ci_product$$parity.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for parity in $(PRODUCTS); do echo "== product PARITY=$$parity"; cat $(PROJECT_ROOT)/build/ci_product$$parity.log; done; \
+	exit $$status
 endif
 
 # The top's synthesis and flow read the lane's routed views.
@@ -81,7 +92,10 @@ ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-che
 
 # The constraints are read on the synthesized netlists of both levels once
 # the top's exist, and the check's self-test must see them stop.
-ci-early: lane-early top-early top-check constraints-check constraints-check-selftest
+# Release 2.0's netlists against R12's, and the product modules against
+# release 2.0's, are checked with release 2.0's CI.
+CI_RELEASE2 := $(if $(filter 0,$(PARITY)),release2-equiv release2-equiv-selftest product-diff product-diff-selftest)
+ci-early: lane-early top-early top-check constraints-check constraints-check-selftest $(CI_RELEASE2)
 
 # SIGN-OFF
 # Each level is rebuilt to GDS first, the lane before the top, whose check

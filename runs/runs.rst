@@ -688,3 +688,23 @@ column are in this folder.
      - 
      - 
      - 
+   * - Q1
+     - lane_parity, top_parity
+     - release 3.0's first layouts, make PARITY=1 lane-views top-final on edb86b5 at 833.33 ps; lane at 54.0% at the floorplan meets timing with no marker; top meets timing but leaves 183 router markers (M2 rail ends at the write-bus slot beside an M5 strap, one M6 strap end beside u_lane3)
+     - +20.8 / +21.8
+     - 0
+     - +10.8 / 
+     - 
+     - 0 / 183
+     - 8,649 / 114,741 (die)
+     - Q1_parity_layouts.rst
+   * - Q2
+     - top_parity
+     - 04822bb: slot edges clear of the M5 straps, supply ends in channels at the layer's spacing; release 2.0's top floorplan unchanged; sign-off checks without bench or SRAM model pass
+     - +33.9
+     - 0
+     - +9.2
+     - 
+     - 0
+     - 114,741 (die)
+     - Q1_parity_layouts.rst

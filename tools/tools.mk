@@ -45,6 +45,8 @@ $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
 endef
 
 # SIMULATION
+# BENCH_FILES is the product's file list of the testbench.
+BENCH_FILES ?= tb/cfr_tb.f
 # $(call simulate_bench,design json,work folder): every run of the testbench in
 # the four-state simulator, on the rtl/, model/ and tb/ of the current folder,
 # one log a run; fails when any run does not end with BENCH PASS.
@@ -53,7 +55,7 @@ mkdir -p $(2) && \
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(1) | \
 while read -r args; do \
   name=$$(echo "$$args" | tr -d '+' | tr ' =' '_-'); \
-  $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $$args +period_ns=0.83333 \
+  $(SIM_BIN) sim -f $(BENCH_FILES) --top cfr_tb --threads $(THREADS) $$args +period_ns=0.83333 \
     > $(2)/$$name.log 2>&1; \
   last=$$(tail -n 1 $(2)/$$name.log); \
   echo "$$name: $$last"; \
@@ -63,12 +65,12 @@ endef
 
 # $(call simulate_run,plusargs,log): one run of the testbench in the
 # four-state simulator, on the rtl/, model/ and tb/ of the current folder.
-simulate_run = $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) $(1) +period_ns=0.83333 > $(2) 2>&1
+simulate_run = $(SIM_BIN) sim -f $(BENCH_FILES) --top cfr_tb --threads $(THREADS) $(1) +period_ns=0.83333 > $(2) 2>&1
 
 # $(call simulate_random_start,seed,module,plusargs,log): one run of the
 # testbench as above, with every register of the module drawn at random in
 # two states at the start.
-simulate_random_start = $(SIM_BIN) sim -f tb/cfr_tb.f --top cfr_tb --threads $(THREADS) --two-state=random:$(1) \
+simulate_random_start = $(SIM_BIN) sim -f $(BENCH_FILES) --top cfr_tb --threads $(THREADS) --two-state=random:$(1) \
   --two-state-module $(2) $(3) +period_ns=0.83333 > $(4) 2>&1
 
 # CLOCK TREE

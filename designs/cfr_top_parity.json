@@ -58,6 +58,7 @@
     "top": "cfr_tb",
     "files": [
       "model/cfr_model_pkg.sv",
+      "tb/cfr_tb_parity.sv",
       "tb/cfr_tb.sv"
     ],
     "inc": [],
@@ -67,15 +68,15 @@
       "+test=workload +period_ns=0.83333",
       "+test=virus +period_ns=0.83333",
       "+test=backtoback +then=core_down_access +period_ns=0.83333",
-      "+test=late_last +period_ns=0.83333",
-      "+test=unlike_gap +then=snapshot_edge +period_ns=0.83333",
+      "+test=late_last +then=parity_flips,parity_stream +period_ns=0.83333",
+      "+test=unlike_gap +then=snapshot_edge,parity_apb_reset +period_ns=0.83333",
       "+test=settings +then=stray +period_ns=0.83333",
       "+test=core_reset +then=reset_in_traffic +period_ns=0.83333",
-      "+test=apb_reset +then=unused +period_ns=0.83333",
-      "+test=both_resets +seed=1 +then=reset_in_access +period_ns=0.83333",
+      "+test=apb_reset +then=unused,parity_clear +period_ns=0.83333",
+      "+test=both_resets +seed=1 +then=reset_in_access,parity_core_reset +period_ns=0.83333",
       "+test=bist +then=reset_in_bist +period_ns=0.83333",
       "+test=corners +then=capture +period_ns=0.83333",
-      "+test=bist_fault +sram_stuck_bit +period_ns=0.83333"
+      "+test=bist_fault +sram_stuck_bit +sram_stuck_parity +period_ns=0.83333"
     ],
     "timescale": "1ns/1ps"
   },

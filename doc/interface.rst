@@ -558,12 +558,14 @@ Where requests meet
      - the bit stays set; the write clears only what was set before that edge
    * - release 3.0: ``apb_presetn`` low while a parity event crosses, or a
        parity event while it is low
-     - the event is delivered by the third ``apb_pclk`` edge after the APB
-       reset synchronizer releases, so ``PARITY`` shows the bit after the reset
+     - an event whose handshake has not ended is delivered by the third
+       ``apb_pclk`` edge after the APB reset synchronizer releases, so
+       ``PARITY`` shows the bit after the reset; an event set 3 ``apb_pclk``
+       cycles or more before the reset is not delivered again
    * - release 3.0: ``rst_n`` low while a parity event crosses
      - delivered if its ``par_err`` cycle came at least 10 ``apb_pclk`` cycles
-       before ``rst_n`` fell, never delivered if it came after, either outcome
-       in between
+       before ``rst_n`` fell, never delivered if it began at the third ``clk``
+       edge after the fall or later, either outcome in between
    * - release 3.0: ``rst_n`` and ``apb_presetn`` low together while a parity
        event crosses
      - the event is dropped

@@ -610,15 +610,18 @@ crossings are. An event that arrives while the previous one of the same bit
 is crossing is kept and sent with it, so events of one bit that come close
 together can show as one, and no event is lost. ``PARITY`` holds lane ``l``
 SRAM ``b`` at bit ``2l + b``, the order of the BIST fail map. An event sets
-its bit at most 10 ``apb_pclk`` cycles after its ``par_err`` cycle at the lane
-port, while ``clk`` runs at least three times as fast as ``apb_pclk``. The
-bound covers an event that waits for the previous handshake of its bit.
+its bit no sooner than the second ``apb_pclk`` edge and at most 10
+``apb_pclk`` cycles after its ``par_err`` cycle at the lane port, while
+``clk`` runs at least three times as fast as ``apb_pclk``. The bound covers an
+event that waits for the previous handshake of its bit. The handshake of a
+delivered event ends at most 3 ``apb_pclk`` cycles after its bit is set.
 
 ``PARITY`` is cleared by ``apb_presetn`` and by writing ones. A read returns
-the value that the register holds at the ``apb_pclk`` edge that ends the
-access's setup phase. A clearing write takes effect at the edge that ends its
-access phase, and an event that reaches the register at that same edge sets
-its bit again.
+the value that the register holds just before the ``apb_pclk`` edge that
+ends the access's setup phase, so an event that sets its bit at that edge
+shows in the next read. A clearing write takes effect at the edge that ends
+its access phase, and an event that reaches the register at that same edge
+sets its bit again.
 
 A core reset clears the core side of every crossing at the fourth ``clk``
 edge after ``rst_n`` falls, and an APB reset clears the APB side. The outcomes
@@ -626,11 +629,17 @@ are:
 
 * An event whose ``par_err`` cycle comes at least 10 ``apb_pclk`` cycles before
   ``rst_n`` falls is delivered. One that comes later can be lost with its
-  crossing, and one that comes after ``rst_n`` falls is never delivered.
-* An event whose request is up when ``apb_presetn`` falls, or that rises while
-  the APB side is in reset, is delivered after the APB reset ends, by the
-  third ``apb_pclk`` edge after the APB reset synchronizer releases. So
-  ``PARITY`` can show a bit just after an APB reset, as ``ERROR`` can.
+  crossing, and one whose ``par_err`` cycle begins at the third ``clk`` edge
+  after ``rst_n`` falls or later is never delivered.
+* An event whose handshake has not ended when ``apb_presetn`` falls, or whose
+  ``par_err`` cycle comes while the APB side is in reset, is delivered after
+  the APB reset ends, by the third ``apb_pclk`` edge after the APB reset
+  synchronizer releases. This holds for an event whose ``par_err`` cycle
+  comes less than 2 ``apb_pclk`` cycles before ``apb_presetn`` falls, and
+  also for an event already delivered whose handshake is still under way. An
+  event whose bit was set at least 3 ``apb_pclk`` cycles before
+  ``apb_presetn`` falls is not delivered again. So ``PARITY`` can show a bit
+  just after an APB reset, as ``ERROR`` can.
 * With both resets asserted together, the core reset reaches the crossings
   long before the APB side leaves reset (at least 4 ``apb_pclk`` cycles), so
   events not yet delivered are dropped.

@@ -16,6 +16,10 @@ package cfr_model_pkg;
   localparam int SHIFT_COS [4] = '{256, 237, 181, 98};
   localparam int SHIFT_SIN [4] = '{0, 98, 181, 237};
 
+  // RELEASE 3.0
+  localparam logic [31:0] PARITY_RELEASE_ID = 32'h4346_5250;
+  localparam logic [11:0] PARITY_REGISTER_ADDRESS = 12'h028;
+
   // COEFFICIENT TABLES
   int tx_table [PHASES][SPAN];
   int search_table [PHASES][SPAN];
@@ -80,6 +84,28 @@ package cfr_model_pkg;
     return 2 * lane - 7;
   endfunction
 
+  // STORED WORD PARITY
+  // Bit 32 is odd parity over bits 15:0 and bit 33 over bits 31:16.
+  function automatic logic [33:0] stored_word(logic [31:0] word);
+    return {~^word[31:16], ~^word[15:0], word};
+  endfunction
+
+  // failing halves of a stored word, the high half in bit 1
+  function automatic logic [1:0] parity_failures(logic [33:0] word);
+    return {^{word[33], word[31:16]} == 1'b0, ^{word[32], word[15:0]} == 1'b0};
+  endfunction
+
+  // PARITY bit of a lane's SRAM
+  function automatic int parity_bit(int lane, int sram);
+    return 2 * lane + sram;
+  endfunction
+
+  // PARITY after one apb_pclk edge. An event at the edge of a clearing
+  // write sets its bit again.
+  function automatic logic [15:0] parity_next(logic [15:0] value, logic [15:0] events, logic [15:0] cleared);
+    return events | (value & ~cleared);
+  endfunction
+
   // lane symbol, I or Q
   function automatic int lane_symbol(logic [31:0] words [FRAME_WORDS], int lane, int n, bit take_q);
     logic [31:0] word;
@@ -139,7 +165,8 @@ package cfr_model_pkg;
   // FRAME MODEL
   class cfr_frame;
 
-    logic [31:0] words [FRAME_WORDS];
+    logic [31:0] words [FRAME_WORDS];              // as the search pass reads them
+    logic [31:0] tx_words [FRAME_WORDS];           // as the transmit pass reads them
     int id;
 
     // lanes, slot shifted, transmit before its turn
@@ -168,44 +195,61 @@ package cfr_model_pkg;
     function new(logic [31:0] frame_words [FRAME_WORDS], int frame_id = 0);
       load_tables();
       words = frame_words;
+      tx_words = frame_words;
       id = frame_id;
       run_lanes();
     endfunction
 
+    // A corrupted stored word reaches the passes that read it unchanged.
+    function void corrupt(int word, logic [31:0] value, bit in_search = 1'b1, bit in_transmit = 1'b1);
+      if (in_search)
+        words[word] = value;
+      if (in_transmit)
+        tx_words[word] = value;
+      run_lane(word % LANES);
+    endfunction
+
     // interpolators and slot shifts
     function void run_lanes();
+      for (int lane = 0; lane < LANES; lane++)
+        run_lane(lane);
+    endfunction
+
+    function void run_lane(int lane);
       int x_i [LANE_SYMBOLS];
       int x_q [LANE_SYMBOLS];
+      int y_i [LANE_SYMBOLS];
+      int y_q [LANE_SYMBOLS];
       int acc_tx_i;
       int acc_tx_q;
       int acc_search_i;
       int acc_search_q;
       int symbol;
       int t;
-      for (int lane = 0; lane < LANES; lane++) begin
-        for (int n = 0; n < LANE_SYMBOLS; n++) begin
-          x_i[n] = lane_symbol(words, lane, n, 1'b0);
-          x_q[n] = lane_symbol(words, lane, n, 1'b1);
-        end
-        for (int n = 0; n < LANE_SYMBOLS; n++) begin
-          for (int p = 0; p < PHASES; p++) begin
-            acc_tx_i = 0;
-            acc_tx_q = 0;
-            acc_search_i = 0;
-            acc_search_q = 0;
-            for (int m = 0; m < SPAN; m++) begin
-              symbol = (n + m - SPAN / 2 + 1 + LANE_SYMBOLS) % LANE_SYMBOLS;
-              acc_tx_i += tx_table[p][m] * x_i[symbol];
-              acc_tx_q += tx_table[p][m] * x_q[symbol];
-              acc_search_i += search_table[p][m] * x_i[symbol];
-              acc_search_q += search_table[p][m] * x_q[symbol];
-            end
-            t = PHASES * n + p;
-            slot_shift(sat(round_shift(acc_search_i, 3), SEARCH_MAX), sat(round_shift(acc_search_q, 3), SEARCH_MAX),
-                       lane, t, SEARCH_MAX, search_i[lane][t], search_q[lane][t]);
-            slot_shift(sat(round_shift(acc_tx_i, 3), TX_MAX), sat(round_shift(acc_tx_q, 3), TX_MAX),
-                       lane, t, TX_MAX, shift_i[lane][t], shift_q[lane][t]);
+      for (int n = 0; n < LANE_SYMBOLS; n++) begin
+        x_i[n] = lane_symbol(words, lane, n, 1'b0);
+        x_q[n] = lane_symbol(words, lane, n, 1'b1);
+        y_i[n] = lane_symbol(tx_words, lane, n, 1'b0);
+        y_q[n] = lane_symbol(tx_words, lane, n, 1'b1);
+      end
+      for (int n = 0; n < LANE_SYMBOLS; n++) begin
+        for (int p = 0; p < PHASES; p++) begin
+          acc_tx_i = 0;
+          acc_tx_q = 0;
+          acc_search_i = 0;
+          acc_search_q = 0;
+          for (int m = 0; m < SPAN; m++) begin
+            symbol = (n + m - SPAN / 2 + 1 + LANE_SYMBOLS) % LANE_SYMBOLS;
+            acc_tx_i += tx_table[p][m] * y_i[symbol];
+            acc_tx_q += tx_table[p][m] * y_q[symbol];
+            acc_search_i += search_table[p][m] * x_i[symbol];
+            acc_search_q += search_table[p][m] * x_q[symbol];
           end
+          t = PHASES * n + p;
+          slot_shift(sat(round_shift(acc_search_i, 3), SEARCH_MAX), sat(round_shift(acc_search_q, 3), SEARCH_MAX),
+                     lane, t, SEARCH_MAX, search_i[lane][t], search_q[lane][t]);
+          slot_shift(sat(round_shift(acc_tx_i, 3), TX_MAX), sat(round_shift(acc_tx_q, 3), TX_MAX),
+                     lane, t, TX_MAX, shift_i[lane][t], shift_q[lane][t]);
         end
       end
     endfunction

@@ -29,7 +29,6 @@ module cfr_tb;
   localparam int BIST_SLACK_PCLK = 48;
   localparam int CAPTURE_KEPT = 24;                // words at the end of a capture frame that match the slot
   localparam int COUNT_AGE_PCLK = 24;              // STATUS frame count may lag the input and output by this
-  localparam logic [31:0] SLICE_ID = 32'h4346_5232;
   localparam real PCLK_PERIOD_NS = 4.0;
   localparam real PCLK_START_NS = 1.37;
   localparam real PCLK_SAMPLE_NS = 1.9;            // after the falling edge, just before the rising one
@@ -65,6 +64,19 @@ module cfr_tb;
     logic [31:0] data;
   } beat_t;
 
+  // PRODUCT
+  // The file list picks the product. Release 3.0's adds a file that defines
+  // CFR_TB_PARITY ahead of this one.
+`ifdef CFR_TB_PARITY
+  localparam bit PARITY_PRODUCT = 1'b1;
+  localparam logic [31:0] SLICE_ID = PARITY_RELEASE_ID;
+  localparam logic [11:0] FIRST_UNUSED = 12'h02C;
+`else
+  localparam bit PARITY_PRODUCT = 1'b0;
+  localparam logic [31:0] SLICE_ID = 32'h4346_5232;
+  localparam logic [11:0] FIRST_UNUSED = 12'h028;
+`endif
+
   // DUT PORTS
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -90,7 +102,11 @@ module cfr_tb;
   logic [36:0] scan_in = '0;
   logic [36:0] scan_out;
 
+`ifdef CFR_TB_PARITY
+  cfr_top_parity dut (
+`else
   cfr_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .sym_valid(sym_valid),
@@ -146,6 +162,11 @@ module cfr_tb;
   cfr_frame expected_frames [$];
   longint frame_done_cycle = -1000000;
   longint frame_left_cycle = -1000000;
+  int next_slot = 0;                               // slots are taken in order from 0 after a core reset
+  int open_slot = 0;
+  int frame_slots [int];                           // slot of each frame, by id
+  realtime open_time = 0.0;
+  realtime frame_open_times [int];
 
   // output monitor
   bit monitor_on = 1'b0;
@@ -532,6 +553,9 @@ module cfr_tb;
     end else if (beat.first) begin
       frame_open = 1'b1;
       frame_fill = 0;
+      open_slot = next_slot;
+      open_time = $realtime;
+      next_slot = (next_slot + 1) % SLOTS;
     end else if (!frame_open) begin
       expect_error |= 1;
       return;
@@ -541,6 +565,8 @@ module cfr_tb;
     if (frame_fill == FRAME_WORDS) begin
       cfr_frame frame;
       frame = new(frame_words, frame_serial);
+      frame_slots[frame_serial] = open_slot;
+      frame_open_times[frame_serial] = open_time;
       frame_serial++;
       expected_frames.push_back(frame);
       frame_done_cycle = cycle;
@@ -623,6 +649,7 @@ module cfr_tb;
     capturing = 1'b0;
     expected_frames.delete();
     input_queue.delete();
+    next_slot = 0;
     if (offer_in_reset && presenting && presented.valid)
       input_queue.push_back(presented);
     frame_open = 1'b0;
@@ -916,6 +943,8 @@ module cfr_tb;
     apb_read_expect(ADDR_CANDIDATE3, {16'h0, CANDIDATE3_DEFAULT}, 32'hFFFF);
     apb_read_expect(ADDR_CLIP_LEVEL, CLIP_DEFAULT, 32'h7FFF);
     apb_read_expect(ADDR_BIST_CONTROL, 32'h0);
+    if (PARITY_PRODUCT)
+      apb_read_expect(PARITY_REGISTER_ADDRESS, 32'h0);
     wait_clip_active(CLIP_DEFAULT, seen);
     apb_read(ADDR_BIST_STATUS, data);
     if (data[0] !== 1'b0 || data[3] !== 1'b0)
@@ -923,7 +952,7 @@ module cfr_tb;
   endtask
 
   // UNUSED ADDRESSES
-  localparam logic [11:0] UNUSED_ADDRESSES [10] = '{12'h028, 12'h02C, 12'h038, 12'h03C, 12'h040, 12'h100,
+  localparam logic [11:0] UNUSED_ADDRESSES [10] = '{FIRST_UNUSED, 12'h02C, 12'h038, 12'h03C, 12'h040, 12'h100,
                                                     12'h7A4, 12'hC00, 12'hFF8, 12'hFFC};
   localparam logic [11:0] MISALIGNED_ADDRESSES [6] = '{12'h001, 12'h002, 12'h007, 12'h011, 12'h02A, 12'hFFF};
 
@@ -938,7 +967,7 @@ module cfr_tb;
   endtask
 
   task automatic check_unused_addresses();
-    unused_access(1'b0, 12'h028);
+    unused_access(1'b0, FIRST_UNUSED);
     unused_access(1'b0, 12'hFFC);
     unused_access(1'b1, 12'h02C);
     unused_access(1'b1, 12'h038);
@@ -963,6 +992,8 @@ module cfr_tb;
       apb_read_expect(ADDR_CANDIDATE0 + 12'(4 * c), {16'h0, reg_candidate[c]}, 32'hFFFF);
     apb_read_expect(ADDR_CLIP_LEVEL, reg_clip, 32'h7FFF);
     apb_read_expect(ADDR_BIST_CONTROL, 32'h0);
+    if (PARITY_PRODUCT)
+      apb_read_expect(PARITY_REGISTER_ADDRESS, 32'h0);
     wait_clip_active(reg_clip, seen);
     apb_read(ADDR_BIST_STATUS, data);
     if (data[3:0] !== 4'h0 || data[31:16] !== 16'h0)
@@ -1282,6 +1313,7 @@ module cfr_tb;
       fail("no frame was checked");
     check_error_register();
     check_idle_status();
+    check_product_registers();
     $display("test %s: %0d frames checked, %0d samples clipped, %0d words accepted, %0d stalled cycles, %0d cycles",
              test_name, frames_checked, clipped_samples, words_accepted, stall_cycles, cycle);
     finished = 1'b1;
@@ -1292,6 +1324,15 @@ module cfr_tb;
       $fatal(1, "cfr_tb: errors");
     end
     $finish;
+  endtask
+
+  // Every run ends on the product's ID, and on release 3.0 with PARITY clear.
+  task automatic check_product_registers();
+    apb_read_expect(ADDR_ID, SLICE_ID);
+    if (PARITY_PRODUCT)
+      apb_read_expect(PARITY_REGISTER_ADDRESS, 32'h0);
+    else
+      unused_access(1'b0, FIRST_UNUSED);
   endtask
 
   task automatic test_workload();
@@ -1760,12 +1801,18 @@ module cfr_tb;
       fail($sformatf("BIST outcome seen %0.1f ns after its start, later than March C- and the crossings allow", took));
   endfunction
 
-  // fail map of the faults that +sram_stuck_bit plants
+  // Fail map of the faults that +sram_stuck_bit plants, and on release 3.0
+  // of the parity bit that +sram_stuck_parity holds in lane 2's SRAM 1.
   function automatic logic [15:0] planted_fail_map();
     logic [15:0] fail_map;
-    fail_map = 16'h0003;
-    for (int lane = 1; lane < LANES; lane++)
-      fail_map[2 * lane + lane % 2] = 1'b1;
+    fail_map = 16'h0000;
+    if ($test$plusargs("sram_stuck_bit")) begin
+      fail_map = 16'h0003;
+      for (int lane = 1; lane < LANES; lane++)
+        fail_map[2 * lane + lane % 2] = 1'b1;
+    end
+    if (PARITY_PRODUCT && $test$plusargs("sram_stuck_parity"))
+      fail_map[parity_bit(2, 1)] = 1'b1;
     return fail_map;
   endfunction
 
@@ -1894,10 +1941,11 @@ module cfr_tb;
 
   // Each run must fail on exactly the macros with a planted fault. The two
   // frames after it use the first two slots, whose words the faults spare
-  // or, in lane 0, hold at a bit that frames of -8 symbols leave at 0.
+  // or, in lane 0, hold at a bit that frames of -8 symbols leave at 0, so
+  // on release 3.0 they raise no parity event.
   task automatic test_bist_fault();
-    if (!$test$plusargs("sram_stuck_bit"))
-      fail("test bist_fault needs +sram_stuck_bit");
+    if (planted_fail_map() == 16'h0)
+      fail("test bist_fault needs +sram_stuck_bit, or +sram_stuck_parity on release 3.0");
     apb_write(ADDR_CONTROL, 32'h0);
     check_idle_status();
     run_bist(planted_fail_map());
@@ -1962,7 +2010,7 @@ module cfr_tb;
     while ($realtime < core_reset_time + 4 * PCLK_PERIOD_NS + 5.0 * period_ns)
       @(negedge apb_pclk);
     unused_access(1'b0, 12'h040, 1'b1);
-    unused_access(1'b1, 12'h028, 1'b1);
+    unused_access(1'b1, FIRST_UNUSED, 1'b1);
     unused_access(1'b0, 12'hFF8, 1'b1);
     if (rst_n !== 1'b0)
       fail("unused address accesses in core reset ended after rst_n rose");
@@ -2975,6 +3023,781 @@ module cfr_tb;
     wait_outputs_done();
   endtask
 
+  // PARITY EVENTS
+  // Release 3.0 only. The SRAM models record every read of a stored word
+  // whose parity fails, and PARITY is held against those reads. par_err
+  // rises three cycles after the grant, two clk edges after the SRAM's own
+  // edge, and its event sets PARITY at most EVENT_LIMIT_PCLK apb_pclk cycles
+  // later, waiting for an earlier handshake of its bit included.
+  localparam int PAR_ERR_EDGES = 2;                // SRAM edge to the start of the par_err cycle
+  localparam int EVENT_LIMIT_PCLK = 10;
+  localparam int FLIP_WAIT_CYCLES = 20;            // from a frame's last word until all its writes have landed
+  localparam int FLIP_CASES = 9;
+  localparam int FLIP_FRAMES = 2 * FLIP_CASES;
+  localparam int STREAM_FRAMES = 6;
+
+  // No event can reach PARITY sooner than a synchronizer's two apb_pclk edges
+  // after par_err. The specification does not say when an event's request
+  // falls, so the bench takes a crossing as ended HANDSHAKE_LIMIT_NS after
+  // the read, past which an APB reset must clear the bit for good.
+  localparam real EVENT_FLOOR_NS = PAR_ERR_EDGES * 0.83333 + PCLK_PERIOD_NS;
+  localparam real HANDSHAKE_LIMIT_NS = 100.0;
+
+`ifdef CFR_TB_PARITY
+
+  bit parity_watch = 1'b0;                         // the monitor reads and clears PARITY
+  bit monitor_running = 1'b0;
+  int monitor_rounds = 0;
+  realtime watch_from = 0.0;
+  realtime seen_at [$];                            // rising edge at which a monitor read took PARITY
+  logic [15:0] seen_value [$];
+  realtime cleared_at [$];                         // rising edge at which a clearing write completed
+  logic [15:0] cleared_value [$];
+  fakeram7_256x34_faults::flip_record_t flips [$];
+
+  // PARITY from the coming apb_pclk falling edge, or from now where the
+  // caller stands on one. sampled is the rising edge at which it is read.
+  task automatic parity_read(output logic [15:0] value, output realtime sampled, input bit start_now = 1'b0);
+    logic [31:0] data;
+    logic error;
+    if (!start_now) begin
+      while (apb_busy)
+        @(negedge apb_pclk);
+      @(negedge apb_pclk);
+    end
+    sampled = $realtime + PCLK_PERIOD_NS / 2.0;
+    apb_access(1'b0, PARITY_REGISTER_ADDRESS, '0, data, error, 1'b1);
+    if (error !== 1'b0)
+      fail("PARITY read ended with pslverr");
+    if (data[31:16] !== 16'h0)
+      fail($sformatf("PARITY reads %h, bits 31:16 set", data));
+    value = data[15:0];
+  endtask
+
+  // done is the rising edge at which the write completes.
+  task automatic parity_clear(input logic [15:0] mask, output realtime done, input bit start_now = 1'b0);
+    logic [31:0] data;
+    logic error;
+    realtime started;
+    if (!start_now) begin
+      while (apb_busy)
+        @(negedge apb_pclk);
+      @(negedge apb_pclk);
+    end
+    started = $realtime;
+    apb_access(1'b1, PARITY_REGISTER_ADDRESS, {16'hFFFF, mask}, data, error, 1'b1);
+    done = $realtime - PCLK_PERIOD_NS / 2.0;
+    if (error !== 1'b0)
+      fail("PARITY write ended with pslverr");
+    if (done > started + 1.5 * PCLK_PERIOD_NS + 0.01)
+      fail("PARITY write took a wait state");
+  endtask
+
+  task automatic parity_monitor();
+    logic [15:0] value;
+    realtime sampled;
+    realtime done;
+    monitor_running = 1'b1;
+    while (parity_watch) begin
+      parity_read(value, sampled);
+      seen_at.push_back(sampled);
+      seen_value.push_back(value);
+      if (value != 16'h0) begin
+        parity_clear(value, done, 1'b1);
+        cleared_at.push_back(done);
+        cleared_value.push_back(value);
+      end
+      monitor_rounds++;
+    end
+    monitor_running = 1'b0;
+  endtask
+
+  function automatic realtime event_window();
+    return PAR_ERR_EDGES * period_ns + (EVENT_LIMIT_PCLK + 1) * PCLK_PERIOD_NS;
+  endfunction
+
+  task automatic start_parity_watch();
+    logic [15:0] value;
+    realtime sampled;
+    parity_read(value, sampled);
+    if (value !== 16'h0)
+      fail($sformatf("PARITY reads %h before the case", value));
+    seen_at.delete();
+    seen_value.delete();
+    cleared_at.delete();
+    cleared_value.delete();
+    flips.delete();
+    fakeram7_256x34_faults::clear_records();
+    fakeram7_256x34_faults::watching = 1'b1;
+    watch_from = $realtime;
+    parity_watch = 1'b1;
+    fork
+      parity_monitor();
+    join_none
+  endtask
+
+  // The monitor goes on until every event can have shown and one round has
+  // read PARITY after that, then the events are held against the reads.
+  task automatic stop_parity_watch();
+    realtime quiet;
+    int rounds;
+    logic [15:0] value;
+    realtime sampled;
+    quiet = $realtime;
+    if (fakeram7_256x34_faults::failed_reads.size() > 0)
+      quiet = fakeram7_256x34_faults::failed_reads[$].at;
+    quiet += event_window();
+    while ($realtime < quiet)
+      @(negedge apb_pclk);
+    rounds = monitor_rounds;
+    while (monitor_rounds < rounds + 2)
+      @(negedge apb_pclk);
+    parity_watch = 1'b0;
+    wait (!monitor_running);
+    fakeram7_256x34_faults::watching = 1'b0;
+    check_parity_events();
+    check_flipped_reads();
+    parity_read(value, sampled);
+    if (value !== 16'h0)
+      fail($sformatf("PARITY reads %h after the monitor cleared every event", value));
+  endtask
+
+  // Every failed read shows in PARITY within the window, and every bit that
+  // shows has a failed read before it, no longer than the window before the
+  // monitor's previous read, after which the event must have landed.
+  function automatic void check_parity_events();
+    realtime limit;
+    realtime previous;
+    realtime read_times [16][$];
+    int next_read [16];
+    int first_seen;
+    int reported;
+    int bit_index;
+    bit found;
+    fakeram7_256x34_faults::read_record_t record;
+    fakeram7_256x34_faults::read_record_t reads [$];
+    limit = event_window();
+    reads = fakeram7_256x34_faults::failed_reads;
+    reported = 0;
+
+    // each failed read to a bit shown
+    first_seen = 0;
+    foreach (reads[r]) begin
+      record = reads[r];
+      bit_index = parity_bit(record.lane, record.macro);
+      while (first_seen < seen_at.size() && seen_at[first_seen] <= record.at)
+        first_seen++;
+      found = 1'b0;
+      for (int k = first_seen; k < seen_at.size() && !found; k++) begin
+        found = seen_value[k][bit_index] === 1'b1;
+        if (seen_at[k] >= record.at + limit)
+          break;
+      end
+      if (!found && reported < SHOWN_MISMATCHES) begin
+        fail($sformatf("parity failure read at %0t in lane %0d SRAM %0d address %0d never showed in PARITY bit %0d",
+                       record.at, record.lane, record.macro, record.address, bit_index));
+        reported++;
+      end
+    end
+
+    // each bit shown to a failed read
+    foreach (reads[r])
+      read_times[parity_bit(reads[r].lane, reads[r].macro)].push_back(reads[r].at);
+    foreach (seen_at[k]) begin
+      previous = k > 0 ? seen_at[k - 1] : watch_from;
+      for (int i = 0; i < 16; i++) begin
+        while (next_read[i] < read_times[i].size() && read_times[i][next_read[i]] < seen_at[k])
+          next_read[i]++;
+        if (seen_value[k][i] !== 1'b1)
+          continue;
+        found = next_read[i] > 0 && read_times[i][next_read[i] - 1] > previous - limit;
+        if (!found && reported < SHOWN_MISMATCHES) begin
+          fail($sformatf("PARITY bit %0d read as 1 at %0t with no parity failure read in lane %0d SRAM %0d before it",
+                         i, seen_at[k], i / 2, i % 2));
+          reported++;
+        end
+      end
+    end
+  endfunction
+
+  // Each flipped word is read once by each pass, and fails parity as its flips say.
+  function automatic void check_flipped_reads();
+    int count;
+    int failed;
+    realtime window_end;
+    fakeram7_256x34_faults::read_record_t record;
+    foreach (flips[f]) begin
+      window_end = 1.0e12;
+      for (int g = f + 1; g < flips.size(); g++)
+        if (flips[g].lane == flips[f].lane && flips[g].sram == flips[f].sram && flips[g].address == flips[f].address
+            && flips[g].at > flips[f].at) begin
+          window_end = flips[g].at;
+          break;
+        end
+      count = 0;
+      failed = 0;
+      foreach (fakeram7_256x34_faults::flipped_reads[r]) begin
+        record = fakeram7_256x34_faults::flipped_reads[r];
+        if (record.lane == flips[f].lane && record.macro == flips[f].sram && record.address == flips[f].address
+            && record.at > flips[f].at && record.at < window_end) begin
+          count++;
+          if (record.failed != 2'b00)
+            failed++;
+        end
+      end
+      if (count != 2 || failed != flips[f].failures)
+        fail($sformatf("flipped word at lane %0d SRAM %0d address %0d read %0d times, %0d failing parity, expected 2 and %0d",
+                       flips[f].lane, flips[f].sram, flips[f].address, count, failed, flips[f].failures));
+    end
+  endfunction
+
+  function automatic cfr_frame frame_with_id(int id);
+    foreach (expected_frames[k])
+      if (expected_frames[k].id == id)
+        return expected_frames[k];
+    return null;
+  endfunction
+
+  task automatic wait_frame_written(input int id);
+    int waited;
+    waited = 0;
+    while (frame_serial <= id && waited < 20 * FRAME_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (frame_serial <= id)
+      fail($sformatf("frame %0d never completed", id));
+    core_cycles(FLIP_WAIT_CYCLES);
+  endtask
+
+  // Flip stored bits of one word of a buffered frame before either pass has
+  // read it, and give the expected frame the same word.
+  task automatic flip_word(input int id, input int lane, input int lane_word, input int bit_list [$],
+                           input bit both_passes = 1'b1);
+    int slot;
+    int sram;
+    int address;
+    int word;
+    logic [33:0] change;
+    cfr_frame frame;
+    fakeram7_256x34_faults::flip_record_t record;
+    slot = frame_slots[id];
+    sram = slot % 2;
+    address = LANE_WORDS * (slot / 2) + lane_word;
+    word = LANES * lane_word + lane;
+    if (fakeram7_256x34_faults::written_at[lane][sram][address] < frame_open_times[id]
+        || fakeram7_256x34_faults::reads_since_write[lane][sram][address] != 0) begin
+      fail($sformatf("case set up wrongly: frame %0d lane %0d word %0d is not written, or already read", id, lane,
+                     lane_word));
+      return;
+    end
+    change = '0;
+    foreach (bit_list[b]) begin
+      change[bit_list[b]] ^= 1'b1;
+      fakeram7_256x34_faults::flip(lane, sram, address, bit_list[b]);
+    end
+    frame = frame_with_id(id);
+    if (frame == null) begin
+      fail($sformatf("frame %0d is not buffered", id));
+      return;
+    end
+    record.at = $realtime;
+    record.lane = lane;
+    record.sram = sram;
+    record.address = address;
+    record.failures = parity_failures(stored_word(frame.words[word]) ^ change) != 2'b00 ? 2 : 0;
+    flips.push_back(record);
+    if (change[31:0] != '0)
+      frame.corrupt(word, frame.words[word] ^ change[31:0], 1'b1, both_passes);
+  endtask
+
+  // A core reset first, so that frames take slots from 0.
+  task automatic parity_start(input string name);
+    core_reset_pulse();
+    wait_ready();
+    if (fakeram7_256x34_faults::unknown_paths != 0)
+      fail($sformatf("%0d SRAM models found no lane or SRAM index in their path", fakeram7_256x34_faults::unknown_paths));
+    $display("%s: frames from slot %0d", name, next_slot);
+  endtask
+
+  // FLIPPED BITS
+  // Each lane and SRAM meets, in frames of its own, a flipped bit in the low
+  // half, in the high half, in bit 32 and in bit 33, on the lane's first and
+  // last word, and two flipped bits in one half. A lead frame is buffered
+  // first, so that every flip lands before the search pass of its frame.
+  task automatic test_parity_flips();
+    int base;
+    int round;
+    int which;
+    int lane_word;
+    int bits [$];
+    parity_start("parity_flips");
+    start_parity_watch();
+    base = frame_serial;
+    queue_frame(FRAME_QAM, 100);
+    for (int k = 1; k <= FLIP_FRAMES; k++)
+      queue_frame(k % 3 == 0 ? FRAME_QAM : FRAME_FULL, 100);
+    for (int k = 1; k <= FLIP_FRAMES; k++) begin
+      wait_frame_written(base + k);
+      round = (k - 1) / 2;
+      for (int lane = 0; lane < LANES; lane++) begin
+        which = (round + lane) % FLIP_CASES;
+        lane_word = which < 4 ? 0 : LANE_WORDS - 1;
+        case (which % 4)
+          0: bits = '{(5 * lane + round) % 16};
+          1: bits = '{16 + (3 * lane + round) % 16};
+          2: bits = '{32};
+          default: bits = '{33};
+        endcase
+        if (which == FLIP_CASES - 1)
+          bits = lane % 2 == 0 ? '{2, 9} : '{18, 29};
+        flip_word(base + k, lane, lane_word, bits);
+      end
+    end
+    wait_outputs_done();
+    stop_parity_watch();
+  endtask
+
+  // BACK-TO-BACK FAILURES
+  // Every word of every lane fails parity in six frames back to back, so
+  // both passes raise par_err for words read in consecutive cycles and the
+  // events of all 16 SRAMs meet the monitor's clearing writes.
+  task automatic test_parity_stream();
+    int base;
+    int longest;
+    int run_length;
+    realtime last;
+    fakeram7_256x34_faults::read_record_t record;
+    parity_start("parity_stream");
+    start_parity_watch();
+    base = frame_serial;
+    queue_frame(FRAME_QAM, 100);
+    for (int k = 1; k <= STREAM_FRAMES; k++)
+      queue_frame(FRAME_FULL, 100);
+    for (int k = 1; k <= STREAM_FRAMES; k++) begin
+      wait_frame_written(base + k);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int w = 0; w < LANE_WORDS; w++)
+          flip_word(base + k, lane, w, (w + k) % 5 == 0 ? '{(w + lane) % 32} : '{32 + (w + lane) % 2});
+    end
+    wait_outputs_done();
+
+    // consecutive failing reads of one SRAM
+    longest = 0;
+    for (int i = 0; i < 2 * LANES; i++) begin
+      run_length = 0;
+      last = -1.0;
+      foreach (fakeram7_256x34_faults::failed_reads[r]) begin
+        record = fakeram7_256x34_faults::failed_reads[r];
+        if (parity_bit(record.lane, record.macro) != i)
+          continue;
+        if (last >= 0.0 && record.at - last < 1.5 * period_ns)
+          run_length++;
+        else
+          run_length = 1;
+        last = record.at;
+        if (run_length > longest)
+          longest = run_length;
+      end
+    end
+    $display("parity_stream: %0d failing reads, at most %0d in consecutive cycles on one SRAM",
+             fakeram7_256x34_faults::failed_reads.size(), longest);
+    if (longest < 4)
+      fail($sformatf("case set up wrongly: at most %0d failing reads in consecutive cycles on one SRAM", longest));
+    stop_parity_watch();
+  endtask
+
+  // Wait until the model has recorded more failing reads than count, and
+  // return the first new one.
+  task automatic next_failed_read(input int count, output fakeram7_256x34_faults::read_record_t record, output bit found,
+                                  input int limit = 4 * FRAME_CYCLES);
+    int waited;
+    waited = 0;
+    found = 1'b0;
+    while (fakeram7_256x34_faults::failed_reads.size() <= count && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (fakeram7_256x34_faults::failed_reads.size() > count) begin
+      record = fakeram7_256x34_faults::failed_reads[count];
+      found = 1'b1;
+    end
+  endtask
+
+  // Read until every bit of mask shows, for at most the limit.
+  task automatic parity_wait_for(input logic [15:0] mask, output logic [15:0] value, input real limit_ns = 120.0);
+    realtime sampled;
+    realtime give_up;
+    give_up = $realtime + limit_ns;
+    forever begin
+      parity_read(value, sampled);
+      if ((value & mask) == mask || $realtime > give_up)
+        break;
+    end
+  endtask
+
+  task automatic parity_expect(input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    realtime sampled;
+    parity_read(value, sampled);
+    if (value !== expected)
+      fail($sformatf("PARITY reads %h %s, expected %h", value, what, expected));
+  endtask
+
+  // CLEAR AS AN EVENT LANDS
+  // Lanes 0 and 1 read a failing word of SRAM 0 in the same cycle, so their
+  // events land at the same apb_pclk edge. A write that clears lane 0's bit,
+  // and a read straight after it, tell by lane 1's bit whether the event
+  // landed before, with or after the clear. The write is swept across the
+  // crossing in steps of one clk period, and each outcome must be met. A
+  // last frame sets the bit of every lane's SRAM 0 for the RW1C checks.
+  localparam int CLEAR_STEPS = 20;
+  localparam int CLEAR_FIRST_STEP = 0;
+  localparam int CLEAR_FRAMES = CLEAR_STEPS - CLEAR_FIRST_STEP + 2;
+
+  // Word 0 of lanes 0 and 1 in every frame of SRAM 0, so that each trial
+  // has a search or transmit read of its own, 275 ns or more from the next.
+  // The flips run beside the sweep from module state, because Verilator
+  // keeps a module whose fork takes a task's own variables out of its top.
+  int flip_base;
+
+  task automatic clear_case_flips();
+    for (int k = 2; k <= CLEAR_FRAMES + 2; k += 2) begin
+      wait_frame_written(flip_base + k);
+      for (int lane = 0; lane < (k <= CLEAR_FRAMES ? 2 : LANES); lane++)
+        flip_word(flip_base + k, lane, 0, k <= CLEAR_FRAMES ? '{32} : '{33});
+    end
+  endtask
+
+  task automatic test_parity_clear();
+    int base;
+    int count;
+    int outcomes [3];
+    int unpaired;
+    int step;
+    bit found;
+    realtime done;
+    realtime sampled;
+    logic [15:0] value;
+    logic [15:0] final_value;
+    fakeram7_256x34_faults::read_record_t first;
+    fakeram7_256x34_faults::read_record_t second;
+    string names [3];
+    names = '{"before", "with", "after"};
+    outcomes = '{0, 0, 0};
+    unpaired = 0;
+    parity_start("parity_clear");
+    parity_expect(16'h0, "before the case");
+    fakeram7_256x34_faults::clear_records();
+    fakeram7_256x34_faults::watching = 1'b1;
+    base = frame_serial;
+    queue_frame(FRAME_QAM, 100);
+    for (int k = 1; k <= CLEAR_FRAMES + 2; k++)
+      queue_frame(FRAME_FULL, 100);
+
+    flip_base = base;
+    fork
+      clear_case_flips();
+    join_none
+
+    // the sweep
+    count = 0;
+    step = CLEAR_FIRST_STEP;
+    while (step < CLEAR_STEPS) begin
+      next_failed_read(count, first, found);
+      if (!found) begin
+        fail("case set up wrongly: no more failing reads for the clear sweep");
+        break;
+      end
+      count++;
+      if (fakeram7_256x34_faults::failed_reads.size() <= count) begin
+        unpaired++;
+        continue;
+      end
+      second = fakeram7_256x34_faults::failed_reads[count];
+      count++;
+      if (second.lane < first.lane) begin
+        first = second;
+        second = fakeram7_256x34_faults::failed_reads[count - 2];
+      end
+      if (first.lane != 0 || second.lane != 1 || second.at != first.at || first.macro != 0 || second.macro != 0) begin
+        unpaired++;
+        continue;
+      end
+      if ($realtime > first.at + (step + 1) * period_ns) begin
+        fail($sformatf("case set up wrongly: the trial of the read at %0t starts late", first.at));
+        break;
+      end
+      while ($realtime < first.at + step * period_ns)
+        @(negedge clk);
+      @(negedge apb_pclk);
+      parity_clear(16'h0001, done, 1'b1);
+      parity_read(value, sampled, 1'b1);
+      if (value[2] === 1'b1 && value[0] === 1'b1)
+        outcomes[1]++;
+      else if (value[2] === 1'b1)
+        outcomes[0]++;
+      else if (value[0] === 1'b0)
+        outcomes[2]++;
+      else
+        fail($sformatf("PARITY reads %h after lane 0's bit was cleared, lane 0's event shown before lane 1's", value));
+      parity_wait_for(16'h0005, final_value);
+      $display("parity_clear: clear %0.2f ns after the read, then PARITY %h and %h", done - first.at, value, final_value);
+      if (final_value !== (value[2] === 1'b1 && value[0] === 1'b0 ? 16'h0004 : 16'h0005))
+        fail($sformatf("PARITY reads %h after a clear %0.2f ns after the read, %h straight after the clear", final_value,
+                       done - first.at, value));
+      parity_clear(16'h0005, done);
+      parity_expect(16'h0, "after both bits were cleared");
+      step++;
+    end
+    $display("parity_clear: %0d clears before the event landed, %0d with it, %0d after it, %0d unpaired reads",
+             outcomes[0], outcomes[1], outcomes[2], unpaired);
+    foreach (outcomes[o])
+      if (outcomes[o] == 0)
+        fail($sformatf("no clear in the sweep came %s the event's landing", names[o]));
+
+    // RW1C on the bits of every lane's SRAM 0, between the two passes. Bits
+    // left by the sweep's last reads are among them.
+    found = 1'b0;
+    while (!found) begin
+      next_failed_read(count, first, found, 8 * FRAME_CYCLES);
+      if (!found)
+        break;
+      count++;
+      found = first.lane >= 2;
+    end
+    if (!found)
+      fail("case set up wrongly: the last frame's search read is missing");
+    parity_wait_for(16'h5555, value);
+    if (value !== 16'h5555)
+      fail($sformatf("PARITY reads %h after every lane's SRAM 0 failed, expected 5555", value));
+    parity_clear(16'h000F, done);
+    parity_expect(16'h5550, "after clearing bits 3:0");
+    parity_clear(16'h0000, done);
+    parity_expect(16'h5550, "after writing 0");
+    parity_clear(16'hAAA0, done);
+    parity_expect(16'h5550, "after clearing the bits of SRAM 1");
+    parity_clear(16'h5550, done);
+    parity_expect(16'h0, "after clearing the rest");
+    parity_wait_for(16'h5555, value, 2.0 * FRAME_CYCLES * period_ns);
+    if (value !== 16'h5555)
+      fail($sformatf("PARITY reads %h after the transmit pass, expected 5555", value));
+    parity_clear(16'hFFFF, done);
+    wait_outputs_done();
+    fakeram7_256x34_faults::watching = 1'b0;
+    parity_expect(16'h0, "at the end of the case");
+  endtask
+
+  // APB RESET ACROSS AN EVENT
+  // apb_presetn falls at a swept time after lane 0 reads a failing word. An
+  // event still on its way when the pin falls, or raised while it is low, is
+  // delivered by the third apb_pclk edge after the APB reset synchronizer
+  // releases, so the bit must show then whenever the pin fell before the
+  // event could have landed. Once the crossing has ended the reset clears
+  // the bit. Each frame also brings the transmit read of the frame before,
+  // in the other SRAM, 11 cycles later, which the same reset meets earlier
+  // in its crossing or while the pin is low.
+  localparam int APB_RESET_STEPS = 18;
+  localparam real APB_RESET_STEP_NS = 2.0;
+
+  task automatic apb_reset_case_flips();
+    for (int k = 1; k <= APB_RESET_STEPS + 1; k++) begin
+      wait_frame_written(flip_base + k);
+      flip_word(flip_base + k, 0, 0, '{32});
+    end
+  endtask
+
+  task automatic test_parity_apb_reset();
+    int base;
+    int count;
+    bit found;
+    realtime fell;
+    realtime offset;
+    realtime done;
+    logic [15:0] value;
+    fakeram7_256x34_faults::read_record_t record;
+    fakeram7_256x34_faults::read_record_t reads [$];
+    logic [15:0] mask;
+    int shown;
+    int kept;
+    parity_start("parity_apb_reset");
+    parity_expect(16'h0, "before the case");
+    fakeram7_256x34_faults::clear_records();
+    fakeram7_256x34_faults::watching = 1'b1;
+    base = frame_serial;
+    queue_frame(FRAME_QAM, 100);
+    for (int k = 1; k <= APB_RESET_STEPS + 2; k++)
+      queue_frame(FRAME_QAM, 100);
+    flip_base = base;
+    fork
+      apb_reset_case_flips();
+    join_none
+
+    shown = 0;
+    kept = 0;
+    count = 0;
+    for (int step = 0; step <= APB_RESET_STEPS; step++) begin
+      next_failed_read(count, record, found);
+      if (!found) begin
+        fail("case set up wrongly: no more failing reads for the APB reset sweep");
+        break;
+      end
+      offset = step < APB_RESET_STEPS ? step * APB_RESET_STEP_NS : HANDSHAKE_LIMIT_NS + 4.0;
+      while ($realtime < record.at + offset)
+        #(0.25);
+      fell = $realtime;
+      apb_reset_now();
+
+      // delivered by the third apb_pclk edge after the synchronizer releases
+      while (apb_cycle < apb_release_cycle + SYNC_EDGES + 3)
+        @(posedge apb_pclk);
+      reads.delete();
+      while (count < fakeram7_256x34_faults::failed_reads.size()) begin
+        reads.push_back(fakeram7_256x34_faults::failed_reads[count]);
+        count++;
+      end
+      @(negedge apb_pclk);
+      parity_expect_after_reset(reads, fell, value);
+      foreach (reads[r]) begin
+        if (value[parity_bit(reads[r].lane, reads[r].macro)] === 1'b1)
+          shown++;
+        else
+          kept++;
+      end
+      parity_clear(16'hFFFF, done);
+      repeat (EVENT_LIMIT_PCLK + 2)
+        @(negedge apb_pclk);
+      parity_expect(16'h0, "after the clear that followed the APB reset");
+    end
+    $display("parity_apb_reset: %0d events shown after the APB reset, %0d cleared by it", shown, kept);
+
+    // the last frame's transmit read, with no reset
+    wait_outputs_done();
+    fakeram7_256x34_faults::watching = 1'b0;
+    mask = '0;
+    while (count < fakeram7_256x34_faults::failed_reads.size()) begin
+      record = fakeram7_256x34_faults::failed_reads[count];
+      mask[parity_bit(record.lane, record.macro)] = 1'b1;
+      count++;
+    end
+    parity_wait_for(mask, value);
+    if (value !== mask)
+      fail($sformatf("PARITY reads %h after the last reads, expected %h", value, mask));
+    parity_clear(16'hFFFF, done);
+    parity_expect(16'h0, "at the end of the case");
+  endtask
+
+  // Read from the falling apb_pclk edge the caller stands on. Each read's bit
+  // must show when the pin fell before its event could land, the read in
+  // the reset included, and must be clear once its crossing had ended.
+  task automatic parity_expect_after_reset(input fakeram7_256x34_faults::read_record_t reads [$], input realtime fell,
+                                           output logic [15:0] value);
+    realtime sampled;
+    int bit_index;
+    parity_read(value, sampled, 1'b1);
+    foreach (reads[r]) begin
+      bit_index = parity_bit(reads[r].lane, reads[r].macro);
+      if (fell < reads[r].at + EVENT_FLOOR_NS && value[bit_index] !== 1'b1)
+        fail($sformatf("apb_presetn fell %0.2f ns after a failing read in lane %0d SRAM %0d, and PARITY reads %h after the reset",
+                       fell - reads[r].at, reads[r].lane, reads[r].macro, value));
+      if (fell > reads[r].at + HANDSHAKE_LIMIT_NS && value[bit_index] !== 1'b0)
+        fail($sformatf("apb_presetn fell %0.2f ns after a failing read in lane %0d SRAM %0d, and PARITY still reads %h",
+                       fell - reads[r].at, reads[r].lane, reads[r].macro, value));
+    end
+  endtask
+
+  // CORE RESET ACROSS AN EVENT
+  // rst_n falls a swept time after lane 0's SRAM 0 reads a failing word of
+  // a lone frame, and the reset drops the frame, so no transmit read follows.
+  // The event must show when its par_err cycle came EVENT_LIMIT_PCLK apb_pclk
+  // cycles or more before the fall, and never when it came after the fall.
+  // The last trial asserts both resets together, which drops the event.
+  task automatic test_parity_core_reset();
+    int offsets [12];
+    int count;
+    int waited;
+    int delivered;
+    bit found;
+    bit both;
+    realtime fell;
+    realtime par_err_at;
+    realtime done;
+    logic [15:0] value;
+    fakeram7_256x34_faults::read_record_t record;
+    offsets = '{0, 1, 2, 4, 8, 16, 24, 32, 40, 48, 54, 8};
+    delivered = 0;
+    parity_start("parity_core_reset");
+    parity_expect(16'h0, "before the case");
+    fakeram7_256x34_faults::clear_records();
+    fakeram7_256x34_faults::watching = 1'b1;
+    foreach (offsets[k]) begin
+      both = k == $size(offsets) - 1;
+      if (next_slot != 0)
+        fail($sformatf("case set up wrongly: frame after a core reset takes slot %0d", next_slot));
+      queue_frame(FRAME_QAM, 100);
+      waited = 0;
+      while ((!frame_open || fakeram7_256x34_faults::written_at[0][0][0] < open_time) && waited < 2 * FRAME_CYCLES) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (fakeram7_256x34_faults::written_at[0][0][0] < open_time
+          || fakeram7_256x34_faults::reads_since_write[0][0][0] != 0) begin
+        fail("case set up wrongly: lane 0's word 0 not written, or already read");
+        break;
+      end
+      count = fakeram7_256x34_faults::failed_reads.size();
+      fakeram7_256x34_faults::flip(0, 0, 0, 33);
+      next_failed_read(count, record, found);
+      if (!found) begin
+        fail("case set up wrongly: the flipped word was never read");
+        break;
+      end
+      repeat (offsets[k])
+        @(negedge clk);
+      par_err_at = record.at + PAR_ERR_EDGES * period_ns;
+      if (both) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        input_queue.delete();
+        core_reset_time = $realtime;
+        fork
+          apb_reset_now();
+          core_cycles(CORE_RESET_CYCLES);
+        join
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+      end else
+        core_reset_pulse();
+      fell = core_reset_time;
+      wait_ready();
+      repeat (EVENT_LIMIT_PCLK + 2)
+        @(negedge apb_pclk);
+      parity_read(value, done);
+      if (value & ~16'h0001)
+        fail($sformatf("PARITY reads %h after a core reset, with only lane 0's SRAM 0 failing", value));
+      if (both && value[0] !== 1'b0)
+        fail($sformatf("both resets fell %0.2f ns after par_err, and the event showed in PARITY", fell - par_err_at));
+      else if (fell - par_err_at >= EVENT_LIMIT_PCLK * PCLK_PERIOD_NS && value[0] !== 1'b1)
+        fail($sformatf("rst_n fell %0.2f ns after par_err, and the event never showed in PARITY", fell - par_err_at));
+      else if (par_err_at - fell > 2 * period_ns + 0.001 && value[0] !== 1'b0)
+        fail($sformatf("par_err began %0.2f ns after rst_n fell, at its third clk edge or later, and the event showed in PARITY",
+                       par_err_at - fell));
+      if (value[0] === 1'b1)
+        delivered++;
+      $display("parity_core_reset: %s %0.2f ns after par_err, PARITY %h", both ? "both resets" : "rst_n", fell - par_err_at,
+               value);
+      parity_clear(16'hFFFF, done);
+      repeat (EVENT_LIMIT_PCLK + 2)
+        @(negedge apb_pclk);
+      parity_expect(16'h0, "with the frame dropped by the core reset");
+    end
+    $display("parity_core_reset: %0d of %0d events delivered across the core reset", delivered, $size(offsets));
+    fakeram7_256x34_faults::watching = 1'b0;
+    queue_frame(FRAME_FULL, 100);
+    wait_outputs_done();
+  endtask
+`endif
+
   // WATCHDOG
   initial begin
     longint limit_cycles;
@@ -3015,6 +3838,16 @@ module cfr_tb;
       "reset_in_access": test_reset_in_access();
       "reset_in_bist": test_reset_in_bist();
       "core_down_access": test_core_down_access();
+`ifdef CFR_TB_PARITY
+      "parity_flips": test_parity_flips();
+      "parity_stream": test_parity_stream();
+      "parity_clear": test_parity_clear();
+      "parity_apb_reset": test_parity_apb_reset();
+      "parity_core_reset": test_parity_core_reset();
+`else
+      "parity_flips", "parity_stream", "parity_clear", "parity_apb_reset", "parity_core_reset":
+        fail($sformatf("test %s needs release 3.0", name));
+`endif
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3031,11 +3864,19 @@ module cfr_tb;
     $display("test %s seed %0d period %0.5f ns", test_name, seed, period_ns);
     start_bench();
     run_test(test_name);
-    // A second test may follow in the same run, from the state that the
-    // first one leaves.
+    // More tests may follow in the same run, each from the state that the
+    // one before leaves, as a list with commas.
     if ($value$plusargs("then=%s", then_name)) begin
-      $display("then %s", then_name);
-      run_test(then_name);
+      string name;
+      name = "";
+      for (int i = 0; i <= then_name.len(); i++) begin
+        if (i == then_name.len() || then_name[i] == ",") begin
+          $display("then %s", name);
+          run_test(name);
+          name = "";
+        end else
+          name = {name, then_name.substr(i, i)};
+      end
     end
     finish_bench();
   end

@@ -1,0 +1,1 @@
+`define CFR_TB_PARITY

@@ -41,7 +41,11 @@ and those files and recomputed every figure that follows the period; it
 found the reset lengths, crossings, search loop, port budgets and SRAM hold
 to hold. DR-55 comes from the testbench's run at the new period, and DR-56
 to DR-59 argue the mutants of release 2.0's draw that no test at the ports
-can catch (run K1).
+can catch (run K1). Rows DR-60 to DR-74 cover release 3.0, the derivative
+with parity SRAMs. DR-60 to DR-64 come from a review of its plan, and DR-65
+to DR-74 from a review of its specification that read the requirements, the
+plan and release 2.0's specification, interface and RTL before release 3.0's
+RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -669,3 +673,148 @@ can catch (run K1).
        a write-sensitive fault, could show it, and the SRAM model is fixed.
      - Argument; ports equal on the mutant netlist in the 12 runs (run K1).
        Survivor (lane mutant 103).
+   * - DR-60
+     - Release 3.0 carries a 34-bit word through the SRAM wrapper, buffer,
+       prefetch queues and BIST, which release 2.0 shares. A wrapper around
+       ``cfr_lane`` reaches none of them, and a package that switches a
+       shared ``cfr_lane`` would give release 2.0's hardened lane the new pins.
+     - serious
+     - ``cfr_lane`` and ``cfr_top`` stay release 2.0's. The product modules
+       ``cfr_lane_parity`` and ``cfr_top_parity`` set ``PARITY`` on the leaves
+       that carry the word, whose default is release 2.0's, and the SRAM
+       wrapper picks its macro from it. One product switch sets the macro
+       for the flow and the constraints.
+     - ``make release2-equiv``: release 2.0's synthesized lane and top proved
+       equal to R12's register by register, in CI. The release run's final
+       netlists and DEFs compared with R12's (run R13).
+   * - DR-61
+     - The constraints picked the SRAM derate by a quiet match on
+       fakeram7_256x32 and named the crossings by instance, so with
+       fakeram7_256x34 the derate would vanish and the parity crossings
+       would be timed at the tightest edge pair.
+     - serious
+     - Every selection by name stops the read when it finds nothing. The
+       top's derate applies where flat timing links the lanes and must find
+       the product's SRAMs there. The 16 parity crossings take the error
+       crossings' exceptions.
+     - ``make constraints-check`` on both products and its self-test, which
+       refuses three bad inputs, in CI. Flat timing of release 3.0 with the
+       derate on the 256x34 macros (run R13).
+   * - DR-62
+     - Parity made on the macro's write data would store BIST's all-zero
+       background with both parity bits set, so every SRAM would fail
+       March C-.
+     - minor
+     - Parity is made on the frame word at the write queue's entry, ahead of
+       the BIST multiplexer.
+     - ``test=bist`` on release 3.0's RTL and netlists, and ``test=bist_fault
+       +sram_stuck_parity``, whose stuck bit 33 fails fail-map bit 5.
+   * - DR-63
+     - An event whose request is up when ``apb_presetn`` falls is delivered
+       after the reset, so ``PARITY`` can show a bit just after a reset that
+       clears it.
+     - minor
+     - The specification states it, as for ``ERROR``.
+     - ``test=parity_apb_reset``: the reset in each cycle of an event's
+       crossing, with the stated outcome.
+   * - DR-64
+     - The requirements name two 256x32 SRAMs a lane.
+     - minor
+     - Release 3.0 departs from them on purpose, and release 2.0 remains the
+       product that meets them.
+     - README and the specification's section on release 3.0.
+   * - DR-65
+     - Both resets with a parity event in flight had two outcomes in the
+       text, and an event during an APB reset had none.
+     - serious
+     - The outcome of each reset is stated, also with both together, and the
+       interface lists the cases where requests meet.
+     - ``test=parity_core_reset`` (``rst_n`` from 0.42 ns before to 44.6 ns
+       after ``par_err``, both resets together) and ``test=parity_apb_reset``.
+       Not covered: an event whose ``par_err`` begins at the reset's third
+       ``clk`` edge or later, which the bench cannot place from the ports.
+   * - DR-66
+     - Nothing tied ``par_err`` or ``PARITY`` to what a testbench sees, so the
+       clear against an event, the APB reset case and the core reset window
+       could not be checked, and an event landing in a read's setup cycle
+       could be cleared unseen.
+     - serious
+     - The specification bounds an event's arrival in ``PARITY`` (from the
+       second ``apb_pclk`` edge to 10 cycles after ``par_err``), the end of its
+       handshake (3 cycles after its bit is set), the read's and the clear's
+       edges, and the reset windows in port terms.
+     - The window checks of ``test=parity_flips`` and ``test=parity_stream``
+       on every failing read, and ``test=parity_clear``, whose sweep meets an
+       event before, with and after the clear.
+   * - DR-67
+     - Release 2.0 unchanged could not hold: the APB registers' new event
+       input would float in ``cfr_top``, and the generate block that picks
+       the macro renames release 2.0's SRAM instances.
+     - serious
+     - The event input defaults to zero, so ``cfr_top.sv`` is unchanged. The
+       macro's instance is ``u_sram.g_macro.u_macro`` in both products. In
+       release 2.0 this is the only difference from R12's netlist, and the
+       comparison with R12 renames it in R12's copy and pairs every register
+       by name.
+     - ``make release2-equiv`` in CI; the release run's DEF comparison lists
+       the renamed instances as the only difference (run R13).
+   * - DR-68
+     - Failing reads of one SRAM in consecutive cycles, such as a stuck
+       column, keep ``par_err`` high for several cycles, against "high for one
+       cycle".
+     - minor
+     - ``par_err`` is high in the cycle after each failing word lands.
+     - ``test=parity_stream``: up to 10 failing reads of one SRAM in
+       consecutive cycles, every one seen in ``PARITY``.
+   * - DR-69
+     - A check gated by the live ``test_mode`` is ambiguous for a read that
+       lands after ``test_mode`` falls, and leaves the parity trees unseen by
+       scan.
+     - minor
+     - Whether a word is checked is decided at its grant and carried by scan
+       flip-flops.
+     - ``test=capture`` on release 3.0 ends with ``PARITY`` at 0; the scan
+       check shifts all 37 chains with the new flip-flops in them.
+   * - DR-70
+     - ``PARITY`` after power-up or shift can show a bit from scan or random
+       state, delivered after the APB reset.
+     - minor
+     - The specification states when ``PARITY`` and ``ERROR`` read 0 after
+       the resets, and when software must clear them.
+     - The top's reset check reads ``PARITY`` as known after both resets
+       (run R13). Not covered: the resets in each order from a random
+       state.
+   * - DR-71
+     - The 4 mW of each SRAM was keyed to fakeram7_256x32, so release 3.0's
+       drop could be judged on a third less lane current.
+     - minor
+     - The specification gives 4 mW for each fakeram7_256x34, and release
+       3.0's limits carry it.
+     - The power report of ``cfr_lane_parity`` (run R13).
+   * - DR-72
+     - A sticky ``PARITY`` hides a check made on one pass only, and a false
+       report early in a run can be erased before its end.
+     - minor
+     - Each failing read of each pass must show in its bit within the
+       window, and every bit that shows must have a failing read behind it.
+     - ``test=parity_flips``, seen failing with the check on search reads
+       only, with the check removed, with the SRAM bits swapped and with a
+       false ``par_err``.
+   * - DR-73
+     - The product modules are copies of release 2.0's, so a later change to
+       one would be found only if a run happened to hit it.
+     - minor
+     - The lines in which each product module differs from release 2.0's are
+       kept in ``tests/products``.
+     - ``make product-diff`` in CI, seen failing on a change made to one
+       product alone, and every bench run on both products against one
+       model.
+   * - DR-74
+     - The routed netlists of release 2.0 cannot be checked on every
+       landing, and both products' checks one after the other would miss
+       CI's 20 minutes.
+     - minor
+     - CI checks the synthesized netlists against R12's and runs the two
+       products side by side. The release run compares the final netlists
+       and DEFs with R12's.
+     - CI record C9; run R13.

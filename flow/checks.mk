@@ -82,10 +82,12 @@ endef
 # and apb_prdata is checked only in the reads. From release 1.1 out_data is
 # zero in reset, so its check leaves out_data off the list.
 DFT_TOP_RESET_DATA ?= out_data apb_prdata
+# Release 3.0's PARITY must also read as known after both resets.
+PARITY_REGISTER := $(if $(filter 1,$(PARITY)),0x028)
 LANE_RESET_OPTIONS := --clock clk:0.833 --reset rst_n:clk:40 --data srch_data --data tx_data --cycles 200
 TOP_RESET_OPTIONS = --clock clk:0.833 --clock apb_pclk:4.0 --reset rst_n:clk:40 --reset apb_presetn:apb_pclk:4 \
   $(addprefix --data ,$(DFT_TOP_RESET_DATA)) --cycles 400 \
-  $(addprefix --read ,0x000 0x004 0x008 0x00C 0x010 0x014 0x018 0x01C 0x020 0x024 0x030 0x034)
+  $(addprefix --read ,0x000 0x004 0x008 0x00C 0x010 0x014 0x018 0x01C 0x020 0x024 0x030 0x034 $(PARITY_REGISTER))
 
 DFT_LANE_RESET_WORK ?= $(DFT_BUILD)/lane_reset
 lane-reset-check: $(LANE_NETLIST_STEP)

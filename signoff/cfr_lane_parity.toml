@@ -22,6 +22,10 @@ name = "shift"
 sdc = ["constraints/cfr_lane.shift.sdc"]
 vars = { SRAM_MACRO = "fakeram7_256x34", PARITY = "1" }
 
+[[fault]]
+patch = "tests/faults/sram_stuck_bit_parity.patch"
+fails = "bench"
+
 # OUTLINE
 # The synthesized parity lane at 54% utilization of a 7,856 um2 core with
 # 2.16 um margins, 80.892 x 106.920 um.

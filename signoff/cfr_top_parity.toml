@@ -49,6 +49,41 @@ from = ["g_parity[0].u_parity_sync.request", "g_parity[0].u_parity_sync.acknowle
         "g_parity[15].u_parity_sync.request", "g_parity[15].u_parity_sync.acknowledge"]
 reason = "four-phase request and acknowledge of the sixteen parity-event crossings, one for each SRAM of each lane, each through a two-flop cfr_sync as the error events"
 
+[[fault]]
+patch = "tests/faults/sram_stuck_bit_parity.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/parity_clear_wins.patch"
+fails = "bench"
+
+# The reset checks of the bench, each failed by a fault of its own, as in
+# release 2.0, on release 3.0's bench.
+[[fault]]
+patch = "tests/faults/bist_start_resent.patch"
+command = "make -s PARITY=1 bench-core-down-access"
+says = "ran a second time after the core reset"
+
+[[fault]]
+patch = "tests/faults/status_read_live.patch"
+command = "make -s PARITY=1 bench-core-down-access"
+says = "not the snapshot from before the reset"
+
+[[fault]]
+patch = "tests/faults/core_up_late.patch"
+command = "make -s PARITY=1 bench-core-down-access"
+says = "STATUS read still refused"
+
+[[fault]]
+patch = "tests/faults/refused_read_data.patch"
+command = "make -s PARITY=1 bench-core-down-access"
+says = "refused STATUS read after the core reset"
+
+[[fault]]
+patch = "tests/faults/reset_source_drop.patch"
+command = "make -s PARITY=1 bench-reset-in-traffic"
+says = "core reset of 40 clk edges has sym_valid high at"
+
 # OUTLINE
 # Five parity lanes of 80.892 um with 5 um channels and 2 um edges give the
 # width, 428.46 um, and 1.6:1 the height, 267.788 um. The figure counts the

@@ -65,7 +65,7 @@ command = "make -s PARITY=1 bench-core-down-access"
 says = "ran a second time after the core reset"
 
 [[fault]]
-patch = "tests/faults/status_read_live.patch"
+patch = "tests/faults/status_read_live_parity.patch"
 command = "make -s PARITY=1 bench-core-down-access"
 says = "not the snapshot from before the reset"
 

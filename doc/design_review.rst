@@ -203,7 +203,7 @@ RTL was written.
        closest case (a write at age 6 against the seventh search read) in
        every lane, and the ports equal the design's in it, in the 12 runs
        and in 20 seeded runs (run K1). Survivor of the mutant check (top
-       mutant 2 in release 2.0's draw).
+       mutant 2 in release 2.0's draw, and in release 3.0's, run K2).
    * - DR-16
      - Mutants: a lane's transmit read served ahead of an urgent write, or
        its oldest write never made urgent. A write then waits up to 10
@@ -216,7 +216,8 @@ RTL was written.
        every 8 cycles, so the two-entry queue never fills, and the wait ends
        well inside the 16-cycle margin before a search reads the frame.
      - The lanes' write-wait assertion in every bench run. Survivors of the
-       mutant check (top mutants 30 and 100 in release 2.0's draw). In run
+       mutant check (top mutants 30 and 100 in release 2.0's draw, and in
+       release 3.0's, run K2). In run
        K1 the waits reach 10 cycles, the second queue entry takes the next
        write, and the frame's last write still lands at least 20 cycles
        before its first read, in the 12 runs, 20 seeded runs and
@@ -650,7 +651,8 @@ RTL was written.
        entry.
      - Argument; no push into the second entry in about 95,000 writes over
        the 12 runs, 20 seeded runs and ``test=write_phase``, and ports equal
-       on the mutant netlists (run K1). Survivors (lane mutants 19 and 98).
+       on the mutant netlists (run K1). Survivors (lane mutants 19 and 98;
+       21 and 98 in release 3.0's draw, run K2).
        The same lines are the lane's two uncovered lines.
    * - DR-58
      - Mutant: the transmit interpolator's upper saturation bound 2031 in
@@ -660,7 +662,7 @@ RTL was written.
        every phase (from the coefficient table), so neither bound is ever
        crossed.
      - Argument by arithmetic; ``test=corners`` reaches 1704 (run K1).
-       Survivor (lane mutant 15).
+       Survivor (lane mutant 15; 17 in release 3.0's draw, run K2).
    * - DR-59
      - Mutant: the BIST's SRAM write stuck at 1, so its read steps write
        too.
@@ -672,7 +674,9 @@ RTL was written.
        writes it. Only a model whose output shows the word being written, or
        a write-sensitive fault, could show it, and the SRAM model is fixed.
      - Argument; ports equal on the mutant netlist in the 12 runs (run K1).
-       Survivor (lane mutant 103).
+       Survivor (lane mutant 103, and in release 3.0's draw, run K2, whose
+       fakeram7_256x34 model also returns the stored word in a write
+       cycle).
    * - DR-60
      - Release 3.0 carries a 34-bit word through the SRAM wrapper, buffer,
        prefetch queues and BIST, which release 2.0 shares. A wrapper around

@@ -35,6 +35,14 @@ LANE_CORE_SIZE_1 := 76.572 102.600
 # Gives the hub's fence release 2.0's area (15,950 um2) in the wider die.
 TOP_HUB_WEST_1 := 139
 
+# Threshold swaps in the lane's timing repair: allowed in release 2.0,
+# whose lane stays at R12's layout, and left out in release 3.0, where the
+# repair after the tree swapped 16,900 cells and took the lane from 16.6% to
+# 32.8% SLVT, over the 28% ceiling; sizing and buffering alone close its
+# timing at 15.1% (run Q3).
+LANE_SKIP_VT_SWAP_0 := 0
+LANE_SKIP_VT_SWAP_1 := 1
+
 # testbench file lists
 BENCH_FILES_0 := tb/cfr_tb.f
 BENCH_FILES_1 := tb/cfr_tb_parity.f
@@ -47,4 +55,5 @@ PRODUCT_BUILD := $(PRODUCT_BUILD_$(PARITY))
 LANE_CORE_SIZE := $(LANE_CORE_SIZE_$(PARITY))
 TOP_HUB_WEST := $(TOP_HUB_WEST_$(PARITY))
 BENCH_FILES := $(BENCH_FILES_$(PARITY))
+LANE_SKIP_VT_SWAP := $(LANE_SKIP_VT_SWAP_$(PARITY))
 export PARITY LANE_DESIGN TOP_DESIGN SRAM_MACRO

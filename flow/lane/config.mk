@@ -90,6 +90,8 @@ export POST_CTS_TCL = $(LANE_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LANE_TIMING_SDC = $(PROJECT_ROOT)/constraints/cfr_lane.flow.sdc
 export SETUP_SLACK_MARGIN = 0
+# The product's choice (flow/products.mk).
+export SKIP_VT_SWAP = $(LANE_SKIP_VT_SWAP)
 export HOLD_SLACK_MARGIN = 15
 
 # GLOBAL ROUTE

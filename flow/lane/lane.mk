@@ -46,7 +46,8 @@ LANE_STAMP_views = $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef $(LA
 # Settings that live in this file or the product switch rather than in the
 # design's settings.
 LANE_SETTINGS_floorplan = LANE_CORE_SIZE=$(LANE_CORE_SIZE)
-LANE_SETTINGS_cts = $(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW)
+LANE_SETTINGS_cts = $(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_SKEW) SKIP_VT_SWAP=$(LANE_SKIP_VT_SWAP)
+LANE_SETTINGS_grt = SKIP_VT_SWAP=$(LANE_SKIP_VT_SWAP)
 LANE_SETTINGS_synth = SYNTH_AIM=$(LANE_SYNTH_AIM)
 
 $(LANE_STAMPS)/%.sha: FORCE

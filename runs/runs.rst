@@ -708,3 +708,23 @@ column are in this folder.
      - 0
      - 114,741 (die)
      - Q1_parity_layouts.rst
+   * - K2
+     - lane_parity, top_parity
+     - function checks of release 3.0 on f61e226: bench 15 of 15 and 16 of 16, lines 99.55% and 99.82%, branches 98.84% and 99.26%, mutants 28 of 30 (18 and 19 of 20 in control), netlist runs 24 of 24 at both levels; survivors are release 2.0's argued ones
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - K2_parity_function.rst
+   * - Q3
+     - lane_parity
+     - lane repaired without threshold swaps (054f57d), 8 threads: SLVT 18.5% (32.2% before), met, no router marker
+     - +22.3
+     - 0
+     - +13.2
+     - 
+     - 0
+     - 8,649 (die)
+     - Q3_parity_lane_slvt.rst

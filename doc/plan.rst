@@ -759,6 +759,26 @@ constraints do not hold the top's broadcast into the lanes to a share. The
 top times those paths with the lanes' views, and flat timing through the
 hierarchy times them end to end. Hold at the SRAM pins needs about 50 ps at every corner.
 
+Release 3.0's floorplan follows the same rules from its own lane:
+
+* Lane. The synthesized parity lane (3,494 um2 of cells and 750 um2 of the
+  8.93 x 42 um SRAMs) fills 54.0% of a 7,856 um2 core. Of the core sizes on
+  the site and row grid at 54%, the one taken gives the top the spine
+  nearest 50 um: 76.572 x 102.600 um, and with the same 2.16 um margins
+  80.892 x 106.920 um. SRAMs, their pin strip, the pin edge and the
+  orientations are release 2.0's.
+* Die. Five lanes with 5 um channels and 2 um edges give 428.460 um, and
+  1.6:1 gives 267.788 um. The spine is 49.948 um, the notch 171.4 x
+  93.7 um. The hub's fence reaches west to 139 um, which keeps release
+  2.0's hub area in the wider die.
+* Rows. The write-bus slot, 4 um wide in the middle of the spine, ends the
+  spine's rows at its edges. Its edges keep 0.3 um from the M5 straps,
+  because an M2 rail that ends beside an M5 strap's vias breaks the
+  end-of-line rule, so in release 3.0 the slot sits 0.324 um west of the
+  middle. In release 2.0 it is in the middle. A supply strap that ends in
+  a channel keeps the layer's spacing from the lane's obstruction.
+* Bumps. The same rules give 34 bumps, 17 of each net.
+
 Spare cells
 ~~~~~~~~~~~
 

@@ -3,7 +3,7 @@ PROJECT_ROOT := $(abspath $(LANE_FLOW)/../..)
 include $(PROJECT_ROOT)/tools/tools.mk
 include $(PROJECT_ROOT)/flow/products.mk
 
-LANE_BUILD ?= $(PRODUCT_BUILD)/lane
+LANE_BUILD := $(PRODUCT_BUILD)/lane
 export LANE_BUILD
 LANE_CONFIG := $(LANE_FLOW)/config.mk
 LANE_WORK := $(LANE_BUILD)/flow

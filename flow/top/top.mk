@@ -3,8 +3,8 @@ PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 include $(PROJECT_ROOT)/tools/tools.mk
 include $(PROJECT_ROOT)/flow/products.mk
 
-TOP_BUILD ?= $(PRODUCT_BUILD)/top
-LANE_VIEWS ?= $(PRODUCT_BUILD)/lane/views
+TOP_BUILD := $(PRODUCT_BUILD)/top
+LANE_VIEWS := $(PRODUCT_BUILD)/lane/views
 export TOP_BUILD LANE_VIEWS
 TOP_CONFIG := $(TOP_FLOW)/config.mk
 TOP_WORK := $(TOP_BUILD)/flow

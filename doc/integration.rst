@@ -10,7 +10,8 @@ needs from a slice and what a slice needs from the chip. Figures name the run
 that made them. They describe release 2.0, the 1.2 GHz grade, whose release
 run is R12 (its layouts are those of the earlier run R10, byte for byte); release 1.4's figures are those of its run R9, release 1.3's and
 1.2's those of release 1.3's run R8, and release 1.1's those of its release
-run R6.
+run R6. Release 3.0, the derivative with parity SRAMs, has a section of its
+own, whose figures are those of its release run R13.
 
 Releases
 --------
@@ -641,6 +642,73 @@ and at FF. Against the project's constraints with the reconvergence credit,
 they leave the top's outputs at most 37.4 ps less slack at SS and 30.6 ps at
 FF. No shape of the top's LEF or GDS lies in the notch. Release 1.4's views
 (run R9) passed every item.
+
+Release 3.0
+-----------
+
+Release 3.0 is a second product built from the same sources, with its frame
+store in fakeram7_256x34 and a parity bit on each half of every stored word
+(Campion-CFR specification, section Release 3.0 with parity SRAMs). It
+departs on purpose from the two 256x32 SRAMs a lane that the requirements
+name, and release 2.0 remains the product that meets them. Its levels are
+``cfr_lane_parity``, placed eight times as ``u_lane0`` to ``u_lane7``, and
+``cfr_top_parity``. Ports, port budgets, clocks, modes, frame rate and
+output are release 2.0's, and for any input without a corrupted SRAM bit its
+output equals release 2.0's bit for bit. Its figures are those of its
+release run R13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 3.0
+   * - lane outline
+     - 79.974 x 105.570 um
+     - 80.892 x 106.920 um
+   * - top outline
+     - 423.870 x 264.919 um
+     - 428.460 x 267.788 um
+   * - notch
+     - 169.548 x 92.700 um from (254.322, 172.219)
+     - 171.384 x 93.700 um from (257.076, 174.088)
+   * - ``sym_*`` (west, M4)
+     - y 122.7 to 142.2
+     - y 124.2 to 143.6
+   * - ``out_*`` (notch's south edge, M5)
+     - x 255.5 to 287.1, pins ending at y 172.219
+     - x 258.3 to 289.9, pins ending at y 174.088
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` (south, M7)
+     - x 208.5 to 212.9
+     - x 210.7 to 215.2
+   * - ``apb_*``, ``scan_*`` 32 to 36 (south, M7)
+     - x 274.7 to 333.6
+     - x 277.7 to 337.2
+   * - ``scan_*`` 0 to 31 (south, M7)
+     - x 6.9 to 356.2
+     - x 7.0 to 359.8
+   * - bumps
+     - 34, ``bumps.csv``
+     - 34, ``bumps_parity.csv``
+   * - ``ID``
+     - 0x43465232
+     - 0x43465250
+   * - 0x028
+     - unused, reads 0
+     - ``PARITY``, RW1C
+   * - SRAMs
+     - 16 fakeram7_256x32
+     - 16 fakeram7_256x34, 4 mW each in the power and drop analysis
+
+The pins keep release 2.0's edges, layers, order and rules, and move with
+the wider lanes. ``PARITY`` collects the parity events of the 16 SRAMs, lane
+``l`` SRAM ``b`` at bit ``2l + b`` (Campion-CFR interface, sections APB
+registers and Where requests meet). After power-up or scan it reads 0 only
+if the core reset is asserted while the APB side is still in reset, so the
+chip should assert ``rst_n`` no later than ``apb_presetn``, or clear
+``PARITY`` and ``ERROR`` after both resets.
+
+The bumps of release 3.0 follow release 2.0's rules on the wider die.
 
 Known weaknesses
 ----------------

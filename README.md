@@ -11,6 +11,13 @@ leaves every 320 cycles as four complex 10-bit samples a cycle. The design has
 two levels, the lane `cfr_lane` (placed eight times, two 256x32 SRAMs each) and
 the top `cfr_top`.
 
+Release 3.0 is a second product built from the same sources beside release
+2.0: the same slice at 1.2 GHz with its frame store in fakeram7_256x34 and a
+parity bit on each half of every stored word, reported in a `PARITY`
+register (levels `cfr_lane_parity` and `cfr_top_parity`). It departs on
+purpose from the two 256x32 SRAMs a lane that the requirements name, and
+release 2.0 remains the product that meets them (design review DR-64).
+
 ![Routed slice: eight lanes in two rows, spine and hub, the northeast notch empty](runs/cfr_top_layout.png)
 
 The picture is the routed top of release 2.0 (run R12) with the M8 and M9
@@ -19,9 +26,22 @@ and 235), drawn by `scripts/layout_picture.py`.
 
 ## Status
 
-Main builds release 2.0, the 1.2 GHz grade of the slice (`clk` at
-833.33 ps), with release 1.4's function, ports, outline, pins, bumps and
-frame rate in cycles. Releases 1.3's and 1.4's changes are folded into the
+Main builds two products. Release 2.0, the 1.2 GHz grade of the slice (`clk`
+at 833.33 ps), keeps release 1.4's function, ports, outline, pins, bumps and
+frame rate in cycles. Release 3.0 adds parity to the frame store (see
+below). `make signoff`, `make views` and `make views-check` build both, and
+`PARITY=1` on make's command line picks release 3.0 alone
+(`flow/products.mk`).
+
+Release 3.0's release run R13 (`make signoff SIGNOFF_ARGS=--release` on a
+clean clone of 4d92101) is under way. Its release 2.0 part has passed:
+SIGNOFF PASS for `cfr_lane` and `cfr_top` with every own check passing,
+the top's final DEF equal to R12's byte for byte and the lane's equal to
+R12's but for the SRAM instances renamed by the wrapper (DR-67). Release
+3.0's layouts met timing and passed the sign-off checks run on them so far
+(runs Q2, Q3 and K2).
+
+The rest of this section is release 2.0's record from R12. Releases 1.3's and 1.4's changes are folded into the
 sources, and the ECO stages and their configurations are gone from main.
 
 **Release 2.0 is signed off by run R12**: `make signoff

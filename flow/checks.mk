@@ -135,10 +135,11 @@ CELL_KINDS = python3 $(PROJECT_ROOT)/scripts/cell_kinds.py \
   --top-metrics $(CHECK_TOP_METRICS) \
   --lane-goal $(CELLS_LANE_GOAL) --top-goal $(CELLS_TOP_GOAL)
 # Release 2.0's goals: at most 5% above release 1.4's placed cells (25,886
-# in the lane, 50,826 in the top).
+# in the lane, 50,826 in the top). Release 3.0's by the same rule from
+# release 2.0's (26,503 and 51,918, run R12).
 CHECK_TOP_METRICS ?= $(TOP_WORK)/logs/asap7/$(TOP_DESIGN)/base/6_report.json
-CELLS_LANE_GOAL := 27180
-CELLS_TOP_GOAL := 53370
+CELLS_LANE_GOAL := $(if $(filter 1,$(PARITY)),27828,27180)
+CELLS_TOP_GOAL := $(if $(filter 1,$(PARITY)),54513,53370)
 
 cell-counts:
 	mkdir -p $(CELLS_OUT)

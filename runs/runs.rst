@@ -728,3 +728,23 @@ column are in this folder.
      - 0
      - 8,649 (die)
      - Q3_parity_lane_slvt.rst
+   * - R13
+     - lane, top, lane_parity, top_parity
+     - make -j 2 signoff SIGNOFF_ARGS=--release on a clean clone of 4d92101: SIGNOFF PASS cfr_lane and cfr_top with every own check (DEFs R12's, the lane's but for the renamed SRAM instances); cfr_lane_parity and cfr_top_parity fail only record (no rows), and the top levels; own checks of release 3.0 lose the lane's drop to a second run and hold the lane's cells to release 2.0's goal
+     - +28.99 / +33.63 (3.0)
+     - 0
+     - +12.81 / +9.26 (3.0)
+     - 
+     - 0
+     - 8,649 / 114,736 (3.0 die)
+     - R13_release_3_0.rst
+   * - C9
+     - CI
+     - .ci/run with an empty HOME on a clean clone of 4d92101, both products side by side, at the lowest priority beside R13: exit 0 in 26 min 54 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

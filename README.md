@@ -33,13 +33,31 @@ below). `make signoff`, `make views` and `make views-check` build both, and
 `PARITY=1` on make's command line picks release 3.0 alone
 (`flow/products.mk`).
 
-Release 3.0's release run R13 (`make signoff SIGNOFF_ARGS=--release` on a
-clean clone of 4d92101) is under way. Its release 2.0 part has passed:
+**Release 3.0 is not yet signed off.** Run R13 (`make -j 2 signoff
+SIGNOFF_ARGS=--release` on a clean clone of 4d92101, empty `build/`) gave
 SIGNOFF PASS for `cfr_lane` and `cfr_top` with every own check passing,
-the top's final DEF equal to R12's byte for byte and the lane's equal to
-R12's but for the SRAM instances renamed by the wrapper (DR-67). Release
-3.0's layouts met timing and passed the sign-off checks run on them so far
-(runs Q2, Q3 and K2).
+the top's final DEF equal to R12's byte for byte and the lane's equal but
+for the SRAM instances that the wrapper's generate block renames (DR-67).
+For release 3.0 it gave SIGNOFF FAIL at both levels on the `record` check
+alone, because `runs/signoff.csv` had no rows for the new levels (and the
+top's `levels` check with it); every other check of `cfr_lane_parity`
+(29) and `cfr_top_parity` (29) passed. Its own checks lost the lane's drop
+figure to a second lane run started beside them, and the lane's cell count
+missed release 2.0's goal (27,279 against 27,180), since release 3.0 had
+no goal of its own; it now has one by release 2.0's rule (at most 5% over
+release 2.0, 27,828 and 54,513). The record rows are now committed
+(`runs/R13_release_3_0.rst`). A clean release run of both products with
+them is the next step, and stays open (`signoff/pending`).
+
+```
+cfr_lane_parity: 29 passed; failed: record        setup +28.99 ps SS, hold +12.81 ps FF, 25.56 mW, drop 0.355%
+cfr_top_parity:  29 passed; failed: levels, record setup +33.63 ps SS, hold +9.26 ps FF, 249.57 mW, drop 1.334%
+PASS  cfr_top_parity func SS setup 25.11 ps, skew 29.9 ps; func FF hold 9.92 ps, skew 18.6 ps (flat, 16 fakeram7_256x34 derated)
+PASS  utilization: lane 54.16% at the floorplan; slvt/lane 18.5%, slvt/top 12.1%
+PASS  cfr_top_parity: 52,389 placed cells; cfr_lane_parity: 27,279 (over release 2.0's 27,180)
+rst_n to sym_ready 420.9 ps, to the word register 457.4 ps, apb_presetn to apb_pready 178.5 ps (SS)
+reset tests from random starts: 21 of 21 pass
+```
 
 The rest of this section is release 2.0's record from R12. Releases 1.3's and 1.4's changes are folded into the
 sources, and the ECO stages and their configurations are gone from main.
@@ -99,6 +117,7 @@ holds its frozen outline at 54% utilization (runs W1 to W3).
 | 1.3 | 1.1 GHz | 2da2f26 | R8 | 1.2 with a metal-only ECO of the top on its spare cells: ID, reserved addresses, stray frame starts |
 | 1.4 | 1.1 GHz | 9b06c76 | R9 | 1.3 with a second metal-only ECO of the top: no port completes a transfer while the logic behind it is in reset |
 | 2.0 | 1.2 GHz | 85c2280 | R12 | release 1.4's function at 833.33 ps on a new layout of both levels; same ports, outline, pins and bumps |
+| 3.0 | 1.2 GHz | not yet signed off | R13 (2.0 passed again, 3.0 failed only its record check) | derivative with parity SRAMs (fakeram7_256x34), `PARITY` register and ID 0x43465250; lane and top outlines derived again |
 
 A release is rebuilt from its commit: clone the repository, `git checkout`
 the commit, link `build/` to an empty folder, and run `make signoff
@@ -110,40 +129,42 @@ commit only.
 ## Targets and results
 
 Figures of release 2.0 are from the release run R12 and its own checks
-unless a row names another run; those of release 1.4 from its release run R9.
+unless a row names another run; those of release 1.4 from its release run R9,
+and those of release 3.0 from run R13, which did not sign it off (see
+Status).
 Records of the runs are in `runs/` (`runs/R12_release_2_0.rst`).
 
-| target | required | lane 2.0 | top 2.0 | release 1.4 (R9): lane, top |
-|---|---|---|---|---|
-| clock | 1.2 GHz (833.33 ps) in release 2.0, 1.1 GHz (909.09 ps) in 1.x | setup +22.0 ps at SS | setup +19.7 ps at SS | +26.0, +26.3 ps at 909.09 ps |
-| hold | SS and FF, 8 ps uncertainty | +14.4 ps (FF), +40.8 ps (SS) | +10.0 ps (FF), +27.1 ps (SS) | +13.0, +10.1 ps (FF) |
-| flat timing through the hierarchy | no negative slack | | setup +16.31 ps at SS, hold +9.00 ps at FF | +16.21, +10.26 ps |
-| clock skew through the hierarchy | at most 100 ps | | 19.1 ps at SS, 14.9 ps at FF by flat timing | 15.7, 16.3 ps |
-| port budgets | symbol input 455 ps, output 320 ps, APB 1.8 ns | met (sign-off `slack`, `clocks`) | met | met |
-| throughput | 320 cycles a frame | 320 | 320 (`bench_frame_cycles`) | 320 |
-| search loop | at most 12 cycles | 11 (top assertion, every bench run at 833.33 ps) | | 11 |
-| `out_data` outside frames | zero | | zero, checked in every bench run | zero |
-| no transfer while the logic behind the port is in reset | bounds at the new period | | `rst_n` to `sym_ready` 415.1 ps at SS, bound 1.67 ns with the source's 455 ps; to the word register 512.3 ps, bound 833 ps less setup; `apb_presetn` to `apb_pready` 308.9 ps, bound 3 ns with the master's 1.8 ns | 581.0, 617.8, 588.3 ps (bounds 1.82 ns, 909 ps, 3 ns) |
-| virus power (goal) | lane at most 28.0 mW, slice at most 264.5 mW | 25.49 mW (SRAMs at 4 mW each added) | 249.0 mW with the lanes, 45.1 mW without | 23.9, 232.6 mW |
-| sustained workload power | none | 24.55 mW | 233.9 mW with the lanes, 37.5 mW without (R12, `make workload-power`) | release 1.3: 23.1, 219.0 mW (P2) |
-| placed cells (goal) | lane at most 27,180, top at most 53,370 | 26,503 | 51,918 | 25,886, 50,826 |
-| spare cells | about 1% of logic cells | 240 and 24 ties | 460 and 46 ties | the same |
-| cells in the slice | about 226,000 placed | | 263,942 placed (8 x 26,503 + 51,918) | 257,914 |
-| lane utilization at the floorplan | 54% | 54.4% on the frozen outline | | 54.3% |
-| outline | 1.6:1 less a 40% x 35% notch | 79.974 x 105.570 um | 423.870 x 264.919 um, notch 169.5 x 92.7 um | the same |
-| top pins, pin order, bumps | release 1.2's | | release 1.2's: R10's pin section, and so R12's, equals that of release 1.2's floorplan rebuilt from cca5447, pin for pin, and the bump list is the same file | the same |
-| plain channels | at most 10 um | | 5.0 um, 2.4 um to the notch | 5.0, 2.3 um |
-| edges | symbols west, output on the notch edges, APB and scan south | signal pins north, facing the spine | as required | the same |
-| layers | lanes to M6, top to M7, M8 and M9 power | M6 | M7, M8 and M9 supply only | the same |
-| SLVT share | at most 28% of cells | 24.5% | 12.5% | 16.3%, 11.4% |
-| static IR drop at virus power | lane 0.8%, top 1.6% | 0.438% | 1.287% | 0.435%, 1.179% |
-| static IR drop at 1.25 times virus power (goal) | at most 3%, and at most release 1.1's 2.44% | | 1.25 x (0.438 + 1.287) = 2.156% | 2.018% |
-| DRC, LVS, router | no class of error beyond a stock block's | pass, 0 markers | pass, 0 markers | pass |
-| coverage | 90% of lines and branches | 99.54%, 98.81% | 99.81%, 99.24% | 100%, 100%; 99.8%, 99.2% |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (28 of 30, 18 of 20) | 93.3%, 90.0% (28 of 30, 18 of 20) | 96.7%, 90.0%; 90.0%, 90.0% |
-| bench runs at the design's period | every run passes | 12 of 12 at 833.33 ps | 12 of 12 | 12 of 12 at 909.09 ps |
-| netlist runs (gatesim) | every run from every start | pass, synthesized and final netlists | pass | pass |
-| scan, reset | every chain shifts, no control output unknown after reset | 4 chains | 37 chains (lanes' included); the seven reset tests pass from three random starts each | the same |
+| target | required | lane 2.0 | top 2.0 | release 1.4 (R9): lane, top | release 3.0 (R13): lane, top |
+|---|---|---|---|---|---|
+| clock | 1.2 GHz (833.33 ps) in release 2.0, 1.1 GHz (909.09 ps) in 1.x | setup +22.0 ps at SS | setup +19.7 ps at SS | +26.0, +26.3 ps at 909.09 ps | +28.99, +33.63 ps at SS |
+| hold | SS and FF, 8 ps uncertainty | +14.4 ps (FF), +40.8 ps (SS) | +10.0 ps (FF), +27.1 ps (SS) | +13.0, +10.1 ps (FF) | +12.81, +9.26 ps (FF) |
+| flat timing through the hierarchy | no negative slack | | setup +16.31 ps at SS, hold +9.00 ps at FF | +16.21, +10.26 ps | +25.11, +9.92 ps (16 fakeram7_256x34 derated) |
+| clock skew through the hierarchy | at most 100 ps | | 19.1 ps at SS, 14.9 ps at FF by flat timing | 15.7, 16.3 ps | 29.9, 18.6 ps |
+| port budgets | symbol input 455 ps, output 320 ps, APB 1.8 ns | met (sign-off `slack`, `clocks`) | met | met | met |
+| throughput | 320 cycles a frame | 320 | 320 (`bench_frame_cycles`) | 320 | 320 |
+| search loop | at most 12 cycles | 11 (top assertion, every bench run at 833.33 ps) | | 11 | 11 |
+| `out_data` outside frames | zero | | zero, checked in every bench run | zero | zero |
+| no transfer while the logic behind the port is in reset | bounds at the new period | | `rst_n` to `sym_ready` 415.1 ps at SS, bound 1.67 ns with the source's 455 ps; to the word register 512.3 ps, bound 833 ps less setup; `apb_presetn` to `apb_pready` 308.9 ps, bound 3 ns with the master's 1.8 ns | 581.0, 617.8, 588.3 ps (bounds 1.82 ns, 909 ps, 3 ns) | 420.9, 457.4, 178.5 ps |
+| virus power (goal) | lane at most 28.0 mW, slice at most 264.5 mW | 25.49 mW (SRAMs at 4 mW each added) | 249.0 mW with the lanes, 45.1 mW without | 23.9, 232.6 mW | 25.56, 249.6 mW |
+| sustained workload power | none | 24.55 mW | 233.9 mW with the lanes, 37.5 mW without (R12, `make workload-power`) | release 1.3: 23.1, 219.0 mW (P2) | not measured |
+| placed cells (goal) | lane at most 27,180, top at most 53,370 | 26,503 | 51,918 | 25,886, 50,826 | 27,279, 52,389 (goals 27,828, 54,513) |
+| spare cells | about 1% of logic cells | 240 and 24 ties | 460 and 46 ties | the same | the same |
+| cells in the slice | about 226,000 placed | | 263,942 placed (8 x 26,503 + 51,918) | 257,914 | 270,621 placed |
+| lane utilization at the floorplan | 54% | 54.4% on the frozen outline | | 54.3% | 54.2% |
+| outline | 1.6:1 less a 40% x 35% notch | 79.974 x 105.570 um | 423.870 x 264.919 um, notch 169.5 x 92.7 um | the same | 80.892 x 106.920, 428.460 x 267.788 um |
+| top pins, pin order, bumps | release 1.2's | | release 1.2's: R10's pin section, and so R12's, equals that of release 1.2's floorplan rebuilt from cca5447, pin for pin, and the bump list is the same file | the same | release 2.0's rules on the wider die |
+| plain channels | at most 10 um | | 5.0 um, 2.4 um to the notch | 5.0, 2.3 um | 5.0, 2.4 um |
+| edges | symbols west, output on the notch edges, APB and scan south | signal pins north, facing the spine | as required | the same | the same |
+| layers | lanes to M6, top to M7, M8 and M9 power | M6 | M7, M8 and M9 supply only | the same | the same |
+| SLVT share | at most 28% of cells | 24.5% | 12.5% | 16.3%, 11.4% | 18.5%, 12.1% |
+| static IR drop at virus power | lane 0.8%, top 1.6% | 0.438% | 1.287% | 0.435%, 1.179% | 0.355%, 1.334% |
+| static IR drop at 1.25 times virus power (goal) | at most 3%, and at most release 1.1's 2.44% | | 1.25 x (0.438 + 1.287) = 2.156% | 2.018% | 1.25 x (0.355 + 1.334) = 2.111% (from the two reports; R13's own check lost the lane's) |
+| DRC, LVS, router | no class of error beyond a stock block's | pass, 0 markers | pass, 0 markers | pass | pass, 0 markers |
+| coverage | 90% of lines and branches | 99.54%, 98.81% | 99.81%, 99.24% | 100%, 100%; 99.8%, 99.2% | 99.55%, 98.84%; 99.82%, 99.26% |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (28 of 30, 18 of 20) | 93.3%, 90.0% (28 of 30, 18 of 20) | 96.7%, 90.0%; 90.0%, 90.0% | 93.3%, 90.0%; 93.3%, 95.0% |
+| bench runs at the design's period | every run passes | 12 of 12 at 833.33 ps | 12 of 12 | 12 of 12 at 909.09 ps | 12 of 12 at 833.33 ps, parity runs included |
+| netlist runs (gatesim) | every run from every start | pass, synthesized and final netlists | pass | pass | pass |
+| scan, reset | every chain shifts, no control output unknown after reset | 4 chains | 37 chains (lanes' included); the seven reset tests pass from three random starts each | the same | 37 chains; reset tests 21 of 21 |
 
 Power is at TT with the activity of the virus test. Against 9.1% more
 clock, the lane's power without its SRAMs' added 8 mW rose by 10.0% and the
@@ -176,9 +197,11 @@ figure that touches the SRAMs is an estimate.
 
 ## Building
 
-The test command is `bash .ci/run`, which runs `make -k ci`. After
-`signoff lock`, the sign-off command's function checks run in the background
-beside the lane's flow and the early runs, and their report follows:
+The test command is `bash .ci/run`, which runs `make -k ci`. CI runs the
+two products side by side, each in a make of its own whose log follows the
+other's. In each, after `signoff lock`, the sign-off command's function
+checks run in the background beside the lane's flow and the early runs, and
+their report follows:
 
 * `signoff run --only lock,design,bench,coverage,mutants` for the lane
   and the top side by side, at four and six cores (the top's mutant check
@@ -190,7 +213,14 @@ beside the lane's flow and the early runs, and their report follows:
 * the lane's placement, its floorplan and scan targets, and the scan shift
   and reset checks of its netlist, each with a self-test on a broken copy;
 * `signoff run --early` on the lane's and the top's placed DEF, and the
-  top's floorplan targets on its placement.
+  top's floorplan targets on its placement;
+* the constraints read on both levels' netlists, where every selection by
+  name must find something, with a self-test on three bad inputs (DR-61);
+* in release 2.0's part, `make release2-equiv`, which proves release 2.0's
+  synthesized lane and top equal to R12's register by register
+  (`tests/release_2_0`), and `make product-diff`, which holds the product
+  modules to the lines in which they differ from release 2.0's
+  (`tests/products`), each with a self-test.
 
 Other targets:
 
@@ -227,9 +257,11 @@ Other targets:
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
   cells apart, and checks the cell goals.
 
-CI with an empty HOME passed on a clean clone of c7e7879 (release 2.0's
-records) in 11 min 5 s by the machine's clock (run C8), with the function
-checks of both levels on every bench run beside the flow.
+CI with an empty HOME passed on a clean clone of 4d92101 in 26 min 54 s by
+the machine's clock (run C9), with the function checks of all four levels,
+at the lowest priority beside release run R13, so over its 20-minute aim;
+alone it has not been timed since release 3.0 joined (C8, release 2.0 alone:
+11 min 5 s).
 
 `doc/integration.rst` is written for the chip's integration.
 
@@ -245,7 +277,7 @@ stage stamps and restart the layout; set a thread count in the environment.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module a file; `cfr_coef_pkg.sv` is written by `scripts/gen_rrc_coef.py` |
-| `model/`, `tb/`, `tests/` | reference model, testbench, SRAM and cell models for simulation, fault patches |
+| `model/`, `tb/`, `tests/` | reference model, testbench, SRAM and cell models for simulation, fault patches, R12's netlists of release 2.0, the product modules' own lines |
 | `constraints/` | func, shift and flow constraints of each level |
 | `flow/` | floorplan, grid, spare cells, placement, clock tree, routing and report hooks of each level, the hand-off scripts and the make files |
 | `signoff/` | sign-off configurations of the lane and the top, the locked limits, the bump sources and the pending list |
@@ -255,6 +287,24 @@ stage stamps and restart the layout; set a thread count in the environment.
 | `tools/` | everything that names a project tool |
 
 ## Known weaknesses
+
+* Release 3.0 is not signed off: its release run R13 failed the record
+  check at both parity levels for want of record rows, now committed, and a
+  clean release run of both products remains (`signoff/pending`).
+* Parity finds an odd number of flipped bits in a half-word; two flips in
+  one half are not reported (`test=parity_flips` checks it).
+* The cycle of `par_err` cannot be seen at the slice's ports, and the bench
+  may not look inside the design, so a `par_err` one or two cycles late
+  would pass; only the bound from `par_err` to `PARITY` is checked.
+* An event whose `par_err` begins at the third `clk` edge of a core reset or
+  later is specified as never delivered, and no bench run places one there
+  (DR-65). The resets in each order from a random start are not simulated
+  with a `PARITY` read (DR-70).
+* Release 3.0's lane repairs timing without threshold swaps, release 2.0's
+  with them (run Q3); the products' flows differ in that one setting.
+* Release 2.0's SRAM instances are now named `u_sram.g_macro.u_macro`, so
+  its lane's DEF differs from R12's in those names (DR-67).
+* Release 3.0's lane die is 8,648.97 um2 against its goal of 8,650.
 
 * The lane's synthesis aims at 1.09 times the period and leaves the last 9%
   to the layout's repair, which takes the lane to 24.5% SLVT

@@ -137,3 +137,15 @@ lanes, while the lane's own report said FAIL. A full sign-off run of
 30 passed), and the top's rows were written again, with 249.57 mW, the
 figure of R13's full run. Release 2.0's rows are unchanged.
 
+After the lane's passing run, the own checks of release 3.0 that had
+failed were run again on R13's build (``make PARITY=1 flat-timing
+target-check cell-counts reset-times``, 4d92101 with release 3.0's cell
+goals of b8af3da), and all passed:
+
+.. code-block:: text
+
+   PASS  ir/total: 1.25 x (0.355 + 1.334) = 2.111% (at most 3.0%)
+   PASS  ir/goal: 2.111% (at most release 1.1's 2.44%)
+   PASS  cfr_lane_parity: 27,279 placed cells, taps and spares out (at most 27,828)
+   PASS  cfr_top_parity: 52,389 placed cells, taps and spares out (at most 54,513)
+

@@ -22,7 +22,8 @@ release 2.0 remains the product that meets them (design review DR-64).
 
 The picture is the routed top of release 2.0 (run R12) with the M8 and M9
 mesh, their vias and the outline layers hidden (GDS layers 80, 85, 90, 100
-and 235), drawn by `scripts/layout_picture.py`.
+and 235), drawn by `scripts/layout_picture.py`. Release 3.0's routed top of
+run R13, drawn the same way, is `runs/cfr_top_parity_layout.png`.
 
 ## Status
 

@@ -149,3 +149,18 @@ goals of b8af3da), and all passed:
    PASS  cfr_lane_parity: 27,279 placed cells, taps and spares out (at most 27,828)
    PASS  cfr_top_parity: 52,389 placed cells, taps and spares out (at most 54,513)
 
+Views
+-----
+
+``make PARITY=1 views views-check`` on R13's build: the lane's views pass
+(0 items failed), and the top's fail two items of the shift views'
+timing, each pessimistic, as release 2.0's do (run V1). Release 3.0's case
+was not analysed (``signoff/pending``). Release 2.0's views were not
+written again in R13.
+
+.. code-block:: text
+
+   FAIL  timing/shift/slow: 1060 figures, worst 5.25 ps (apb_psel hold fall: view -132.84, timing -138.09), 5 over 2.0 ps
+   FAIL  timing/shift/fast: 1060 figures, worst 3.13 ps (apb_psel hold fall: view -57.04, timing -60.17), 4 over 2.0 ps
+   PASS  cfr_lane_parity views: 0 items failed
+

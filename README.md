@@ -309,6 +309,12 @@ stage stamps and restart the layout; set a thread count in the environment.
 * Release 2.0's SRAM instances are now named `u_sram.g_macro.u_macro`, so
   its lane's DEF differs from R12's in those names (DR-67).
 * Release 3.0's lane die is 8,648.97 um2 against its goal of 8,650.
+* `make PARITY=1 views-check` fails on the top's shift views: hold figures
+  up to 5.25 ps at SS and 3.13 ps at FF larger in the view than in the
+  routed database (`apb_psel`), over the check's 2 ps, pessimistic like
+  release 2.0's (run V1); not analysed (`signoff/pending`, run R13). The
+  lane's views pass. Release 3.0's sustained workload power was not
+  measured.
 
 * The lane's synthesis aims at 1.09 times the period and leaves the last 9%
   to the layout's repair, which takes the lane to 24.5% SLVT

@@ -748,3 +748,13 @@ column are in this folder.
      - 
      - 
      - 
+   * - C10
+     - CI
+     - .ci/run with an empty HOME on a clean clone of ace8b82, both products side by side, nothing else on the machine: exit 0 in 14 min 32 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

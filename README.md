@@ -261,11 +261,10 @@ Other targets:
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
   cells apart, and checks the cell goals.
 
-CI with an empty HOME passed on a clean clone of 4d92101 in 26 min 54 s by
-the machine's clock (run C9), with the function checks of all four levels,
-at the lowest priority beside release run R13, so over its 20-minute aim;
-alone it has not been timed since release 3.0 joined (C8, release 2.0 alone:
-11 min 5 s).
+CI with an empty HOME passed on a clean clone of ace8b82 in 14 min 32 s by
+the machine's clock (run C10), with the function checks of all four levels
+and both products side by side; beside release run R13 it took 26 min 54 s
+(run C9).
 
 `doc/integration.rst` is written for the chip's integration.
 

@@ -73,6 +73,10 @@ simulate_run = $(SIM_BIN) sim -f $(BENCH_FILES) --top cfr_tb --threads $(THREADS
 simulate_random_start = $(SIM_BIN) sim -f $(BENCH_FILES) --top cfr_tb --threads $(THREADS) --two-state=random:$(1) \
   --two-state-module $(2) $(3) +period_ns=0.83333 > $(4) 2>&1
 
+# $(call simulate_unit,file list,top,parameters as NAME=VALUE,plusargs,log):
+# one run of a unit testbench in the four-state simulator.
+simulate_unit = $(SIM_BIN) sim -f $(1) --top $(2) --threads $(THREADS) $(foreach parameter,$(3),-G $(parameter)) $(4) > $(5) 2>&1
+
 # CLOCK TREE
 # $(call tree_options,buffers,skew limit): the stock flow's arguments for the
 # tree builder, whose skew is left free for timing unless -max_skew bounds it.

@@ -95,7 +95,8 @@ ci-flow: lane-ci lane-equiv lane-place lane-check lane-scan-check lane-reset-che
 # Release 2.0's netlists against R12's, and the product modules against
 # release 2.0's, are checked with release 2.0's CI.
 CI_RELEASE2 := $(if $(filter 0,$(PARITY)),release2-equiv release2-equiv-selftest product-diff product-diff-selftest)
-ci-early: lane-early top-early top-check constraints-check constraints-check-selftest $(CI_RELEASE2)
+ci-early: lane-early top-early top-check constraints-check constraints-check-selftest status-wait status-wait-selftest \
+  $(CI_RELEASE2)
 
 # SIGN-OFF
 # Each level is rebuilt to GDS first, the lane before the top, whose check
@@ -130,7 +131,7 @@ signoff-top: signoff-lane top-final top-signoff-bumps
 # make signoff still prints every verdict when one of them fails.
 signoff-checks: signoff-top
 	$(MAKE) -k flat-timing target-check cell-counts lane-scan-check lane-reset-check top-scan-check top-reset-check \
-	  reset-random reset-times reset-times-selftest \
+	  reset-random reset-times reset-times-selftest status-wait status-wait-selftest \
 	  DFT_LANE_NETLIST=$(LANE_RESULTS)/6_final.v DFT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v; \
 	  echo $$? > $(SIGNOFF_OUT)/own_checks.exit
 

@@ -162,8 +162,11 @@ set_false_path -hold -from [unit_cells {u_status_xfer.request*}] -to [unit_cells
 # status snapshot, stable from before the acknowledge until the request falls
 set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_status_xfer.hold*}] -to [get_clocks apb_pclk]
 set_false_path -hold -from [unit_cells {u_status_xfer.hold*}] -to [get_clocks apb_pclk]
-# status acknowledge back to the APB side
-set_max_delay -ignore_clock_latency 4000 -from [unit_cells {u_status_xfer.acknowledge*}] -to [unit_cells {u_status_xfer.u_acknowledge_sync.meta*}]
+# status acknowledge back to the APB side, bounded with the core reset below
+# to 1 ns: the first snapshot after a core reset is valid only if the APB side
+# sees the core out of reset before that acknowledge, and with the two paths
+# within 1 ns of each other a status read waits at most 3 apb_pclk cycles
+set_max_delay -ignore_clock_latency 1000 -from [unit_cells {u_status_xfer.acknowledge*}] -to [unit_cells {u_status_xfer.u_acknowledge_sync.meta*}]
 set_false_path -hold -from [unit_cells {u_status_xfer.acknowledge*}] -to [unit_cells {u_status_xfer.u_acknowledge_sync.meta*}]
 
 # error event requests to the APB side
@@ -185,8 +188,8 @@ if {$::env(PARITY)} {
   }
 }
 
-# core reset state seen by the APB registers
-set_max_delay -ignore_clock_latency 4000 -from [unit_cells {core_rst_n*}] -to [unit_cells {u_apb_regs.u_core_up_sync.meta*}]
+# core reset state seen by the APB registers, bounded with the status acknowledge
+set_max_delay -ignore_clock_latency 1000 -from [unit_cells {core_rst_n*}] -to [unit_cells {u_apb_regs.u_core_up_sync.meta*}]
 set_false_path -hold -from [unit_cells {core_rst_n*}] -to [unit_cells {u_apb_regs.u_core_up_sync.meta*}]
 
 # RESETS TO THE READY PORTS

@@ -201,7 +201,7 @@ reset-times:
 	mkdir -p $(RESET_BUILD)
 	$(call reset_times,$(FUNC_SDC)) > $(RESET_BUILD)/reset_times.log 2>&1 \
 	  || { tail -3 $(RESET_BUILD)/reset_times.log; exit 1; }
-	grep ' ps, slack ' $(RESET_BUILD)/reset_times.log
+	grep -E ' ps, slack |crossing at slow: slack ' $(RESET_BUILD)/reset_times.log
 
 # The times must fail on constraints that leave rst_n to sym_ready untimed.
 reset-times-selftest:
@@ -292,3 +292,56 @@ constraints-check-selftest:
 	@$(call constraints_refuse,flat_macro,ref_name == $(OTHER_SRAM_MACRO) \* selects nothing,$(TOP_DESIGN),$(CONSTRAINTS_LANE_NETLIST) $(CONSTRAINTS_TOP_NETLIST),$(CONSTRAINTS_SRAM_LIB),$(PROJECT_ROOT)/constraints/cfr_top.func.sdc,1,SRAM_MACRO=$(OTHER_SRAM_MACRO))
 	@$(call constraints_refuse,missing_object,unit_cells u_status_xfer.request\* selects nothing,$(TOP_DESIGN),$(CONSTRAINTS_BAD)/$(TOP_DESIGN).v,,$(PROJECT_ROOT)/constraints/cfr_top.func.sdc,0)
 	@echo "every bad input refused"
+
+.PHONY: status-wait status-wait-selftest
+
+# STATUS READ AFTER A CORE RESET
+# A status read waits at most 3 apb_pclk cycles after the APB side sees the
+# core out of reset only while the core reset and the status acknowledge
+# reach their synchronizers within a bounded time of each other. The status
+# crossing and the APB registers are simulated with either path, or both,
+# late by the largest bound that the top's constraints give them, plus the
+# clock skew limit at both clocks, since the bounds leave clock latency out.
+# Each run sweeps 40 phases of apb_pclk at the core clock's 1.2 GHz grade
+# and at 1.1 GHz.
+STATUS_WAIT_OUT := $(PRODUCT_BUILD)/status_wait
+STATUS_WAIT_LIMIT := 3
+STATUS_WAIT_SKEW_PS := 200
+STATUS_WAIT_CLOCKS_PS := 833.333 909.091
+STATUS_WAIT_SDC := $(foreach mode,func shift flow,$(PROJECT_ROOT)/constraints/cfr_top.$(mode).sdc)
+STATUS_WAIT_PATHS := --path 'core_rst_n*' 'u_apb_regs.u_core_up_sync.meta*' \
+  --path 'u_status_xfer.acknowledge*' 'u_status_xfer.u_acknowledge_sync.meta*'
+
+# $(call status_wait,constraints,log folder): prints each run's worst figure
+# and fails when any run does not pass.
+define status_wait
+rm -rf $(2) && mkdir -p $(2) && cd $(PROJECT_ROOT) && \
+bound=$$(python3 scripts/crossing_bound.py $(STATUS_WAIT_PATHS) $(1)) || exit 1; \
+late=$$(python3 -c "print($$bound + $(STATUS_WAIT_SKEW_PS))"); \
+echo "largest bound $$bound ps, simulated at $$late ps"; \
+status=0; for clock in $(STATUS_WAIT_CLOCKS_PS); do for paths in "$$late 0" "0 $$late" "$$late $$late"; do \
+  set -- $$paths; log=$(2)/clk$${clock}_reset$${1}_acknowledge$${2}.log; \
+  $(call simulate_unit,tb/cfr_status_wait_tb.f,cfr_status_wait_tb,PARITY=$(PARITY), \
+    +clk_ps=$$clock +reset_delay_ps=$$1 +acknowledge_delay_ps=$$2 +limit=$(STATUS_WAIT_LIMIT),$$log); run=$$?; \
+  grep -E '^FIGURE clk' $$log || tail -n 5 $$log; \
+  if [ $$run -eq 0 ] && grep -q '^STATUS WAIT PASS' $$log; then echo "PASS"; else grep -E 'STATUS WAIT FAIL' $$log || echo "FAIL  no verdict"; status=1; fi; \
+done; done; exit $$status
+endef
+
+status-wait:
+	@$(call status_wait,$(STATUS_WAIT_SDC),$(STATUS_WAIT_OUT))
+
+# The check must fail on constraints that bound both paths by an apb_pclk
+# period, which let a refresh reach the APB side before it sees the core
+# out of reset.
+status-wait-selftest:
+	rm -rf $(STATUS_WAIT_OUT)/bad && mkdir -p $(STATUS_WAIT_OUT)/bad
+	for mode in func shift flow; do \
+	  sed -E '/(core_rst_n|u_status_xfer\.acknowledge)\*/s/-ignore_clock_latency 1000 /-ignore_clock_latency 4000 /' \
+	    $(PROJECT_ROOT)/constraints/cfr_top.$$mode.sdc > $(STATUS_WAIT_OUT)/bad/cfr_top.$$mode.sdc; \
+	  ! cmp -s $(STATUS_WAIT_OUT)/bad/cfr_top.$$mode.sdc $(PROJECT_ROOT)/constraints/cfr_top.$$mode.sdc || exit 1; done
+	@if ( $(call status_wait,$(foreach mode,func shift flow,$(STATUS_WAIT_OUT)/bad/cfr_top.$(mode).sdc),$(STATUS_WAIT_OUT)/bad/runs) ) \
+	  > $(STATUS_WAIT_OUT)/bad.log 2>&1; then echo "FAIL  the status wait passed at a 4 ns bound"; cat $(STATUS_WAIT_OUT)/bad.log; exit 1; fi
+	@grep -q 'over the limit' $(STATUS_WAIT_OUT)/bad.log \
+	  || { echo "FAIL  the status wait failed for another reason"; cat $(STATUS_WAIT_OUT)/bad.log; exit 1; }
+	@echo "refused a 4 ns bound: $$(grep -m1 'worst' $(STATUS_WAIT_OUT)/bad.log)"

@@ -22,3 +22,17 @@ foreach corner {slow fast} {
       [get_property $path arrival] [get_property $path slack]]
   }
 }
+
+# CROSSINGS AFTER A CORE RESET
+# The core reset and the status acknowledge on their way to their first
+# synchronizer stages at apb_pclk, against the constraints' bound, at SS.
+foreach {label from to} {
+  core_reset core_rst_n* u_apb_regs.u_core_up_sync.meta*
+  status_acknowledge u_status_xfer.acknowledge* u_status_xfer.u_acknowledge_sync.meta*
+} {
+  set paths [find_timing_paths -from [unit_cells $from] -to [unit_cells $to] -path_delay max -corner slow]
+  if {[llength $paths] != 1} {
+    error "[llength $paths] paths of the $label crossing at slow"
+  }
+  puts [format "%s crossing at slow: slack %.1f ps" $label [get_property [lindex $paths 0] slack]]
+}

@@ -374,16 +374,25 @@ Each lane tests both of its SRAMs with March C-. Through APB the procedure is
 as follows (register fields as in the Campion-CFR interface, section APB
 registers):
 
-1. Clear ``CONTROL.run`` and wait until ``STATUS.empty`` reads 1.
+1. Clear ``CONTROL.run`` and read ``STATUS`` until one read shows ``run`` 0
+   and ``empty`` 1.
 2. Write 1 to ``BIST_CONTROL.start``.
-3. Poll ``BIST_STATUS`` until ``done`` is 1. ``pass`` is 1 when every SRAM
-   passed, and bit ``16 + 2l + b`` of the fail map is set when SRAM ``b`` of
-   lane ``l`` failed.
-4. Set ``CONTROL.run`` again.
+3. Write 0 to ``CONTROL.run`` until the write ends without ``apb_pslverr``.
+   From then on ``BIST_STATUS`` shows the outcome of this start.
+4. Read ``BIST_STATUS``. If ``refused`` is 1, go back to step 1. Otherwise
+   ``done`` is 1, ``pass`` is 1 when every SRAM passed, and bit
+   ``16 + 2l + b`` of the fail map is set when SRAM ``b`` of lane ``l``
+   failed.
+5. Set ``CONTROL.run`` again.
 
 A start with ``run`` high or frames buffered is refused and sets
-``BIST_STATUS.refused``. A write to ``CONTROL.run`` while BIST runs ends with
-``apb_pslverr``.
+``BIST_STATUS.refused``. Step 1 takes both fields from one read, because
+``empty`` alone can be read before the core holds ``run`` low. A frame whose
+first word comes just before that can still have the start refused, hence
+the return in step 4. In step 3, polling ``done`` could return the last run's
+outcome, which ``done`` and ``pass`` keep until the core takes the next
+start. A write to ``CONTROL.run`` instead ends with ``apb_pslverr`` from the
+start's write until ``BIST_STATUS`` shows that start's outcome.
 
 Registers
 ---------
@@ -703,10 +712,10 @@ release run R13.
 The pins keep release 2.0's edges, layers, order and rules, and move with
 the wider lanes. ``PARITY`` collects the parity events of the 16 SRAMs, lane
 ``l`` SRAM ``b`` at bit ``2l + b`` (Campion-CFR interface, sections APB
-registers and Where requests meet). After power-up or scan it reads 0 only
-if the core reset is asserted while the APB side is still in reset, so the
-chip should assert ``rst_n`` no later than ``apb_presetn``, or clear
-``PARITY`` and ``ERROR`` after both resets.
+registers and Where requests meet). After power-up or scan, ``PARITY`` and
+``ERROR`` read 0 when the chip asserts ``rst_n`` before it releases
+``apb_presetn``, whichever of the two falls first. If the APB reset ends
+first, software must clear both registers after the resets.
 
 The bumps of release 3.0 follow release 2.0's rules on the wider die.
 

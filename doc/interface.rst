@@ -378,6 +378,11 @@ reset, these three registers never return a value taken before that reset. An
 address that is not word aligned ends with ``apb_pslverr``, reads 0 and writes
 nothing.
 
+A write to a read-only register completes without ``apb_pslverr`` and has no
+effect, except that a core register still ends it with ``apb_pslverr`` while
+the APB side sees the core in reset (`Where requests meet`_). Bits outside
+the named fields read 0, and writes to them have no effect.
+
 From release 1.3, an access to a word-aligned address that no register uses
 (0x028, 0x02C, and 0x038 to 0xFFC) completes without ``apb_pslverr``, reads 0
 and writes nothing. Every other rule of this section is unchanged. In releases
@@ -407,8 +412,10 @@ nothing. In release 3.0 the address 0x028 holds ``PARITY``.
      - ``STATUS``
      - RO, core
      - n/a
-     - bit 0 ``run`` as the core holds it, bit 1 ``empty`` (no frame buffered or
-       in a pass), bit 2 ``bist_busy``, bits 8:4 frames buffered (0 to 16)
+     - bit 0 ``run`` as the core holds it, bit 1 ``empty``, bit 2
+       ``bist_busy``, bits 8:4 frames buffered (0 to 16). ``empty`` is 1 when
+       no slot is taken and no word was accepted in the cycle before. A frame
+       holds its slot from its first word to the end of its transmit pass
    * - 0x00C
      - ``ERROR``
      - RW1C
@@ -423,12 +430,16 @@ nothing. In release 3.0 the address 0x028 holds ``PARITY``.
      - ``CLIP_LEVEL``
      - RW
      - 7168
-     - bits 14:0, clip magnitude, a write below 1,024 stores 1,024
+     - bits 14:0, clip magnitude. A write stores bits 14:0 of the value
+       written, or 1,024 where they are below 1,024, so 0x8000 stores 1,024
+       and 0xFFFFFFFF stores 32,767
    * - 0x024
      - ``CLIP_ACTIVE``
      - RO, core
      - n/a
-     - bits 14:0, the clip level of the set the core holds for the next frame
+     - bits 14:0, the clip level of the set the core holds for the next
+       frame. After a core reset it reads 7168 until the settings sent again
+       have arrived
    * - 0x028
      - ``PARITY``
      - RW1C
@@ -445,12 +456,21 @@ nothing. In release 3.0 the address 0x028 holds ``PARITY``.
      - RO, core
      - n/a
      - bit 0 ``busy``, bit 1 ``done``, bit 2 ``pass``, bit 3 ``refused``,
-       bits 31:16 fail map, lane ``l`` SRAM ``b`` at bit ``16 + 2l + b``
+       bits 31:16 fail map, lane ``l`` SRAM ``b`` at bit ``16 + 2l + b``.
+       Reads 0 after a core reset. An accepted start sets ``busy`` and clears
+       ``done``, ``pass`` and ``refused``, and the fail map is replaced when
+       the run ends. A refused start sets ``refused`` and changes nothing
+       else
 
 Registers marked core are read through a status crossing that the core
-refreshes continuously, so a read returns a value at most about 10
-``apb_pclk`` cycles old. ``ERROR`` collects events sent from the core and is
-cleared by writing ones.
+refreshes continuously. A read returns the status that the core held at most
+9 ``apb_pclk`` cycles before the edge that ends the read's setup phase, while
+``clk`` runs at least three times as fast as ``apb_pclk``. ``ERROR`` collects
+events sent from the core and is cleared by writing ones. An event sets its
+bit at most 9 ``apb_pclk`` cycles and one ``clk`` cycle after the ``clk``
+edge at which the word that caused it is accepted, with the same clock ratio,
+and the bound covers an event that waits for the previous handshake of its
+bit.
 
 In release 3.0, ``PARITY`` collects the parity events of the 16 SRAMs in the
 same way. A read returns it and a write clears the bits written as ones. An event that lands in
@@ -471,7 +491,8 @@ Where requests meet
        transmit read, then the oldest write; a write waits at most 8 cycles
        and the write queue never overflows
    * - settings written while frames run
-     - the set is sent as a whole and taken at the next frame's search start;
+     - the set is sent as a whole, and its candidates and clip level are
+       taken at the next frame's search start;
        a frame uses one set from its search to its last output sample; writes
        during a transfer are sent in the next transfer, and the last value
        written wins
@@ -491,13 +512,17 @@ Where requests meet
      - accepted and discarded; ``ERROR.first_missing`` is set
    * - buffer full (16 slots taken)
      - ``sym_ready`` is low before word 0 of a new frame until a slot is freed;
-       words of an open frame are never refused for lack of a slot
+       words of an open frame are never refused for lack of a slot. While the
+       open frame awaits its last word, ``sym_ready`` can be low in alternate
+       cycles, and the word is accepted when it comes
    * - buffer empty
      - ``frm_start`` waits; the output pauses with ``out_valid`` low after the
        last frame's tail
    * - ``CONTROL.run`` cleared in mid-frame
      - the rest of the open frame is accepted, then ``sym_ready`` stays low;
-       buffered frames are all transmitted
+       buffered frames are all transmitted. While the open frame awaits its
+       last word, ``sym_ready`` can be low in alternate cycles, and the word
+       is accepted when it comes
    * - ``BIST_CONTROL.start`` with ``run`` high, or frames buffered
      - refused: ``BIST_STATUS.refused`` is set and stays set until the next
        accepted start
@@ -514,8 +539,14 @@ Where requests meet
        simulation that is the second ``apb_pclk`` edge after the third
        ``clk`` edge of the reset, at which the reset pipe's last register
        falls. An access that completes before then completes as at any
-       other time: a read returns the last snapshot taken before the reset,
-       and a ``BIST_CONTROL.start`` is kept and runs after the reset
+       other time, and a read returns the last snapshot taken before the
+       reset. A ``BIST_CONTROL.start`` that the core has not taken by the
+       fourth ``clk`` edge after ``rst_n`` falls is kept and runs after the
+       reset, where it is refused if ``CONTROL.run`` was 1 when it was
+       written. One that the core took before ``rst_n`` fell is ended by the
+       reset, while ``clk`` runs at most five times as fast as ``apb_pclk``.
+       One taken at the first to third edges is ended and can run again after
+       the reset
    * - access whose access phase falls in the ``apb_pclk`` cycle after the
        edge at which the APB side first sees the core in reset
      - from release 1.4, ``apb_pready`` is low for that cycle and the
@@ -553,6 +584,12 @@ Where requests meet
    * - ``apb_presetn`` low during a settings transfer
      - the core keeps either the old set or the set in flight, never a mix,
        and then takes the defaults
+   * - ``apb_presetn`` falling less than 3 ``apb_pclk`` cycles after a write
+       of ``BIST_CONTROL.start`` ends
+     - the start is lost, because the APB reset clears it before its set is
+       sent. Where the start waits behind a settings transfer under way, the
+       window is 8 ``apb_pclk`` cycles, while ``clk`` runs at least three
+       times as fast as ``apb_pclk``
    * - release 3.0: a parity event and a write of one to its ``PARITY`` bit
        at the same ``apb_pclk`` edge
      - the bit stays set; the write clears only what was set before that edge

@@ -297,7 +297,9 @@ Output
 ~~~~~~
 
 ``out_valid`` is high for the 320 cycles of each frame, ``out_first`` in its
-first cycle. Back-to-back frames leave with no gap. The output path is
+first cycle. Back-to-back frames leave with no gap. A frame that arrives with
+the output idle and no other frame buffered leaves with ``out_first`` 390
+cycles after the cycle in which its last word is accepted. The output path is
 clock-gated between frames once the last frame's tail has been flushed.
 
 From release 1.1 the output registers load zero in every cycle in which they
@@ -321,10 +323,14 @@ Settings
 ``CANDIDATE0`` to ``CANDIDATE3``, ``CLIP_LEVEL`` and ``CONTROL.run`` are written over
 APB and sent to the core as one set through a four-phase request and
 acknowledge handshake. The holding registers of the set have no reset, so an
-APB reset cannot change them while the core samples them. The core keeps the
-latest set it received and takes it at each frame's search start. The set
-then travels with that frame, to the chooser and later to the clipper, so one
-frame never sees two settings. The core applies the clip floor of 1,024 again
+APB reset cannot change them while the core samples them. The core holds a
+set with the written value at most 8 ``apb_pclk`` cycles and 3 ``clk`` cycles after the
+write ends, a transfer already under way included, while ``clk`` runs at
+least three times as fast as ``apb_pclk``. ``CONTROL.run`` acts on the
+distributor as soon as the core receives the set. The candidates and the
+clip level of the latest set are taken at each frame's search start and then
+travel with that frame, to the chooser and later to the clipper, so one frame
+never sees two settings. The core applies the clip floor of 1,024 again
 when it takes the set. A write below 1,024 to ``CLIP_LEVEL`` stores 1,024.
 
 Resets
@@ -351,7 +357,9 @@ after a granted read.
        ``BIST_STATUS`` with ``apb_pslverr``. Once the APB side sees the core
        out of reset, reads of ``STATUS``, ``CLIP_ACTIVE`` and ``BIST_STATUS``
        wait for the first status snapshot taken after the reset. The APB
-       settings survive and are sent to the core again. ``sym_ready`` rises
+       settings survive and are sent to the core again. The core can first
+       take a set that was in flight when ``rst_n`` fell, and then takes the
+       registers as they are. ``sym_ready`` rises
        only after the core has received a set since the reset ended. From
        release 1.1, ``out_valid`` is low and ``out_data`` zero from the fourth
        ``clk`` edge of the reset. The synchronizer asserts at once, and the
@@ -373,8 +381,9 @@ after a granted read.
        completes at an edge 3 ns or more after the pin's fall. In releases
        1.0 to 1.3 it falls at the first ``apb_pclk`` edge of the reset, which
        can still complete an access whose write the reset then discards. After
-       the reset ends the defaults are sent with a new handshake
-       and taken by the core at the next frame's search start. The output
+       the reset ends the defaults are sent with a new handshake, and the
+       core takes their candidates and clip level at the next frame's search
+       start. The output
        runs on. A set caught by the core during the reset is the old set or
        the new, never a mix.
 
@@ -454,7 +463,13 @@ all-one words:
 A failing read sets that SRAM's bit of ``bist_fail``. ``BIST_CONTROL.start``
 starts every lane, and is accepted only while ``CONTROL.run`` is low in the core
 and the frame buffer is empty. While BIST runs, ``sym_ready`` stays low and a
-write to ``CONTROL.run`` ends with ``apb_pslverr``.
+write to ``CONTROL.run`` ends with ``apb_pslverr``. A run takes 2,567 ``clk``
+cycles from the edge at which the core takes the start to ``done`` in the
+core, 2,560 of them for March C-. ``BIST_STATUS`` shows ``done`` at most 18
+``apb_pclk`` cycles and 2,568 ``clk`` cycles after the start's write ends,
+settings and status crossings included, while ``clk`` runs at least three
+times as fast as ``apb_pclk``. At 1.2 GHz and 250 MHz that is 2,655 ``clk``
+cycles.
 
 Clocks
 ------
@@ -644,10 +659,11 @@ are:
   long before the APB side leaves reset (at least 4 ``apb_pclk`` cycles), so
   events not yet delivered are dropped.
 
-``PARITY`` and ``ERROR`` therefore read 0 after power-up or after scan only if
-the core reset is asserted while the APB side is still in reset. Otherwise a
-bit can show that came from the state left by power-up or shift, and
-software must clear both registers after the resets.
+After power-up or scan, ``PARITY`` and ``ERROR`` read 0 when ``rst_n`` is
+asserted before ``apb_presetn`` is released, whichever of the two falls
+first. If the APB reset ends first, a bit can show that came from the state
+left by power-up or shift, and software must clear both registers after the
+resets.
 
 BIST, scan and reset
 ~~~~~~~~~~~~~~~~~~~~

@@ -611,10 +611,11 @@ RTL was written.
        1.5 ns of each other; the constraints bound each by 4 ns, so a
        0.1 ns and a 1.7 ns path within them give 4 cycles.
      - minor
-     - The plan states the condition and the paths' times in the routed top
-       (0.28 and 0.19 ns at SS).
-     - Bench run ``test=core_reset`` (status reads after the reset) at the
-       routed times; not simulated with the whole bound.
+     - The constraints bound both paths by 1 ns, and the plan derives the
+       3 cycles from that bound.
+     - ``make status-wait`` (both paths at the bound plus the clock skew
+       limit, 40 phases, in CI); its self-test fails at the 4 ns bound
+       with 6 cycles.
    * - DR-55
      - The testbench's ``core_down_access`` trial with ``CLIP_ACTIVE`` at
        offset 3 writes ``CLIP_LEVEL`` after its access and expects

@@ -408,22 +408,26 @@ flush. The wait after a core reset is bounded as follows:
   released (two stages of request synchronizer and the acknowledge
   flip-flop), and the holding register captures the status at the same edge.
 * Both the core's reset and the acknowledge cross to ``apb_pclk`` through
-  two-stage synchronizers. The 3 ``clk`` cycles (2.5 ns at 1.2 GHz) are shorter than an
+  two-stage synchronizers. The constraints bound each of the two paths by
+  1 ns from its launching edge, clock latency aside. The acknowledge leaves
+  3 ``clk`` cycles (2.5 ns at 1.2 GHz) after the reset, so it reaches its
+  synchronizer no earlier than the reset reaches its own, and the APB side
+  sees the core out of reset no later than it sees that acknowledge. The
+  refresh that the acknowledge brings is therefore taken.
+* The 3 ``clk`` cycles and the 1 ns bound together are shorter than an
   ``apb_pclk`` cycle, so the acknowledge is sampled at most one edge later
-  than the release. The refresh and the valid flag add one cycle, and a
-  synchronizer that resolves late can add one more. This holds while the
-  two crossing paths differ by less than the 1.5 ns that the 3 ``clk``
-  cycles leave of an ``apb_pclk`` cycle. The constraints bound each of them
-  by an ``apb_pclk`` period only. In release 2.0's routed top they take
-  0.28 ns (core reset) and 0.19 ns (acknowledge) at SS with the flow's
-  extraction, but a layout that used the whole bound could add one more
-  cycle.
+  than the reset. The refresh and the valid flag add one cycle, and a
+  synchronizer that resolves late can add one more.
 
 A status read therefore waits at most 3 ``apb_pclk`` cycles once the APB side
-sees the core out of reset. In general the bound is 2 cycles plus the number
-of ``apb_pclk`` edges that can fall within 3 ``clk`` cycles, so it holds as
-stated for any ``clk`` at least three times as fast as ``apb_pclk``. With both
-clocks at 100 MHz it would be 5.
+sees the core out of reset, with ``clk`` at 1.1 or 1.2 GHz and ``apb_pclk`` at
+250 MHz or slower. ``make status-wait`` simulates the status crossing and the
+APB registers with either path, or both, late by the constraints' largest
+bound plus the clock skew limit at each clock, over 40 phases of
+``apb_pclk``, and fails above 3 cycles. A path late by more than 3 ``clk``
+cycles against the other would let the first refresh arrive while the core
+is still seen in reset, and the read would then wait for a second handshake
+(6 cycles in that simulation at a 4 ns bound).
 
 Modes, scan, clock gating and BIST
 ----------------------------------

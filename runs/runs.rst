@@ -758,3 +758,13 @@ column are in this folder.
      - 
      - 
      - 
+   * - X1
+     - top
+     - make status-wait before and after the 1 ns bound on the core reset and the status acknowledge: 6 extra cycles of a status read after a core reset at the 4 ns bounds of bb24715, 2 at 1 ns (61efbb4), against the interface's 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - X1_status_wait.rst

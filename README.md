@@ -235,7 +235,8 @@ Other targets:
   (`SIGNOFF_ARGS=--record` or `--release`, or both, are passed on), and then
   the project's own checks (flat timing, targets and drop goal, cell counts
   and their goals, scan shift and reset on the final netlists, the reset runs
-  from random starts and the times from the reset pins with its self-test).
+  from random starts, the times from the reset pins with its self-test, and
+  the status wait with its self-test).
   It prints every verdict and fails if a level or the own checks failed or
   left no exit. The top's sign-off plants the project's fault patches
   (`tests/faults/`) in copies of the project, and each must fail its test
@@ -251,7 +252,15 @@ Other targets:
   failed.
 * `make reset-times` times the paths from `rst_n` and `apb_presetn` to the
   ready ports and the word register on the routed top with sign-off's
-  extraction, against the bounds of the func constraints.
+  extraction, against the bounds of the func constraints, and gives the
+  slack of the core reset and the status acknowledge against their 1 ns
+  bound.
+* `make status-wait` simulates the status crossing and the APB registers
+  with the core reset, the status acknowledge, or both, late by the largest
+  bound that the top's constraints give them plus the clock skew limit at
+  both clocks, and fails where a status read after a core reset waits more
+  than the interface's 3 `apb_pclk` cycles. `make status-wait-selftest`
+  must see it fail with the two bounds at 4 ns. Both run in CI.
 * `make views` writes the hand-off views of the lane and the top (routed
   DEF, GDS, LEF, Liberty in func mode at SS, TT and FF and in shift mode at
   SS and FF, netlist, SPEF per corner, and plain SDC per mode that needs no

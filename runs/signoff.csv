@@ -32,7 +32,7 @@ cfr_top,die_area_um2,112291
 cfr_top,excepted_endpoints,636
 cfr_top,exceptions,50
 cfr_top,hold_slack_ns,0.010038
-cfr_top,max_delays_ns,9.5
+cfr_top,max_delays_ns,10.5
 cfr_top,period_ns,0.83333
 cfr_top,power_mw,249.031
 cfr_top,setup_slack_ns,0.019668
@@ -46,7 +46,7 @@ cfr_top_parity,die_area_um2,114736
 cfr_top_parity,excepted_endpoints,764
 cfr_top_parity,exceptions,58
 cfr_top_parity,hold_slack_ns,0.009256
-cfr_top_parity,max_delays_ns,9.5
+cfr_top_parity,max_delays_ns,10.5
 cfr_top_parity,period_ns,0.83333
 cfr_top_parity,power_mw,249.568
 cfr_top_parity,setup_slack_ns,0.033631

@@ -387,9 +387,10 @@ registers):
 
 A start with ``run`` high or frames buffered is refused and sets
 ``BIST_STATUS.refused``. Step 1 takes both fields from one read, because
-``empty`` alone can be read before the core holds ``run`` low. A frame whose
-first word comes just before that can still have the start refused, hence
-the return in step 4. In step 3, polling ``done`` could return the last run's
+``empty`` alone can be read before the core holds ``run`` low. A start can
+still be refused, by a frame whose first word comes just before the core
+holds ``run`` low, or after a snapshot older than a recent write of ``run``
+1, so step 4 returns to step 1. In step 3, polling ``done`` could return the last run's
 outcome, which ``done`` and ``pass`` keep until the core takes the next
 start. A write to ``CONTROL.run`` instead ends with ``apb_pslverr`` from the
 start's write until ``BIST_STATUS`` shows that start's outcome.
@@ -754,7 +755,7 @@ Known weaknesses
   ``apb_pready`` with ``apb_presetn``; a word or an access within the bounds
   of the Releases section can still complete and is lost, and the source's
   or master's ready register can go metastable unless it is reset with the
-  pin (DR-43, DR-45). A stray start in about the last six cycles before a
+  pin (DR-43, DR-45). A stray start less than 10 ``apb_pclk`` cycles before a
   core reset can still leave ``ERROR.first_early`` clear.
 * The APB side sees a core reset up to about 20 ns late, and core register
   accesses completing before then return snapshots from before the reset or

@@ -464,13 +464,14 @@ nothing. In release 3.0 the address 0x028 holds ``PARITY``.
 
 Registers marked core are read through a status crossing that the core
 refreshes continuously. A read returns the status that the core held at most
-9 ``apb_pclk`` cycles before the edge that ends the read's setup phase, while
+10 ``apb_pclk`` cycles before the edge that ends the read's setup phase, while
 ``clk`` runs at least three times as fast as ``apb_pclk``. ``ERROR`` collects
 events sent from the core and is cleared by writing ones. An event sets its
-bit at most 9 ``apb_pclk`` cycles and one ``clk`` cycle after the ``clk``
+bit at most 10 ``apb_pclk`` cycles and one ``clk`` cycle after the ``clk``
 edge at which the word that caused it is accepted, with the same clock ratio,
 and the bound covers an event that waits for the previous handshake of its
-bit.
+bit. Bounds through a crossing in this document allow one cycle for a
+synchronizer that resolves late.
 
 In release 3.0, ``PARITY`` collects the parity events of the 16 SRAMs in the
 same way. A read returns it and a write clears the bits written as ones. An event that lands in
@@ -588,7 +589,7 @@ Where requests meet
        of ``BIST_CONTROL.start`` ends
      - the start is lost, because the APB reset clears it before its set is
        sent. Where the start waits behind a settings transfer under way, the
-       window is 8 ``apb_pclk`` cycles, while ``clk`` runs at least three
+       window is 9 ``apb_pclk`` cycles, while ``clk`` runs at least three
        times as fast as ``apb_pclk``
    * - release 3.0: a parity event and a write of one to its ``PARITY`` bit
        at the same ``apb_pclk`` edge

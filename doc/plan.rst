@@ -324,7 +324,7 @@ Settings
 APB and sent to the core as one set through a four-phase request and
 acknowledge handshake. The holding registers of the set have no reset, so an
 APB reset cannot change them while the core samples them. The core holds a
-set with the written value at most 8 ``apb_pclk`` cycles and 3 ``clk`` cycles after the
+set with the written value at most 9 ``apb_pclk`` cycles and 4 ``clk`` cycles after the
 write ends, a transfer already under way included, while ``clk`` runs at
 least three times as fast as ``apb_pclk``. ``CONTROL.run`` acts on the
 distributor as soon as the core receives the set. The candidates and the
@@ -370,9 +370,10 @@ after a granted read.
        pin's fall allows (Campion-CFR interface, Ports in reset). In
        releases 1.0 to 1.3 it falls at the same fourth edge, so words
        accepted up to that edge, the last of them at the edge at which the
-       distributor takes its reset, are lost with the rest of the frame. An ``ERROR`` event from about the last 6
-       ``clk`` cycles before the reset can be lost with the event crossing
-       that the reset clears.
+       distributor takes its reset, are lost with the rest of the frame. An ``ERROR`` event less than 10
+       ``apb_pclk`` cycles before ``rst_n`` falls can be lost with the event
+       crossing that the reset clears, since it can wait there behind the
+       previous handshake of its bit.
    * - ``apb_presetn``
      - 4 ``apb_pclk`` cycles
      - Returns the APB registers to their defaults and holds ``apb_pready``
@@ -469,10 +470,10 @@ starts every lane, and is accepted only while ``CONTROL.run`` is low in the core
 and the frame buffer is empty. While BIST runs, ``sym_ready`` stays low and a
 write to ``CONTROL.run`` ends with ``apb_pslverr``. A run takes 2,567 ``clk``
 cycles from the edge at which the core takes the start to ``done`` in the
-core, 2,560 of them for March C-. ``BIST_STATUS`` shows ``done`` at most 18
-``apb_pclk`` cycles and 2,568 ``clk`` cycles after the start's write ends,
+core, 2,560 of them for March C-. ``BIST_STATUS`` shows ``done`` at most 19
+``apb_pclk`` cycles and 2,571 ``clk`` cycles after the start's write ends,
 settings and status crossings included, while ``clk`` runs at least three
-times as fast as ``apb_pclk``. At 1.2 GHz and 250 MHz that is 2,655 ``clk``
+times as fast as ``apb_pclk``. At 1.2 GHz and 250 MHz that is 2,663 ``clk``
 cycles.
 
 Clocks

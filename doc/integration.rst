@@ -8,10 +8,14 @@ symbol source feeds each slice from the west, and the slice combiner sits in
 the slice's notch and takes its output there. These notes give what the chip
 needs from a slice and what a slice needs from the chip. Figures name the run
 that made them. They describe release 2.0, the 1.2 GHz grade, whose release
-run is R12 (its layouts are those of the earlier run R10, byte for byte); release 1.4's figures are those of its run R9, release 1.3's and
+run is R15. Its lane's layout is that of the earlier runs R10 and R12, and
+its top's is new in R15, whose constraints bound the core reset and the
+status acknowledge on their way to ``apb_pclk`` by 1 ns (Campion-CFR
+specification, section Resets). Views, tables and workload power come from
+run R14's build, whose final DEFs R15 repeats byte for byte. Release 1.4's figures are those of its run R9, release 1.3's and
 1.2's those of release 1.3's run R8, and release 1.1's those of its release
 run R6. Release 3.0, the derivative with parity SRAMs, has a section of its
-own, whose figures are those of its release run R13.
+own, whose figures are those of release run R15 as well.
 
 Releases
 --------
@@ -125,16 +129,16 @@ the chip sees change:
   ``rst_n`` to the source's register 1.67 ns (two periods) with the source's
   455 ps, to the word register 0.83 ns, ``apb_presetn`` to the master's
   register 3 ns as before. Inside the slice the paths take
-  415.1 ps to ``sym_ready``, 512.3 ps to the word register and 308.9 ps
-  from ``apb_presetn`` to ``apb_pready`` at SS, and 211.6, 256.1 and
-  170.8 ps at FF (run R12, ``make reset-times``).
+  429.9 ps to ``sym_ready``, 547.2 ps to the word register and 196.2 ps
+  from ``apb_presetn`` to ``apb_pready`` at SS, and 231.4, 286.6 and
+  107.5 ps at FF (run R15, ``make reset-times``).
 * ``rst_n`` must still be held for 40 ``clk`` cycles, now 33.3 ns; the
   specification's lengths are in cycles and still cover every synchronizer,
   pipe and handshake (Campion-CFR specification, section Resets).
-* Virus power is 249.0 mW for the slice (25.5 mW a
+* Virus power is 248.5 mW for the slice (25.4 mW a
   lane), against 232.6 mW at 1.1 GHz (run R9), and the sustained workload
-  draws 233.9 mW (run R12, ``make workload-power``); the drop at 1.25 times virus power is 2.156%
-  (run R12).
+  draws 233.2 mW (``make workload-power`` on R14's build); the drop at 1.25
+  times virus power is 2.191% (run R15).
 * The views are new: Liberty, LEF, netlist, SPEF and SDC of both levels
   (``make views``), at 833.33 ps. The top's outline, pins, pin order and
   bumps are release 1.2's; the lanes keep their outline and have a new
@@ -231,8 +235,8 @@ sinks with that delay, as the slice does with its lanes.
 Skew is measured as the Campion-CFR specification, section Clocks, defines
 it, by flat timing through the hierarchy. The clock tree's own latency report
 is not the measure. On release 2.0's layout the worst pair is
-19.1 ps at SS and 14.9 ps at FF, against the limit of
-100 ps (run R12; release 1.2 had 15.7 and 16.3 ps, run R7).
+16.5 ps at SS and 10.9 ps at FF, against the limit of
+100 ps (run R15; release 1.2 had 15.7 and 16.3 ps, run R7).
 
 Both resets are active low, asserted asynchronously and released through
 two-stage synchronizers inside the slice. Each may be asserted alone. What
@@ -256,7 +260,7 @@ Slack
 -----
 
 The slice meets setup and hold at every corner in both modes at 833.33 ps
-(release run R12). Flat timing (``make flat-timing``) links every lane as
+(release run R15). Flat timing (``make flat-timing``) links every lane as
 its own netlist and parasitics. The sign-off command times the lanes by
 their Liberty views.
 
@@ -264,27 +268,27 @@ their Liberty views.
    :header-rows: 1
 
    * - slack
-     - flat timing, R12
-     - sign-off, R12
+     - flat timing, R15
+     - sign-off, R15
      - release 1.4 at 909.09 ps, flat and sign-off (R9)
    * - setup at SS
-     - +16.31 ps
-     - +19.7 ps
+     - +17.60 ps
+     - +29.5 ps
      - +16.21 ps, +26.3 ps
    * - hold at SS
-     - +27.40 ps
-     - +27.1 ps
+     - +27.31 ps
+     - +26.5 ps
      - +27.16 ps, +27.1 ps (R7)
    * - hold at FF
-     - +9.00 ps
-     - +10.0 ps
+     - +9.06 ps
+     - +8.9 ps
      - +10.26 ps, +10.1 ps
 
-The worst flat setup path of run R10 runs from lane 1's transmit slot shift
-over the spine into the top's transmit sum (+16.31 ps). The next ones end
-inside the lanes, in each lane's transmit slot shift (+17.60 ps), which the
-top's sign-off sees only through the lane's views. The worst hold path at FF
-is a peak tracker's two-cell path from ``square`` to ``larger`` (+9.00 ps).
+The worst flat setup paths of run R15 end inside the lanes, in each lane's
+transmit slot shift (+17.60 ps), which the top's sign-off sees only through
+the lane's views. Across the lanes' boundary the worst is lane 7's transmit
+slot shift over the spine into the top's transmit sum (+29.38 ps). The worst
+hold path at FF is in the clipper's delay line (+9.06 ps).
 
 Port timing
 -----------
@@ -318,7 +322,7 @@ sooner than its budget before the next one. Every port is driven by a
      - 4 ns
 
 The mean clock arrival that the budgets count from, by the sign-off report
-of run R12, is the same in both modes (release 1.2 to 1.4: 348.3 ps and
+of run R15, is the same in both modes (release 1.2 to 1.4: 348.3 ps and
 198.3 ps at SS, run R7).
 
 .. list-table::
@@ -329,28 +333,28 @@ of run R12, is the same in both modes (release 1.2 to 1.4: 348.3 ps and
      - TT
      - FF
    * - ``clk``
-     - 368.8 ps
-     - 270.1 ps
-     - 215.8 ps
+     - 375.2 ps
+     - 274.4 ps
+     - 218.7 ps
    * - ``apb_pclk``
-     - 215.8 ps
-     - 158.9 ps
-     - 127.8 ps
+     - 214.9 ps
+     - 156.5 ps
+     - 124.4 ps
 
 The chip times the slice with its Liberty views, which are written in func
-mode. The table below is generated from release 2.0's views of R12
-(``make integration-tables``) and gives the worst of each port group at the
+mode. The table below is generated from release 2.0's views of R14, whose
+layouts R15 repeats (``make integration-tables``) and gives the worst of each port group at the
 slice's pins, with no input slew and 5 fF on each output. It counts from the
 edge at the slice's clock pin, so the clock tree rows are the insertion delay
 that the chip's tree must balance. The resets' figures stand for their bound
 on the assertion, not for a register's setup. From release 1.4 the views
 also carry arcs through gates alone from ``rst_n`` to ``sym_ready`` and from
 ``apb_presetn`` to ``apb_pready``. Against release 1.4's views (R9), the
-``clk`` tree is 12.7 ps longer at SS (366.7 ps latest), the APB inputs' setup
-figure fell from 809.1 to 608.7 ps and ``rst_n``'s from 293.5 to 148.1 ps,
-and ``sym_ready``'s latest clock to output from 576.6 to 528.8 ps, since the
+``clk`` tree is 21.3 ps longer at SS (375.3 ps latest), the APB inputs' setup
+figure fell from 809.1 to 602.6 ps and ``rst_n``'s from 293.5 to 180.9 ps,
+and ``sym_ready``'s latest clock to output from 576.6 to 527.3 ps, since the
 gates that release 1.4 joined from spare cells are now synthesized with the
-rest; the APB outputs' latest rose from 674.8 to 739.7 ps, within their
+rest; the APB outputs' latest rose from 674.8 to 798.5 ps, within their
 budget.
 
 .. csv-table::
@@ -415,23 +419,23 @@ gives, so every figure is an estimate.
    :header-rows: 1
 
    * - part
-     - virus (``+test=virus``), release 2.0 at 1.2 GHz (R12)
-     - sustained workload (``+test=workload``), release 2.0 (run R12, ``make workload-power``)
+     - virus (``+test=virus``), release 2.0 at 1.2 GHz (R15)
+     - sustained workload (``+test=workload``), release 2.0 (``make workload-power`` on R14's build)
      - virus, release 1.4 (R9)
      - virus, release 1.3 (R8)
      - sustained workload (``+test=workload``), release 1.3 (P2)
      - virus, release 1.2 (R8)
      - virus, release 1.1 (R6)
    * - lane, each
-     - 25.5 mW
-     - 24.6 mW
+     - 25.4 mW
+     - 24.5 mW
      - 23.9 mW
      - 23.9 mW
      - 23.1 mW
      - 23.9 mW
      - 28.9 mW
    * - top without the lanes
-     - 45.1 mW
+     - 45.2 mW
      - 37.5 mW
      - 41.4 mW
      - 41.4 mW
@@ -439,8 +443,8 @@ gives, so every figure is an estimate.
      - 41.5 mW
      - 43.9 mW
    * - slice
-     - 249.0 mW
-     - 233.9 mW
+     - 248.5 mW
+     - 233.2 mW
      - 232.6 mW
      - 232.6 mW
      - 219.0 mW
@@ -450,9 +454,9 @@ gives, so every figure is an estimate.
 Release 2.0 draws 7.1% more than release 1.4 at 9.1% more clock: the lane
 without its SRAMs' added 8 mW rose by 10.0% and the top without the lanes by
 9.0% (run R10, whose layouts R12 repeats byte for byte, by kind in its
-record). On the sustained workload release 2.0 draws 233.9 mW, 6.8% more
-than release 1.3 (run R12, ``make workload-power``, and the same figures in
-run P3 on R10's layouts); most of the virus's excess over the workload is
+record). On the sustained workload release 2.0 draws 233.2 mW, 6.5% more
+than release 1.3 (``make workload-power`` on R14's build; 233.9 mW on R10's
+layouts, run P3); most of the virus's excess over the workload is
 in the top's clipper and comb. The lane's saving against release 1.1 is its SRAM
 clock gates, and the top's is the crosstalk buffers that its repair no
 longer adds. Run P1 gives
@@ -476,7 +480,7 @@ the chip's. Inside the slice the budget is shared as below.
 
    * - level
      - share at virus power
-     - release 2.0 (R12)
+     - release 2.0 (R15)
      - release 1.2 (R7)
      - release 1.1 (R6)
    * - lane
@@ -486,18 +490,18 @@ the chip's. Inside the slice the budget is shared as below.
      - 0.689%
    * - top
      - 1.6%
-     - 1.287% (9.01 mV) on VDD, 0.837% (5.86 mV) on VSS
+     - 1.315% (9.20 mV) on VDD, 1.006% (7.04 mV) on VSS
      - 1.184% (8.29 mV) on VDD, 0.839% (5.88 mV) on VSS
      - 1.262% on VDD, 0.963% on VSS
    * - slice at 1.25 times virus power
      - 3%
-     - 2.156%
+     - 2.191%
      - 2.024%
      - 2.439%
 
 The top's worst VDD point is a clock buffer at the hub's north-east corner,
 under the notch's east end, which is the farthest point from a VDD bump
-(R10 and R12: ``clkbuf_leaf_118__2964_`` at (417.8, 163.4) um). Release 1.4's
+(R15: ``clkbuf_leaf_104__2964_`` at (415.6, 169.8) um). Release 1.4's
 drop at 1.25 times virus power was 2.018% (R9).
 
 Supply and bumps
@@ -608,48 +612,27 @@ views, and each is refused under the item it breaks:
 * func constraints with a ``source`` of the sign-off SDC library, which the session
   refuses as well
 
-The views of release 2.0 were written and checked on the release run R12's
-checkout, at its commit 85c2280, right after the run; no layout stage ran
-again. Every item of the lane's views passed, and every item of the top's
-but two. The func views agreed with the routed databases within 1.86 ps at
-SS, TT and FF at both levels, and the lane's shift views too. In the top's
-shift views five hold figures, of ``test_mode`` and ``apb_presetn`` against
-``apb_pclk``, are larger than the routed database's own timing, over the
-check's 2 ps, so ``views-check`` fails on them (listed in
-``signoff/pending``). Each view asks for more hold than the database, so a
-chip timed with the view is not led to pass a miss. The cause is the model
+The views of release 2.0 were written and checked on run R14's build, whose
+final DEFs R15 repeats byte for byte, from its checkout at commit 61efbb4;
+no layout stage ran again. Every item of the lane's views passed, and every
+item of the top's but two. The func views agreed with the routed databases
+within 1.79 ps at SS, TT and FF at both levels, and the lane's shift views
+too. In the top's shift views three hold figures at SS, up to 4.55 ps
+(``test_mode`` hold fall against ``apb_pclk``, view -140.85 ps, database
+-145.40 ps), and two at FF, up to 2.03 ps, are larger than the routed
+database's own timing, over the check's 2 ps, so ``views-check`` fails on
+them (listed in ``signoff/pending``). Each view asks for more hold than the
+database, so a chip timed with the view is not led to pass a miss. On
+release 2.0's earlier layout the same kind of figures came from the model
 writer's joint-input timing, which it applies to every early path through
 one AO21 gate ahead of the APB side's BIST registers, where the database's
-timer applies none (run V1). The project's view script cannot set it right,
-and turning it off would make the views optimistic elsewhere by up to
-24 ps. The arcs of the top's shift views are pessimistic by these amounts
-(run V1, the same views as R12's):
-
-.. list-table::
-   :header-rows: 1
-
-   * - arc against ``apb_pclk``
-     - SS
-     - FF
-   * - ``test_mode`` hold fall
-     - 4.62 ps
-     - 2.05 ps
-   * - ``apb_presetn`` hold fall
-     - 4.62 ps
-     - 2.06 ps
-   * - ``test_mode`` hold rise
-     - 3.20 ps
-     - 1.58 ps
-   * - ``test_mode`` and ``apb_presetn`` setup
-     - 0.17 to 0.31 ps
-     - 0.09 to 0.14 ps
-   * - ``apb_paddr`` hold, seven bits
-     - 0.10 to 0.11 ps
-     - under 0.05 ps
+timer applies none (run V1); the project's view script cannot set it right,
+and turning it off made the views optimistic elsewhere by up to 24 ps. The
+gate on R15's layout has not been traced again.
 
 The plain constraints gave the project's port timing within 0.01 ps at SS
 and at FF. Against the project's constraints with the reconvergence credit,
-they leave the top's outputs at most 37.4 ps less slack at SS and 30.6 ps at
+they leave the top's outputs at most 36.5 ps less slack at SS and 21.9 ps at
 FF. No shape of the top's LEF or GDS lies in the notch. Release 1.4's views
 (run R9) passed every item.
 
@@ -664,8 +647,14 @@ name, and release 2.0 remains the product that meets them. Its levels are
 ``cfr_lane_parity``, placed eight times as ``u_lane0`` to ``u_lane7``, and
 ``cfr_top_parity``. Ports, port budgets, clocks, modes, frame rate and
 output are release 2.0's, and for any input without a corrupted SRAM bit its
-output equals release 2.0's bit for bit. Its figures are those of its
-release run R13.
+output equals release 2.0's bit for bit. Its release run is R15: setup
++28.99 ps (lane) and +30.20 ps (top) at SS, hold +12.81 and +9.97 ps at FF,
+flat timing +22.11 ps setup at SS and +10.08 ps hold at FF, virus power
+250.1 mW for the slice (25.56 mW a lane), sustained workload 235.1 mW
+(``make PARITY=1 workload-power`` on R15's build), and a drop of 2.079% at
+1.25 times virus power. ``rst_n`` reaches ``sym_ready`` in 457.1 ps and the
+word register in 526.5 ps, and ``apb_presetn`` reaches ``apb_pready`` in
+194.8 ps at SS (``make PARITY=1 reset-times``).
 
 .. list-table::
    :header-rows: 1
@@ -720,6 +709,16 @@ first, software must clear both registers after the resets.
 
 The bumps of release 3.0 follow release 2.0's rules on the wider die.
 
+Release 3.0's port figures below are generated like release 2.0's (Port
+timing), from its views of run R14, whose layouts R15 repeats byte for
+byte. Its views pass every item but the top's shift views, which carry the
+same kind of pessimistic hold figures as release 2.0's (three at SS up to
+4.55 ps, two at FF up to 2.02 ps, ``test_mode``).
+
+.. csv-table::
+   :file: port_timing_parity.csv
+   :header-rows: 2
+
 Known weaknesses
 ----------------
 
@@ -728,13 +727,13 @@ Known weaknesses
 * ``ID`` reads 0x43465232 in releases 1.3, 1.4 and 2.0, so software cannot
   tell the 1.2 GHz grade from release 1.4 by ``ID``.
 * Eight mutants of release 2.0's draw survive, four at each level (28 of
-  30 and 18 of 20 in control at both, run R12). No input sequence we found
+  30 and 18 of 20 in control at both, run R15). No input sequence we found
   tells them apart at the ports; the design review argues each (DR-15,
   DR-16, DR-56 to DR-59, run K1).
 * The lane's equivalence check in CI pairs registers freely, not one to one,
   and leaves the scan outputs out.
-* Hold at FF is the thinnest margin, +9.00 ps in flat timing and +10.0 ps
-  by the sign-off command (run R12).
+* Hold at FF is the thinnest margin, +9.06 ps in flat timing and +8.9 ps
+  by the sign-off command (run R15).
 * Sign-off has no crosstalk or noise analysis, and the long nets carry no
   buffers against coupling (Releases).
 * The drop analysis loads each lane supply pin at the middle of its M6 shape,
@@ -742,11 +741,12 @@ Known weaknesses
   top's figures at the lanes' pins are conservative.
 * The plain hand-off constraints give each port budget as a figure for the
   routed tree at SS or FF, without the reconvergence credit at the outputs,
-  so they leave the outputs up to 37.4 ps less margin than the project's
-  constraints (the top at SS, R12).
-* Five hold figures of the top's shift views are up to 4.62 ps more
-  pessimistic than the routed database's timing, through the model
-  writer's joint-input timing (Hand-off views, run V1).
+  so they leave the outputs up to 36.5 ps less margin than the project's
+  constraints (the top at SS, views of R14's build).
+* Three hold figures of the top's shift views at SS and two at FF are up
+  to 4.55 ps more pessimistic than the routed database's timing, in both
+  products (Hand-off views); on the earlier layout of run V1 the cause was
+  the model writer's joint-input timing.
 * The zero outside frames needs a core reset with ``clk`` running after
   power-up and after scan shift (Releases).
 * The three SPEF files of each level are one extraction, so the wires'

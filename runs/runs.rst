@@ -768,3 +768,33 @@ column are in this folder.
      - 
      - 
      - X1_status_wait.rst
+   * - C11
+     - CI
+     - .ci/run with an empty HOME on a clean clone of ad8c66e, both products side by side, at the lowest priority beside R14: exit 0 in 37 min 34 s, status-wait and its self-test passing in both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - R14
+     - lane, top, lane_parity, top_parity
+     - make -j 2 signoff SIGNOFF_ARGS=--release on a clean clone of 61efbb4 (1 ns crossing bound): SIGNOFF PASS cfr_lane, cfr_top fails only record (max_delays_ns 10.5 against 9.5); stopped in release 3.0's part once its top was routed; its build then gave the record rows, views, tables and workload power
+     - +29.49 (top)
+     - 0
+     - +8.91 (top)
+     - 
+     - 0
+     - 112,291 (top die)
+     - R15_release.rst
+   * - R15
+     - lane, top, lane_parity, top_parity
+     - make -j 2 signoff SIGNOFF_ARGS=--release on a clean clone of 50a1fd2: SIGNOFF PASS at all four levels, own checks pass in both products (status wait included); final DEFs equal R14's
+     - +29.49 / +30.20 (tops)
+     - 0
+     - +8.91 / +9.97 (tops)
+     - 
+     - 0
+     - 112,291 / 114,736 (top dies)
+     - R15_release.rst

@@ -20,10 +20,10 @@ release 2.0 remains the product that meets them (design review DR-64).
 
 ![Routed slice: eight lanes in two rows, spine and hub, the northeast notch empty](runs/cfr_top_layout.png)
 
-The picture is the routed top of release 2.0 (run R12) with the M8 and M9
+The picture is the routed top of release 2.0 (run R15) with the M8 and M9
 mesh, their vias and the outline layers hidden (GDS layers 80, 85, 90, 100
 and 235), drawn by `scripts/layout_picture.py`. Release 3.0's routed top of
-run R13, drawn the same way, is `runs/cfr_top_parity_layout.png`.
+run R15, drawn the same way, is `runs/cfr_top_parity_layout.png`.
 
 ## Status
 
@@ -34,82 +34,50 @@ below). `make signoff`, `make views` and `make views-check` build both, and
 `PARITY=1` on make's command line picks release 3.0 alone
 (`flow/products.mk`).
 
-**Release 3.0 is not yet signed off.** Run R13 (`make -j 2 signoff
-SIGNOFF_ARGS=--release` on a clean clone of 4d92101, empty `build/`) gave
-SIGNOFF PASS for `cfr_lane` and `cfr_top` with every own check passing,
-the top's final DEF equal to R12's byte for byte and the lane's equal but
-for the SRAM instances that the wrapper's generate block renames (DR-67).
-For release 3.0 it gave SIGNOFF FAIL at both levels on the `record` check
-alone, because `runs/signoff.csv` had no rows for the new levels (and the
-top's `levels` check with it); every other check of `cfr_lane_parity`
-(29) and `cfr_top_parity` (29) passed. Its own checks lost the lane's drop
-figure to a second lane run started beside them, and the lane's cell count
-missed release 2.0's goal (27,279 against 27,180), since release 3.0 had
-no goal of its own; it now has one by release 2.0's rule (at most 5% over
-release 2.0, 27,828 and 54,513). The record rows are now committed
-(`runs/R13_release_3_0.rst`). On R13's build, `cfr_lane_parity` then passed
-a full sign-off run with its rows (SIGNOFF PASS, 30 passed), and the own
-checks that had failed passed (drop 1.25 x (0.355 + 1.334) = 2.111%, cells
-within release 3.0's goals). A clean release run of both products with the
-rows is the next step, and stays open (`signoff/pending`).
-
-```
-cfr_lane_parity: 29 passed; failed: record        setup +28.99 ps SS, hold +12.81 ps FF, 25.56 mW, drop 0.355%
-cfr_top_parity:  29 passed; failed: levels, record setup +33.63 ps SS, hold +9.26 ps FF, 249.57 mW, drop 1.334%
-PASS  cfr_top_parity func SS setup 25.11 ps, skew 29.9 ps; func FF hold 9.92 ps, skew 18.6 ps (flat, 16 fakeram7_256x34 derated)
-PASS  utilization: lane 54.16% at the floorplan; slvt/lane 18.5%, slvt/top 12.1%
-PASS  cfr_top_parity: 52,389 placed cells; cfr_lane_parity: 27,279 (over release 2.0's 27,180)
-rst_n to sym_ready 420.9 ps, to the word register 457.4 ps, apb_presetn to apb_pready 178.5 ps (SS)
-reset tests from random starts: 21 of 21 pass
-```
-
-The rest of this section is release 2.0's record from R12. Releases 1.3's and 1.4's changes are folded into the
-sources, and the ECO stages and their configurations are gone from main.
-
-**Release 2.0 is signed off by run R12**: `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of 85c2280 with an empty `build/`
-(58 minutes), SIGNOFF PASS at both levels with every own check
-passing:
+**Both products are signed off by run R15**: `make -j 2 signoff
+SIGNOFF_ARGS=--release` on a clean clone of 50a1fd2 with an empty `build/`
+(2 h 31 min), SIGNOFF PASS at all four levels with every own check passing
+(`runs/R15_release.rst`):
 
 ```
 SIGNOFF PASS cfr_lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 SIGNOFF PASS cfr_top: 31 passed; not applicable: frozen, antenna, rebuilt
-cfr_lane goals: die_area_um2 8442.9 (at most 8450), period_ns 0.83333 (at most 0.83334), power_mw 25.486 (at most 28)
-cfr_top goals: bench_frame_cycles 320 (at most 320), die_area_um2 1.1229e+05 (at most 1.123e+05), period_ns 0.83333 (at most 0.83334), power_mw 249.03 (at most 264.5)
-cfr_lane: sign-off exit 0
-cfr_top: sign-off exit 0
-own checks: exit 0
+SIGNOFF PASS cfr_lane_parity: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+SIGNOFF PASS cfr_top_parity: 31 passed; not applicable: frozen, antenna, rebuilt
+own checks: exit 0 (both products)
+PASS  cfr_top func SS setup 17.60 ps, skew 16.5 ps; func FF hold 9.06 ps, skew 10.9 ps (flat)
+PASS  cfr_top_parity func SS setup 22.11 ps, skew 29.9 ps; func FF hold 10.08 ps, skew 17.4 ps (flat, 16 fakeram7_256x34 derated)
+PASS  ir/total: 1.25 x (0.438 + 1.315) = 2.191%; release 3.0 1.25 x (0.355 + 1.309) = 2.079% (at most 3.0%, goal 2.44%)
+PASS  slvt/lane 24.5%, slvt/top 15.6%; release 3.0 18.5%, 13.2% (at most 28%)
+PASS  cfr_lane 26,503 and cfr_top 51,959 placed cells; cfr_lane_parity 27,279 and cfr_top_parity 52,496 (within their goals)
+PASS  status wait after a core reset: worst 2 extra apb_pclk cycles at the 1 ns bound (limit 3); self-test refused the 4 ns bound (6)
+core_reset crossing at slow: slack 851.1 ps; status_acknowledge crossing at slow: slack 843.4 ps (release 3.0: 877.2, 842.9)
+reset tests from random starts: 21 of 21 pass in each product
+views-check (on R14's build, the same layouts): lanes pass; both tops fail on pessimistic hold figures of their shift views (signoff/pending)
 ```
 
-Every bench run passes at 833.33 ps at both levels, on the RTL and on both
-netlists from every start. The testbench's `core_down_access` trial, which
-failed release 2.0's earlier runs R10 and R11 on its own set-up check, now
-holds `rst_n` until it has read the pin after its last access, at any clock
-period and never under the specification's 40 cycles (design review DR-55,
-run B1). Its checks still fail on release 1.3's RTL at 833.33 and
-909.09 ps, and five deliberate faults show the reset checks that had never
-failed failing (run F2). The project's own checks in R12:
+R15 is the first release run with the top's constraints bounding the core
+reset and the status acknowledge by 1 ns on their way to `apb_pclk`, so
+that a status read after a core reset waits at most the interface's 3
+`apb_pclk` cycles at every legal layout (run X1). The lanes' layouts are
+those of R12 and R13, and the tops' are new: with only those two bounds
+changed, the top's repair took another course (setup +29.5 ps at SS and
+hold +8.9 ps at FF at release 2.0's top, against R12's +19.7 and +10.0 ps),
+which we have not traced. The first run of the change, R14 on 61efbb4,
+failed only the record check of `cfr_top` (`max_delays_ns` 10.5 against the
+recorded 9.5, the 1 ns bound being a new value); the rows of both tops were
+renewed by `--record --only exceptions` on its build. R15's final DEFs of
+all four levels equal R14's byte for byte, so the views, integration tables
+and release 2.0's workload power made on R14's build hold for R15.
 
-```
-PASS  cfr_top func SS setup 16.31 ps, skew 19.1 ps; func FF hold 9.00 ps, skew 14.9 ps (flat)
-PASS  utilization: lane 54.42% at the floorplan (target 54 +- 0.5)
-PASS  slvt/lane 24.5%, slvt/top 12.5% (at most 28%)
-PASS  ir/total: 1.25 x (0.438 + 1.287) = 2.156% (at most 3.0%, goal 2.44%)
-PASS  cfr_lane: 26,503 placed cells (at most 27,180); cfr_top: 51,918 (at most 53,370)
-PASS  scan shift: 37 chains; reset: every control output is known after reset
-rst_n to sym_ready 415.1 ps, to the word register 512.3 ps, apb_presetn to apb_pready 308.9 ps (SS)
-reset tests from random starts: 21 of 21 pass
-views-check (run afterwards): lane passes; top fails on five hold figures of its shift views (run V1)
-```
-
-R12's layouts are R10's: RTL, constraints and the layout's scripts and
-settings are those of 3bc6799, and R12's final DEFs equal R10's byte for
-byte and its GDS by layout comparison, so R10's records of the databases
-hold for R12 (`runs/R12_release_2_0.rst`). Run M1 measured release
-1.4's RTL at the new period before any change, found timing met at both
-levels and the lane's synthesis over the SLVT share; the RTL is release
-1.4's, and the lane's synthesis aims at 1.09 times the period, so that it
-holds its frozen outline at 54% utilization (runs W1 to W3).
+Release 2.0 was first signed off by run R12 on 85c2280, whose layouts are
+R10's (`runs/R12_release_2_0.rst`). Run M1 measured release 1.4's RTL at
+the new period before any change, found timing met at both levels and the
+lane's synthesis over the SLVT share; the RTL is release 1.4's, and the
+lane's synthesis aims at 1.09 times the period, so that it holds its frozen
+outline at 54% utilization (runs W1 to W3). Release 3.0's first release run
+R13 failed only its record check for want of record rows
+(`runs/R13_release_3_0.rst`).
 
 ### Releases
 
@@ -120,8 +88,8 @@ holds its frozen outline at 54% utilization (runs W1 to W3).
 | 1.2 | 1.1 GHz | cca5447 | R7 | new implementation for power and cells, spare cells |
 | 1.3 | 1.1 GHz | 2da2f26 | R8 | 1.2 with a metal-only ECO of the top on its spare cells: ID, reserved addresses, stray frame starts |
 | 1.4 | 1.1 GHz | 9b06c76 | R9 | 1.3 with a second metal-only ECO of the top: no port completes a transfer while the logic behind it is in reset |
-| 2.0 | 1.2 GHz | 85c2280 | R12 | release 1.4's function at 833.33 ps on a new layout of both levels; same ports, outline, pins and bumps |
-| 3.0 | 1.2 GHz | not yet signed off | R13 (2.0 passed again, 3.0 failed only its record check) | derivative with parity SRAMs (fakeram7_256x34), `PARITY` register and ID 0x43465250; lane and top outlines derived again |
+| 2.0 | 1.2 GHz | 50a1fd2 (first 85c2280, R12) | R15 | release 1.4's function at 833.33 ps on a new layout of both levels; same ports, outline, pins and bumps; from R15 the core reset and the status acknowledge are bounded by 1 ns, with a new top layout |
+| 3.0 | 1.2 GHz | 50a1fd2 | R15 (R13 failed only its record check) | derivative with parity SRAMs (fakeram7_256x34), `PARITY` register and ID 0x43465250; lane and top outlines derived again |
 
 A release is rebuilt from its commit: clone the repository, `git checkout`
 the commit, link `build/` to an empty folder, and run `make signoff
@@ -132,37 +100,35 @@ commit only.
 
 ## Targets and results
 
-Figures of release 2.0 are from the release run R12 and its own checks
-unless a row names another run; those of release 1.4 from its release run R9,
-and those of release 3.0 from run R13, which did not sign it off (see
-Status).
-Records of the runs are in `runs/` (`runs/R12_release_2_0.rst`).
+Figures of releases 2.0 and 3.0 are from the release run R15 and its own
+checks unless a row names another run; those of release 1.4 from its
+release run R9. Records of the runs are in `runs/` (`runs/R15_release.rst`).
 
-| target | required | lane 2.0 | top 2.0 | release 1.4 (R9): lane, top | release 3.0 (R13): lane, top |
+| target | required | lane 2.0 | top 2.0 | release 1.4 (R9): lane, top | release 3.0 (R15): lane, top |
 |---|---|---|---|---|---|
-| clock | 1.2 GHz (833.33 ps) in release 2.0, 1.1 GHz (909.09 ps) in 1.x | setup +22.0 ps at SS | setup +19.7 ps at SS | +26.0, +26.3 ps at 909.09 ps | +28.99, +33.63 ps at SS |
-| hold | SS and FF, 8 ps uncertainty | +14.4 ps (FF), +40.8 ps (SS) | +10.0 ps (FF), +27.1 ps (SS) | +13.0, +10.1 ps (FF) | +12.81, +9.26 ps (FF) |
-| flat timing through the hierarchy | no negative slack | | setup +16.31 ps at SS, hold +9.00 ps at FF | +16.21, +10.26 ps | +25.11, +9.92 ps (16 fakeram7_256x34 derated) |
-| clock skew through the hierarchy | at most 100 ps | | 19.1 ps at SS, 14.9 ps at FF by flat timing | 15.7, 16.3 ps | 29.9, 18.6 ps |
+| clock | 1.2 GHz (833.33 ps) in release 2.0, 1.1 GHz (909.09 ps) in 1.x | setup +22.0 ps at SS | setup +29.5 ps at SS | +26.0, +26.3 ps at 909.09 ps | +28.99, +30.20 ps at SS |
+| hold | SS and FF, 8 ps uncertainty | +14.4 ps (FF), +40.8 ps (SS) | +8.9 ps (FF), +26.5 ps (SS) | +13.0, +10.1 ps (FF) | +12.81, +9.97 ps (FF) |
+| flat timing through the hierarchy | no negative slack | | setup +17.60 ps at SS, hold +9.06 ps at FF | +16.21, +10.26 ps | +22.11, +10.08 ps (16 fakeram7_256x34 derated) |
+| clock skew through the hierarchy | at most 100 ps | | 16.5 ps at SS, 10.9 ps at FF by flat timing | 15.7, 16.3 ps | 29.9, 17.4 ps |
 | port budgets | symbol input 455 ps, output 320 ps, APB 1.8 ns | met (sign-off `slack`, `clocks`) | met | met | met |
 | throughput | 320 cycles a frame | 320 | 320 (`bench_frame_cycles`) | 320 | 320 |
 | search loop | at most 12 cycles | 11 (top assertion, every bench run at 833.33 ps) | | 11 | 11 |
 | `out_data` outside frames | zero | | zero, checked in every bench run | zero | zero |
-| no transfer while the logic behind the port is in reset | bounds at the new period | | `rst_n` to `sym_ready` 415.1 ps at SS, bound 1.67 ns with the source's 455 ps; to the word register 512.3 ps, bound 833 ps less setup; `apb_presetn` to `apb_pready` 308.9 ps, bound 3 ns with the master's 1.8 ns | 581.0, 617.8, 588.3 ps (bounds 1.82 ns, 909 ps, 3 ns) | 420.9, 457.4, 178.5 ps |
-| virus power (goal) | lane at most 28.0 mW, slice at most 264.5 mW | 25.49 mW (SRAMs at 4 mW each added) | 249.0 mW with the lanes, 45.1 mW without | 23.9, 232.6 mW | 25.56, 249.6 mW |
-| sustained workload power | none | 24.55 mW | 233.9 mW with the lanes, 37.5 mW without (R12, `make workload-power`) | release 1.3: 23.1, 219.0 mW (P2) | not measured |
-| placed cells (goal) | lane at most 27,180, top at most 53,370 | 26,503 | 51,918 | 25,886, 50,826 | 27,279, 52,389 (goals 27,828, 54,513) |
+| no transfer while the logic behind the port is in reset | bounds at the new period | | `rst_n` to `sym_ready` 429.9 ps at SS, bound 1.67 ns with the source's 455 ps; to the word register 547.2 ps, bound 833 ps less setup; `apb_presetn` to `apb_pready` 196.2 ps, bound 3 ns with the master's 1.8 ns | 581.0, 617.8, 588.3 ps (bounds 1.82 ns, 909 ps, 3 ns) | 457.1, 526.5, 194.8 ps |
+| virus power (goal) | lane at most 28.0 mW, slice at most 264.5 mW | 25.41 mW (SRAMs at 4 mW each added) | 248.5 mW with the lanes, 45.2 mW without | 23.9, 232.6 mW | 25.56, 250.1 mW |
+| sustained workload power | none | 24.46 mW | 233.2 mW with the lanes, 37.5 mW without (`make workload-power` on R14's build, whose layouts R15 repeats) | release 1.3: 23.1, 219.0 mW (P2) | 24.63, 235.1 mW (top's logic 38.0 mW; `make PARITY=1 workload-power` on R15's build) |
+| placed cells (goal) | lane at most 27,180, top at most 53,370 | 26,503 | 51,959 | 25,886, 50,826 | 27,279, 52,496 (goals 27,828, 54,513) |
 | spare cells | about 1% of logic cells | 240 and 24 ties | 460 and 46 ties | the same | the same |
-| cells in the slice | about 226,000 placed | | 263,942 placed (8 x 26,503 + 51,918) | 257,914 | 270,621 placed |
+| cells in the slice | about 226,000 placed | | 263,983 placed (8 x 26,503 + 51,959) | 257,914 | 270,728 placed |
 | lane utilization at the floorplan | 54% | 54.4% on the frozen outline | | 54.3% | 54.2% |
 | outline | 1.6:1 less a 40% x 35% notch | 79.974 x 105.570 um | 423.870 x 264.919 um, notch 169.5 x 92.7 um | the same | 80.892 x 106.920, 428.460 x 267.788 um |
 | top pins, pin order, bumps | release 1.2's | | release 1.2's: R10's pin section, and so R12's, equals that of release 1.2's floorplan rebuilt from cca5447, pin for pin, and the bump list is the same file | the same | release 2.0's rules on the wider die |
 | plain channels | at most 10 um | | 5.0 um, 2.4 um to the notch | 5.0, 2.3 um | 5.0, 2.4 um |
 | edges | symbols west, output on the notch edges, APB and scan south | signal pins north, facing the spine | as required | the same | the same |
 | layers | lanes to M6, top to M7, M8 and M9 power | M6 | M7, M8 and M9 supply only | the same | the same |
-| SLVT share | at most 28% of cells | 24.5% | 12.5% | 16.3%, 11.4% | 18.5%, 12.1% |
-| static IR drop at virus power | lane 0.8%, top 1.6% | 0.438% | 1.287% | 0.435%, 1.179% | 0.355%, 1.334% |
-| static IR drop at 1.25 times virus power (goal) | at most 3%, and at most release 1.1's 2.44% | | 1.25 x (0.438 + 1.287) = 2.156% | 2.018% | 1.25 x (0.355 + 1.334) = 2.111% (own check run again on R13's build) |
+| SLVT share | at most 28% of cells | 24.5% | 15.6% | 16.3%, 11.4% | 18.5%, 13.2% |
+| static IR drop at virus power | lane 0.8%, top 1.6% | 0.438% | 1.315% | 0.435%, 1.179% | 0.355%, 1.309% |
+| static IR drop at 1.25 times virus power (goal) | at most 3%, and at most release 1.1's 2.44% | | 1.25 x (0.438 + 1.315) = 2.191% | 2.018% | 1.25 x (0.355 + 1.309) = 2.079% |
 | DRC, LVS, router | no class of error beyond a stock block's | pass, 0 markers | pass, 0 markers | pass | pass, 0 markers |
 | coverage | 90% of lines and branches | 99.54%, 98.81% | 99.81%, 99.24% | 100%, 100%; 99.8%, 99.2% | 99.55%, 98.84%; 99.82%, 99.26% |
 | mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% (28 of 30, 18 of 20) | 93.3%, 90.0% (28 of 30, 18 of 20) | 96.7%, 90.0%; 90.0%, 90.0% | 93.3%, 90.0%; 93.3%, 95.0% |
@@ -179,18 +145,18 @@ R12's layouts are R10's).
 
 The placed counts leave out fill, decap, tap and spare cells. The
 customer's 226,000 is the sum of the estimates (8 x 26,000 + 18,000). By
-kind, from the final databases of R10 (and R12, the same) for release 2.0 and of R9 for release
+kind, from the final databases of R15 for release 2.0 (the lane's counts are R12's) and of R9 for release
 1.4 (`make cell-counts`):
 
 | kind | lane 1.4 | lane 2.0 | top 1.4 | top 2.0 |
 |---|---|---|---|---|
-| logic from synthesis (as synthesized, resized, swapped to scan flops) | 24,132 | 24,141 (12,815, 7,924, 3,402) | 44,501 | 44,002 (15,840, 16,863, 11,299) |
-| scan port buffers | 4 | 4 | 9 | 9 |
-| clock tree (tree buffers, SRAM clock buffers) | 130 and 2 | 126 and 2 | 324 | 388 |
-| repair: port buffers, rebuffering, slew and load, long wires, rebuilt logic | 224, 1,039, 0, 0, 0 | 224, 1,509, 0, 0, 118 | 203, 3,693, 446, 0, 26 | 150, 3,567, 549, 0, 1,114 |
-| hold buffers | 355 | 379 | 1,535 | 2,050 |
+| logic from synthesis (as synthesized, resized, swapped to scan flops) | 24,132 | 24,141 (12,815, 7,924, 3,402) | 44,501 | 45,172 (16,256, 17,617, 11,299) |
+| scan port buffers | 4 | 4 | 9 | 10 |
+| clock tree (tree buffers, SRAM clock buffers) | 130 and 2 | 126 and 2 | 324 | 359 |
+| repair: port buffers, rebuffering, slew and load, long wires, rebuilt logic | 224, 1,039, 0, 0, 0 | 224, 1,509, 0, 0, 118 | 203, 3,693, 446, 0, 26 | 163, 3,897, 567, 0, 82 |
+| hold buffers | 355 | 379 | 1,535 | 1,620 |
 | tie cells | 0 | 0 | 89 | 89 |
-| placed cells | 25,886 | 26,503 | 50,826 | 51,918 |
+| placed cells | 25,886 | 26,503 | 50,826 | 51,959 |
 | spare gates in use (not counted) | | 0 | 47 | 0 |
 | other spare cells and their ties (not counted) | 264 | 264 | 459 | 506 |
 | tap cells and end caps (not counted) | 404 and 750 | 404 and 750 | 1,442 and 2,730 | 1,442 and 2,730 |
@@ -270,10 +236,10 @@ Other targets:
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
   cells apart, and checks the cell goals.
 
-CI with an empty HOME passed on a clean clone of ace8b82 in 14 min 32 s by
-the machine's clock (run C10), with the function checks of all four levels
-and both products side by side; beside release run R13 it took 26 min 54 s
-(run C9).
+CI with an empty HOME passed on a clean clone of ad8c66e in 37 min 34 s by
+the machine's clock at the lowest priority beside release run R14 (run
+C11), with the function checks of all four levels and both products side by
+side; alone, on a clean clone of ace8b82, it took 14 min 32 s (run C10).
 
 `doc/integration.rst` is written for the chip's integration.
 
@@ -300,9 +266,11 @@ stage stamps and restart the layout; set a thread count in the environment.
 
 ## Known weaknesses
 
-* Release 3.0 is not signed off: its release run R13 failed the record
-  check at both parity levels for want of record rows, now committed, and a
-  clean release run of both products remains (`signoff/pending`).
+* The status-wait check simulates each synchronizer as resolving at once;
+  a late resolution is covered only as an arrival one step of its 40-phase
+  sweep later (100 ps), and `apb_pclk` runs at 4 ns alone (run X1). The
+  tops' layouts moved with the 1 ns bound more than two paths with over
+  0.8 ns of slack explain, and the cause is not traced (run R15).
 * Parity finds an odd number of flipped bits in a half-word; two flips in
   one half are not reported (`test=parity_flips` checks it).
 * The cycle of `par_err` cannot be seen at the slice's ports, and the bench
@@ -317,12 +285,11 @@ stage stamps and restart the layout; set a thread count in the environment.
 * Release 2.0's SRAM instances are now named `u_sram.g_macro.u_macro`, so
   its lane's DEF differs from R12's in those names (DR-67).
 * Release 3.0's lane die is 8,648.97 um2 against its goal of 8,650.
-* `make PARITY=1 views-check` fails on the top's shift views: hold figures
-  up to 5.25 ps at SS and 3.13 ps at FF larger in the view than in the
-  routed database (`apb_psel`), over the check's 2 ps, pessimistic like
-  release 2.0's (run V1); not analysed (`signoff/pending`, run R13). The
-  lane's views pass. Release 3.0's sustained workload power was not
-  measured.
+* `make PARITY=1 views-check` fails on the top's shift views: three hold
+  figures at SS up to 4.55 ps and two at FF up to 2.02 ps larger in the
+  view than in the routed database (`test_mode`), over the check's 2 ps,
+  pessimistic like release 2.0's (`signoff/pending`, views of R14's build,
+  whose layouts R15 repeats). The lane's views pass.
 
 * The lane's synthesis aims at 1.09 times the period and leaves the last 9%
   to the layout's repair, which takes the lane to 24.5% SLVT
@@ -333,8 +300,8 @@ stage stamps and restart the layout; set a thread count in the environment.
   source must meet the shorter bound.
 * `ID` reads 0x43465232 in releases 1.3, 1.4 and 2.0, so software cannot
   tell the 1.2 GHz grade from release 1.4 by `ID`.
-* Hold at FF is the thinnest margin: +10.0 ps at the top's
-  sign-off and +9.00 ps in flat timing (run R12).
+* Hold at FF is the thinnest margin: +8.9 ps at the top's
+  sign-off and +9.06 ps in flat timing (run R15).
 * Sign-off has no crosstalk or noise analysis, and the router's crosstalk
   buffering is off. The reset branches, to the synchronizers and to the
   ready gates, are routed at double spacing (12 nets); the lanes' buses over
@@ -375,14 +342,16 @@ stage stamps and restart the layout; set a thread count in the environment.
 * The capture test that catches the SRAM gate enable's mutant (DR-35)
   shows lost writes only; a mutant that let SRAM reads through in test mode
   alone would not be caught, and scan shift is not simulated at the ports.
-* `make views-check` fails on the top's shift views: five hold figures of
-  `test_mode` and `apb_presetn` against `apb_pclk` are up to 4.62 ps at SS
-  and 2.06 ps at FF larger in the view than in the routed database's
-  timing, over the check's 2 ps (`signoff/pending`). The model writer
-  applies joint-input timing to every early path through one AO21 gate
-  ahead of the APB side's BIST registers, where the database's timer
-  applies none (run V1). Each is pessimistic; turning the setting off makes
-  the views optimistic elsewhere by up to 24 ps, so it stays on.
+* `make views-check` fails on the top's shift views: three hold figures
+  at SS up to 4.55 ps and two at FF up to 2.03 ps (`test_mode` against
+  `apb_pclk`) are larger in the view than in the routed database's timing,
+  over the check's 2 ps (`signoff/pending`, views of R14's build). On the
+  earlier layout of run V1 the model writer applied joint-input timing to
+  every early path through one AO21 gate ahead of the APB side's BIST
+  registers, where the database's timer applies none; each figure is
+  pessimistic, and turning the setting off made the views optimistic
+  elsewhere by up to 24 ps, so it stays on. The gate on R15's layout has
+  not been traced again.
 * The drop analysis hangs each lane pin's current on the middle of the pin
   (run D1), so the top's figure at the lanes is conservative.
 * The zero outside frames holds only after a core reset with `clk` running,

@@ -153,10 +153,9 @@ from ``rst_n`` and ``apb_presetn`` to the reset synchronizers' asynchronous
 pins and to the gates of ``sym_ready``, the word register and
 ``apb_pready`` are routed at double spacing (12 nets). The long net classes
 are protected as follows: the lanes' buses over the spine by their timing
-margin alone and their registers at both ends (on the routed top the search
-buses keep over 60 ps of setup, the transmit buses +19.7 ps by the sign-off
-command and +16.31 ps in flat timing, run R10; their hold is over 28 ps at
-FF by the path classes of R10's record); the reset
+margin alone and their registers at both ends (in R15's flat timing the
+worst path across the lanes' boundary, a transmit bus, has +29.38 ps of
+setup at SS and the worst such hold +30.22 ps at FF); the reset
 branches by double spacing; ``scan_en`` by its buffer tree and the scan
 mode's 10 ns period, since it is held low in func. The chip's noise
 analysis should include the slice.

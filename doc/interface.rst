@@ -153,7 +153,7 @@ The pins are asynchronous, so the fall reaches the receiver's register some
 time after the pin. Sign-off bounds that time at SS and FF, with the port's
 own budget included. The times inside the slice are those of release 2.0's
 routed top with the sign-off's extraction at SS (``make reset-times``, run
-R10):
+R15):
 
 .. list-table::
    :header-rows: 1
@@ -165,15 +165,15 @@ R10):
    * - ``rst_n`` to ``sym_ready``
      - 1.67 ns (two ``clk`` periods; 1.82 ns in release 1.4)
      - 455 ps, the source's, so 1.21 ns inside the slice
-     - 415 ps
+     - 430 ps
    * - ``rst_n`` to the distributor's word register
      - 0.83 ns (one ``clk`` period; 0.91 ns in release 1.4)
      - none, the register is the slice's
-     - 512 ps
+     - 547 ps
    * - ``apb_presetn`` to ``apb_pready``
      - 3 ns
      - 1.8 ns, the master's, so 1.2 ns inside the slice
-     - 309 ps
+     - 196 ps
 
 No word is therefore transferred at a ``clk`` edge at which ``rst_n`` has
 been low for 1.67 ns or longer, which is every edge from the third after the

@@ -428,7 +428,9 @@ bound plus the clock skew limit at each clock, over 40 phases of
 ``apb_pclk``, and fails above 3 cycles. A path late by more than 3 ``clk``
 cycles against the other would let the first refresh arrive while the core
 is still seen in reset, and the read would then wait for a second handshake
-(6 cycles in that simulation at a 4 ns bound).
+(6 cycles in that simulation at a 4 ns bound). In run R15 the two paths
+have 851 and 843 ps of slack against the bound at SS in release 2.0's top,
+and 877 and 843 ps in release 3.0's (``make reset-times``).
 
 Modes, scan, clock gating and BIST
 ----------------------------------

@@ -120,8 +120,8 @@ Release 3.0
    core_reset crossing at slow: slack 877.2 ps
    status_acknowledge crossing at slow: slack 842.9 ps
 
-Release 3.0 is signed off by R15, with the record rows of run R13's
-record and the renewed ``max_delays_ns``. Its part took 85 min (19:31 to
+Release 3.0 is signed off by R15, with the record rows written after run
+R13 and the renewed ``max_delays_ns``. Its part took 85 min (19:31 to
 20:56), with ``make PARITY=1 workload-power`` started beside its top's
 sign-off. The lane's figures are R13's; the top's layout is new, as release
 2.0's.

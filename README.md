@@ -59,8 +59,8 @@ views-check (on R14's build, the same layouts): lanes pass; both tops fail on pe
 R15 is the first release run with the top's constraints bounding the core
 reset and the status acknowledge by 1 ns on their way to `apb_pclk`, so
 that a status read after a core reset waits at most the interface's 3
-`apb_pclk` cycles at every legal layout (run X1). The lanes' layouts are
-those of R12 and R13, and the tops' are new: with only those two bounds
+`apb_pclk` cycles at every legal layout (run X1). The lanes' flows did not
+change and their figures are those of R12 and R13, and the tops' layouts are new: with only those two bounds
 changed, the top's repair took another course (setup +29.5 ps at SS and
 hold +8.9 ps at FF at release 2.0's top, against R12's +19.7 and +10.0 ps),
 which we have not traced. The first run of the change, R14 on 61efbb4,

@@ -798,3 +798,13 @@ column are in this folder.
      - 0
      - 112,291 / 114,736 (top dies)
      - R15_release.rst
+   * - C12
+     - CI
+     - .ci/run with an empty HOME on a clean clone of b1f4189, both products side by side, nothing else on the machine: exit 0 in 18 min 39 s, status-wait and its self-test passing in both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

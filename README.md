@@ -236,10 +236,10 @@ Other targets:
 * `make cell-counts` breaks the final layouts' cells down by kind, spare
   cells apart, and checks the cell goals.
 
-CI with an empty HOME passed on a clean clone of ad8c66e in 37 min 34 s by
-the machine's clock at the lowest priority beside release run R14 (run
-C11), with the function checks of all four levels and both products side by
-side; alone, on a clean clone of ace8b82, it took 14 min 32 s (run C10).
+CI with an empty HOME passed on a clean clone of b1f4189 in 18 min 39 s by
+the machine's clock with nothing else running (run C12), with the function
+checks of all four levels and both products side by side; beside release
+run R14 at the lowest priority it took 37 min 34 s (run C11).
 
 `doc/integration.rst` is written for the chip's integration.
 

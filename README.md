@@ -271,6 +271,12 @@ stage stamps and restart the layout; set a thread count in the environment.
   sweep later (100 ps), and `apb_pclk` runs at 4 ns alone (run X1). The
   tops' layouts moved with the 1 ns bound more than two paths with over
   0.8 ns of slack explain, and the cause is not traced (run R15).
+* The interface's bounds through the crossings (snapshot age, `ERROR`
+  events, settings, the BIST run and its `done`, a start lost to
+  `apb_presetn`) are derived from the RTL and were confirmed by short
+  simulations outside the repository; no project test holds them. The
+  integration notes' BIST procedure can see a start refused and then
+  restarts it, which those simulations exercised but no bench run does.
 * Parity finds an odd number of flipped bits in a half-word; two flips in
   one half are not reported (`test=parity_flips` checks it).
 * The cycle of `par_err` cannot be seen at the slice's ports, and the bench

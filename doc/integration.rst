@@ -757,5 +757,7 @@ Known weaknesses
   pin (DR-43, DR-45). A stray start less than 10 ``apb_pclk`` cycles before a
   core reset can still leave ``ERROR.first_early`` clear.
 * The APB side sees a core reset up to about 20 ns late, and core register
-  accesses completing before then return snapshots from before the reset or
-  start a BIST that runs after it (DR-47).
+  accesses completing before then return snapshots from before the reset; a
+  ``BIST_CONTROL.start`` among them runs after the reset only as the
+  interface's Where requests meet gives it for accesses while the APB side
+  sees the core in reset (DR-47).

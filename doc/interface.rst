@@ -588,9 +588,10 @@ Where requests meet
    * - ``apb_presetn`` falling less than 3 ``apb_pclk`` cycles after a write
        of ``BIST_CONTROL.start`` ends
      - the start is lost, because the APB reset clears it before its set is
-       sent. Where the start waits behind a settings transfer under way, the
-       window is 9 ``apb_pclk`` cycles, while ``clk`` runs at least three
-       times as fast as ``apb_pclk``
+       sent. Where the start waits behind a settings transfer under way, it
+       can be lost up to 9 ``apb_pclk`` cycles after its write ends,
+       depending on when that transfer's handshake ends, while ``clk`` runs
+       at least three times as fast as ``apb_pclk``
    * - release 3.0: a parity event and a write of one to its ``PARITY`` bit
        at the same ``apb_pclk`` edge
      - the bit stays set; the write clears only what was set before that edge

@@ -331,7 +331,9 @@ stage stamps and restart the layout; set a thread count in the environment.
 * The APB side sees a core reset 3 or 4 `clk` edges and 2 to 4 `apb_pclk`
   edges late (up to about 20 ns). Core register accesses that complete
   before then complete as at any other time: a read returns a snapshot from
-  before the reset and a `BIST_CONTROL.start` runs after it (DR-47). A stray
+  before the reset, and a `BIST_CONTROL.start` runs after the reset only as
+  the interface's Where requests meet gives it for accesses while the APB
+  side sees the core in reset (DR-47). A stray
   start just before a core reset can still leave `ERROR.first_early` clear
   (DR-40).
 * The check that a read is not refused too long after a core reset fires

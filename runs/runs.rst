@@ -808,3 +808,13 @@ column are in this folder.
      - 
      - 
      - 
+   * - C13
+     - CI
+     - .ci/run with an empty HOME on a clean clone of 6f441bb (documents after C12 only), both products side by side, nothing else on the machine: exit 0 in 18 min 23 s, status-wait and its self-test passing in both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
